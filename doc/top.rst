@@ -1,0 +1,315 @@
+Top level of the tracking bank
+==============================
+
+The top, ``trk_bank``, holds the four antenna partitions and the logic they share: the clock hub, the rate
+sequencer, the AHB-Lite slave with its crossings, the record merge, the S4 unit, the gain solver, the packer and
+the shared write bus. This note covers the units that carry clocks, resets, registers and the record stream. The
+S4 unit and the gain solver have their own specifications.
+
+All top logic except the AHB-Lite slave runs on TCLK_T, the output of the top's own clock mux. TCLK_T comes from the
+same source as the partitions' TCLK_A0 to TCLK_A3, so the partition links are timed as synchronous paths. The slave
+runs on HCLK_T and reaches TCLK_T only through the crossings described below.
+
+Units
+-----
+
+========== ================= ========================================================================
+instance   module            job
+========== ================= ========================================================================
+u_hub      trk_clock_hub     five clock muxes, the HCLK test mux, clock-source clear, reset synchronizers
+u_seq      trk_rate_seq      rate change between epochs, with the neighbours' handshake
+u_ahb      trk_ahb_slave     registers on HCLK_T, crossings into and out of TCLK_T
+u_merge    trk_link_merge    round-robin merge of the partitions' records, sequence check
+u_s4       trk_s4_unit       S4 and sigma-phi
+u_gain     trk_gain_solver   gain pairs from C/N0 and phase rate
+u_pack     trk_packer        records and S4 results onto the 64-bit stream
+u_wrbus    trk_write_bus     host state writes and gain pairs onto the shared write bus
+========== ================= ========================================================================
+
+The epoch strobe of the top is antenna 0's tick registered once on TCLK_T.
+
+Clock hub
+---------
+
+Each of the five muxes (``u_mux_a0`` to ``u_mux_a3`` and ``u_mux_t``) is built from kit cells and kept whole by
+dont_touch. A side is enabled by a request that passes two rising-edge flops in its own clock and then the latch of
+an integrated clock gate, which is transparent while that clock is low. The request of each side is its select level
+gated by the other side's enable, synchronized into its own clock by two more flops. An OR cell joins the two gated
+clocks and a mux2 cell passes SCLK instead while ``scan_mode`` is high.
+
+Because an enable reaches the gate only through a latch that is closed while its clock is high, a pulse is never cut
+short, also not by the clear. Every output phase is therefore a whole phase of one source, at least 3.258 ns at
+CLKH. A handover takes these times:
+
+=============== ======================================================================= ===================
+handover        steps after ``select_s`` changes                                        output low
+=============== ======================================================================= ===================
+CLKH to CLKS    CLKH enable falls at the 2nd CLKH edge, is seen on the 2nd CLKS edge    62 to 78 ns
+                after that, CLKS enable rises on the 4th, first CLKS pulse on the 5th
+CLKS to CLKH    CLKS enable falls at the 2nd CLKS edge, is seen on the 2nd CLKH edge    18 to 25 ns
+                after that, CLKH enable rises on the 4th, first CLKH pulse on the 5th
+=============== ======================================================================= ===================
+
+The output is low from the end of the last pulse of the old source to the first pulse of the new one. The unit bench
+measures one source cycle less (61.9 ns and 17.9 ns at most), because its cell models have no clock-to-output delay
+and the gate's latch takes the new enable in the same time step.
+
+The five muxes take the same select but their synchronizers resolve independently, so their outputs stop and start
+up to one source cycle apart. This is why the sequencer holds every link still during a change.
+
+``select_s`` must stay constant from a change until the mux reports the new source and two further cycles of the
+slower source have passed (33 ns). A select that returns earlier can find the other side's synchronized enable still
+stale and enable both sources. The sequencer keeps the select for a whole epoch at least.
+
+The enables are the mux status (``active_h``, ``active_s``). The hub synchronizes all ten into TCLK_T for the
+sequencer and into HCLK_T for the RATE_STATUS register.
+
+The clock-source clear ``clear_n`` is ``rst_n`` OR ``hresetn`` (``u_clear_or``), OR ``scan_mode``
+(``u_clear_test``), so it is low only while both resets are asserted and never in scan shift. It clears every flop of
+the five muxes and the sequencer's select register. After it rises, CLKH is enabled and the first TCLK pulse follows
+on the third CLKH rising edge. TCLK_T is stopped while ``clear_n`` is low, so the release of the select register
+cannot meet a TCLK_T edge.
+
+The HCLK test mux ``u_mux_h`` is one mux2 cell that gives HCLK_T, which carries SCLK in scan shift.
+
+Rate change
+-----------
+
+A RATE_CMD write sets a pending request with its target rate. The sequencer, on TCLK_T, takes it only at the epoch
+window. The window opens once per epoch, in the cycle after every partition has raised ``busy`` following the tick
+and dropped it again, and only when the top's own macro sweep is done. A tick that arrives during the top's sweep
+does not open a window, because the partitions ignore it too. The sequence then runs as below, in TCLK_T cycles from
+the window.
+
+============ ======================================================================================
+cycle        event
+============ ======================================================================================
+0            window, the pending request is taken
+1            ``hold`` high to the four partitions, the merge, the packer and the write bus
+5            ``rate_req`` high, ``rate_sel`` gives the target (1 survey)
+A            both ``rate_ack_cor`` and ``rate_ack_fmt`` are high at the pins
+A + 3        ``select_s`` changes (two-flop synchronizers and one register), TCLK_T stops
+S            all five muxes show only the new source, as seen through the synchronizers on TCLK_T
+S + 5        ``hold`` and ``rate_req`` low
+R            both acknowledges low again, the sequencer is idle
+============ ======================================================================================
+
+With neighbours that answer 30 ns and 47 ns after ``rate_req``, the unit bench measured A + 3 = 15, S = 19 and
+S + 5 = 24 for a change to survey, and A + 3 = 10, S = 14 and S + 5 = 19 for a change back. Cycles after A + 3 are
+counted on the new source.
+
+Where requests meet:
+
+* A request that arrives during a change, or before the window of the current epoch has passed, stays pending and
+  starts at the next window.
+* A second request while one is pending replaces its target.
+* A request during the reset sweep waits for the first window after the sweep, which follows the first tick after it.
+* A request for the rate already in use runs the whole handshake with the neighbours and leaves the clock as it is.
+* ``rst_n`` alone during a change returns the sequencer to idle and drops ``hold`` and ``rate_req``. The select keeps
+  its value, so the muxes finish a handover that has started. The host reads RATE_STATUS and repeats the command if
+  needed.
+* ``hresetn`` alone clears a pending request, but not a change that has started.
+
+Registers
+---------
+
+The slave decodes ``haddr[11:2]`` for word accesses. A transfer of another size gets an OKAY response with no effect.
+A word access above 0x024 gets the two-cycle ERROR response. A write to a read-only register and a read of a
+write-only register are answered OKAY, the read with zero. The slave never waits, except for a WR_DATA write while the
+previous state write is still pending.
+
+====== ============== ====== ========== ===============================================================
+offset name           access reset      function
+====== ============== ====== ========== ===============================================================
+0x000  ID             RO     0x54524B31 identifies the block
+0x004  RATE_CMD       WO     none       bit 1 target (0 high rate, 1 survey), bit 0 = 1 starts a request
+0x008  RATE_STATUS    RO     none       bit 0 all five muxes on CLKH, bit 1 all five on CLKS, bit 2 request
+                                        pending, bit 3 change in progress
+0x00C  S4_WINDOW      RW     6000       records per S4 window, bits 15:0
+0x010  GAIN_INTERVAL  RW     100        epochs between gain passes, bits 15:0
+0x014  WR_ADDR        RW     0          bits 11:10 antenna, bits 9:0 write-bus address
+0x018  WR_DATA        WO     none       a write sends one state write of WR_ADDR and this word, then WR_ADDR bit 0
+                                        toggles
+0x01C  WR_STATUS      RO     none       bit 0 state write pending
+0x020  DROPS          RC     0          bits 15:0 packets dropped at the packer, saturating
+0x024  SEQ_GAPS       RC     0          bits 15:0 records missing from the partitions' sequence counts,
+                                        saturating
+====== ============== ====== ========== ===============================================================
+
+Because WR_ADDR bit 0 toggles after each WR_DATA write, the host writes WR_ADDR once per macro and then both words
+of the channel. A channel is started by three such pairs, macros 0 to 2. Gains written by the host go to macro 3,
+word 0 before word 1.
+
+Where requests meet:
+
+* A DROPS or SEQ_GAPS read returns the count held at that moment and clears it. A count that arrives from TCLK_T in the
+  same cycle is kept for the next read, so nothing is lost or counted twice.
+* An S4_WINDOW or GAIN_INTERVAL write takes effect on TCLK_T within about 6 HCLK cycles. Writes that follow each other
+  faster than that are sent together, and the last value wins. The S4 unit applies a new window length at each
+  channel's next window start.
+* A RATE_CMD write never waits. One written while an earlier one is still crossing replaces its target.
+* A WR_DATA write while WR_STATUS bit 0 is set is held in its data phase (``hreadyout`` low) until the previous write
+  has been taken by the write bus. A state write waits while the target partition is busy, sweeping, in reset or on
+  hold, which can be up to one epoch pass.
+* From a RATE_CMD write until its change ends, bit 2 or bit 3 of RATE_STATUS reads one, so polling for both zero
+  is safe. The tracking side clears its pending flag one TCLK_T cycle after the sequencer has shown the change, and
+  the HCLK side counts a request as pending until the tracking side has reported it.
+* Bits 0 and 1 of RATE_STATUS are both zero during a handover.
+
+Crossings
+---------
+
+Every crossing between HCLK_T and TCLK_T uses ``trk_handshake``, a toggle request and acknowledge pair through
+``trk_sync`` with the data held in a source register until the acknowledge returns, or ``trk_sync`` on a single stable
+flag.
+
+================== =========== =========================================== =============================
+crossing           direction   contents                                    destination takes it
+================== =========== =========================================== =============================
+u_config           into TCLK_T S4_WINDOW and GAIN_INTERVAL                 at once
+u_rate             into TCLK_T target rate                                 at once, into the pending flag
+u_write            into TCLK_T antenna, write-bus address, data            when the write bus takes it
+u_counts           into HCLK_T dropped packets and missing records since   at once, added to the registers
+                               the last transfer
+u_sync_pending     into HCLK_T pending flag                                two-flop synchronizer
+u_sync_changing    into HCLK_T change in progress                          two-flop synchronizer
+================== =========== =========================================== =============================
+
+Both ends of each crossing are cleared by ``hresetn``, through ``u_hrst`` on HCLK_T and ``u_hrst_t`` on TCLK_T.
+The held data paths of the handshakes need a maximum delay of one destination period in the constraints and the
+synchronizer inputs are asynchronous. Two reset-domain crossings remain by design. The tracking side of the slave
+counts events from units in the ``rst_n`` domain, so an ``rst_n`` assertion in the cycle of an event can miscount
+that one event. ``hresetn`` asserted in the cycle a state write is handed to the write bus can pass or lose that
+write.
+
+Resets
+------
+
+================ ======================= ===================================================================
+reset            synchronizer            clears
+================ ======================= ===================================================================
+rst_n            u_rst_t on TCLK_T       sequencer state, merge, packer, write bus, S4 unit, gain solver, and
+                 (each partition has     the partitions, which then sweep their macros. The rate stays.
+                 its own)
+hresetn          u_hrst on HCLK_T,       AHB registers to reset values, a pending rate request, both ends of
+                 u_hrst_t on TCLK_T      every crossing, the tracking copies of S4_WINDOW and GAIN_INTERVAL
+both together    clear_n, asynchronous   the five muxes and the select, so the bank restarts on CLKH
+================ ======================= ===================================================================
+
+Each reset is asserted asynchronously in every flop that it clears and released through two flops of the domain
+clock. ``scan_mode`` bypasses the synchronizers and holds ``clear_n`` high.
+
+``rst_n`` alone leaves the registers, the pending request and the rate as they are. During the reset and the sweep
+``dump_ready``, ``wr_ready`` and ``obs_valid`` are low in the partitions, ``rec_valid`` is low, the merge takes no
+record, and the write bus takes no write, so a state write waits in WR_DATA. ``hresetn`` alone leaves tracking and
+the rate running. A record stream in progress continues, and a state write that has not crossed yet is lost.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+No clock needs to run while a reset is asserted, because every flop that it clears, the synchronizers included, is
+cleared through its asynchronous reset pin. That also holds while TCLK_T is stopped in a handover. The length is
+therefore set by the reset pins themselves. The slow Liberty gives a minimum pulse width of 4.14 ns on RESET_B of
+sg13g2_dfrbp_1 at a 2.5 ns input slew, the largest entry of its table. We take 10 ns as the minimum assertion of
+``rst_n`` and of ``hresetn``, and 10 ns of overlap for the clock-source clear. This covers the table with margin for
+the slew at the end of the reset trees.
+
+Reset to ready
+~~~~~~~~~~~~~~
+
+================ =================================================================== ===========================
+reset released   first use                                                           time
+================ =================================================================== ===========================
+hresetn          AHB access accepted                                                 2 HCLK cycles (40 ns), and
+                                                                                     the crossings 2 TCLK_T
+                                                                                     cycles later
+rst_n            ``dump_ready`` high after 2 synchronizer cycles and the 256-cycle   258 TCLK cycles: 1.68 us
+                 sweep                                                               at CLKH, 4.20 us at CLKS
+both             CLKH enabled after 3 CLKH edges, then as ``rst_n``                  261 CLKH cycles, 1.70 us
+================ =================================================================== ===========================
+
+The first rate change after ``rst_n`` can start at the window of the first epoch whose tick follows the sweep.
+
+Record merge
+------------
+
+The merge serves the partitions in turn, starting after the one last served. It takes the four beats of one record
+from one partition, then offers the whole record with its antenna number to the S4 unit, the gain solver and the
+packer. Each of the three takes the record on its own handshake, and the merge starts the next record when all three
+have it. ``obs_ready`` is a register, low while ``hold`` is high, so a record that has started pauses during a rate
+change and resumes after it.
+
+The merge keeps the next expected sequence count of each partition. Beat 0 of each record adds the difference between
+its count and the expected one, modulo 256, to SEQ_GAPS. After ``rst_n`` every partition's expected count is zero.
+
+Write bus
+---------
+
+The write bus holds one beat at a time for the partition that it addresses. A new write is taken only into an empty
+beat register. Host state writes go first, but only between gain pairs. A gain pair is sent as word 0 and then word
+1 of macro 3, and no other write comes between them. After the host writes gain word 0 the bus sends no gain pair of
+the solver until the host writes word 1, so that a partition's pair register never mixes the two sources. While
+``hold`` is high no new write is taken, and the partitions hold ``wr_ready`` low.
+
+Packer
+------
+
+The packer turns every record into an observation packet and takes the S4 unit's packets as they are. Both are two
+beats, and ``rec_last`` marks the second. Packets pass a packet register and a FIFO of four packets, and the stream
+beat is driven from a register.
+
+Drop rules:
+
+* A record is never refused. An S4 packet waits when a record arrives in the same cycle, one cycle at most.
+* A packet that finds the FIFO full is dropped whole, and DROPS counts it. Packets are never split.
+* A formatter stall of up to about 24 cycles, four packets at the merge's fastest rate, passes without a drop.
+* While ``hold`` is high no beat is offered. A beat that was offered when ``hold`` rose is withdrawn and offered again,
+  unchanged, when ``hold`` falls.
+
+Stream packets
+~~~~~~~~~~~~~~
+
+Observation packet, beat 0:
+
+========== ============= ========================================================
+bits       field         source
+========== ============= ========================================================
+63:62      type          01
+61:60      antenna       partition number
+59:53      channel       record beat 0 [31:25]
+52:45      sequence      record beat 0 [24:17]
+44         slip          record beat 0 [8]
+43         restart       record beat 0 [7]
+42         lost          record beat 0 [6]
+41         zero
+40:33      C/N0          record beat 0 [16:9], 0.25 dB-Hz
+32:17      phase rate    record beat 3 [31:16]
+16:11      epoch index   record beat 0 [5:0], closing epoch count mod 64
+10:0       zero
+========== ============= ========================================================
+
+Observation packet, beat 1: bits 63:32 prompt power sum (record beat 1), bits 31:0 carrier phase in 2^-16 cycle
+(record beat 2).
+
+S4 packet, beat 0: bits 63:62 type 10, bits 61:60 antenna, bits 59:53 channel, bits 52:37 record count, bits 36:0
+zero. Beat 1: bits 63:48 S4 (unsigned, 2^-12), bits 47:32 sigma-phi (radians, 2^-12), bits 31:0 zero.
+
+Unit benches
+------------
+
+The benches in ``tests/unit/top`` run in Verilator with the kit's cell models. The models pass every input through
+nets that only timing checks drive, which the simulator ignores, so each run script makes a build copy of the models
+that uses the inputs directly.
+
+============== =====================================================================================================
+bench          result
+============== =====================================================================================================
+clock mux      384 handovers at random moments and 16 clears for each of three seeds: shortest phase 3.258 ns,
+               never two sources enabled, longest output gaps 61.9 ns and 17.9 ns. The same check on a plain mux
+               fails, as it must.
+rate sequencer the cycle table above, requests during the sweep and during a change, each reset alone in survey and
+               both together
+AHB slave      reset values, first access after reset, crossings, the two-cycle ERROR, the stalled state write,
+               RATE_STATUS polling through a change, read-clear accounting (291 drops and 946 missing records
+               counted exactly), ``hresetn`` alone
+============== =====================================================================================================

@@ -1,0 +1,135 @@
+// Glitch-free CLKH/CLKS handover followed by the scan clock mux, built from kit cells.
+module trk_clock_mux (
+  input  logic clk_h,
+  input  logic clk_s,
+  input  logic clk_scan,
+  input  logic select_s,
+  input  logic scan_mode,
+  input  logic clear_n,
+  output logic clk_out,
+  output logic active_h,
+  output logic active_s
+);
+
+  logic request_h;
+  logic request_s;
+  logic stage_h;
+  logic stage_s;
+  logic enable_h;
+  logic enable_s;
+  logic cross_stage_h;
+  logic cross_stage_s;
+  logic enable_s_seen_h;  // enable_s in the CLKH domain
+  logic enable_h_seen_s;  // enable_h in the CLKS domain
+  logic gated_h;
+  logic gated_s;
+  logic clk_func;
+
+  // CLKH SIDE
+  sg13g2_nor2_1 u_req_h (
+    .A(select_s),
+    .B(enable_s_seen_h),
+    .Y(request_h)
+  );
+
+  sg13g2_dfrbp_1 u_sync_h1 (
+    .CLK(clk_h),
+    .RESET_B(clear_n),
+    .D(request_h),
+    .Q(stage_h),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_sync_h2 (
+    .CLK(clk_h),
+    .RESET_B(clear_n),
+    .D(stage_h),
+    .Q(enable_h),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_xsync_h1 (
+    .CLK(clk_h),
+    .RESET_B(clear_n),
+    .D(enable_s),
+    .Q(cross_stage_h),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_xsync_h2 (
+    .CLK(clk_h),
+    .RESET_B(clear_n),
+    .D(cross_stage_h),
+    .Q(enable_s_seen_h),
+    .Q_N()
+  );
+
+  sg13g2_lgcp_1 u_gate_h (
+    .CLK(clk_h),
+    .GATE(enable_h),
+    .GCLK(gated_h)
+  );
+
+  // CLKS SIDE
+  sg13g2_nor2b_1 u_req_s (
+    .A(enable_h_seen_s),
+    .B_N(select_s),
+    .Y(request_s)
+  );
+
+  sg13g2_dfrbp_1 u_sync_s1 (
+    .CLK(clk_s),
+    .RESET_B(clear_n),
+    .D(request_s),
+    .Q(stage_s),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_sync_s2 (
+    .CLK(clk_s),
+    .RESET_B(clear_n),
+    .D(stage_s),
+    .Q(enable_s),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_xsync_s1 (
+    .CLK(clk_s),
+    .RESET_B(clear_n),
+    .D(enable_h),
+    .Q(cross_stage_s),
+    .Q_N()
+  );
+
+  sg13g2_dfrbp_1 u_xsync_s2 (
+    .CLK(clk_s),
+    .RESET_B(clear_n),
+    .D(cross_stage_s),
+    .Q(enable_h_seen_s),
+    .Q_N()
+  );
+
+  sg13g2_lgcp_1 u_gate_s (
+    .CLK(clk_s),
+    .GATE(enable_s),
+    .GCLK(gated_s)
+  );
+
+  // OUTPUT
+  sg13g2_or2_1 u_or (
+    .A(gated_h),
+    .B(gated_s),
+    .X(clk_func)
+  );
+
+  sg13g2_mux2_1 u_scan_mux (
+    .A0(clk_func),
+    .A1(clk_scan),
+    .S(scan_mode),
+    .X(clk_out)
+  );
+
+  assign active_h = enable_h;
+  assign active_s = enable_s;
+
+endmodule
