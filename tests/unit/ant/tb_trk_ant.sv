@@ -10,6 +10,7 @@ module tb_trk_ant;
   localparam int SWEEP_CYCLES = 256;
   localparam int LONG_EPOCHS = MAX_GAP + 200;
   localparam int ACTIVE_CHANNELS = 16;
+  localparam int FIFO_RECORDS = 8;
 
   logic        tclk = 1'b0;
   logic        rst_n = 1'b0;
@@ -461,7 +462,7 @@ module tb_trk_ant;
     obs_ready = 1'b1;
     wait_idle(200);
 
-    // jam the link for three epochs, so all but 16 records are dropped
+    // jam the link for three epochs, so all but the FIFO's records are dropped
     obs_ready = 1'b0;
     drops_allowed = 1'b1;
     jam_start = produced;
@@ -474,9 +475,9 @@ module tb_trk_ant;
     obs_ready = 1'b1;
     wait_idle(300);
 
-    // hold with records waiting and a write offered
+    // hold with records waiting and a write offered; half the channels keep the records within the FIFO
     obs_ready = 1'b0;
-    shuffled(channels, 128);
+    shuffled(channels, 64);
     run_epoch(channels);
     wait_idle(20);
     @(negedge tclk);
@@ -492,7 +493,7 @@ module tb_trk_ant;
     wait_idle(200);
     drops_allowed = 1'b0;
     $display("FIGURE jam_records %0d dropped %0d", jam_records, drops);
-    if (drops != jam_records - 16) fail("records dropped in the jam differ from all but 16");
+    if (drops != jam_records - FIFO_RECORDS) fail("records dropped in the jam differ from all but the FIFO depth");
 
     // a long run on a few channels, so the stamp scan marks the silent ones lost
     shuffled(channels, ACTIVE_CHANNELS);
