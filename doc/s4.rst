@@ -1,0 +1,418 @@
+S4 unit and gain solver
+=======================
+
+The S4 unit (``u_s4``, ``trk_s4_unit``) takes every record from the link merge,
+detrends its carrier phase and prompt power, and keeps each channel's window
+statistics in 192 bits of state. At the end of a channel's window it sends one
+S4 packet with S4, sigma-phi and the record count. The gain solver (``u_gain``,
+``trk_gain_solver``) sees the same records and refreshes each channel's loop
+gains once every gain interval.
+
+Both units run on TCLK_T. Their ports are listed in :doc:`interface`, and the
+packet layout is in the constants of ``trk_pkg``.
+
+Phase detrending
+----------------
+
+The customary sixth-order Butterworth high-pass at 0.1 Hz, run at 100 Hz,
+needs about 300 to 400 bits per signal, because its poles lie within 0.002 of
+the unit circle. We therefore run a sixth-order observer on blocks of 25
+records (0.25 s) and evaluate its trend inside the block record by record.
+
+The observer state is a trend polynomial and three higher differences:
+
+* theta, the trend phase at the first record of the block,
+* omega, the trend phase step per record,
+* alpha, the change of omega per record,
+* beta3, beta4 and beta5, the block-to-block changes of alpha, beta3 and beta4.
+
+Record j of a block (j = 0 to 24) has the residual
+
+    y = x - (theta + omega j + alpha j (j - 1) / 2)
+
+where x is the record's carrier phase. At the end of the block, with A the sum of
+the 25 residuals, the state advances by one block and is corrected:
+
+    theta' = theta + 25 omega + 300 alpha + K1 A
+    omega' = omega + 25 alpha + K2 A
+    alpha' = alpha + beta3 + K3 A
+    beta3' = beta3 + beta4 + K4 A
+    beta4' = beta4 + beta5 + K5 A
+    beta5' = beta5 + K6 A
+
+The block transition has six eigenvalues at 1, so the transfer from the block
+means of x to the block means of y has six zeros at DC. The gains place the
+six closed-loop poles on the bilinear, prewarped sixth-order Butterworth
+high-pass at 0.1 Hz for a 4 Hz block rate (pole radii 0.968, 0.915 and 0.885).
+A polynomial phase of degree two or less, which covers constant Doppler and
+Doppler rate, leaves y at zero once the loop has settled.
+
+.. list-table:: Observer gains
+   :header-rows: 1
+
+   * - gain
+     - value (state unit per cycle of block sum)
+     - integer in ``trk_s4_pkg``
+   * - K1
+     - 2.11774e-2
+     - 5552 / 2^18
+   * - K2
+     - 2.43087e-4
+     - 2039 / 2^23
+   * - K3
+     - 1.92470e-6
+     - 8267 / 2^32
+   * - K4
+     - 2.44732e-7
+     - 16818 / 2^36
+   * - K5
+     - 1.90970e-8
+     - 10499 / 2^39
+   * - K6
+     - 7.18297e-10
+     - 12636 / 2^44
+
+The integers are scaled to the state units below and to a block sum in units
+of 2^-11 cycle. The reference script ``model/s4_exact.py`` derives both columns.
+
+An observer in this form has a unit first impulse response, so its block-mean
+response is the Butterworth high-pass divided by the Butterworth numerator
+gain G = 0.73797. Left alone this would overstate the block-mean share of the
+energy by 1/G^2. We correct the energy at every block end by
+
+    - (1 - G^2) A^2 / 25
+
+which replaces the block-mean part of the block's energy by the Butterworth
+one and leaves the in-block part alone. The correction never exceeds the
+block's own energy, because A^2 / 25 is at most the sum of the squared
+residuals.
+
+With this correction the amplitude response of the detrending, measured with
+sine inputs, matches the Butterworth high-pass within 2% from 0.15 Hz to 1 Hz
+and within 0.3% above 2 Hz. On the synthetic scintillation of the error script the exact reference
+reads sigma-phi 1.7% to 2.1% above the 100 Hz Butterworth figure, and on quiet
+data within 0.3% of it.
+
+Start and settling
+~~~~~~~~~~~~~~~~~~
+
+A channel starts when its record carries the restart or lost flag, when its
+state is empty (the reset sweep leaves j, blocks and the settled flag at zero),
+or when bits [2:1] of the record's epoch index are not one more than the
+stored ones, which shows that one to three records were missed.
+
+* The start record sets theta to its phase and clears everything else.
+* The next record sets omega to the phase step between the two and adds
+  nothing to the sums.
+* The rest of the first window only settles the observer and gives no packet.
+  The 0.1 Hz loop settles in about 50 s, so the default 60 s window is enough.
+
+Intensity detrending
+--------------------
+
+S4 uses the deviation of the prompt power from a first-order low-pass level L:
+
+    q = P / L - 1,    L' = L + (P - L) / 256
+
+The level's cut-off is 0.062 Hz. The ratio to the level is the usual
+normalization, but with a first-order trend instead of a sixth-order one, which
+saves about 100 bits. Its costs, measured against the customary
+P / LP6(P) figure with the 100 Hz reference:
+
+* Quiet data and moderate scintillation: S4 within 3% of the customary value.
+* Strong scintillation with most intensity power between 0.1 and 0.3 Hz: S4
+  up to 15% low, because the level follows part of that band.
+* A power ramp of r per second adds a constant ratio of about 2.56 r to q, so a
+  1 dB per minute ramp adds 0.01 in quadrature to S4.
+
+The power is first scaled by a per-channel exponent E (the scale), chosen so
+that the level stays between 2^11 and 2^12. The exponent moves by one step
+whenever the level leaves that range. The scaled power is clipped at
+2^15 - 1, so q is clipped at 15.
+
+Window statistics
+-----------------
+
+Each record adds y^2 (y rounded to 2^-12 cycle) to the phase energy, and q^2
+(q in 2^-12) to the intensity energy. At the window end
+
+    sigma-phi = 2 pi sqrt(phase energy / N),    S4 = sqrt(intensity energy / N)
+
+where N is the record count of the window. The detrended signals have no DC
+content, and their RMS and standard deviation over a window differ by less than
+0.1%, so the window mean is not removed.
+
+An energy is held as a 17-bit mantissa M and a 5-bit exponent E, value
+M 2^E. A term is rounded to 2^E before it is added, and the sum is shifted
+right until it fits 17 bits. E never falls within a window.
+
+The window holds whole blocks. It ends at the first block end where the record
+count reaches S4_WINDOW, or at 511 blocks (12,775 records), so the default gives
+exactly 6,000 records. The unit reads S4_WINDOW when it takes each record, so a
+smaller value ends a longer window at its next block end, and the packet then
+carries the true count.
+
+The square root is taken one bit a cycle as the largest r below 2^20 with
+r^2 N <= M 2^(E + 8), so r is in units of 2^-16. The packet values are rounded
+from it to 2^-12.
+
+State layout
+------------
+
+Each channel owns six 32-bit words at address channel x 2 + word in the three
+macros of its antenna (``u_ram<3a>`` to ``u_ram<3a+2>``). Word 0 of the three
+macros forms the early half, which is read first, and word 1 the late half.
+The state is {word5, word4, ..., word0} with macro m holding words 2m and
+2m + 1.
+
+.. list-table:: Early half {word4, word2, word0}
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit and range
+   * - 4:0
+     - j, record in the block
+     - 0 to 24
+   * - 13:5
+     - blocks in the window
+     - 0 to 510
+   * - 14
+     - settled
+     - first window over
+   * - 16:15
+     - epoch index bits [2:1] of the last record
+     -
+   * - 31:17
+     - theta
+     - 2^-13 cycle, modulo 4 cycles
+   * - 51:32
+     - omega
+     - 2^-18 cycle per record, modulo 4 cycles
+   * - 68:52
+     - alpha
+     - 2^-27 cycle per record^2, signed, +-4.9 Hz/s
+   * - 85:69
+     - level L
+     - 2^-5 of the scaled power, 2^16 to 2^17 when normalized
+   * - 90:86
+     - scale E
+     - 0 to 31
+   * - 95:91
+     - phase energy exponent
+     - 0 to 31
+
+.. list-table:: Late half {word5, word3, word1}
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit and range
+   * - 12:0
+     - beta3
+     - 2^-27, signed, saturating at +-2^-15 cycle per record^2
+   * - 25:13
+     - beta4
+     - 2^-30, signed, saturating at +-2^-18
+   * - 38:26
+     - beta5
+     - 2^-35, signed, saturating at +-2^-23
+   * - 55:39
+     - block sum A
+     - 2^-11 cycle, residual clipped at +-1 cycle
+   * - 72:56
+     - phase energy mantissa
+     - 2^-24 cycle^2 times 2^E
+   * - 89:73
+     - intensity energy mantissa
+     - 2^-24 times 2^E
+   * - 94:90
+     - intensity energy exponent
+     -
+   * - 95
+     - unused, zero
+     -
+
+The widths follow from the signals:
+
+* theta and omega are kept modulo 4 cycles, which is enough while the residual
+  stays within 2 cycles. Omega's 2^-18 gives a ramp error below 10^-4 cycle
+  over a block.
+* alpha covers 4.9 Hz/s, five times the largest Doppler rate of a static
+  receiver, with 2^-27 resolution (a quadratic error below 2^-19 cycle over a
+  block).
+* The beta ranges are twice the largest values of the exact reference in
+  severe scintillation. Their resolution keeps the quantized loop within
+  0.002 rad of the exact one on noisy data, where the rounding of the small
+  corrections is dithered by the noise.
+* The block sum of 25 clipped residuals fits 17 bits.
+* The energy mantissa bounds the relative error of the energy by N / 2^17 in
+  the worst case of every rounding going one way (5% at 6,000 records). With
+  noise the rounding errors are independent, and the measured error stays
+  below 10^-3.
+
+Error against the exact result
+------------------------------
+
+``tests/unit/s4/error_bound.py`` runs the bit-exact model and the
+double-precision reference of the same structure over four 60 s windows of
+each synthetic case, after the settling window. The specification bound is
+
+* S4: 0.002 or 2% of the exact value, whichever is larger,
+* sigma-phi: 0.006 rad or 2% of the exact value, whichever is larger.
+
+.. list-table:: Largest error of the model in the first four windows
+   :header-rows: 1
+
+   * - case
+     - S4
+     - sigma-phi (rad)
+   * - no noise, +1 Hz/s and -1 Hz/s Doppler rate
+     - 0.0000
+     - 0.0053
+   * - quiet (0.03 rad thermal phase noise), 0 and +-1 Hz/s
+     - 0.0002
+     - 0.0008
+   * - weak power (about 2^11.5 before scaling)
+     - 0.0001
+     - 0.0002
+   * - moderate scintillation (S4 0.3, sigma-phi 0.1 rad)
+     - 0.0002
+     - 0.0010
+   * - strong and severe scintillation (S4 0.8 to 1, sigma-phi 0.3 to 0.8 rad)
+     - 0.0003
+     - 0.0014
+
+The largest error is in the noiseless case, where the quantized loop has no
+noise to dither its rounding and takes longer than the first window to settle;
+from the second reported window on it reads 0.0010 rad. The phase error caused
+by a 1 Hz/s Doppler rate is therefore 0.0053 rad at most, a tenth of a quiet
+channel's 0.05 rad, and the exact structure itself gives 0.0001 rad.
+
+Pipeline
+--------
+
+The unit takes a record only while its sequencer is idle, so records of one
+channel never overlap. A record occupies 16 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - work
+   * - 0
+     - record taken, word 0 read in the three macros of its antenna
+   * - 1
+     - word 1 read
+   * - 2
+     - early half, start decision, scaled power, divider start, trend products
+   * - 3
+     - late half, level update, window decision
+   * - 5
+     - residual
+   * - 6
+     - block sum, squared residual and block-energy products
+   * - 7 to 12
+     - observer gains on two shared multipliers
+   * - 11
+     - intensity ratio ready, its square
+   * - 13
+     - phase energy add and exponent
+   * - 14
+     - phase mantissa shift, intensity energy add and exponent, word 0 written
+   * - 15
+     - intensity mantissa shift, word 1 written, window result handed to the
+       root engine
+
+Every product comes from one of two 20 x 18 multipliers, each two stages deep.
+The divider gives two quotient bits a cycle. The root engine computes the phase
+root and then the intensity root, about 60 cycles in all. A window end that
+finds the engine still busy holds the sequencer in step 15, so back-to-back
+window ends of different channels slow the record rate to one every 60 cycles
+or so. The worst burst is 52 channels that started together, whose window ends
+fall in one epoch: about 3,100 cycles against 150,000 in the field, while each
+partition's FIFO holds more than its 13 records of an epoch. In a test with
+1,000-cycle epochs such a burst backs up the links, so tests start channels at
+different times or accept the drops.
+
+After ``rst_n`` the unit writes zero to the 256 addresses of all twelve macros
+in 256 cycles, with ``busy`` high and ``obs_ready`` low.
+
+S4 packet
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 63:62
+     - type, 2'b10
+   * - 0
+     - 61:60
+     - antenna
+   * - 0
+     - 59:53
+     - channel
+   * - 0
+     - 52:37
+     - record count N
+   * - 1
+     - 63:48
+     - S4, unsigned, 2^-12, saturating at 65535
+   * - 1
+     - 47:32
+     - sigma-phi, unsigned, 2^-12 rad, saturating at 65535
+
+All other bits are zero.
+
+Gain solver
+-----------
+
+Every GAIN_INTERVAL epochs (at least 10) the solver starts a pass. Instead of a
+512-bit due map it uses the decimation stagger: a channel closes one record every
+10 epochs, so any 10 consecutive closing epochs of an antenna hold exactly one
+record of each of its channels. The first record of an antenna after the pass
+starts opens a window of 10 closing epochs, measured with the record's own
+epoch index modulo 64, and every record inside it is due. Records of one
+antenna arrive in closing order, and the window closes at the first record past
+it. The state is an armed flag, an open flag and a 6-bit reference per antenna.
+
+For a due record the bandwidth index is the loop specification's rule: a base
+of 0 to 5 from C/N0 (steps at 30, 34, 38, 42 and 46 dB-Hz), plus 1 when the
+magnitude of the phase rate reaches 1024 and plus 2 when it reaches 4096. The
+gain pair of that index in ``trk_loop_pkg::GAIN_TABLE`` is loaded into the
+one-pair register, two cycles after the record, and offered to the write bus.
+
+The solver never holds ``obs_ready`` low after reset. A due record that finds
+the pair register still waiting is skipped, and its channel keeps its gains
+until the next pass. Lost records are never due.
+
+Verification
+------------
+
+* ``tests/unit/s4/run.sh`` builds the unit with the macros' functional model
+  and compares it with ``trk_s4_model::s4_step`` over 20,000 records of twelve
+  channels (restarts, lost records, skipped records, phase jumps, power steps,
+  spikes and zero power, a window change in mid-run, random result stalls). It
+  checks the 192-bit state in the macros after every record, every S4 packet,
+  the reset sweep from random macro contents and the 16-cycle record spacing.
+* ``tests/unit/s4/run_gain.sh`` checks the gain solver's pairs against
+  ``trk_s4_model::gain_pair`` and that every channel gets exactly one pair per
+  pass while the write bus takes pairs at once.
+* ``tests/unit/s4/error_bound.py`` checks the bounds above.
+
+Synthesis and timing
+--------------------
+
+Synthesized alone at the slow corner (1.08 V, 125 C) against 6.52 ns with
+0.2 ns uncertainty, the S4 unit comes to 14,585 cells (1,511 registers) and
+the gain solver to 553, 15,138 in all. The longest logic path without wires
+is then 4.9 ns, in the second multiplier stage and the energy exponent. The
+energy add is split over two steps for that reason: alignment, add and
+exponent in one, the mantissa shift in the next. Synthesized against a 5 ns
+clock the unit reaches the 4.5 ns aim of logic per stage (4.52 ns, the energy
+exponent) at 15,620 cells. The macro read into the pin-channel registers takes
+5.1 ns, with no logic behind it.

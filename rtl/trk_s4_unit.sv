@@ -1,0 +1,608 @@
+// S4 and sigma-phi of every channel over its window, one record every 16 cycles.
+module trk_s4_unit
+  import trk_pkg::*;
+  import trk_s4_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         epoch,          // unused, the window counts records
+  input  logic [15:0]  s4_window,
+  input  logic         obs_valid,
+  output logic         obs_ready,
+  input  logic [1:0]   obs_antenna,
+  input  logic [127:0] obs_record,
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [127:0] result_data,
+  output logic         busy
+);
+
+  // SWEEP AND SEQUENCE
+  logic        sweeping;
+  logic [7:0]  sweep_addr;
+  logic        active;
+  logic [3:0]  step;
+  logic        accept;
+  logic        hold_last;
+  logic        finish;
+
+  // RECORD
+  logic [1:0]  antenna_q;
+  logic [6:0]  channel_q;
+  logic [31:0] power_q;
+  logic [17:0] phase_q;
+  logic        restart_q;
+  logic [1:0]  epoch_q;
+  logic [15:0] window_q;
+
+  // MACROS
+  logic [11:0] macro_enable;
+  logic        macro_write;
+  logic [7:0]  macro_addr;
+  logic [31:0] macro_din [3];
+  logic [31:0] macro_dout [12];
+  logic [31:0] read_q [12];
+  logic [95:0] half_read;
+  logic [1:0]  access_antenna;
+
+  // EARLY FIELDS
+  logic [4:0]  j_q;
+  logic [8:0]  blocks_q;
+  logic        settled_q;
+  logic [14:0] theta_q;
+  logic [19:0] omega_q;
+  logic [16:0] alpha_q;
+  logic [16:0] level_q;
+  logic [4:0]  scale_q;
+  logic [4:0]  psum_e_q;
+
+  // LATE FIELDS
+  logic [12:0] beta3_q;
+  logic [12:0] beta4_q;
+  logic [12:0] beta5_q;
+  logic [16:0] acc_q;
+  logic [16:0] psum_m_q;
+  logic [16:0] asum_m_q;
+  logic [4:0]  asum_e_q;
+
+  // DECISIONS
+  logic        empty;
+  logic        gap;
+  logic        start;
+  logic        start_q;
+  logic        capture_q;
+  logic        block_end_q;
+  logic        window_end_q;
+  logic        report_q;
+  logic [13:0] window_count;
+  logic [13:0] count_q;
+
+  // POWER
+  logic [31:0] shifted_power;
+  logic [14:0] scaled;
+  logic [14:0] scaled_q;
+  logic [21:0] high;
+  logic [17:0] level_sum;
+  logic [16:0] level_n_q;
+  logic [4:0]  scale_n_q;
+  logic [15:0] quotient;
+  logic [16:0] ratio;
+  logic [4:0]  start_scale;
+  logic [11:0] start_shifted;
+
+  // PHASE
+  logic [17:0] trend;
+  logic [17:0] residual_q;
+  logic [18:0] residual_wide;
+  logic [29:0] square_q;
+  logic [14:0] fine;
+  logic [12:0] coarse_round;
+  logic [11:0] coarse;
+  logic [16:0] acc_new;
+  logic [16:0] acc_new_q;
+  logic [33:0] term_q;
+  logic [19:0] partial;
+
+  // OBSERVER RESULTS
+  logic [14:0] theta_n_q;
+  logic [19:0] omega_n_q;
+  logic [16:0] alpha_n_q;
+  logic [12:0] beta3_n_q;
+  logic [12:0] beta4_n_q;
+  logic [12:0] beta5_n_q;
+
+  // ENERGIES
+  logic [33:0] phase_term;
+  logic [33:0] ratio_term;
+  logic [33:0] psum_total;
+  logic [4:0]  psum_shift;
+  logic        psum_saturated;
+  logic [4:0]  psum_e_sum;
+  logic [33:0] asum_total;
+  logic [4:0]  asum_shift;
+  logic        asum_saturated;
+  logic [4:0]  asum_e_sum;
+  logic [33:0] psum_total_q;
+  logic [4:0]  psum_shift_q;
+  logic        psum_saturated_q;
+  logic [16:0] psum_m_n_q;
+  logic [4:0]  psum_e_n_q;
+  logic [33:0] asum_total_q;
+  logic [4:0]  asum_shift_q;
+  logic        asum_saturated_q;
+  logic [16:0] asum_m_n;
+  logic [4:0]  asum_e_n_q;
+
+  // MULTIPLIERS
+  logic [19:0] mult1_a;
+  logic [17:0] mult1_b;
+  logic [37:0] product1;
+  logic [19:0] mult2_a;
+  logic [17:0] mult2_b;
+  logic [37:0] product2;
+
+  // WRITE DATA
+  logic [95:0] early_out;
+  logic [95:0] late_out;
+  logic        result_busy;
+
+  // RESET SWEEP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweeping) begin
+      sweep_addr <= sweep_addr + 8'd1;
+      if (sweep_addr == 8'hFF) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = sweeping;
+
+  // SEQUENCER
+  // A record is taken only while the sequencer is idle, so a record of one channel never meets
+  // the write-back of the same channel.
+  assign obs_ready = ~sweeping & ~active;
+  assign accept = obs_valid & obs_ready;
+  assign hold_last = (step == 4'd15) & report_q & result_busy;
+  assign finish = (step == 4'd15) & ~hold_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      step <= '0;
+    end else if (accept) begin
+      active <= 1'b1;
+      step <= 4'd1;
+    end else if (active) begin
+      if (finish) begin
+        active <= 1'b0;
+        step <= '0;
+      end else if (!hold_last) begin
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      antenna_q <= obs_antenna;
+      channel_q <= obs_record[OBS_CHAN_MSB:OBS_CHAN_LSB];
+      power_q <= obs_record[63:32];
+      phase_q <= obs_record[81:64];
+      restart_q <= obs_record[OBS_RESTART] | obs_record[OBS_LOST];
+      epoch_q <= obs_record[2:1];
+      window_q <= s4_window;
+    end
+  end
+
+  // MACRO ACCESS
+  // Word 0 is read in the accept cycle, word 1 a cycle later; word 0 is written in step 14 and
+  // word 1 in step 15.
+  assign access_antenna = accept ? obs_antenna : antenna_q;
+  assign macro_write = sweeping | (active & (step >= 4'd14));
+
+  always_comb begin
+    if (sweeping) begin
+      macro_addr = sweep_addr;
+    end else if (accept) begin
+      macro_addr = {obs_record[OBS_CHAN_MSB:OBS_CHAN_LSB], 1'b0};
+    end else begin
+      macro_addr = {channel_q, (step == 4'd1) | (step == 4'd15)};
+    end
+  end
+
+  for (genvar m = 0; m < 12; m++) begin : g_enable
+    assign macro_enable[m] = sweeping | ((accept | (active & ((step == 4'd1) | (step >= 4'd14))))
+                                         & (access_antenna == 2'(m / 3)));
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_din
+    always_comb begin
+      if (sweeping) begin
+        macro_din[r] = '0;
+      end else if (step == 4'd14) begin
+        macro_din[r] = early_out[32 * r +: 32];
+      end else begin
+        macro_din[r] = late_out[32 * r +: 32];
+      end
+    end
+  end
+
+  trk_sram_1p u_ram0 (.clk(clk), .men(macro_enable[0]), .wen(macro_write), .addr(macro_addr), .din(macro_din[0]), .dout(macro_dout[0]));
+  trk_sram_1p u_ram1 (.clk(clk), .men(macro_enable[1]), .wen(macro_write), .addr(macro_addr), .din(macro_din[1]), .dout(macro_dout[1]));
+  trk_sram_1p u_ram2 (.clk(clk), .men(macro_enable[2]), .wen(macro_write), .addr(macro_addr), .din(macro_din[2]), .dout(macro_dout[2]));
+  trk_sram_1p u_ram3 (.clk(clk), .men(macro_enable[3]), .wen(macro_write), .addr(macro_addr), .din(macro_din[0]), .dout(macro_dout[3]));
+  trk_sram_1p u_ram4 (.clk(clk), .men(macro_enable[4]), .wen(macro_write), .addr(macro_addr), .din(macro_din[1]), .dout(macro_dout[4]));
+  trk_sram_1p u_ram5 (.clk(clk), .men(macro_enable[5]), .wen(macro_write), .addr(macro_addr), .din(macro_din[2]), .dout(macro_dout[5]));
+  trk_sram_1p u_ram6 (.clk(clk), .men(macro_enable[6]), .wen(macro_write), .addr(macro_addr), .din(macro_din[0]), .dout(macro_dout[6]));
+  trk_sram_1p u_ram7 (.clk(clk), .men(macro_enable[7]), .wen(macro_write), .addr(macro_addr), .din(macro_din[1]), .dout(macro_dout[7]));
+  trk_sram_1p u_ram8 (.clk(clk), .men(macro_enable[8]), .wen(macro_write), .addr(macro_addr), .din(macro_din[2]), .dout(macro_dout[8]));
+  trk_sram_1p u_ram9 (.clk(clk), .men(macro_enable[9]), .wen(macro_write), .addr(macro_addr), .din(macro_din[0]), .dout(macro_dout[9]));
+  trk_sram_1p u_ram10 (.clk(clk), .men(macro_enable[10]), .wen(macro_write), .addr(macro_addr), .din(macro_din[1]), .dout(macro_dout[10]));
+  trk_sram_1p u_ram11 (.clk(clk), .men(macro_enable[11]), .wen(macro_write), .addr(macro_addr), .din(macro_din[2]), .dout(macro_dout[11]));
+
+  // The macros' output is late in the cycle, so it goes straight into a register.
+  for (genvar m = 0; m < 12; m++) begin : g_read
+    always_ff @(posedge clk) begin
+      read_q[m] <= macro_dout[m];
+    end
+  end
+
+  always_comb begin
+    case (antenna_q)
+      2'd0: half_read = {read_q[2], read_q[1], read_q[0]};
+      2'd1: half_read = {read_q[5], read_q[4], read_q[3]};
+      2'd2: half_read = {read_q[8], read_q[7], read_q[6]};
+      default: half_read = {read_q[11], read_q[10], read_q[9]};
+    endcase
+  end
+
+  // STEP 2, EARLY HALF AND DECISIONS
+  assign empty = (half_read[J_LSB +: J_W] == '0) & (half_read[BLOCKS_LSB +: BLOCKS_W] == '0)
+                 & ~half_read[SETTLED_BIT];
+  assign gap = ~empty & (epoch_q != half_read[EPOCH_LSB +: EPOCH_W] + 2'd1);
+  assign start = restart_q | empty | gap;
+
+  assign shifted_power = power_q >> half_read[SCALE_LSB +: SCALE_W];
+  assign scaled = (shifted_power[31:15] != '0) ? 15'h7FFF : shifted_power[14:0];
+
+  always_ff @(posedge clk) begin
+    if (active & (step == 4'd2)) begin
+      j_q <= half_read[J_LSB +: J_W];
+      blocks_q <= half_read[BLOCKS_LSB +: BLOCKS_W];
+      settled_q <= half_read[SETTLED_BIT];
+      theta_q <= half_read[THETA_LSB +: THETA_W];
+      omega_q <= half_read[OMEGA_LSB +: OMEGA_W];
+      alpha_q <= half_read[ALPHA_LSB +: ALPHA_W];
+      level_q <= half_read[LEVEL_LSB +: LEVEL_W];
+      scale_q <= half_read[SCALE_LSB +: SCALE_W];
+      psum_e_q <= half_read[PSUM_E_LSB +: SUM_E_W];
+      scaled_q <= scaled;
+      start_q <= start;
+      capture_q <= ~start & ~half_read[SETTLED_BIT] & (half_read[BLOCKS_LSB +: BLOCKS_W] == '0)
+                   & (half_read[J_LSB +: J_W] == 5'd1);
+      block_end_q <= ~start & (half_read[J_LSB +: J_W] == 5'(BLOCK - 1));
+    end
+  end
+
+  trk_s4_divider u_divider (
+    .clk(clk),
+    .start(active & (step == 4'd2)),
+    .scaled(scaled),
+    .divisor((half_read[LEVEL_LSB +: LEVEL_W] == '0) ? 17'd1 : half_read[LEVEL_LSB +: LEVEL_W]),
+    .quotient(quotient)
+  );
+
+  // STEP 3, LATE HALF, LEVEL AND WINDOW
+  assign high = {2'b00, scaled_q, 5'd0} - {5'd0, level_q};
+  assign level_sum = {1'b0, level_q} + 18'(($signed(high) + 22'sd128) >>> 8);
+  assign window_count = 14'(blocks_q + 9'd1) * 14'(BLOCK);
+
+  always_ff @(posedge clk) begin
+    if (active & (step == 4'd3)) begin
+      beta3_q <= half_read[BETA3_LSB +: BETA_W];
+      beta4_q <= half_read[BETA4_LSB +: BETA_W];
+      beta5_q <= half_read[BETA5_LSB +: BETA_W];
+      acc_q <= half_read[ACC_LSB +: ACC_W];
+      psum_m_q <= half_read[PSUM_M_LSB +: SUM_M_W];
+      asum_m_q <= half_read[ASUM_M_LSB +: SUM_M_W];
+      asum_e_q <= half_read[ASUM_E_LSB +: SUM_E_W];
+      count_q <= window_count;
+      window_end_q <= block_end_q & ((16'(window_count) >= window_q) | (blocks_q == 9'(MAX_BLOCKS - 1)));
+      report_q <= block_end_q & settled_q
+                  & ((16'(window_count) >= window_q) | (blocks_q == 9'(MAX_BLOCKS - 1)));
+      if (level_sum[17]) begin
+        if (scale_q != 5'd31) begin
+          level_n_q <= level_sum[17:1];
+          scale_n_q <= scale_q + 5'd1;
+        end else begin
+          level_n_q <= 17'h1FFFF;
+          scale_n_q <= scale_q;
+        end
+      end else if (!level_sum[16] && (scale_q != 5'd0)) begin
+        level_n_q <= {level_sum[15:0], 1'b0};
+        scale_n_q <= scale_q - 5'd1;
+      end else begin
+        level_n_q <= level_sum[16:0];
+        scale_n_q <= scale_q;
+      end
+    end
+  end
+
+  // MULTIPLIER SCHEDULE
+  // Operands are loaded at the end of a step and their product is read three steps later.
+  always_ff @(posedge clk) begin
+    case (step)
+      4'd2: begin
+        mult1_a <= half_read[OMEGA_LSB +: OMEGA_W];
+        mult1_b <= 18'(half_read[J_LSB +: J_W]);
+        mult2_a <= 20'(signed'(half_read[ALPHA_LSB +: ALPHA_W]));
+        mult2_b <= 18'(pairs(half_read[J_LSB +: J_W]));
+      end
+      4'd6: begin
+        mult1_a <= 20'(signed'(acc_new));
+        mult1_b <= 18'(BLOCK_ENERGY);
+        mult2_a <= capture_q ? 20'd0 : 20'(signed'(fine));
+        mult2_b <= capture_q ? 18'd0 : 18'(signed'(fine));
+      end
+      4'd7: begin
+        mult1_a <= 20'(signed'(acc_new_q));
+        mult1_b <= 18'(GAIN_THETA);
+        mult2_a <= 20'(signed'(acc_new_q));
+        mult2_b <= 18'(GAIN_OMEGA);
+      end
+      4'd8: begin
+        mult1_a <= 20'(signed'(acc_new_q));
+        mult1_b <= 18'(GAIN_ALPHA);
+        mult2_a <= 20'(signed'(acc_new_q));
+        mult2_b <= 18'(GAIN_BETA3);
+      end
+      4'd9: begin
+        mult1_a <= partial;
+        mult1_b <= 18'(signed'(acc_new_q));
+        mult2_a <= 20'(signed'(acc_new_q));
+        mult2_b <= 18'(GAIN_BETA5);
+      end
+      4'd10: begin
+        mult1_a <= 20'(signed'(acc_new_q));
+        mult1_b <= 18'(GAIN_BETA4);
+      end
+      4'd11: begin
+        mult2_a <= 20'(signed'(ratio));
+        mult2_b <= 18'(signed'(ratio));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  trk_s4_multiplier u_mult1 (.clk(clk), .a(mult1_a), .b(mult1_b), .product(product1));
+  trk_s4_multiplier u_mult2 (.clk(clk), .a(mult2_a), .b(mult2_b), .product(product2));
+
+  // STEP 5, PHASE RESIDUAL
+  assign trend = {theta_q, 3'd0} + 18'((product1[19:0] + 20'd2) >> 2)
+                 + 18'(($signed(product2[27:0]) + 28'sd1024) >>> 11);
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd5) begin
+      residual_q <= phase_q - trend;
+    end
+  end
+
+  // STEP 6, BLOCK SUM
+  assign residual_wide = {residual_q[17], residual_q};
+  assign fine = 15'(($signed(residual_wide) + 19'sd8) >>> 4);
+  assign coarse_round = 13'(($signed(residual_wide) + 19'sd16) >>> 5);
+
+  always_comb begin
+    if ($signed(coarse_round) > 13'sd2047) begin
+      coarse = 12'h7FF;
+    end else if ($signed(coarse_round) < -13'sd2048) begin
+      coarse = 12'h800;
+    end else begin
+      coarse = coarse_round[11:0];
+    end
+  end
+
+  assign acc_new = capture_q ? acc_q : acc_q + 17'(signed'(coarse));
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd6) begin
+      acc_new_q <= acc_new;
+    end
+  end
+
+  // STEP 9, ENERGY SHARE
+  assign partial = 20'(($signed(product1[29:0]) + 30'sd256) >>> 9);
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd6) begin
+      omega_n_q <= capture_q ? {residual_q, 2'd0} : omega_q;
+    end else if ((step == 4'd10) && block_end_q) begin
+      omega_n_q <= omega_q + 20'(($signed(23'(signed'(alpha_q)) * 23'sd25) + 23'sd256) >>> 9)
+                   + 20'(($signed(product2[33:0]) + 34'sd32768) >>> 16);
+    end
+  end
+
+  // STEP 10 AND 11, PHASE, FREQUENCY, ALPHA AND BETA3
+  // The Butterworth terms 25 omega and 300 alpha of the block transition are fixed shifts and adds.
+  logic [19:0] omega_advance;
+  logic [30:0] alpha_advance;
+  logic signed [14:0] beta3_sum;
+  logic signed [18:0] alpha_sum;
+  logic signed [14:0] beta5_sum;
+  logic signed [14:0] beta4_sum;
+
+  assign omega_advance = 20'(omega_q * 20'd25);
+  assign alpha_advance = 31'(signed'(alpha_q)) * 31'sd300;
+  assign beta3_sum = 15'(signed'(beta3_q)) + 15'(($signed(14'(signed'(beta4_q))) + 14'sd4) >>> 3)
+                     + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
+
+  always_ff @(posedge clk) begin
+    if ((step == 4'd10) && block_end_q) begin
+      theta_n_q <= theta_q + 15'((omega_advance + 20'd16) >> 5)
+                   + 15'(($signed(alpha_advance) + 31'sd8192) >>> 14)
+                   + 15'(($signed(product1[33:0]) + 34'sd32768) >>> 16);
+    end
+    if ((step == 4'd11) && block_end_q) begin
+      beta3_n_q <= saturate13(beta3_sum);
+    end
+  end
+
+  // STEP 11 AND 12, ALPHA AND BETA5
+  assign alpha_sum = 19'(signed'(alpha_q)) + 19'(signed'(beta3_q))
+                     + 19'(($signed(product1[35:0]) + 36'sd32768) >>> 16);
+  assign beta5_sum = 15'(signed'(beta5_q)) + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
+
+  always_ff @(posedge clk) begin
+    if ((step == 4'd11) && block_end_q) begin
+      if (alpha_sum > 19'sd65535) begin
+        alpha_n_q <= 17'h0FFFF;
+      end else if (alpha_sum < -19'sd65536) begin
+        alpha_n_q <= 17'h10000;
+      end else begin
+        alpha_n_q <= alpha_sum[16:0];
+      end
+    end
+    if ((step == 4'd12) && block_end_q) begin
+      beta5_n_q <= saturate13(beta5_sum);
+    end
+  end
+
+  // STEP 12 TO 14, PHASE ENERGY
+  always_ff @(posedge clk) begin
+    if (step == 4'd9) begin
+      square_q <= product2[29:0];
+    end
+    if (step == 4'd12) begin
+      term_q <= 34'(square_q) - ((block_end_q) ? 34'(($signed(product1[37:0]) + 38'sd64) >>> 7) : 34'd0);
+    end
+  end
+
+  assign phase_term = term_q;
+
+  trk_s4_energy u_phase_energy (
+    .mantissa(psum_m_q),
+    .exponent(psum_e_q),
+    .term(phase_term),
+    .total(psum_total),
+    .shift(psum_shift),
+    .saturated(psum_saturated),
+    .exponent_out(psum_e_sum)
+  );
+
+  // STEP 13 TO 15, BETA4 AND INTENSITY ENERGY
+  assign ratio = {1'b0, quotient} - 17'd4096;
+  assign beta4_sum = 15'(signed'(beta4_q)) + 15'(($signed(14'(signed'(beta5_q))) + 14'sd16) >>> 5)
+                     + 15'(($signed(product1[36:0]) + 37'sd524288) >>> 20);
+  assign ratio_term = product2[33:0];
+
+  trk_s4_energy u_ratio_energy (
+    .mantissa(asum_m_q),
+    .exponent(asum_e_q),
+    .term(ratio_term),
+    .total(asum_total),
+    .shift(asum_shift),
+    .saturated(asum_saturated),
+    .exponent_out(asum_e_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd13) begin
+      psum_total_q <= psum_total;
+      psum_shift_q <= psum_shift;
+      psum_saturated_q <= psum_saturated;
+      psum_e_n_q <= psum_e_sum;
+    end
+    if (step == 4'd14) begin
+      psum_m_n_q <= psum_saturated_q ? 17'h1FFFF : 17'(psum_total_q >> psum_shift_q);
+    end
+    if ((step == 4'd13) && block_end_q) begin
+      beta4_n_q <= saturate13(beta4_sum);
+    end
+    if (step == 4'd14) begin
+      asum_total_q <= asum_total;
+      asum_shift_q <= asum_shift;
+      asum_saturated_q <= asum_saturated;
+      asum_e_n_q <= asum_e_sum;
+    end
+  end
+
+  function automatic logic [12:0] saturate13(input logic signed [14:0] value);
+    if (value > 15'sd4095) begin
+      return 13'h0FFF;
+    end
+    if (value < -15'sd4096) begin
+      return 13'h1000;
+    end
+    return value[12:0];
+  endfunction
+
+  // The intensity mantissa takes its final shift in step 15, on its way to the macros and the root engine.
+  assign asum_m_n = asum_saturated_q ? 17'h1FFFF : 17'(asum_total_q >> asum_shift_q);
+
+  // WRITE-BACK
+  always_comb begin
+    early_out = '0;
+    late_out = '0;
+    if (start_q) begin
+      early_out[J_LSB +: J_W] = 5'd1;
+      early_out[EPOCH_LSB +: EPOCH_W] = epoch_q;
+      early_out[THETA_LSB +: THETA_W] = phase_q[17:3];
+      early_out[LEVEL_LSB +: LEVEL_W] = {start_shifted, 5'd0};
+      early_out[SCALE_LSB +: SCALE_W] = start_scale;
+    end else begin
+      early_out[J_LSB +: J_W] = block_end_q ? 5'd0 : j_q + 5'd1;
+      early_out[BLOCKS_LSB +: BLOCKS_W] = (!block_end_q) ? blocks_q : (window_end_q ? 9'd0 : blocks_q + 9'd1);
+      early_out[SETTLED_BIT] = settled_q | window_end_q;
+      early_out[EPOCH_LSB +: EPOCH_W] = epoch_q;
+      early_out[THETA_LSB +: THETA_W] = block_end_q ? theta_n_q : theta_q;
+      early_out[OMEGA_LSB +: OMEGA_W] = (block_end_q | capture_q) ? omega_n_q : omega_q;
+      early_out[ALPHA_LSB +: ALPHA_W] = block_end_q ? alpha_n_q : alpha_q;
+      early_out[LEVEL_LSB +: LEVEL_W] = level_n_q;
+      early_out[SCALE_LSB +: SCALE_W] = scale_n_q;
+      early_out[PSUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : psum_e_n_q;
+      late_out[BETA3_LSB +: BETA_W] = block_end_q ? beta3_n_q : beta3_q;
+      late_out[BETA4_LSB +: BETA_W] = block_end_q ? beta4_n_q : beta4_q;
+      late_out[BETA5_LSB +: BETA_W] = block_end_q ? beta5_n_q : beta5_q;
+      late_out[ACC_LSB +: ACC_W] = block_end_q ? 17'd0 : acc_new_q;
+      late_out[PSUM_M_LSB +: SUM_M_W] = window_end_q ? 17'd0 : psum_m_n_q;
+      late_out[ASUM_M_LSB +: SUM_M_W] = window_end_q ? 17'd0 : asum_m_n;
+      late_out[ASUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : asum_e_n_q;
+    end
+  end
+
+  // START VALUES
+  always_comb begin
+    start_scale = 5'd0;
+    for (int k = 12; k < 32; k++) begin
+      if (power_q[k]) begin
+        start_scale = 5'(k - 11);
+      end
+    end
+  end
+
+  assign start_shifted = 12'(power_q >> start_scale);
+
+  // WINDOW RESULT
+  trk_s4_result u_result (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load((step == 4'd15) & active & report_q & ~result_busy),
+    .antenna(antenna_q),
+    .channel(channel_q),
+    .count(count_q),
+    .phase_mantissa(psum_m_n_q),
+    .phase_exponent(psum_e_n_q),
+    .ratio_mantissa(asum_m_n),
+    .ratio_exponent(asum_e_n_q),
+    .busy(result_busy),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data)
+  );
+
+endmodule
