@@ -158,8 +158,8 @@ Write loader
 ------------
 
 A beat on the write bus is taken when ``wr_valid`` and ``wr_ready`` are both
-high. ``wr_ready`` is the AND of a flop and ``not hold``, so it is low in every
-cycle of ``hold``. The flop is low during the sweep, while the gain pair
+high. ``wr_ready`` is the AND of a flop and ``not hold`` registered once, so it
+falls in the cycle after ``hold`` rises. The flop is low during the sweep, while the gain pair
 register is full and while a start value waits.
 
 - Macro 3. Word 0 opens the pair register for its channel, and word 1 of the
@@ -194,8 +194,8 @@ partition's 8-bit sequence count in beat 0 bits [24:17] and the low half of
 beat 3 forced to zero. The count advances for every record, also for one that
 is dropped because 8 records are already held. A record stays counted until
 its beat 3 has been loaded into the output register. ``obs_data`` is a flop,
-and ``obs_valid`` is a flop ANDed with ``not hold``, so no beat is offered in
-any cycle of ``hold``. Beats leave in order 0 to 3, and a beat taken in one
+and ``obs_valid`` is a flop ANDed with ``not hold`` registered once, so no
+beat is offered from the cycle after ``hold`` rises. Beats leave in order 0 to 3, and a beat taken in one
 cycle is replaced by the next in the following cycle.
 
 Where requests meet
@@ -228,7 +228,9 @@ Where requests meet
    * - a record against a full FIFO
      - It is dropped, its sequence count is used, and the engines never wait.
    * - ``hold``
-     - ``obs_valid`` and ``wr_ready`` are low in every cycle of ``hold``.
+     - ``obs_valid`` and ``wr_ready`` are low from the cycle after ``hold``
+       rises until the cycle after it falls, because ``hold`` is registered
+       first and no path runs from port to port.
        ``dump_ready`` is a flop, so it falls in the cycle after ``hold``
        rises and can rise again in the cycle after ``hold`` falls.
 

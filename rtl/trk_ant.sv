@@ -83,6 +83,7 @@ module trk_ant #(
   logic [31:0]        gain_din;
   logic               load_go;
   logic               load_pending;
+  logic               hold_link;           // hold, registered for the link
   logic [1:0]         load_macro;
   logic [7:0]         load_addr;
   logic [31:0]        load_din;
@@ -94,6 +95,18 @@ module trk_ant #(
     .scan_mode(scan_mode),
     .rst_n_out(rst_sync_n)
   );
+
+  // HOLD
+  // The link's hold is registered before it gates obs_valid and wr_ready, so no path runs from port to port.
+  // A beat can still pass in the first cycle of hold, which is harmless because the sequencer moves no
+  // clock until several cycles later.
+  always_ff @(posedge tclk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      hold_link <= 1'b0;
+    end else begin
+      hold_link <= hold;
+    end
+  end
 
   // EPOCH
   trk_epoch u_epoch (
@@ -281,7 +294,7 @@ module trk_ant #(
     .wr_ready(wr_ready),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
-    .hold(hold),
+    .hold(hold_link),
     .sweep(sweep),
     .busy(busy),
     .pass_active(pass_active),
@@ -305,7 +318,7 @@ module trk_ant #(
     .rst_n(rst_sync_n),
     .push(rec_push),
     .push_record(rec_record),
-    .hold(hold),
+    .hold(hold_link),
     .obs_valid(obs_valid),
     .obs_ready(obs_ready),
     .obs_data(obs_data)

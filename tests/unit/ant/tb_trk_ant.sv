@@ -243,7 +243,7 @@ module tb_trk_ant;
 
   always @(posedge tclk) begin
     if (scan_out != 4'd0) fail("scan_out not low");
-    if (hold && (obs_valid || wr_ready)) fail("obs_valid or wr_ready high during hold");
+    if (hold && hold_seen && (obs_valid || wr_ready)) fail("obs_valid or wr_ready high in a later cycle of hold");
     if (hold && hold_seen && dump_ready) fail("dump_ready high in a later cycle of hold");
     hold_seen <= hold;
     if ((in_reset || u_dut.sweep) && (dump_ready || wr_ready || obs_valid || nco_valid)) begin
