@@ -1,0 +1,947 @@
+`timescale 1ns / 1ps
+
+module trk_bank_tb;
+  import trk_tb_pkg::*;
+
+  // CLOCKS
+  // CLKH takes +period_ns; the other three run at their own periods.
+  real clkh_period;
+  real clks_period;
+  real hclk_period;
+  real sclk_period;
+  logic clkh;
+  logic clks;
+  logic hclk;
+  logic sclk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clkh_period))
+      clkh_period = 6.5167;
+    clks_period = 16.2919;
+    hclk_period = 20.0;
+    sclk_period = 40.0;
+  end
+
+  initial begin
+    clkh = 0;
+    #0.7;
+    forever #(clkh_period / 2.0) clkh = ~clkh;
+  end
+
+  initial begin
+    clks = 0;
+    #2.3;
+    forever #(clks_period / 2.0) clks = ~clks;
+  end
+
+  initial begin
+    hclk = 0;
+    #1.1;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    sclk = 0;
+    #3.9;
+    forever #(sclk_period / 2.0) sclk = ~sclk;
+  end
+
+  // DUT PORTS
+  logic        rst_n;
+  logic        hresetn;
+  logic        tick [ANTENNAS];
+  logic        dump_valid [ANTENNAS];
+  logic        dump_ready [ANTENNAS];
+  logic [6:0]  dump_chan [ANTENNAS];
+  dump_t       dump [ANTENNAS];
+  logic        nco_valid [ANTENNAS];
+  logic [6:0]  nco_chan [ANTENNAS];
+  logic [31:0] nco_carr [ANTENNAS];
+  logic [31:0] nco_code [ANTENNAS];
+  logic        rec_valid;
+  logic        rec_ready;
+  logic        rec_last;
+  logic [63:0] rec_data;
+  logic        rate_req;
+  logic        rate_sel;
+  logic        rate_ack_cor;
+  logic        rate_ack_fmt;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic        hready;
+  logic [31:0] hwdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic [19:0] scan_out;
+  logic        cor_clk;
+  logic        fmt_clk;
+
+  // The bank is the only slave, so hready is its own hreadyout.
+  assign hready = hreadyout;
+
+  trk_bank dut (
+    .a0_tick(tick[0]), .a0_dump_valid(dump_valid[0]), .a0_dump_ready(dump_ready[0]), .a0_dump_chan(dump_chan[0]),
+    .a0_dump_pi(dump[0].pi), .a0_dump_pq(dump[0].pq), .a0_dump_ei(dump[0].ei), .a0_dump_eq(dump[0].eq),
+    .a0_dump_li(dump[0].li), .a0_dump_lq(dump[0].lq), .a0_nco_valid(nco_valid[0]), .a0_nco_chan(nco_chan[0]),
+    .a0_nco_carr(nco_carr[0]), .a0_nco_code(nco_code[0]),
+    .a1_tick(tick[1]), .a1_dump_valid(dump_valid[1]), .a1_dump_ready(dump_ready[1]), .a1_dump_chan(dump_chan[1]),
+    .a1_dump_pi(dump[1].pi), .a1_dump_pq(dump[1].pq), .a1_dump_ei(dump[1].ei), .a1_dump_eq(dump[1].eq),
+    .a1_dump_li(dump[1].li), .a1_dump_lq(dump[1].lq), .a1_nco_valid(nco_valid[1]), .a1_nco_chan(nco_chan[1]),
+    .a1_nco_carr(nco_carr[1]), .a1_nco_code(nco_code[1]),
+    .a2_tick(tick[2]), .a2_dump_valid(dump_valid[2]), .a2_dump_ready(dump_ready[2]), .a2_dump_chan(dump_chan[2]),
+    .a2_dump_pi(dump[2].pi), .a2_dump_pq(dump[2].pq), .a2_dump_ei(dump[2].ei), .a2_dump_eq(dump[2].eq),
+    .a2_dump_li(dump[2].li), .a2_dump_lq(dump[2].lq), .a2_nco_valid(nco_valid[2]), .a2_nco_chan(nco_chan[2]),
+    .a2_nco_carr(nco_carr[2]), .a2_nco_code(nco_code[2]),
+    .a3_tick(tick[3]), .a3_dump_valid(dump_valid[3]), .a3_dump_ready(dump_ready[3]), .a3_dump_chan(dump_chan[3]),
+    .a3_dump_pi(dump[3].pi), .a3_dump_pq(dump[3].pq), .a3_dump_ei(dump[3].ei), .a3_dump_eq(dump[3].eq),
+    .a3_dump_li(dump[3].li), .a3_dump_lq(dump[3].lq), .a3_nco_valid(nco_valid[3]), .a3_nco_chan(nco_chan[3]),
+    .a3_nco_carr(nco_carr[3]), .a3_nco_code(nco_code[3]),
+    .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_last(rec_last), .rec_data(rec_data),
+    .clkh(clkh), .clks(clks), .sclk(sclk), .hclk(hclk), .rst_n(rst_n), .hresetn(hresetn),
+    .rate_req(rate_req), .rate_sel(rate_sel), .rate_ack_cor(rate_ack_cor), .rate_ack_fmt(rate_ack_fmt),
+    .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite), .hsize(hsize), .hburst(hburst),
+    .hprot(hprot), .hmastlock(hmastlock), .hready(hready), .hwdata(hwdata),
+    .hreadyout(hreadyout), .hresp(hresp), .hrdata(hrdata),
+    .scan_mode(1'b0), .scan_en(1'b0), .scan_in(20'd0), .scan_out(scan_out)
+  );
+
+  // NEIGHBOURS
+  trk_tb_correlator u_cor (
+    .clkh(clkh), .clks(clks), .cor_clk(cor_clk), .tick(tick), .dump_valid(dump_valid), .dump_ready(dump_ready),
+    .dump_chan(dump_chan), .dump(dump), .nco_valid(nco_valid), .nco_chan(nco_chan), .nco_carr(nco_carr),
+    .nco_code(nco_code), .rate_req(rate_req), .rate_sel(rate_sel), .rate_ack_cor(rate_ack_cor)
+  );
+
+  trk_tb_formatter u_fmt (
+    .clkh(clkh), .clks(clks), .fmt_clk(fmt_clk), .rst_n(rst_n), .rec_valid(rec_valid), .rec_ready(rec_ready),
+    .rec_last(rec_last), .rec_data(rec_data), .rate_req(rate_req), .rate_sel(rate_sel), .rate_ack_fmt(rate_ack_fmt)
+  );
+
+  trk_tb_ahb_master u_ahb (
+    .hclk(hclk), .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite), .hsize(hsize), .hburst(hburst),
+    .hprot(hprot), .hmastlock(hmastlock), .hwdata(hwdata), .hreadyout(hreadyout), .hresp(hresp), .hrdata(hrdata)
+  );
+
+  trk_tb_scoreboard u_sb (
+    .cor_clk(cor_clk), .fmt_clk(fmt_clk), .rst_n(rst_n), .tick(tick), .dump_valid(dump_valid),
+    .dump_ready(dump_ready), .dump_chan(dump_chan), .dump(dump), .nco_valid(nco_valid), .nco_chan(nco_chan),
+    .nco_carr(nco_carr), .nco_code(nco_code), .rec_valid(rec_valid), .rec_ready(rec_ready),
+    .rec_last(rec_last), .rec_data(rec_data)
+  );
+
+  // RUN CONTROL
+  string test;
+  int seed;
+  real watchdog_us;
+  int bench_errors;
+  trk_tb_random plan;
+
+  task automatic fail(string text);
+    bench_errors++;
+    $display("BENCH ERROR %s", text);
+  endtask
+
+  initial begin
+    rst_n = 0;
+    hresetn = 0;
+    bench_errors = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    watchdog_us = 5000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    plan = new(64'(seed) * 64'd7919 + 64'd17);
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    $display("BENCH ERROR watchdog: test %s did not finish in %0.0f us", test, watchdog_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // RESETS
+  task automatic reset_both(real low_ns);
+    rst_n = 0;
+    hresetn = 0;
+    #(low_ns);
+    hresetn = 1;
+    rst_n = 1;
+  endtask
+
+  // Waits for the sweep to end, seen as dump_ready on every antenna.
+  task automatic wait_ready(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!(dump_ready[0] === 1'b1 && dump_ready[1] === 1'b1 && dump_ready[2] === 1'b1 && dump_ready[3] === 1'b1)) begin
+      @(negedge cor_clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("dump_ready not high %0d cycles after reset", limit_cycles));
+        return;
+      end
+    end
+    $display("note: ready %0d cycles after the reset release", waited);
+  endtask
+
+  // HOST
+  task automatic wait_write_idle();
+    logic [31:0] status;
+    do
+      u_ahb.read(REG_WR_STATUS, status);
+    while (status[0] === 1'b1);
+  endtask
+
+  // Start values of a locked channel, from its simulated signal.
+  function automatic logic [191:0] start_words(int a, int c);
+    logic [191:0] words;
+    trk_tb_signal s;
+    s = u_cor.signal[a][c];
+    words = '0;
+    words[31:17] = 15'(longint'(s.doppler_rate / RATE_UNIT));
+    words[63:32] = 32'd0;
+    words[95:64] = trk_tb_signal::carrier_word(s.doppler);
+    words[152] = 1'b1;
+    words[156:155] = 2'(s.band);
+    return words;
+  endfunction
+
+  // A state write that waits in the write bus holds back the solver's pairs,
+  // which may then skip a due record.
+  task automatic host_write_state(int a, int c, logic [191:0] words);
+    u_sb.host_writing = 1;
+    for (int m = 0; m < 3; m++) begin
+      wait_write_idle();
+      u_ahb.write(REG_WR_ADDR, {20'd0, 2'(a), 2'(m), 7'(c), 1'b0});
+      u_ahb.write(REG_WR_DATA, words[64 * m +: 32]);
+      u_ahb.write(REG_WR_DATA, words[64 * m + 32 +: 32]);
+    end
+    wait_write_idle();
+    u_sb.host_writing = 0;
+  endtask
+
+  // Configures the channel's signal, writes its start values and tells the
+  // scoreboard, which applies them from the channel's next pass.
+  task automatic start_channel(int a, int c, real dbhz, real hz, real hz_per_s);
+    logic [191:0] words;
+    u_cor.signal[a][c].start(u_cor.rng, u_cor.band_of(c), dbhz, hz, hz_per_s, u_cor.epoch_number);
+    words = start_words(a, c);
+    host_write_state(a, c, words);
+    u_sb.start_channel(a, c, words);
+  endtask
+
+  task automatic start_random(int a, int c);
+    start_channel(a, c, 40.0 + 12.0 * plan.uniform(), 8000.0 * (plan.uniform() - 0.5), 0.6 * (plan.uniform() - 0.5));
+  endtask
+
+  task automatic configure(int window, int interval);
+    u_ahb.write(REG_S4_WINDOW, 32'(window));
+    u_ahb.write(REG_GAIN_INTERVAL, 32'(interval));
+    u_sb.s4_window = 16'(window);
+    u_sb.gain_interval = interval;
+  endtask
+
+  // Waits until every dump has its NCO words and the stream has gone quiet.
+  task automatic drain(int quiet_cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      @(negedge fmt_clk);
+      if (rec_valid === 1'b1 || u_sb.outstanding_nco() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+  endtask
+
+  // VERDICT
+  task automatic finish_run();
+    int total;
+    u_cor.lock_report();
+    total = bench_errors + u_sb.errors + u_ahb.errors + u_fmt.errors + u_cor.late_ticks;
+    $display("note: %0d dumps accepted, %0d dropped as repeats, %0d NCO words, %0d records and %0d S4 packets checked",
+             u_sb.dumps_accepted, u_sb.dumps_dropped, u_sb.nco_words, u_sb.records_checked, u_sb.s4_checked);
+    $display("note: gain pairs taken %0d in the later pass, %0d in the earlier, %0d undecided by the NCO words, %0d skipped",
+             u_sb.gain_changes_old, u_sb.gain_changes_new, u_sb.gain_ambiguous, u_sb.gain_skips);
+    $display("note: %0d records missing, %0d S4 packets missing, %0d slips, %0d restarts",
+             u_sb.records_missing, u_sb.s4_missing, u_sb.slips_seen, u_sb.restarts_seen);
+    $display("note: %0d rate changes, a stream beat offered in %0d of their cycles", rate_changes, u_fmt.held_cycles);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // PORT RULES
+  // While a change runs, hold keeps every dump and stream beat still; a
+  // change starts only after the epoch pass; each reset holds its ports.
+  bit     forbid_rate_req;
+  int     rate_changes;
+  logic   req_before;
+  longint req_cycle;
+
+  initial begin
+    forbid_rate_req = 0;
+    rate_changes = 0;
+    req_before = 0;
+  end
+
+  always @(negedge cor_clk) begin
+    if (rate_req === 1'b1 && req_before !== 1'b1 && rst_n === 1'b1) begin
+      rate_changes++;
+      req_cycle = u_cor.epoch_cycle();
+      $display("note: rate_req rose for rate %0d at cycle %0d of epoch %0d", rate_sel, req_cycle, u_cor.epoch_number);
+      if (forbid_rate_req)
+        fail("rate_req rose for a request that a reset had cleared");
+      if (u_cor.tick_sent < 0 || req_cycle <= 560)
+        fail($sformatf("rate_req rose %0d cycles after the tick, inside the epoch pass", req_cycle));
+      for (int a = 0; a < ANTENNAS; a++)
+        if (u_cor.queue[a].size() != 0)
+          fail($sformatf("rate_req rose with %0d dumps of antenna %0d still to come", u_cor.queue[a].size(), a));
+    end
+    if (rate_req === 1'b1 && req_before === 1'b1)
+      for (int a = 0; a < ANTENNAS; a++)
+        if (dump_ready[a] === 1'b1)
+          fail($sformatf("antenna %0d dump_ready high during a rate change", a));
+    req_before = rate_req;
+  end
+
+  logic stream_valid_before;
+  always @(negedge fmt_clk) begin
+    if (rate_req === 1'b1 && rec_valid === 1'b1 && stream_valid_before !== 1'b1)
+      fail("a stream beat was newly offered during a rate change");
+    stream_valid_before = rec_valid;
+  end
+
+  always @(negedge hclk) begin
+    if (hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail("AHB outputs not idle while hresetn is asserted");
+    if (rst_n === 1'b0 && rate_req !== 1'b0)
+      fail("rate_req not low while rst_n is asserted");
+  end
+
+  // HELPERS
+  task automatic bring_up(int window, int interval);
+    reset_both(100.0);
+    wait_ready(2000);
+    configure(window, interval);
+  endtask
+
+  task automatic start_block(int first, int count, real low_dbhz, real high_dbhz);
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = first; c < first + count; c++)
+        start_channel(a, c, low_dbhz + (high_dbhz - low_dbhz) * plan.uniform(), 8000.0 * (plan.uniform() - 0.5),
+                      0.6 * (plan.uniform() - 0.5));
+  endtask
+
+  // Returns at the given cycle of the epoch that the next tick opens.
+  task automatic next_epoch_at(longint offset);
+    int number;
+    number = u_cor.epoch_number;
+    wait (u_cor.epoch_number != number);
+    u_cor.wait_epoch_cycle(offset);
+  endtask
+
+  task automatic request_rate(bit survey);
+    u_ahb.write(REG_RATE_CMD, {30'd0, survey, 1'b1});
+  endtask
+
+  // Polls RATE_STATUS until the change has ended on the expected source.
+  task automatic expect_rate(bit survey, int polls);
+    logic [31:0] status;
+    for (int n = 0; n < polls; n++) begin
+      u_ahb.read(REG_RATE_STATUS, status);
+      if (status[3:0] == (survey ? 4'b0010 : 4'b0001))
+        return;
+    end
+    fail($sformatf("RATE_STATUS 0x%h, expected the bank settled on %s", status, survey ? "CLKS" : "CLKH"));
+  endtask
+
+  // Keeps ticking until the change requested for survey has run.
+  task automatic run_until_rate(bit survey, int max_epochs);
+    logic [31:0] status;
+    for (int n = 0; n < max_epochs; n++) begin
+      u_cor.run_epochs(1);
+      u_cor.finish_epoch();
+      u_ahb.read(REG_RATE_STATUS, status);
+      if (status[3:0] == (survey ? 4'b0010 : 4'b0001) && u_cor.survey == survey && !u_cor.changing)
+        return;
+    end
+    fail($sformatf("rate change to %s did not complete in %0d epochs", survey ? "survey" : "high-rate", max_epochs));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value);
+    u_ahb.expect_read(address, value, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic check_drops();
+    logic [31:0] drops;
+    logic [31:0] gaps;
+    u_ahb.read(REG_DROPS, drops);
+    u_ahb.read(REG_SEQ_GAPS, gaps);
+    u_sb.flush_expectations();
+    $display("note: DROPS %0d, SEQ_GAPS %0d, packets missing on the stream %0d", drops, gaps,
+             u_sb.records_missing + u_sb.s4_missing);
+    if (gaps != 0)
+      fail($sformatf("SEQ_GAPS %0d: records were lost inside the bank", gaps));
+    if (drops != 32'(u_sb.records_missing + u_sb.s4_missing))
+      fail($sformatf("DROPS %0d against %0d packets missing on the stream", drops, u_sb.records_missing + u_sb.s4_missing));
+    u_sb.records_missing = 0;
+    u_sb.s4_missing = 0;
+  endtask
+
+  // The stream is quiet and nothing more is expected on it.
+  task automatic expect_stream_complete();
+    drain(300);
+    if (u_sb.leftover_records() != 0)
+      fail($sformatf("%0d records or S4 packets never reached the stream", u_sb.leftover_records()));
+  endtask
+
+  // TESTS
+  // All four antennas at full rate, every channel started, every
+  // decimation phase closed at least twice.
+  task automatic test_workload();
+    bring_up(25, 10);
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++)
+        start_random(a, c);
+    u_cor.run_epochs(25);
+    drain(200);
+    expect_stream_complete();
+    check_drops();
+    $display("FIGURE nco_return_cycles %0d", u_sb.max_return);
+    $display("FIGURE nco_latency_cycles %0d", u_sb.max_latency);
+  endtask
+
+  // Survey from the first epoch after the sweep, L1 only, a paused
+  // correlator with a request in its epoch, then back to high rate with
+  // the skipped channels resuming.
+  task automatic test_survey();
+    int restarts_before;
+    bring_up(6000, 20);
+    start_block(0, 16, 44.0, 52.0);
+    request_rate(1);
+    u_cor.track_survey(1);
+    run_until_rate(1, 3);
+    u_cor.run_epochs(6);
+    u_cor.finish_epoch();
+
+    // paused correlator: busy must wait for the late dumps
+    u_sb.check_return = 0;
+    u_cor.pause_at = 20;
+    u_cor.pause_cycles = 460;
+    fork
+      u_cor.run_epochs(1);
+      begin
+        next_epoch_at(300);
+        request_rate(1);
+      end
+    join
+    u_cor.pause_at = -1;
+    u_cor.wait_epoch_cycle(950);
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+    u_sb.check_return = 1;
+    expect_rate(1, 4);
+
+    // back to high rate, skipped channels resume
+    restarts_before = u_sb.restarts_seen;
+    request_rate(0);
+    u_cor.track_survey(0);
+    run_until_rate(0, 3);
+    u_cor.run_epochs(21);
+    drain(200);
+    expect_stream_complete();
+    if (u_sb.restarts_seen - restarts_before < 4 * 8)
+      fail($sformatf("only %0d restart records after the skipped channels resumed", u_sb.restarts_seen - restarts_before));
+    if (rate_changes != 3)
+      fail($sformatf("%0d rate changes ran, expected 3", rate_changes));
+    check_drops();
+  endtask
+
+  // High rate, survey, high rate while tracking, with requests during the
+  // pass, after the window and just before a tick, a replaced target, a
+  // request for the rate in use and late acknowledges.
+  task automatic test_rate();
+    bring_up(6000, 100);
+    start_block(0, 16, 46.0, 52.0);
+    u_sb.check_slips = 1;
+    u_fmt.ready_percent = 30;
+    u_sb.records_may_drop = 1;
+    u_cor.run_epochs(2);
+
+    // during the pass: taken at this epoch's window
+    fork
+      u_cor.run_epochs(1);
+      begin
+        next_epoch_at(100);
+        request_rate(1);
+      end
+    join
+    u_cor.track_survey(1);
+    u_cor.finish_epoch();
+    expect_rate(1, 4);
+    u_cor.run_epochs(3);
+
+    // just before a tick: taken at the next window
+    u_cor.ack_delay_cor = 40;
+    u_fmt.ack_delay_fmt = 25;
+    u_cor.wait_epoch_cycle(990);
+    request_rate(0);
+    u_cor.track_survey(0);
+    run_until_rate(0, 2);
+    u_cor.run_epochs(3);
+
+    // after the window: waits an epoch; a second request replaces the target
+    u_cor.wait_epoch_cycle(800);
+    request_rate(1);
+    request_rate(0);
+    u_cor.run_epochs(1);
+    u_cor.finish_epoch();
+    expect_rate(0, 4);
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+
+    // survey and back once more while tracking
+    // stream beats held back by the formatter across this change
+    u_cor.ack_delay_cor = 3;
+    u_fmt.ack_delay_fmt = 5;
+    fork
+      u_cor.run_epochs(1);
+      begin
+        next_epoch_at(5);
+        u_fmt.stall_from = u_fmt.cycle;
+        u_fmt.stall_cycles = 800;
+        u_cor.wait_epoch_cycle(300);
+        request_rate(1);
+      end
+    join
+    u_cor.track_survey(1);
+    run_until_rate(1, 2);
+    u_cor.run_epochs(3);
+    request_rate(0);
+    u_cor.track_survey(0);
+    run_until_rate(0, 2);
+    u_cor.run_epochs(4);
+    drain(200);
+    expect_stream_complete();
+    if (rate_changes != 5)
+      fail($sformatf("%0d rate changes ran, expected 5", rate_changes));
+    check_drops();
+  endtask
+
+  // rst_n alone in survey mode, mid-pass: the rate and the registers stay,
+  // tracking restarts from the sweep, and the first tick and a state write
+  // come in the first cycle they can.
+  task automatic test_reset_track();
+    bring_up(25, 10);
+    start_block(0, 12, 44.0, 52.0);
+    request_rate(1);
+    u_cor.track_survey(1);
+    run_until_rate(1, 3);
+    u_cor.run_epochs(4);
+    u_cor.finish_epoch();
+    u_cor.run_epochs(1);
+    u_cor.wait_epoch_cycle(40 + plan.below(60));
+    #(plan.uniform() * 10.0);
+    rst_n = 0;
+    u_cor.flush();
+    #10.0;
+    rst_n = 1;
+    fork
+      expect_register(REG_S4_WINDOW, 32'd25);
+      begin
+        wait_ready(2000);
+        u_cor.next_tick = u_cor.cycle;
+        u_cor.run_epochs(1);
+      end
+    join
+    expect_register(REG_GAIN_INTERVAL, 32'd10);
+    expect_rate(1, 2);
+    u_cor.finish_epoch();
+    start_block(0, 12, 44.0, 52.0);
+    u_cor.run_epochs(22);
+    drain(200);
+    expect_stream_complete();
+    check_drops();
+  endtask
+
+  // hresetn alone in survey mode, mid-pass, with a rate request pending:
+  // tracking runs on, the registers return to their reset values and the
+  // request is gone.
+  task automatic test_reset_host();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic resp;
+    bring_up(6000, 100);
+    start_block(0, 12, 44.0, 52.0);
+    request_rate(1);
+    u_cor.track_survey(1);
+    run_until_rate(1, 3);
+    u_ahb.write(REG_WR_ADDR, 32'h0000_0ABC);
+    u_cor.run_epochs(3);
+    u_cor.finish_epoch();
+    u_cor.run_epochs(1);
+    u_cor.wait_epoch_cycle(30);
+    request_rate(0);
+    u_ahb.read(REG_RATE_STATUS, status);
+    if (status[2] !== 1'b1)
+      fail($sformatf("RATE_STATUS 0x%h does not show the pending request", status));
+    @(negedge hclk);
+    #(plan.uniform() * 5.0);
+    hresetn = 0;
+    forbid_rate_req = 1;
+    #10.0;
+    hresetn = 1;
+
+    // first cycle after the release: completes OKAY; 2 cycles on: taken
+    u_ahb.transfer(REG_ID, 0, 3'd2, 32'd0, data, resp);
+    if (resp !== 1'b0)
+      fail("AHB access in the first cycle after hresetn got ERROR");
+    u_ahb.write(REG_GAIN_INTERVAL, 32'd100);
+    expect_register(REG_GAIN_INTERVAL, 32'd100);
+    expect_register(REG_S4_WINDOW, 32'(S4_WINDOW_RESET));
+    expect_register(REG_WR_ADDR, 32'd0);
+    expect_register(REG_ID, ID_VALUE);
+    u_cor.run_epochs(4);
+    u_cor.finish_epoch();
+    expect_rate(1, 2);
+    u_cor.run_epochs(16);
+    drain(200);
+    expect_stream_complete();
+    check_drops();
+  endtask
+
+  // Both resets from a random moment: during a pass, a state write or a
+  // rate change; the bank restarts on CLKH and tracks again.
+  task automatic test_reset_both();
+    int moment;
+    real length;
+    moment = seed % 3;
+    bring_up(25, 10);
+    start_block(0, 10, 44.0, 52.0);
+    if (plan.below(2) == 1) begin
+      request_rate(1);
+      u_cor.track_survey(1);
+      run_until_rate(1, 3);
+    end
+    u_cor.run_epochs(3);
+    u_cor.finish_epoch();
+    case (moment)
+      0: begin
+        u_cor.run_epochs(1);
+        u_cor.wait_epoch_cycle(20 + plan.below(200));
+      end
+      1: begin
+        u_ahb.write(REG_WR_ADDR, {20'd0, 2'd0, 2'd0, 7'd100, 1'b0});
+        u_ahb.write(REG_WR_DATA, 32'h1234_0000);
+        #(plan.uniform() * 120.0);
+      end
+      default: begin
+        request_rate(!u_cor.survey);
+        u_cor.run_epochs(1);
+        wait (rate_ack_cor === 1'b1 && rate_ack_fmt === 1'b1);
+        #(plan.uniform() * 30.0);
+      end
+    endcase
+    length = 10.0 + (plan.below(2) == 1 ? 0.0 : 300.0 * plan.uniform());
+    $display("note: both resets at moment %0d for %0.1f ns", moment, length);
+    #(0.1 + 3.0 * plan.uniform());
+    rst_n = 0;
+    hresetn = 0;
+    u_cor.flush();
+    #(length);
+    hresetn = 1;
+    rst_n = 1;
+    wait (!u_cor.changing && !u_fmt.changing);
+    u_cor.survey = 0;
+    u_fmt.survey = 0;
+    u_cor.track_survey(0);
+    wait_ready(2000);
+    expect_rate(0, 4);
+    expect_register(REG_S4_WINDOW, 32'(S4_WINDOW_RESET));
+    expect_register(REG_GAIN_INTERVAL, 32'(GAIN_INTERVAL_RESET));
+    expect_register(REG_DROPS, 32'd0);
+    configure(25, 10);
+    start_block(0, 10, 44.0, 52.0);
+    u_cor.run_epochs(22);
+    drain(200);
+    expect_stream_complete();
+    check_drops();
+  endtask
+
+  // Every register, reserved offsets, sizes, back-to-back transfers and
+  // the write-to-start command.
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] second;
+    logic resp;
+    logic [11:0] reserved [6] = '{12'h028, 12'h02C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+    reset_both(100.0);
+    wait_ready(2000);
+
+    // reset values
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_RATE_CMD, 32'd0);
+    expect_register(REG_RATE_STATUS, 32'd1);
+    expect_register(REG_S4_WINDOW, 32'(S4_WINDOW_RESET));
+    expect_register(REG_GAIN_INTERVAL, 32'(GAIN_INTERVAL_RESET));
+    expect_register(REG_WR_ADDR, 32'd0);
+    expect_register(REG_WR_DATA, 32'd0);
+    expect_register(REG_WR_STATUS, 32'd0);
+    expect_register(REG_DROPS, 32'd0);
+    expect_register(REG_SEQ_GAPS, 32'd0);
+
+    // read-write fields and read-only registers
+    u_ahb.write(REG_S4_WINDOW, 32'hFFFF_1234);
+    expect_register(REG_S4_WINDOW, 32'h0000_1234);
+    u_ahb.write(REG_GAIN_INTERVAL, 32'hABCD_0321);
+    expect_register(REG_GAIN_INTERVAL, 32'h0000_0321);
+    u_ahb.write(REG_WR_ADDR, 32'hFFFF_F5A6);
+    expect_register(REG_WR_ADDR, 32'h0000_05A6);
+    u_ahb.write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE);
+    u_ahb.write(REG_RATE_STATUS, 32'hF);
+    expect_register(REG_RATE_STATUS, 32'd1);
+    u_ahb.write(REG_WR_STATUS, 32'h1);
+    expect_register(REG_WR_STATUS, 32'd0);
+    u_ahb.write(REG_DROPS, 32'h55);
+    expect_register(REG_DROPS, 32'd0);
+
+    // other sizes: OKAY, no effect, read zero
+    u_ahb.transfer(REG_S4_WINDOW, 1, 3'd0, 32'h0000_0077, data, resp);
+    u_ahb.transfer(REG_S4_WINDOW, 1, 3'd1, 32'h0000_0777, data, resp);
+    if (resp !== 1'b0)
+      fail("halfword write got ERROR");
+    u_ahb.transfer(REG_ID, 0, 3'd1, 32'd0, data, resp);
+    if (resp !== 1'b0 || data !== 32'd0)
+      fail($sformatf("halfword read of ID gave 0x%h response %b, expected zero and OKAY", data, resp));
+    expect_register(REG_S4_WINDOW, 32'h0000_1234);
+
+    // reserved offsets: two-cycle ERROR for reads and writes
+    foreach (reserved[i]) begin
+      u_ahb.transfer(reserved[i], 1, 3'd2, 32'hDEAD_BEEF, data, resp);
+      if (resp !== 1'b1)
+        fail($sformatf("write to reserved 0x%03h got OKAY", reserved[i]));
+      u_ahb.transfer(reserved[i], 0, 3'd2, 32'd0, data, resp);
+      if (resp !== 1'b1)
+        fail($sformatf("read of reserved 0x%03h got OKAY", reserved[i]));
+    end
+
+    // back to back: the read after a write sees the written value
+    u_ahb.transfer_pair(REG_GAIN_INTERVAL, 1, 32'd77, REG_GAIN_INTERVAL, 0, 32'd0, data, second);
+    if (second !== 32'd77)
+      fail($sformatf("read right after a write gave %0d, expected 77", second));
+    u_ahb.transfer_pair(REG_ID, 0, 32'd0, REG_S4_WINDOW, 0, 32'd0, data, second);
+    if (data !== ID_VALUE || second !== 32'h1234)
+      fail($sformatf("back-to-back reads gave 0x%h 0x%h", data, second));
+
+    // WR_DATA toggles WR_ADDR bit 0; default gains leave tracking as it is
+    u_ahb.write(REG_WR_ADDR, {20'd0, 2'd3, 2'd3, 7'd127, 1'b0});
+    u_ahb.write(REG_WR_DATA, trk_loop_pkg::DEFAULT_GAINS[31:0]);
+    expect_register(REG_WR_ADDR, {20'd0, 2'd3, 2'd3, 7'd127, 1'b1});
+    u_ahb.write(REG_WR_DATA, trk_loop_pkg::DEFAULT_GAINS[63:32]);
+    expect_register(REG_WR_ADDR, {20'd0, 2'd3, 2'd3, 7'd127, 1'b0});
+    wait_write_idle();
+
+    // write-to-start: bit 0 clear starts nothing
+    configure(6000, 100);
+    start_block(0, 4, 46.0, 50.0);
+    u_ahb.write(REG_RATE_CMD, 32'h2);
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+    if (rate_changes != 0)
+      fail("RATE_CMD without bit 0 started a change");
+    expect_register(REG_RATE_STATUS, 32'd1);
+    request_rate(1);
+    u_cor.track_survey(1);
+    run_until_rate(1, 2);
+    request_rate(0);
+    u_cor.track_survey(0);
+    run_until_rate(0, 2);
+    u_cor.run_epochs(2);
+    drain(200);
+    check_drops();
+    expect_register(REG_DROPS, 32'd0);
+  endtask
+
+  // The formatter stops for eight epochs: packets are dropped whole and
+  // counted, the engines keep their commit.
+  task automatic test_stall();
+    bring_up(25, 10);
+    start_block(0, 40, 42.0, 52.0);
+    u_fmt.ready_percent = 70;
+    u_cor.run_epochs(3);
+    u_fmt.stall_from = u_fmt.cycle;
+    u_fmt.stall_cycles = 8000;
+    u_sb.records_may_drop = 1;
+    u_cor.run_epochs(11);
+    drain(300);
+    check_drops();
+    expect_register(REG_DROPS, 32'd0);
+    $display("FIGURE nco_return_cycles %0d", u_sb.max_return);
+  endtask
+
+  // Repeated dumps, host gain pairs aimed at the reads of a pass, a lone
+  // word 1, a channel started during a pass, and dumps after the commit.
+  task automatic test_protocol();
+    logic [31:0] status;
+    bring_up(6000, 60000);
+    start_block(0, 32, 44.0, 52.0);
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+
+    // repeated dumps
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int k = 0; k < 3; k++)
+        u_cor.duplicate[a][plan.below(CHANNELS)] = 1;
+    u_cor.shuffle = 1;
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+    u_cor.shuffle = 0;
+
+    // gain pairs landing around the read of their own channel; the solver
+    // may skip a due record while they hold the write bus
+    u_sb.host_writing = 1;
+    for (int n = 0; n < 24; n++) begin
+      int a;
+      int c;
+      int offset;
+      logic [63:0] pair;
+      a = n % ANTENNAS;
+      c = 8 + n;
+      pair = trk_loop_pkg::GAIN_TABLE[plan.below(trk_loop_pkg::BANDWIDTHS)];
+      offset = 4 * c - 110 + 16 * (n % 8);
+      fork
+        u_cor.run_epochs(1);
+        begin
+          next_epoch_at(offset < 1 ? 1 : offset);
+          u_sb.host_gains(a, c, pair);
+          u_ahb.write(REG_WR_ADDR, {20'd0, 2'(a), 2'd3, 7'(c), 1'b0});
+          u_ahb.write(REG_WR_DATA, pair[31:0]);
+          u_ahb.write(REG_WR_DATA, pair[63:32]);
+        end
+      join
+      u_cor.finish_epoch();
+    end
+    u_sb.host_writing = 0;
+
+    // a word 1 alone is discarded
+    u_ahb.write(REG_WR_ADDR, {20'd0, 2'd1, 2'd3, 7'd5, 1'b1});
+    u_ahb.write(REG_WR_DATA, 32'hFFFF_FFFF);
+    wait_write_idle();
+
+    // a channel start written during a pass lands after it
+    fork
+      u_cor.run_epochs(1);
+      begin
+        next_epoch_at(30);
+        start_channel(2, 90, 48.0, 1200.0, 0.1);
+        if (u_cor.epoch_cycle() <= 560)
+          fail($sformatf("start values taken at cycle %0d, inside the pass", u_cor.epoch_cycle()));
+      end
+    join
+    if (u_cor.epoch_cycle() > 990)
+      fail("the start write did not land within the epoch");
+    u_cor.finish_epoch();
+    u_cor.run_epochs(12);
+    u_cor.finish_epoch();
+
+    // dumps after the commit are processed like any other
+    u_sb.check_return = 0;
+    u_cor.stream_delay = 440;
+    u_cor.run_epochs(1);
+    u_cor.stream_delay = 1;
+    u_cor.finish_epoch();
+    u_cor.run_epochs(1);
+    drain(200);
+    expect_stream_complete();
+    check_drops();
+  endtask
+
+  // Every decimation phase on ten channels per antenna for two S4 windows
+  // of one block: constant amplitude with data bits (antenna 0), a Doppler
+  // rate of 1 Hz/s (antenna 1), amplitude and phase scintillation
+  // (antenna 2) and C/N0 from 30 to 55 dB-Hz (antenna 3).
+  task automatic test_decimation();
+    int s4_seen;
+    bring_up(25, 100);
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++)
+        u_cor.tracked[a][c] = c < 10;
+    for (int c = 0; c < 10; c++) begin
+      start_channel(0, c, 50.0, 3000.0 * (plan.uniform() - 0.5), 0.0);
+      start_channel(1, c, 50.0, 3000.0 * (plan.uniform() - 0.5), (c % 2 == 0) ? 1.0 : -1.0);
+      start_channel(2, c, 48.0, 3000.0 * (plan.uniform() - 0.5), 0.2);
+      u_cor.signal[2][c].fade_depth = 0.3;
+      u_cor.signal[2][c].phase_scint = 0.02;
+      start_channel(3, c, 30.0 + 2.5 * c, 3000.0 * (plan.uniform() - 0.5), 0.0);
+    end
+    u_cor.tick_spacing = 600;
+    u_cor.run_epochs(530);
+    drain(300);
+    expect_stream_complete();
+    check_drops();
+
+    // Values are shown, not judged: a window of one block lies inside the
+    // detrender's settling time, so only the bit-exact match is checked.
+    s4_seen = 0;
+    foreach (u_sb.s4_results[i]) begin
+      logic [127:0] packet;
+      packet = u_sb.s4_results[i];
+      s4_seen++;
+      $display("note: S4 antenna %0d channel %0d records %0d S4 %0.4f sigma-phi %0.4f rad", packet[61:60],
+               packet[59:53], packet[52:37], real'(packet[127:112]) / 4096.0, real'(packet[111:96]) / 4096.0);
+    end
+    if (s4_seen < 4 * 10)
+      fail($sformatf("only %0d S4 packets, expected one per channel", s4_seen));
+  endtask
+
+  // The reference models take their tables from the loop package, so the
+  // package is held to the loop specification first.
+  task automatic check_constants();
+    for (int i = 0; i < 8; i++)
+      if (trk_loop_pkg::GAIN_TABLE[i] !== SPEC_GAINS[i])
+        fail($sformatf("gain table index %0d is %h, the loop specification gives %h", i,
+                       trk_loop_pkg::GAIN_TABLE[i], SPEC_GAINS[i]));
+    if (trk_loop_pkg::DEFAULT_GAINS !== SPEC_GAINS[3])
+      fail("default gains are not index 3");
+    if (trk_loop_pkg::STATE_IDLE !== (192'd1 << 16))
+      fail("the idle state is not a lost channel with zero state");
+    if (trk_loop_pkg::MAX_GAP != 4096 || trk_loop_model::MAX_GAP != 4096)
+      fail("MAX_GAP is not 4096 epochs");
+  endtask
+
+  initial begin
+    #1;
+    check_constants();
+    u_cor.seed(64'(seed));
+    case (test)
+      "workload": test_workload();
+      "survey": test_survey();
+      "rate": test_rate();
+      "reset_track": test_reset_track();
+      "reset_host": test_reset_host();
+      "reset_both": test_reset_both();
+      "ahb": test_ahb();
+      "stall": test_stall();
+      "protocol": test_protocol();
+      "decimation": test_decimation();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
