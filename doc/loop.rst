@@ -347,7 +347,7 @@ signed, 2^-29 cycle/epoch^2) from a channel's record and picks the index
 
 where base is 0, 1, 2, 3 or 4 for ``cn0`` below 120, 136, 152, 168 or 184
 (30, 34, 38, 42 and 46 dB-Hz) and 5 otherwise, and step is 2 for
-|rate| >= 4096 (7.6 Hz/s), 1 for |rate| >= 1024 (1.9 Hz/s) and 0 otherwise.
+``|rate| >= 4096`` (7.6 Hz/s), 1 for ``|rate| >= 1024`` (1.9 Hz/s) and 0 otherwise.
 A weak channel gets a narrow loop to keep its phase jitter low, and strong phase
 dynamics, which scintillation drives into the frequency-rate state, widen it.
 ``CN0_STEP``, ``RATE_STEP_LOW`` and ``RATE_STEP_HIGH`` in ``trk_loop_pkg`` hold
@@ -436,7 +436,7 @@ smaller of \|i\|' and \|q\|' (18 bits, within +7% of the true envelope).
 C_m / 8 approximates 1 / (1 + m/4 + 1/8), so D = 2^15 diff / sum within
 -11% and +9%. For an early-late spacing of one chip and a code error below half
 a chip, diff / sum equals twice the code error, so D is the error in 2^-16 chip,
-positive when the replica is late. D fits 17 bits signed (|D| < 2^16).
+positive when the replica is late. D fits 17 bits signed (``|D| < 2^16``).
 
 The carrier aiding uses the frequency before the pass:
 
@@ -508,7 +508,7 @@ Slip test
 
 The pass flags a slip when the innovation leaves a band scaled from C/N0:
 
-- slip = not lost and not restart and |e| > THR[cn0 >> 4]
+- ``slip = not lost and not restart and |e| > THR[cn0 >> 4]``
 
 THR is five times the Costas phase noise (with squaring loss) at the low edge of
 each 4 dB-Hz bin, limited to 12,288 (0.19 cycle):
