@@ -263,8 +263,8 @@ Drop rules:
 * A record is never refused. An S4 packet waits when a record arrives in the same cycle, one cycle at most.
 * A packet that finds the FIFO full is dropped whole, and DROPS counts it. Packets are never split.
 * A formatter stall of up to about 24 cycles, four packets at the merge's fastest rate, passes without a drop.
-* While ``hold`` is high no beat is offered. A beat that was offered when ``hold`` rose is withdrawn and offered again,
-  unchanged, when ``hold`` falls.
+* While ``hold`` is high no new beat is loaded. A beat that was offered when ``hold`` rose stays offered, as the
+  stream rules require, and the formatter must not take it between its acknowledge and the fall of ``rate_req``.
 
 Stream packets
 ~~~~~~~~~~~~~~

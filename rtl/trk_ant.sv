@@ -299,6 +299,7 @@ module trk_ant #(
     .busy(busy),
     .pass_active(pass_active),
     .scan_busy(scan_busy),
+    .epoch(epoch),
     .odd_slot(odd_slot),
     .read_valid(read_valid),
     .read_chan(read_chan),

@@ -131,37 +131,32 @@ module trk_packer
   end
 
   // STREAM
-  // The beat register keeps a beat that hold withdrew, and offers it again when hold falls.
-  logic        shown;
+  // A beat offered when hold rises stays offered, as the stream requires, and no new beat is loaded
+  // until hold falls.
   logic        second;
   logic        transfer;
   logic        load;
   logic [63:0] head_beat;
 
   assign transfer = rec_valid & rec_ready;
-  assign load = (~shown | transfer) & ~hold & ~fifo_empty;
+  assign load = (~rec_valid | transfer) & ~hold & ~fifo_empty;
   assign pop = load & second;
   assign head_beat = second ? memory[read_pointer][127:64] : memory[read_pointer][63:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shown <= 1'b0;
       second <= 1'b0;
       rec_valid <= 1'b0;
       rec_last <= 1'b0;
       rec_data <= 64'd0;
     end else begin
       if (load) begin
-        shown <= 1'b1;
         second <= ~second;
         rec_last <= second;
         rec_data <= head_beat;
         rec_valid <= 1'b1;
       end else if (transfer) begin
-        shown <= 1'b0;
         rec_valid <= 1'b0;
-      end else begin
-        rec_valid <= shown & ~hold;
       end
     end
   end

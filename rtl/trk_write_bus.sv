@@ -37,15 +37,25 @@ module trk_write_bus
   logic        take_host;
   logic        take_gain;
   logic        host_is_gain;
+  logic        running;         // out of reset, so a write taken is never lost
 
   assign beat_done = beat_valid & wr_ready[beat_antenna];
+
+  // RUNNING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
 
   // ARBITRATION
   // A new write is taken only into an empty beat register, which keeps the partitions' wr_ready off the
   // sources' ready paths. The host goes first, but only between pairs. After the host writes gain word 0 no solver pair is sent
   // until the host's word 1, so that the partition's pair register never mixes two sources.
-  assign take_host = host_valid & ~hold & ~beat_valid;
-  assign take_gain = gain_valid & ~hold & ~beat_valid & ~host_valid & ~host_gain_open;
+  assign take_host = host_valid & running & ~hold & ~beat_valid;
+  assign take_gain = gain_valid & running & ~hold & ~beat_valid & ~host_valid & ~host_gain_open;
   assign host_ready = take_host;
   assign gain_ready = take_gain;
   assign host_is_gain = host_addr[WR_MACRO_MSB:WR_MACRO_LSB] == GAIN_MACRO;

@@ -6,6 +6,9 @@ module trk_write_loader
   import trk_pkg::WR_CHAN_LSB;
   import trk_pkg::WR_WORD;
   import trk_pkg::GAIN_MACRO;
+  import trk_loop_pkg::STAMP_WORD;
+  import trk_loop_pkg::STAMP_LSB;
+  import trk_loop_pkg::STAMP_WIDTH;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +21,7 @@ module trk_write_loader
   input  logic        busy,
   input  logic        pass_active,
   input  logic        scan_busy,
+  input  logic [15:0] epoch,
   input  logic        odd_slot,       // the next cycle is slot 0 or 2
   input  logic        read_valid,     // a pass starts in the next cycle
   input  logic [6:0]  read_chan,
@@ -46,6 +50,8 @@ module trk_write_loader
   logic        pair_second;
   logic        pair_full_next;
   logic        load_pending_next;
+  logic        stamp_beat;
+  logic [31:0] start_word;
 
   // HANDSHAKE
   assign wr_ready = ready & ~hold;
@@ -117,6 +123,17 @@ module trk_write_loader
   end
 
   // START VALUE WRITE
+  // A start write of the stamp word takes the current epoch as its stamp, so that the stamp scan does not
+  // mark a channel lost that was started but has had no dump yet.
+  assign stamp_beat = (wr_addr[WR_MACRO_MSB:WR_MACRO_LSB] == 2'(STAMP_WORD / 2)) & (wr_addr[WR_WORD] == 1'(STAMP_WORD % 2));
+
+  always_comb begin
+    start_word = wr_data;
+    if (stamp_beat) begin
+      start_word[STAMP_LSB - 32 * STAMP_WORD +: STAMP_WIDTH] = epoch;
+    end
+  end
+
   // A start value waits here until the pass is over, the partition is not busy and no stamp scan
   // visit is open, and the bus stays stalled until then.
   assign load_go = load_pending & ~busy & ~pass_active & ~scan_busy;
@@ -132,7 +149,7 @@ module trk_write_loader
       if (state_beat) begin
         load_macro <= wr_addr[WR_MACRO_MSB:WR_MACRO_LSB];
         load_addr <= wr_addr[WR_CHAN_MSB:WR_WORD];
-        load_din <= wr_data;
+        load_din <= start_word;
       end
     end
   end
