@@ -1,0 +1,137 @@
+Constraints
+===========
+
+Each level has one constraints file, ``constraints/trk_ant.sdc`` for the
+partition and ``constraints/trk_bank.sdc`` for the top. The sign-off run reads
+it once for each mode with ``SIGNOFF_MODE`` set to ``func_hr``, ``func_sv`` or
+``shift``. Synthesis and the router read it without that variable, and then
+get high-rate timing with ``scan_mode`` and ``scan_en`` left free, so that shift
+paths also get hold repair and ``scan_en`` gets a buffer tree.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 14 32
+
+   * - mode
+     - mux outputs and HCLK_T carry
+     - ``scan_mode``
+     - ``scan_en``
+     - mux enables held
+   * - ``func_hr``
+     - CLKH (6.5167 ns), HCLK (20 ns)
+     - 0
+     - 0
+     - CLKH enable 1, CLKS enable 0
+   * - ``func_sv``
+     - CLKS (16.2919 ns), HCLK (20 ns)
+     - 0
+     - 0
+     - CLKH enable 0, CLKS enable 1
+   * - ``shift``
+     - SCLK (40 ns)
+     - 1
+     - 1
+     - free
+
+CLKH, CLKS, HCLK and SCLK are defined on their pins in every mode, so that the
+muxes' synchronizers are always timed. The generated clocks ``TCLK_A0`` to
+``TCLK_A3`` and ``TCLK_T`` sit on the outputs of the muxes' scan stage, and
+``HCLK_T`` on the HCLK test mux. Each is a combinational copy of the source
+that its mux passes in the mode. In shift the HCLK test mux passes SCLK, which
+reaches the AHB-Lite registers as itself, so ``HCLK_T`` exists only in the
+functional modes. The partition names its one clock ``TCLK`` on
+``tclk`` and takes the period of its mode. Every clock has 0.05 ns of hold
+uncertainty and the setup uncertainty of the specification. Cells and nets get
+5% early and late derates, and every net is held to a fanout of 8.
+
+Exceptions
+----------
+
+Each line gives the reason that stands beside the exception in the file.
+
+* Mux enables (top, ``func_hr`` and ``func_sv``): the handover has settled on the
+  mode's source, so ``u_sync_h2`` and ``u_sync_s2`` of each mux hold that state.
+* ``scan_mode``: 0 in the functional modes and 1 in shift. It selects SCLK,
+  bypasses the reset synchronizers and keeps the clock source from being
+  cleared.
+* ``scan_en``: 0 in the functional modes and 1 in shift. It selects every
+  flop's scan input and opens the clock gates.
+* Clock crossings (top): CLKH, CLKS and HCLK are asynchronous. Every path from
+  one source's clocks to another's ends in a two-flop synchronizer or carries
+  data held behind a toggle handshake, so it is bounded by
+  ``set_max_delay -ignore_clock_latency`` to the shorter period of the two and
+  has no hold check.
+* ``rst_n`` (both levels) and ``hresetn`` (top): asserted asynchronously and
+  released through synchronizers, so they are bounded to one tracking period
+  and have no hold check.
+* ``rate_ack_cor`` and ``rate_ack_fmt`` (top): asynchronous levels into
+  synchronizers on ``TCLK_T``, bounded and without hold like the resets.
+
+No clock groups are used. The only pins that could carry two clocks are the mux
+outputs, and each carries exactly one generated clock per mode.
+
+Port budgets
+------------
+
+Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. Budgets count
+from the mean clock arrival at the registers, through ``at_mean_arrival`` of
+the sign-off helper, and every ``-min`` delay is 0.
+
+The top's budgets are those of the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 15 10
+
+   * - ports
+     - clock
+     - func_hr
+     - func_sv
+     - shift
+   * - ``a<n>_tick``, ``a<n>_dump_*``, ``a<n>_nco_*``
+     - ``TCLK_A<n>``
+     - 2.6 ns
+     - 6.5 ns
+     - 20 ns
+   * - ``rec_*``
+     - ``TCLK_T``
+     - 2.9 ns
+     - 7.3 ns
+     - 20 ns
+   * - ``h*`` but ``hresetn``
+     - ``HCLK_T`` (SCLK in shift)
+     - 10 ns
+     - 10 ns
+     - 20 ns
+   * - ``rate_req``, ``rate_sel``, ``scan_in``, ``scan_out``
+     - ``TCLK_T`` or the partition's clock
+     - 2.6 ns
+     - 6.5 ns
+     - 20 ns
+
+The partition's budgets are the top's plus the top's own wiring up to the
+partition's pins, so that the two levels together never use more than the
+top's budget:
+
+* Correlator ports: each top pin stands right above its partition pin, 12 um
+  away on Metal4, behind one port buffer. We allow 0.2 ns for that at the slow
+  corner, which gives 2.8 ns, 6.7 ns and 22 ns (shift, see below).
+* Link ports (``obs_*``, ``wr_*``, ``busy``, ``hold``): these are no top ports.
+  A link runs from the partition's south-west strip to the top's centre zone,
+  up to about 2.5 mm, which takes about 1.3 ns buffered at the slow corner, and
+  the top adds its register and merge logic. The top keeps 60% of the period
+  and the partition gets 40%, which gives outside delays of 3.9 ns and 9.8 ns.
+* Scan ports in the functional modes follow the link ports.
+* Shift: the top's 20 ns plus up to 2 ns for its scan wiring from the west edge
+  to the farthest partition, 22 ns on every port.
+
+These figures stand in ``signoff/trk_ant.budgets.toml``. A path that runs
+straight from a partition input to a partition output has to fit twice the
+outside delay into one period, which no link port allows: such ports must come
+from registers.
+
+The partition's timing views for the top are written in ``func_hr`` (with
+``scan_mode`` at 0) and without a driver on ``tclk``, one corner a session.

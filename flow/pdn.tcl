@@ -1,0 +1,45 @@
+# SUPPLY NETS
+# The SRAMs' VDD! and VDDARRAY! join the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set level_grid [dict get $grid $level]
+proc grid_value {key} { dict get $::level_grid $key }
+
+# CORE GRID
+# Metal1 rails under the rows and upright TopMetal1 straps across them, joined
+# by stacked vias. Metal5 runs sideways like the rails, so it carries straps only
+# over the SRAMs and is otherwise left to signals. The top adds TopMetal2, which
+# carries its supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins [grid_value pins]
+add_pdn_stripe -grid core -layer Metal1 -width [grid_value rail_width] -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width [grid_value tm1_width] -pitch [grid_value tm1_pitch] -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+if {$level eq "trk_bank"} {
+    add_pdn_stripe -grid core -layer TopMetal2 -width [grid_value tm2_width] -pitch [grid_value tm2_pitch] -offset 30.0
+    add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+}
+
+# SRAM GRIDS
+# The SRAMs' supply pins stand upright on Metal4 at their pin edge, so Metal5
+# straps cross them in a grid of their own, tied to TopMetal1 above.
+set sram_cells [expr {$level eq "trk_ant" ? $sram_2p : $sram_1p}]
+define_pdn_grid -name sram -macro -cells $sram_cells -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width [dict get $sram_grid m5_width] -pitch [dict get $sram_grid m5_pitch] -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# PARTITIONS
+# The partitions bring their supply up on TopMetal1 pins, which the top's
+# TopMetal2 straps join from above.
+if {$level eq "trk_bank"} {
+    define_pdn_grid -name partition -macro -cells trk_ant -voltage_domains CORE
+    add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+}
+
+pdngen

@@ -1,0 +1,55 @@
+source flow/settings.tcl
+
+# DESIGN
+read_views slow
+read_db $build_dir/floorplan.odb
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+
+# ROUTING LAYERS
+# The placer reads the routing adjustments too, so they are set before it.
+set layers [dict get $routing_layers $level]
+set_routing_layers -signal [dict get $layers signal] -clock [dict get $layers clock]
+dict for {layer adjustment} $layer_adjustment {
+    if {$level eq "trk_ant" && $layer eq "TopMetal1"} continue
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# FIRST PLACEMENT AND SCAN CHAINS
+# The target density never falls below the cells' share of the free rows, with
+# room for repair, or the placer refuses to start.
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}] }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box getDX] * double([$box getDY])}]
+}
+set density [expr {max([dict get $place_density $level], $cell_area / $row_area + 0.08)}]
+puts "place: cells fill [format %.1f [expr {100 * $cell_area / $row_area}]]% of the rows, target density [format %.2f $density]"
+global_placement -density $density -skip_io
+source flow/scan.tcl
+scan_stitch [dict get $scan_chains $level] [dict get $scan_first_port $level]
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -density $density -timing_driven -routability_driven
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# RESULTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build_dir/placed.odb
+write_def $build_dir/placed.def
