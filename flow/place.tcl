@@ -46,6 +46,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# SUPPLIES
+# Every supply shape must reach the grid in one piece, or the stage stops here.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # RESULTS
 estimate_parasitics -placement
 report_design_area

@@ -1,0 +1,57 @@
+# Run as: tclsh scripts/check_slack.tcl BUILD_DIR PENDING_FILE
+lassign $argv build_dir pending_file
+set levels {trk_ant trk_bank}
+set modes {func_hr func_sv shift}
+set misses 0
+
+proc miss {text} {
+    global misses
+    puts "FAIL $text"
+    incr misses
+}
+
+# PENDING ROWS
+# A row's key is its first word, and the rest is its reason.
+if {[catch {open $pending_file} channel]} {
+    puts "FAIL cannot read $pending_file"
+    exit 1
+}
+set listed {}
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    dict set listed [lindex $line 0] [string trim [string range $line [string length [lindex $line 0]] end]]
+}
+close $channel
+
+# PLACED SETUP SLACK
+# The timing stage writes the worst setup slack on the first line of each report.
+foreach level $levels {
+    foreach mode $modes {
+        set report $build_dir/$level/timing_$mode.rpt
+        set key placed_setup_${level}_$mode
+        if {[catch {open $report} channel]} {
+            miss "$level $mode: no timing report at $report"
+            continue
+        }
+        set first [gets $channel]
+        close $channel
+        if {![regexp {^worst slack max (-?[0-9.]+)$} $first -> slack]} {
+            miss "$level $mode: unreadable first line '$first'"
+            continue
+        }
+        if {$slack < 0 && ![dict exists $listed $key]} {
+            miss "$level $mode: setup slack $slack ns, not listed as $key"
+        } elseif {$slack >= 0 && [dict exists $listed $key]} {
+            miss "$level $mode: setup slack $slack ns is met, so the row $key must go"
+        } else {
+            puts "ok   $level $mode: setup slack $slack ns"
+        }
+    }
+}
+
+if {$misses > 0} {
+    puts "check_slack: $misses misses"
+    exit 1
+}
+puts "check_slack: pass"
