@@ -27,8 +27,13 @@ Levels and units
 We harden one partition, ``trk_ant``, and place it four times (``u_ant0`` to
 ``u_ant3``, antennas 0 to 3 west to east). The top, ``trk_bank``, holds the
 rest. The partition is placed with no parameter override. Its sizing parameter
-``ENGINES`` (1 or 2, planned 2) is set after the first synthesis to the value
-whose cell count lies nearest 26,500.
+``ENGINES`` (1 or 2, planned 2) is set to the value whose cell count lies
+nearest 26,500. It is 1. The first synthesis gave 36,730 cells with two
+engines and 24,585 with one. After the record FIFO was cut to 8 records the
+partition synthesizes to 20,481 cells with one engine and 32,749 with two
+(runs r1 and r3 in the run table), so one engine is still the nearer, and two
+would also need about 0.49 mm2 of cells before scan, against the 0.50 mm2 that
+62% of the free core allows.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +136,7 @@ the first, and the last NCO words follow within 24 more. The epoch returns in
 about 280 cycles, half the 560 allowed. With one engine the last dump is taken
 127 x 4 = 508 cycles after the first and the epoch returns in about 532
 cycles, which leaves 28 cycles for the correlator's first dump and any stall on
-its side.
+its side. With ``ENGINES`` at 1 the bench measures 522 to 524 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow at full size, at the slow corner with ideal
+clocks unless the stage says otherwise. WNS and TNS are setup figures in
+func_hr, the tightest mode. Hold is the worst hold slack before any clock tree,
+so it is not yet a figure to close. Area is the standard-cell area without the
+macros, from synthesis. Overflow and router DRC stay empty until a level is
+routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 10 10 10 10 8 16
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - r1
+     - trk_ant
+     - synthesis, 2 engines
+     - -1.76
+     - -116.8
+     -
+     -
+     -
+     - 0.565
+   * - r1
+     - trk_ant
+     - synthesis, 1 engine
+     - -1.72
+     -
+     -
+     -
+     -
+     - 0.396
+   * - r2
+     - trk_ant
+     - placement
+     - -1.82
+     - -6.53
+     - -0.57
+     - not routed
+     - not routed
+     -
+   * - r3
+     - trk_ant
+     - placement
+     - -0.07
+     - -0.09
+     - -0.53
+     - not routed
+     - not routed
+     - 0.321
+   * - r3
+     - trk_bank
+     - placement
+     - +0.08
+     - 0.00
+     - -0.01
+     - not routed
+     - not routed
+     - 0.324
+
+Records:
+
+- :doc:`r1_first_synthesis` sets ``ENGINES`` to 1.
+- :doc:`r2_first_placement` finds a path from port to port through ``hold``.
+- :doc:`r3_placement` is the placed state that CI rebuilds.
+
+The layout pictures of r3 are ``trk_ant_placed.png`` and
+``trk_bank_placed.png`` in this folder, scaled down from the flow's pictures.
