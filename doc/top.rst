@@ -210,9 +210,10 @@ Minimum reset length
 No clock needs to run while a reset is asserted, because every flop that it clears, the synchronizers included, is
 cleared through its asynchronous reset pin. That also holds while TCLK_T is stopped in a handover. The length is
 therefore set by the reset pins themselves. The slow Liberty gives a minimum pulse width of 4.14 ns on RESET_B of
-sg13g2_dfrbp_1 at a 2.5 ns input slew, the largest entry of its table. We take 10 ns as the minimum assertion of
-``rst_n`` and of ``hresetn``, and 10 ns of overlap for the clock-source clear. This covers the table with margin for
-the slew at the end of the reset trees.
+sg13g2_dfrbp_1 at a 2.5 ns input slew, the largest entry of its table. With margin for the slew at the end of the
+reset trees this gives 10 ns for ``hresetn``. ``rst_n`` also clears the partitions, whose reset paths are bounded to
+one tracking clock period, so ``rst_n`` and the overlap of both resets take one CLKS period (16.3 ns). The figures
+stand in :doc:`interface` (Resets).
 
 Reset to ready
 ~~~~~~~~~~~~~~
