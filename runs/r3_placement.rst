@@ -49,3 +49,12 @@ for one engine.
 Not run: clock tree, routing, hold repair, the fast corner and extraction.
 The early constraint check passed at both levels on the placed DEF (lock, sdc,
 constrained and exceptions).
+
+The project's own checks were each seen to fail once on a bad input. The
+floorplan check, given a copy of the placed partition DEF with
+``u_store.u_ram2.u_macro`` turned from FS to N, printed ``FAIL
+u_store.u_ram2.u_macro is R0, MX puts its pins north`` and exited 1, and with no
+DEF it printed ``FAIL cannot read the inputs``. The slack check, given reports
+with an unlisted miss and an unreadable first line, printed both misses and
+exited 1. In this run it also failed once on the pending row of the top's
+placed slack, which was met, and the row was removed.
