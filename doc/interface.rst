@@ -336,7 +336,9 @@ and words, at most 24 cycles after the cycle in which it was accepted, except
 the second and later dumps of a channel within one epoch, which give none.
 NCO words leave in the order in which their dumps were accepted. A lost
 channel returns the words of its frozen state, and after the reset sweep every
-channel is lost with zero words until the host starts it.
+channel is lost with zero words until the host starts it. ``nco_chan``,
+``nco_carr`` and ``nco_code`` are zero in every cycle in which ``nco_valid`` is
+low, reset included.
 
 ``dump_ready`` is low while the partition is in reset or sweeping, and from the
 cycle after ``hold`` rises until the cycle after it falls. A dump that arrives
@@ -399,7 +401,7 @@ interleave on one link.
      - [15:0]
      - zero
 
-The partition's FIFO holds 16 records. A record that finds it full is dropped
+The partition's FIFO holds 8 records. A record that finds it full is dropped
 and its sequence count is consumed, so the top sees the gap and adds it to
 ``SEQ_GAPS``.
 

@@ -58,6 +58,14 @@ seeded by ``+seed``, so a run repeats whatever the simulator does with
 Channels are started over AHB with their six start words. In survey mode the
 correlator sends dumps for L1 channels (even channel numbers) only.
 
+Two cases reach the ends of the datapath ranges. A channel at 75.5 dB-Hz in
+the bench's scaling gives dumps near full scale (prompt about 10,000 and
+late arms between 4,096 and 8,191 in both I and Q), and it starts an eighth
+of a cycle off in carrier phase. A weak channel at about 35 dB-Hz rises by
+14 dB in its second S4 window, as when it leaves a blockage, so its power is
+16 times its power level for a few records and the intensity ratio
+saturates.
+
 Checks
 ~~~~~~
 
@@ -70,6 +78,10 @@ Checks
   arrive in sequence order. A record missing from the stream counts as a drop,
   and at the end of a run ``DROPS`` must equal the missing packets and
   ``SEQ_GAPS`` must be zero.
+- Where the partitions' FIFOs overflow, the stream is kept ready so that the
+  packer drops nothing. ``DROPS`` must then stay zero, every missing record
+  must be followed by a later one of its antenna, and ``SEQ_GAPS`` must equal
+  the number of missing records (at least one). The read clears it to zero.
 - Every record goes through ``trk_s4_model::s4_step`` with the window length
   in force, and every S4 packet must match. The packet's unused bits must be
   zero and its count whole blocks.
@@ -96,7 +108,7 @@ Runs
 
 Each run ends with a watchdog of 5 ms simulated time. Times are wall-clock
 seconds per run on RTL from ``tests/bench_run.sh``; the sign-off build, with
-its own cell models, needs 11.7 s of simulation for all runs. The integrated
+its own cell models, needs 10.2 s of simulation for all runs. The integrated
 RTL has one engine per partition, which the return figure reflects.
 
 .. list-table::
@@ -155,11 +167,16 @@ RTL has one engine per partition, which the return figure reflects.
      - 
      - 0.2
    * - ``stall``
-     - ``rec_ready`` at 70% and then low for 8,000 cycles over 11 epochs.
-       Dropped packets equal ``DROPS`` (12 in the current RTL), ``SEQ_GAPS``
-       stays zero, the return figure stays under 560.
+     - All 512 channels, ``rec_ready`` at 70% and then low for 8,000 cycles
+       over 11 epochs. Dropped packets equal ``DROPS`` (27 in the current
+       RTL), ``SEQ_GAPS`` stays zero, the return figure stays under 560. Then
+       ten epochs of 700 cycles with the stream ready, each with a request
+       for the rate in use whose acknowledge comes 3 to 12 cycles late, so
+       the merge resumes in every cycle position against the partitions'
+       record pushes. The FIFOs overflow, and ``SEQ_GAPS`` must equal the
+       missing records (61 in the current RTL) with ``DROPS`` zero.
      - R7
-     - 0.6
+     - 1.6
    * - ``protocol``
      - Repeated dumps in shuffled order, 24 host gain pairs aimed at the read
        of their own channel (7 took effect one pass later, the rest at once), a
@@ -171,26 +188,85 @@ RTL has one engine per partition, which the return figure reflects.
      - Ten channels per antenna, every decimation phase, 530 epochs of 600
        cycles, S4 window of one block, two windows per channel: constant
        amplitude with data bits, Doppler rate of 1 Hz/s, amplitude and phase
-       scintillation, C/N0 from 30 to 55 dB-Hz. Every S4 packet bit for bit.
+       scintillation, C/N0 from 30 to 55 dB-Hz. Two more channels per
+       antenna: full-scale dumps with a carrier phase error at the start,
+       and a weak channel whose C/N0 rises by 14 dB in its second window.
+       Every S4 packet bit for bit.
      - R2, R3, S1 (bit-exact part)
-     - 6.0
+     - 6.5
    * - all
      - 
      - 
-     - 15.5
+     - 17.5
 
 Five faults seeded into a scratch copy of the RTL were each caught by several
 runs: a CORDIC angle constant, the 560-cycle busy window, the S4 window reset
 value, the slip and restart flags swapped in the packer, and the decimation
 count wrap.
 
+Mutants
+-------
+
+The sign-off mutant check catches 25 of the 30 mutants drawn over all
+modules (26 are needed) and 16 of the 20 drawn in control logic (14 are
+needed). The full-scale channel catches a stuck bit in the late envelope of
+the code discriminator, the C/N0 step catches a wrong overflow test in the S4
+divider, and the FIFO overflow in ``stall`` catches a wrong ``SEQ_GAPS`` sum
+and a record count that falls when a push meets the end of a read.
+
+The survivors below change nothing that the ports show under any stimulus
+that the specification allows, or show it only where the specification
+gives no value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutant
+     - why no run sees it
+   * - ``u_mux_t.u_sync_h2`` clocked on the falling CLKH edge
+     - TCLK_T then starts and stops one CLKH edge before the partitions'
+       clocks. ``hold`` covers every handover and the resets cover the start,
+       so no transfer between top and partitions and no port timing that the
+       specification gives changes. The clock phases are left to the
+       switching measurement.
+   * - synchronized CLKH flag of mux 3 into HCLK_T stuck at 1
+     - The five muxes share their clocks, select and clear, so their flags
+       change together and the AND in ``RATE_STATUS`` never depends on the
+       one flag alone.
+   * - saturation constant of the S4 power level at scale 31
+     - A record's power is below 2\ :sup:`32`, so the scale stays below 21
+       and the branch is never taken.
+   * - C/N0 estimate bit 10 stuck at 0
+     - The estimate lies between -476 and 675 before saturation. The bit is
+       clear for every positive value, and clearing it leaves a negative
+       value negative, which saturates to zero either way.
+   * - ``nco_chan`` of partition 1 without reset
+     - The register loads zero at every edge while ``nco_valid`` is low, so
+       it differs only while both resets stop the clocks or before the first
+       edge after power-up. :doc:`interface` now gives zero for the NCO
+       words while ``nco_valid`` is low, reset included, and the scoreboard
+       checks that in every cycle. The mutant still survives, because the
+       mutant runs start the register at zero, where it never differs.
+   * - S4 next level loaded in every cycle instead of step 3 (control)
+     - Its inputs are loaded in step 2 only and it is read in step 14, so
+       the value written is the same.
+   * - engine ``emit_7`` inverted (control)
+     - The inverted bit toggles in every cycle that it is not loaded, and it
+       is read exactly two cycles after its load, so the value read is the
+       same.
+   * - ``pass[9]`` inverted as the load of the band field (control)
+     - The field then follows its source in the cycles between passes, and
+       the state word that carries it is written in cycle 12, before the next
+       pass changes the source.
+   * - partition ``busy`` without reset (control)
+     - ``busy`` is internal. It differs only in reset and up to the first
+       clock edge after it, when the sequencer is in reset and the sweep
+       holds the loader and the stamp scan.
+
 Known misses and weaknesses
 ---------------------------
 
-- The ``rate`` run fails. When ``hold`` rises the packer withdraws an offered
-  stream beat and offers it again after the change, as :doc:`top` describes,
-  while :doc:`interface` requires the beat to stay offered. The two
-  specifications must be made to agree, and the run stays failing until then.
 - S4 and sigma-phi are checked bit for bit against the model only. Their
   error against the exact result, the S4 floor under data bits and sigma-phi
   at 1 Hz/s need windows of 60 s after about 50 s of settling, far beyond a
@@ -199,8 +275,9 @@ Known misses and weaknesses
   and are left to the switching measurement.
 - Lost channels (gaps beyond ``MAX_GAP``), the stamp scan and the stamp wrap
   (S4 of the second review) need thousands of epochs and are not run.
-- ``SEQ_GAPS`` is never provoked, because no run overflows a partition's
-  record FIFO; the bench only checks that it stays zero.
+- While the gain solver's pass may meet a FIFO overflow, a due record can be
+  lost before the solver sees it, so the bench then accepts a skipped pair.
+  The overflow in ``stall`` is run with no further pass started.
 - The first solver pass after a reset and the phase of later passes are not
   stated in :doc:`s4`. The bench assumes a pass at the reset and then every
   ``GAIN_INTERVAL`` epochs, which the RTL matches.
@@ -221,3 +298,235 @@ Known misses and weaknesses
 - Slips are an error only in the ``rate`` run. Elsewhere they are counted,
   because the C/N0 estimate reads high in the first epochs after a start and
   weak channels then flag occasional slips.
+
+Switching test
+--------------
+
+The switching test is a bench of its own, ``tests/switching/trk_switching_tb.sv``,
+built around the same correlator, formatter, AHB master and scoreboard as the
+top-level bench. Unlike that bench it reaches inside the bank: it watches the
+outputs of the five clock muxes (``u_hub.u_mux_a0`` to ``u_mux_a3`` and
+``u_mux_t``) and the CLKS input of each mux's OR cell, which tells from which
+source each output pulse came. ``make switching`` (or
+``tests/switching/run.sh``) builds it in Verilator into ``build/switching``
+and runs it in about 25 s, most of it the build.
+
+All 512 channels are started at 46 to 52 dB-Hz and tracked for 22 epochs on
+CLKH, so that every channel has closed two records and the solver's first gain
+pass has ended. From then on a slip flag is an error. Four changes follow, with
+ticks 1,000 cycles of the tracking clock apart and the stream always ready:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - change
+     - request written
+     - taken
+   * - CLKH to CLKS
+     - at cycle 100, during the pass
+     - at the window of the same epoch
+   * - CLKS to CLKH
+     - at cycle 992, just before a tick
+     - at the window of the next epoch
+   * - CLKH to CLKS
+     - at cycle 2, right after a tick, with acknowledges 40 and 25 cycles late
+     - at the window of the same epoch
+   * - CLKS to CLKH
+     - at cycle 800, after the window
+     - at the window of the next epoch
+
+The run fails on any of these:
+
+- a high or low phase under 3.2 ns at any of the five outputs, or an unknown
+  value there, at any time after the first known edge,
+- a change that does not show at all five outputs, or a tick that meets a
+  change in progress,
+- an NCO word that differs from the reference model. The model carries each
+  channel's state from pass to pass, so a channel that loses or corrupts its
+  state in a change gives wrong words in its next pass,
+- a slip flag after the settling epochs, or a started channel more than 0.05
+  cycle off its signal at the end,
+- a stream packet that is wrong or dropped at the packer, or a record missing
+  without ``SEQ_GAPS`` counting it.
+
+The build reads a copy of the kit's cell models in which ``sg13g2_dfrbp_1``,
+the mux's enable register, has 100 ps from clock to output. With no delay an
+enable that changes on a rising edge reaches the gate in the same time step as
+the edge, and a gate that let it through while the clock is high would show
+no short pulse. The handover times below include this delay.
+
+Results on the RTL
+~~~~~~~~~~~~~~~~~~
+
+Every output has a shortest high and low phase of 3.258 ns (half a CLKH
+period at the bench's 1 ps resolution), in about 192,000 phases each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - output
+     - shortest phase, high and low
+     - handovers
+     - phases measured
+   * - ``u_mux_a0``
+     - 3.258 ns, 3.258 ns
+     - 4
+     - 192,199
+   * - ``u_mux_a1``
+     - 3.258 ns, 3.258 ns
+     - 4
+     - 192,199
+   * - ``u_mux_a2``
+     - 3.258 ns, 3.258 ns
+     - 4
+     - 192,199
+   * - ``u_mux_a3``
+     - 3.258 ns, 3.258 ns
+     - 4
+     - 192,199
+   * - ``u_mux_t``
+     - 3.258 ns, 3.258 ns
+     - 4
+     - 192,199
+
+Each change, as seen at the ports and the mux outputs. The output is low from
+the last pulse of the old source to the first of the new one, and the five
+outputs start on the new source in the same time step, because the RTL has no
+synchronizer that resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - change
+     - ``rate_req`` rises, epoch cycle
+     - ``rate_req`` high, TCLK_T cycles
+     - ``rate_req`` falls, epoch cycle
+     - output low
+   * - CLKH to CLKS
+     - 566
+     - 23
+     - 585
+     - 72.0 ns, 4.4 CLKS periods
+   * - CLKS to CLKH
+     - 566
+     - 18
+     - 599
+     - 23.8 ns, 3.7 CLKH periods
+   * - CLKH to CLKS
+     - 566
+     - 57
+     - 621
+     - 72.2 ns, 4.4 CLKS periods
+   * - CLKS to CLKH
+     - 566
+     - 18
+     - 599
+     - 20.4 ns, 3.1 CLKH periods
+
+The output gaps lie in the ranges of :doc:`top` (62 to 78 ns and 18 to
+25 ns). The first pulse of the new source comes 106 ns (to CLKS) and 108 ns (to
+CLKH) after both acknowledges are high, and every change has ended by cycle
+621, far from the next tick. 18,944 dumps gave 18,944 NCO words, all equal to
+the model's, and 1,115 records were checked. No slip was flagged after the
+settling epochs, and four were flagged before them, in the first records after
+the start.
+
+Thirteen records were dropped at the partitions' record FIFOs, all in survey
+epochs and none during a change, and ``SEQ_GAPS`` counted all thirteen. In
+survey mode only the 64 L1 channels of a partition get dumps, so the pass
+lasts about 256 cycles instead of 512. In an epoch whose decimation count is
+even, the 13 channels that close a record are all L1 channels, so 52 records
+arrive in 256 cycles against the S4 unit's one every 16 cycles. The backlog of
+about 36 records exceeds the four 8-record FIFOs. The correlator streams its
+dumps right after the tick whatever the epoch length, so this also happens in
+the field. The backlog estimate in :doc:`partition` assumes a pass of about
+520 cycles, and the FIFO depth must be revisited for survey mode.
+
+A failing case
+~~~~~~~~~~~~~~
+
+A scratch copy of the RTL whose mux gates are plain AND cells fails the test,
+as it must::
+
+    cp -r rtl build/switching/and_gate_rtl
+    sed -i '/sg13g2_lgcp_1/,/);/{s/sg13g2_lgcp_1/sg13g2_and2_1/;s/\.CLK(/.A(/;s/\.GATE(/.B(/;s/\.GCLK(/.X(/}' \
+        build/switching/and_gate_rtl/trk_clock_mux.sv
+    SWITCHING_NAME=and_gate tests/switching/run.sh --rtl build/switching/and_gate_rtl
+
+Every output then shows high phases of 0.100 ns where an enable falls while
+the clock is high, and a first pulse of 3.158 ns after the clear, 35 phases
+under 3.2 ns in all, and the script exits with 1.
+
+Netlists
+~~~~~~~~
+
+``run.sh --netlist TOP.v --netlist PARTITION.v`` builds the same test on
+netlists instead of the RTL, with the mux cells found under their flattened
+names (``\u_hub.u_mux_a0.u_scan_mux``). The requirement asks for the test on
+the routed netlist, and the top has not been routed yet, so that run is still
+to be done. Verilator runs a netlist without delays, so such a run checks the
+handover logic as built and the channels' state, but not the phases that the
+routed cells and wires give. Those need the routed netlist with its delays in
+the simulator, which has not been set up.
+
+Four-state simulation
+---------------------
+
+``make xprop`` runs ``tests/xprop/trk_xprop_tb.sv`` on the RTL in the
+simulator in four states, with the kit's cell and SRAM models and no random
+start state, so every register and memory word starts unknown. The command
+line stands in ``tools/xprop.sh``. The run takes about a second of simulation.
+
+Every input except the resets is driven from time 0. Both resets are unknown
+until 1 ns and then asserted together until 100 ns. Checking starts 16.3 ns
+after the assertion, once both have been held for their minimum length, and
+goes on to the end of the run at every falling edge of CLKH, CLKS and HCLK.
+The check therefore starts while the resets are still asserted, not some
+cycles after their release. The run then goes through these steps:
+
+#. high rate: the reset sweep, AHB accesses, a tick with 16 dumps on every
+   antenna, and a change to survey at the epoch window,
+#. survey: a tick with dumps, ``rst_n`` alone for 16.3 ns and its sweep (the
+   rate stays survey), ``hresetn`` alone, another epoch,
+#. a change back to high rate and a last epoch.
+
+The control outputs are those that qualify or pace a transfer. The data
+buses (``a<n>_nco_chan``, ``a<n>_nco_carr``, ``a<n>_nco_code``,
+``rec_data`` and ``hrdata``) are left out, because they mean something only
+with their valid or in the AHB data phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - group
+     - signals (46 bits)
+   * - top ports
+     - ``a<n>_dump_ready``, ``a<n>_nco_valid``, ``rec_valid``, ``rec_last``,
+       ``rate_req``, ``rate_sel``, ``hreadyout``, ``hresp``,
+       ``scan_out[19:0]``
+   * - partition ports, inside the top
+     - ``busy``, ``obs_valid`` and ``wr_ready`` of ``u_ant0`` to ``u_ant3``
+
+Before the resets, 26 of the 46 bits are unknown (``scan_out`` is tied low),
+which shows that the run starts from X. After that no bit was unknown in any
+of 12,098 samples. The run also gives the reset-to-ready times of
+:doc:`interface`. After both resets ``busy`` fell at the 261st CLKH edge and
+``dump_ready`` rose at the 262nd, in the next accept slot. After ``rst_n``
+alone in survey they came at the 259th and 260th CLKS edges.
+
+A scratch copy of the RTL without the reset of ``rec_last`` in the packer fails
+the run, as it must::
+
+    cp -r rtl build/xprop/scratch/rec_last_no_reset
+    sed -i '/rec_last <= 1.b0;/d' build/xprop/scratch/rec_last_no_reset/trk_packer.sv
+    tools/xprop.sh --rtl build/xprop/scratch/rec_last_no_reset
+
+``rec_last`` is then unknown from the first sample at 18.6 ns, in every one
+of the 12,098 samples, and the simulator exits with 1.
+
+The run does not cover the record stream (the channels stay lost, so no
+record is made), scan mode, or a netlist.

@@ -399,6 +399,32 @@ module trk_bank_tb;
     if (drops != 32'(u_sb.records_missing + u_sb.s4_missing))
       fail($sformatf("DROPS %0d against %0d packets missing on the stream", drops, u_sb.records_missing + u_sb.s4_missing));
     u_sb.records_missing = 0;
+    u_sb.records_skipped = 0;
+    u_sb.s4_missing = 0;
+  endtask
+
+  // With rec_ready held high the packer drops nothing, so every record
+  // missing on the stream was dropped at a partition's FIFO and must show in
+  // SEQ_GAPS.
+  task automatic check_gaps();
+    logic [31:0] drops;
+    logic [31:0] gaps;
+    u_ahb.read(REG_DROPS, drops);
+    u_ahb.read(REG_SEQ_GAPS, gaps);
+    u_sb.flush_expectations();
+    $display("note: DROPS %0d, SEQ_GAPS %0d, records missing on the stream %0d, %0d of them before a later one",
+             drops, gaps, u_sb.records_missing, u_sb.records_skipped);
+    if (u_sb.records_skipped == 0)
+      fail("no record was dropped at a partition, the overflow case did not happen");
+    if (drops != 0)
+      fail($sformatf("DROPS %0d with the stream always ready", drops));
+    if (gaps != 32'(u_sb.records_skipped))
+      fail($sformatf("SEQ_GAPS %0d against %0d records missing from the sequence counts", gaps, u_sb.records_skipped));
+    if (u_sb.records_missing != u_sb.records_skipped || u_sb.s4_missing != 0)
+      fail($sformatf("%0d records and %0d S4 packets never followed by a later one", u_sb.records_missing - u_sb.records_skipped,
+                     u_sb.s4_missing));
+    u_sb.records_missing = 0;
+    u_sb.records_skipped = 0;
     u_sb.s4_missing = 0;
   endtask
 
@@ -778,10 +804,11 @@ module trk_bank_tb;
   endtask
 
   // The formatter stops for eight epochs: packets are dropped whole and
-  // counted, the engines keep their commit.
+  // counted, the engines keep their commit. Then short epochs overflow the
+  // partitions' record FIFOs, and SEQ_GAPS counts the lost records.
   task automatic test_stall();
     bring_up(25, 10);
-    start_block(0, 40, 42.0, 52.0);
+    start_block(0, CHANNELS, 42.0, 52.0);
     u_fmt.ready_percent = 70;
     u_cor.run_epochs(3);
     u_fmt.stall_from = u_fmt.cycle;
@@ -791,6 +818,42 @@ module trk_bank_tb;
     drain(300);
     check_drops();
     expect_register(REG_DROPS, 32'd0);
+
+    // Epochs of 700 cycles, while the S4 unit needs about 820 cycles for the
+    // 51 records of an epoch, so the partitions' FIFOs fill and drop. A due
+    // record may be among them, so the solver starts no further pass and the
+    // pairs of the open one become optional. No S4 window ends in this run.
+    // A request for the rate in use in every epoch holds the merge for a
+    // varying number of cycles, so that records enter a FIFO in every cycle
+    // position against the reads of its head record.
+    u_fmt.ready_percent = 100;
+    u_ahb.write(REG_GAIN_INTERVAL, 32'd60000);
+    u_sb.gain_interval = 60000;
+    u_sb.link_drops = 1;
+    u_cor.tick_spacing = 700;
+    for (int n = 0; n < 10; n++) begin
+      u_cor.ack_delay_cor = 3 + n;
+      fork
+        u_cor.run_epochs(1);
+        begin
+          next_epoch_at(100);
+          request_rate(0);
+        end
+      join
+    end
+    u_cor.ack_delay_cor = 3;
+
+    // the first 40 channels alone let the backlog clear, so that every
+    // dropped record is followed by a later one of its antenna
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 40; c < CHANNELS; c++)
+        u_cor.tracked[a][c] = 0;
+    u_cor.tick_spacing = 1000;
+    u_cor.run_epochs(3);
+    drain(300);
+    expect_stream_complete();
+    check_gaps();
+    expect_register(REG_SEQ_GAPS, 32'd0);
     $display("FIGURE nco_return_cycles %0d", u_sb.max_return);
   endtask
 
@@ -874,13 +937,14 @@ module trk_bank_tb;
   // Every decimation phase on ten channels per antenna for two S4 windows
   // of one block: constant amplitude with data bits (antenna 0), a Doppler
   // rate of 1 Hz/s (antenna 1), amplitude and phase scintillation
-  // (antenna 2) and C/N0 from 30 to 55 dB-Hz (antenna 3).
+  // (antenna 2) and C/N0 from 30 to 55 dB-Hz (antenna 3), and two channels
+  // per antenna at the ends of the power range.
   task automatic test_decimation();
     int s4_seen;
     bring_up(25, 100);
     for (int a = 0; a < ANTENNAS; a++)
       for (int c = 0; c < CHANNELS; c++)
-        u_cor.tracked[a][c] = c < 10;
+        u_cor.tracked[a][c] = c < 12;
     for (int c = 0; c < 10; c++) begin
       start_channel(0, c, 50.0, 3000.0 * (plan.uniform() - 0.5), 0.0);
       start_channel(1, c, 50.0, 3000.0 * (plan.uniform() - 0.5), (c % 2 == 0) ? 1.0 : -1.0);
@@ -889,8 +953,22 @@ module trk_bank_tb;
       u_cor.signal[2][c].phase_scint = 0.02;
       start_channel(3, c, 30.0 + 2.5 * c, 3000.0 * (plan.uniform() - 0.5), 0.0);
     end
+
+    // Two more channels on every antenna. Channel 10 gives dumps near full
+    // scale and starts an eighth of a cycle off in carrier phase, so that
+    // both late arms lie between 4,096 and 8,191. Channel 11 is weak and
+    // rises by 14 dB in its second window, as when it leaves a blockage, so
+    // that its power outruns the power level 16 times over.
+    for (int a = 0; a < ANTENNAS; a++) begin
+      start_channel(a, 10, 75.5, 3000.0 * (plan.uniform() - 0.5), 0.0);
+      u_cor.signal[a][10].replica_phase = u_cor.signal[a][10].carrier_phase + 0.125;
+      start_channel(a, 11, 34.5 + 0.3 * a, 3000.0 * (plan.uniform() - 0.5), 0.0);
+    end
     u_cor.tick_spacing = 600;
-    u_cor.run_epochs(530);
+    u_cor.run_epochs(330);
+    for (int a = 0; a < ANTENNAS; a++)
+      u_cor.signal[a][11].cn0_dbhz += 14.0;
+    u_cor.run_epochs(200);
     drain(300);
     expect_stream_complete();
     check_drops();
@@ -905,7 +983,7 @@ module trk_bank_tb;
       $display("note: S4 antenna %0d channel %0d records %0d S4 %0.4f sigma-phi %0.4f rad", packet[61:60],
                packet[59:53], packet[52:37], real'(packet[127:112]) / 4096.0, real'(packet[111:96]) / 4096.0);
     end
-    if (s4_seen < 4 * 10)
+    if (s4_seen < 4 * 12)
       fail($sformatf("only %0d S4 packets, expected one per channel", s4_seen));
   endtask
 

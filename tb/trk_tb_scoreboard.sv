@@ -82,12 +82,14 @@ module trk_tb_scoreboard
   int          records_checked;
   int          s4_checked;
   int          records_missing;
+  int          records_skipped;   // missing before a later record of the antenna
   int          s4_missing;
   int          gain_changes_old;
   int          gain_changes_new;
   int          gain_ambiguous;
   int          gain_skips;
   bit          host_writing;
+  bit          link_drops;        // partition FIFOs may overflow
   int          slips_seen;
   int          restarts_seen;
   int          max_latency;
@@ -144,12 +146,14 @@ module trk_tb_scoreboard
     records_checked = 0;
     s4_checked = 0;
     records_missing = 0;
+    records_skipped = 0;
     s4_missing = 0;
     gain_changes_old = 0;
     gain_changes_new = 0;
     gain_ambiguous = 0;
     gain_skips = 0;
     host_writing = 0;
+    link_drops = 0;
     slips_seen = 0;
     restarts_seen = 0;
     max_latency = 0;
@@ -200,6 +204,8 @@ module trk_tb_scoreboard
           error($sformatf("antenna %0d dump_ready high in reset", a));
         if (nco_valid[a] === 1'b1 && reset_seen)
           error($sformatf("antenna %0d nco_valid high in reset", a));
+        if (reset_seen && (nco_chan[a] !== 7'd0 || nco_carr[a] !== 32'd0 || nco_code[a] !== 32'd0))
+          error($sformatf("antenna %0d NCO words not zero in reset", a));
         ready_before[a] = 0;
       end
     end else begin
@@ -212,6 +218,8 @@ module trk_tb_scoreboard
           take_nco(a, nco_chan[a], nco_carr[a], nco_code[a]);
         else if (nco_valid[a] !== 1'b0)
           error($sformatf("antenna %0d nco_valid unknown at cycle %0d", a, cycle));
+        else if (nco_chan[a] !== 7'd0 || nco_carr[a] !== 32'd0 || nco_code[a] !== 32'd0)
+          error($sformatf("antenna %0d NCO words not zero while nco_valid is low at cycle %0d", a, cycle));
         ready_before[a] = dump_ready[a];
       end
     end
@@ -399,7 +407,7 @@ module trk_tb_scoreboard
         pending[a][c] = 1;
         pending_passes[a][c] = 0;
         pending_gains[a][c] = chosen;
-        optional_gain[a][c] = host_writing;
+        optional_gain[a][c] = host_writing | link_drops;
       end
     end
   endfunction
@@ -484,6 +492,7 @@ module trk_tb_scoreboard
     end
     for (int i = 0; i < found; i++) begin
       records_missing++;
+      records_skipped++;
       if (!records_may_drop)
         error($sformatf("antenna %0d record seq %0d channel %0d missing from the stream",
                         a, record_queue[a][0].seq, record_queue[a][0].chan));
