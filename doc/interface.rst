@@ -401,7 +401,7 @@ interleave on one link.
      - [15:0]
      - zero
 
-The partition's FIFO holds 8 records. A record that finds it full is dropped
+The partition's FIFO holds 16 records. A record that finds it full is dropped
 and its sequence count is consumed, so the top sees the gap and adds it to
 ``SEQ_GAPS``.
 

@@ -38,7 +38,7 @@ port is registered except where this page says otherwise.
      - write bus, gain pair register, start value register
    * - ``u_fifo``
      - ``trk_record_fifo``
-     - 8-record FIFO, sequence count, beats on ``obs_data``
+     - 16-record FIFO, sequence count, beats on ``obs_data``
 
 The engine outputs are merged by an AND-OR on their valids and the NCO words
 are registered once more before the north-edge ports.
@@ -192,7 +192,7 @@ Record FIFO
 An engine's record enters the FIFO in its ``rec_valid`` cycle with the
 partition's 8-bit sequence count in beat 0 bits [24:17] and the low half of
 beat 3 forced to zero. The count advances for every record, also for one that
-is dropped because 8 records are already held. A record stays counted until
+is dropped because 16 records are already held. A record stays counted until
 its beat 3 has been loaded into the output register. ``obs_data`` is a flop,
 and ``obs_valid`` is a flop ANDed with ``not hold`` registered once, so no
 beat is offered from the cycle after ``hold`` rises. Beats leave in order 0 to 3, and a beat taken in one
@@ -278,13 +278,14 @@ and 0.2 ns uncertainty. The figures are estimates without placement.
      - 2,805
      - 3.98 (logic)
 
-The table above was taken with a 16-record FIFO. We then cut it to 8 records,
-which halves its flops. With one engine a partition closes about 13 records in
-a pass of about 520 cycles, one every 40 cycles, and the four partitions share
-an S4 unit that takes one record every 16 cycles. The shared backlog then grows
-by at most 1/10 - 1/16 records a cycle over the pass, about 20 records or 5 per
-partition, and drains in about 310 cycles, inside the shortest test epoch of
-1,000 cycles. The dispatch's worst path runs from the input register through
+The FIFO holds 16 records, which is at least the 13 records that one pass can
+close. We tried 8 records, which the backlog of a high-rate pass allows (one
+record every 40 cycles against one taken every 64 by the shared S4 unit, a
+backlog of about 5). The switching test then showed drops in survey mode. There
+only the L1 channels get dumps, so a pass lasts about 256 cycles and can close
+all 13 of its records in that time, 52 in the bank against 16 a pass that the
+S4 unit takes. The backlog reached about 9 records a partition. With 16 records
+no pass can overflow the FIFO, however its dumps are spread. The dispatch's worst path runs from the input register through
 the 128-entry seen map to the start register enables.
 
 Testbench

@@ -15,15 +15,15 @@ module trk_record_fifo
   output logic [31:0]  obs_data
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
   localparam int ENTRY_WIDTH = 112;    // beat 3 keeps only its upper half, the rest is zero
 
   logic [ENTRY_WIDTH-1:0] entry [DEPTH];
   logic [ENTRY_WIDTH-1:0] push_entry;
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
+  logic [3:0]             write_pointer;
+  logic [3:0]             read_pointer;
   logic [1:0]             read_beat;
-  logic [3:0]             count;        // records not yet moved to the output register in full
+  logic [4:0]             count;        // records not yet moved to the output register in full
   logic [7:0]             sequence_count;
   logic                   full;
   logic                   write;
@@ -35,7 +35,7 @@ module trk_record_fifo
   logic [31:0]            head_beat;
 
   // PUSH
-  assign full = count == 4'(DEPTH);
+  assign full = count == 5'(DEPTH);
   assign write = push & ~full;
   assign push_entry = {push_record[127:112], push_record[95:32],
                        push_record[31:OBS_SEQ_MSB+1], sequence_count, push_record[OBS_SEQ_LSB-1:0]};
@@ -44,13 +44,13 @@ module trk_record_fifo
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_count <= 8'd0;
-      write_pointer <= 3'd0;
+      write_pointer <= 4'd0;
     end else begin
       if (push) begin
         sequence_count <= sequence_count + 8'd1;
       end
       if (write) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
     end
   end
@@ -59,7 +59,7 @@ module trk_record_fifo
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry[index] <= '0;
-      end else if (write & (write_pointer == 3'(index))) begin
+      end else if (write & (write_pointer == 4'(index))) begin
         entry[index] <= push_entry;
       end
     end
@@ -81,7 +81,7 @@ module trk_record_fifo
 
   assign obs_valid = offered & ~hold;
   assign taken = obs_valid & obs_ready;
-  assign load = (~offered | taken) & (count != 4'd0);
+  assign load = (~offered | taken) & (count != 5'd0);
   assign record_done = load & (read_beat == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,13 +89,13 @@ module trk_record_fifo
       offered <= 1'b0;
       obs_data <= 32'd0;
       read_beat <= 2'd0;
-      read_pointer <= 3'd0;
+      read_pointer <= 4'd0;
     end else if (load) begin
       offered <= 1'b1;
       obs_data <= head_beat;
       read_beat <= read_beat + 2'd1;
       if (record_done) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
     end else if (taken) begin
       offered <= 1'b0;
@@ -104,11 +104,11 @@ module trk_record_fifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 4'd0;
+      count <= 5'd0;
     end else if (write & ~record_done) begin
-      count <= count + 4'd1;
+      count <= count + 5'd1;
     end else if (record_done & ~write) begin
-      count <= count - 4'd1;
+      count <= count - 5'd1;
     end
   end
 

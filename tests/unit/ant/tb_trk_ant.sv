@@ -10,7 +10,7 @@ module tb_trk_ant;
   localparam int SWEEP_CYCLES = 256;
   localparam int LONG_EPOCHS = MAX_GAP + 200;
   localparam int ACTIVE_CHANNELS = 16;
-  localparam int FIFO_RECORDS = 8;
+  localparam int FIFO_RECORDS = 16;
 
   logic        tclk = 1'b0;
   logic        rst_n = 1'b0;
