@@ -467,10 +467,14 @@ Netlists
 netlists instead of the RTL, with the mux cells found under their flattened
 names (``\u_hub.u_mux_a0.u_scan_mux``). The requirement asks for the test on
 the routed netlist, and the top has not been routed yet, so that run is still
-to be done. Verilator runs a netlist without delays, so such a run checks the
-handover logic as built and the channels' state, but not the phases that the
-routed cells and wires give. Those need the routed netlist with its delays in
-the simulator, which has not been set up.
+to be done. We built it once on the synthesized top with the routed
+partition's netlist. The mux cells were found, but the build took 17 minutes
+and the run had not reached the first change after 7 minutes, so the
+netlist run needs a shorter bring-up than 512 channels started over AHB.
+Verilator runs a netlist without delays, so such a run checks the handover
+logic as built and the channels' state, but not the phases that the routed
+cells and wires give. Those need the routed netlist with its delays in the
+simulator, which has not been set up.
 
 Four-state simulation
 ---------------------
