@@ -33,8 +33,9 @@ allows, so we set ``ENGINES`` to 1. The epoch return with one engine is about
 
 The engine alone is 12,208 cells, most of it in pipeline registers that hold
 the channel's state from the read in cycle 3 to the write-back in cycle 12.
-The record FIFO was 7,549 cells, two thirds of the shell. It was later cut to
-8 records, which the backlog of one engine allows (see the partition notes).
+The record FIFO was 7,549 cells, two thirds of the shell. It was cut to 8
+records for r3 and restored to 16 after the switching test showed drops in
+survey mode (see the partition notes).
 
 Synthesis reported -1.72 ns with one engine, by ideal clocks and wires by
 fanout. The worst path ran from ``hold`` to ``obs_valid``, which r2 confirmed
