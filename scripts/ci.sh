@@ -22,7 +22,7 @@ step() {
 }
 
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
-step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants --out "$out/function_trk_bank" -j 8
+step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 8
 step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 8
 
 # FLOW AT FULL SIZE
