@@ -69,7 +69,8 @@ the test or run that covers it. A test not yet written is marked planned.
        ``hold`` stops every transfer during it.
      - ``tests/unit/top/run_rate_seq.sh``: requests during the sweep and
        during a change. ``test=rate``: requests during the pass, after the
-       window and just before a tick
+       window and just before a tick. ``tests/switching/run.sh``: four changes
+       while tracking, every phase at the five mux outputs at least 3.258 ns
    * - R7
      - A formatter that holds ``rec_ready`` low for 20 ms backs up into the
        partitions and holds the engine pass past the commit.
@@ -172,7 +173,9 @@ the test or run that covers it. A test not yet written is marked planned.
      - A background scan saturates old gaps. Beyond ``MAX_GAP`` the channel is
        lost, with no records and NCO words held, until the host restarts it.
      - ``tests/unit/ant/run_ant.sh``: 4,296 epochs in which the scan marks
-       every silent channel lost. A gap past the stamp's wrap is planned.
+       every silent channel lost. ``tests/unit/engine/run.sh``: gaps of
+       4,095, 4,096, 4,097 and 65,535 epochs against the model. A gap past the
+       stamp's wrap in the whole partition is planned.
    * - S5
      - With insertion as a ceiling and port budgets without a clock reference,
        the correlator interface could fail hold at chip level.
