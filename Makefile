@@ -7,7 +7,7 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 FLOW := flow/settings.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place picture check timing clean FORCE
+.PHONY: all synth floorplan place picture check timing cts route final views report clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -60,20 +60,70 @@ timing-$(1): $(BUILD)/$(1)/placed.odb
 	done
 endef
 
+# CLOCK TREE, ROUTING AND FINAL STAGES PER LEVEL
+# Each stage starts from the database of the one before. The reports time
+# every mode at the slow and fast corners, one session each, after the tree
+# and, where it is newer, on the final database.
+REPORT_MODES := func_hr func_sv shift
+REPORT_CORNERS := slow fast
+
+define route_rules
+$(BUILD)/$(1)/cts.sum: FORCE $(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/cts.tcl)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
+
+$(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/route.tcl)
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.sum
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/route.log flow/route.tcl
+
+$(BUILD)/$(1)/final.sum: FORCE $(BUILD)/$(1)/routed.odb $(FINAL_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/routed.odb $(FINAL_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/final.tcl flow/gds.py)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.sum
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/final.log flow/final.tcl
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	FLOW_STAGE=final FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/$(1)/picture_final.log flow/picture.tcl
+
+.PHONY: cts-$(1) route-$(1) final-$(1) report-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/routed.odb
+final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+
+report-$(1): $(BUILD)/$(1)/cts.odb
+	rm -f $(BUILD)/$(1)/report_*.log
+	for stage in cts final; do \
+	  [ $$$$stage = cts ] || [ $(BUILD)/$(1)/$$$$stage.odb -nt $(BUILD)/$(1)/cts.odb ] || continue; \
+	  for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
+	  FLOW_STAGE=$$$$stage SIGNOFF_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) \
+	    $(PNR) -log $(BUILD)/$(1)/report_$$$${stage}_$$$${mode}_$$$$corner.log flow/report.tcl > /dev/null || exit 1; \
+	done; done; done
+	grep -h "^$(1) " $(BUILD)/$(1)/report_*.log | sort > $(BUILD)/$(1)/report.txt
+	cat $(BUILD)/$(1)/report.txt
+endef
+
 # PARTITION ABSTRACT
 # The top is floorplanned and placed on the partition's LEF and timing views,
-# written from its placed database one corner a session.
+# written from its routed database one corner a session, and its GDS takes
+# the partition's.
 FLOORPLAN_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/trk_ant_fast.lib
+FINAL_NEEDS_trk_bank := $(BUILD)/trk_ant/final.gds
+REPAIR_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion
 
-$(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/placed.odb
-	$(call stamp,$(BUILD)/trk_ant/placed.odb $(FLOW) constraints/trk_ant.sdc flow/abstract.tcl)
+$(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/final.odb
+	$(call stamp,$(BUILD)/trk_ant/final.odb $(BUILD)/trk_ant/final.spef $(FLOW) constraints/trk_ant.sdc flow/abstract.tcl)
 
-$(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/trk_ant_fast.lib $(BUILD)/trk_ant/trk_ant_typ.lib &: $(BUILD)/trk_ant/abstract.sum
+$(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/trk_ant_fast.lib $(BUILD)/trk_ant/trk_ant_typ.lib $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion &: $(BUILD)/trk_ant/abstract.sum
 	for corner in slow fast typ; do \
 	  FLOW_CORNER=$$corner FLOW_LEVEL=trk_ant FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/trk_ant/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # WHOLE FLOW
 # Levels run one after the other, partition first, each with the thread counts
@@ -84,6 +134,11 @@ place: $(addprefix place-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 timing: $(addprefix timing-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+views: $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_typ.lib
+report: $(addprefix report-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -94,3 +149,24 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# OWN CHECKS
+# The switching test on the RTL, or on netlists with
+# SWITCHING_ARGS="--netlist TOP.v --netlist PARTITION.v", and the four-state run.
+.PHONY: switching xprop
+switching:
+	bash tests/switching/run.sh $(SWITCHING_ARGS)
+
+xprop:
+	bash tools/xprop.sh
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of the partition, and of the top with
+# the partition's netlist in its four blocks. SCAN_STAGE names the layout
+# (placed, or a later stage's DEF beside its database).
+SCAN_STAGE ?= placed
+
+.PHONY: scan-shift
+scan-shift: $(BUILD)/trk_ant/$(SCAN_STAGE).odb $(BUILD)/trk_bank/$(SCAN_STAGE).odb
+	SCAN_BUILD=$(BUILD)/scan tclsh scripts/scan_shift.tcl trk_ant $(BUILD)/trk_ant/$(SCAN_STAGE).def
+	SCAN_BUILD=$(BUILD)/scan tclsh scripts/scan_shift.tcl trk_bank $(BUILD)/trk_bank/$(SCAN_STAGE).def $(BUILD)/trk_ant/$(SCAN_STAGE).def

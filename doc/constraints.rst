@@ -133,5 +133,30 @@ straight from a partition input to a partition output has to fit twice the
 outside delay into one period, which no link port allows: such ports must come
 from registers.
 
-The partition's timing views for the top are written in ``func_hr`` (with
-``scan_mode`` at 0) and without a driver on ``tclk``, one corner a session.
+The partition's timing views for the top are written from its routed database
+and extracted parasitics, in ``func_hr`` (with ``scan_mode`` at 0), one corner
+a session. They read a copy of the constraints without the
+``set_driving_cell`` lines, because the model would count a driver into every
+arc. The same session writes the mean late clock arrival at the partition's
+registers beside each view, with the clock pin undriven: 1.26 ns at the slow
+corner and 0.60 ns at the fast one.
+
+Flow and repairs
+----------------
+
+The router reads the file without ``SIGNOFF_MODE`` at the slow and fast corners
+together, and reads it again once the clock tree exists, so that the budgets
+count from the mean clock arrival.
+
+At the top, a partition's clock (``TCLK_A<n>``) reaches no register of the
+top's own, only the partition's clock pin. The correlator and scan ports that a
+partition alone drives or reads therefore get their budgets from the mux
+output, not from the partition's port registers, which lie over 3 ns later at
+the slow corner once the trees are level. Read that way, every such output
+misses setup and every such input misses hold, by more than any layout can
+mend, and the repairs would pad or give up. For the repairs alone,
+``flow/settings.tcl`` moves these ports to the partition's clock pin plus the
+partition's own insertion, the slow corner's on the late side and the fast
+corner's on the early side, as flat timing has them. The reports and sign-off
+read the file as written, so the top's constraints must still name that
+reference before the top can pass.

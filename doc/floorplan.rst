@@ -17,21 +17,26 @@ Partition
 each) stand in one column against the east and south edges of the core, in the
 order ``u_ram3`` (south, whose write port takes the gain loader) to ``u_ram0``
 (north, nearest the engines). They are mirrored (MX) so that their pins face
-north into a 40 um channel, where the read registers are placed. A 20 um halo
-on the west keeps cells off the macros' edge.
+north into a 42.37 um channel, where the read registers are placed. A 20 um
+halo on the west keeps cells off the macros' edge.
 
-* Footprint of one macro with its channel and halo: 722.83 x 176.97 um, four
-  of them 0.512 mm2 in a column 708 um tall.
+* Footprint of one macro with its channel and halo: 722.83 x 179.34 um, four
+  of them 0.518 mm2 in a column 717 um tall.
+* Macro and channel together are 179.34 um, which is 427 Metal3 tracks. Every
+  macro then lies on the tracks and rows as ``u_ram3`` does, so its pins meet a
+  Metal3 track and no row's Metal1 rail comes within 1 um of its edge. With a
+  plain 40 um channel, ``u_ram1``'s pins fell between two tracks and 17 of
+  them had no access point in detailed routing.
 * The west strip beside the column is 217 um wide and carries the memory buses
   north and the link to the south edge.
-* Free area: 1.316 - 0.512 = 0.804 mm2. The check measures 0.799 mm2, because
+* Free area: 1.316 - 0.518 = 0.798 mm2. The check measures 0.792 mm2, because
   the core starts one row above the die's edge and ends on whole sites.
 * At the specification's 62% the cells may take 0.496 mm2.
 
 Utilization is standard-cell area without fill, taps or decap, over that free
 area. The first synthesis gave 0.565 mm2 of cells before scan, and that netlist
-placed at 0.481 mm2 with scan (60.2%). The current RTL places at 0.394 mm2
-(49.3%).
+placed at 0.481 mm2 with scan (60.2%). The current RTL places at 0.480 mm2
+(60.6%).
 
 The core is the die less one row at the south and the part of a site at the
 east, so the macros lie 3.78 um above the south edge and 0.45 um inside the
@@ -41,18 +46,22 @@ Top
 ---
 
 ``trk_bank`` is 3,940 x 1,764 um (6.95 mm2, 2.23:1). The partitions are placed
-R0 at x = 10, 990, 1,970 and 2,950 um, 12 um below the north edge (y = 352 to
-1,752 um), so that each keeps the correlator's pin order. The channels between
+R0 at x = 10, 990, 1,970 and 2,950 um, 24 um below the north edge (y = 340 to
+1,740 um), so that each keeps the correlator's pin order. The 24 um strip
+above them holds five rows for the port buffers, each between its top pin and
+the partition pin below. A 12 um strip kept no rows above the partitions, and
+the buffers then went into the channels between them, 190 wires an antenna
+along a strip with room for about 40. The channels between
 them are 40 um, and the one east of ``u_ant3`` is 50 um and carries the stream
 to its pins.
 
-The south strip is 352 um tall. Its twelve ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+The south strip is 340 um tall. Its twelve ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 macros (416.64 x 118.78 um) form two blocks of two facing rows of three, at
 x = 400 and 2,321 um, each 1,271.3 um wide with 10.7 um between macros. The
 lower row is mirrored (MX) at y = 10 um, the upper row is R0 at y = 185.78 um,
 and both face a 57 um pin channel. Antenna a uses ``u_ram{3a..3a+2}``, so
 antennas 0 and 1 sit in the west block and 2 and 3 in the east one. Above the
-upper row a 47 um corridor runs under the partitions for the links.
+upper row a 35 um corridor runs under the partitions for the links.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +81,7 @@ upper row a 47 um corridor runs under the partitions for the links.
      - packer and the stream's output registers
 
 The free area of the top, with the macros' halos taken off, is 1.039 mm2, and
-its cells take 0.428 mm2 (41.2%) as placed.
+its cells take 0.431 mm2 (41.5%) as placed.
 
 Pins
 ----
@@ -122,3 +131,138 @@ join the partitions' TopMetal1 pins and carry the block's own supply pins.
 Signals route on Metal2 to Metal5 in a partition and up to TopMetal1 at the
 top, with global-route adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above.
+
+Clock tree and routing
+----------------------
+
+Each level goes from its placed database through ``flow/cts.tcl``,
+``flow/route.tcl`` and ``flow/final.tcl``, and every stage writes its database
+and a DEF. The partition's LEF and its Liberty views at the slow, typical and
+fast corners are written from its final database, one corner a session, and the
+top is floorplanned and placed on them.
+
+Before the tree we put the layout in order:
+
+* Every port buffer that is alone on its port's net moves beside its pin, and
+  the legalizer finds it the nearest free site.
+* In the partition, soft blockages cover each SRAM's pin channel beyond a 12 um
+  strip along its pins, and the cells are placed again from where they stand.
+  Without them the placer filled the channels with engine logic, and 325 nets
+  had to leave the channel above ``u_ram1`` through its mouth, where global
+  routing counted 156 tracks.
+
+The tree is built on the registers alone:
+
+* The SRAMs' clock pins leave the clock net while the tree is built, and come
+  back behind one ``sg13g2_buf_8`` per macro, fed from the root. The macros
+  then see the clock about 1.2 ns before the registers at the slow corner. The
+  read path into the pin-channel registers needs that time, and the write side
+  affords it: its setup slack was 1.1 ns with ideal clocks, while ``B_DIN``
+  asks about 1 ns of hold.
+* Leaves drive at most 8 sinks, the kit's fanout limit, within 60 um.
+* At the top, the tree reaches each partition's clock pin through the
+  partition's timing model, which does not hold the partition's registers
+  level with the top's. Buffers go ahead of each partition's clock pin until
+  its registers, at the pin's late arrival plus the partition's own mean
+  insertion, meet the mean late arrival of the registers on ``TCLK_T`` within
+  0.05 ns.
+* The constraints are read again with ``clock_tree_built`` set, so that the
+  port budgets count from the mean clock arrival. Setup and hold are then
+  repaired at the slow and fast corners together, hold with a 0.1 ns margin.
+
+Routing follows:
+
+* At the top, an ``sg13g2_antennanp`` diode goes beside each partition input
+  and beside each gate that a partition output drives, because the router
+  sees those nets only up to the abstract's pin.
+* Global routing stops the stage on overflow. Timing and hold are repaired on
+  the global routes, and antennas with a 30% margin.
+* Detailed routing starts only if the setup slack between registers is at least
+  -0.15 ns at global route. Fillers without decap go in ahead of it.
+* The final stage checks placement, antennas and the grid, writes the netlist,
+  the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into
+  the routed DEF (``flow/gds.py``). The top takes the partition's own GDS.
+
+``make report`` times every mode at the slow and fast corners, one session
+each, after the tree and on the final database, and lists the clock arrival at
+the flops beside the slack.
+
+Scan shift check
+----------------
+
+Sign-off does not trace scan chains, so ``make scan-shift`` shifts a pattern
+through every chain of the placed layouts. ``scripts/scan_shift.tcl`` takes a
+level's DEF (or a netlist written from one), so the same check runs on the
+routed layout with ``SCAN_STAGE=routed``. For each layout it:
+
+* writes a netlist with OpenROAD and traces each chain in it from
+  ``scan_in`` to ``scan_out``, through the buffers and inverters that repair
+  adds, which gives the flops on the chain and its polarity;
+* builds a cycle model in Verilator, with cell functions that Yosys reads from
+  the kit's typical Liberty. The two clock gates (``sg13g2_slgcp_1`` and
+  ``sg13g2_lgcp_1``) have only a statetable there, so their models are in
+  ``tests/scan/``. The SRAMs are empty shells, because no flop takes D in
+  shift;
+* runs ``tests/scan/trk_scan_shift_tb.sv``, which holds ``scan_mode`` and
+  ``scan_en`` at 1 and both resets released, clocks SCLK at 40 ns with the
+  other clocks held low, and shifts its own pseudo-random pattern into every
+  chain at once for the longest chain plus 64 cycles.
+
+A chain passes when its scan output repeats the pattern from exactly the
+traced number of cycles on, over every later cycle, with the traced polarity.
+The check also fails when a chain ends on the wrong output or when a scan flop
+lies on no chain. At the top the partition's netlist is linked into all four
+blocks, so the top's own four chains and the sixteen partition chains shift
+together. Verilator builds the partition once, as a hierarchical block, which
+halves the build time.
+
+Results on the placed layouts, with flops traced in the layout equal to the
+cycles measured on every chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Cycles shifted
+     - Run time
+   * - ``trk_ant``
+     - ``scan_in[3:0]`` on ``tclk``
+     - 1,063, 1,063, 1,063, 1,060 (4,249 scan flops)
+     - 1,127
+     - 35 s
+   * - ``trk_bank`` with the partitions
+     - ``scan_in[15:0]`` through the four partitions
+     - as in ``trk_ant``, in each partition
+     - 1,127
+     - 90 to 110 s
+   * -
+     - ``scan_in[18:16]`` on TCLK_T
+     - 926, 926, 925
+     -
+     -
+   * -
+     - ``scan_in[19]`` on HCLK_T
+     - 181 (2,958 scan flops in the top)
+     -
+     -
+
+Most of the run time is Verilator's build. The shift itself takes under a
+second. The partition's routed layout, with its clock tree, fill and antenna
+cells, passed in the same way in 35 s.
+
+We checked that it fails on a scratch copy of the partition's placed DEF in
+which the SCD pin of the 688th flop of chain 3
+(``u_eng0.u_code_disc.lead_reg[4]``) was moved to a tie-low net. The trace
+stops there and the pattern never reaches ``scan_out[3]``:
+
+.. code-block:: text
+
+   chain  3:   687 flops in the layout, pattern not seen at scan_out[3] in 1127 cycles  FAIL
+   FAIL chain 3 ends at open in the layout
+   FAIL trk_ant: 3876 of 4249 scan flops on chains
+   scan_shift trk_ant: fail in 31 s
+
+The model has no delays, so hold in shift is left to sign-off's timing.
+Capture cycles and the SRAMs' test paths are not simulated.

@@ -22,19 +22,30 @@ set corner_libs {
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_1p RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# The top reads the partition's abstract beside the kit's views.
-proc read_views {corner} {
+# The top reads the partition's abstract beside the kit's views. With more
+# than one corner, each library is read into its own corner.
+proc read_views {args} {
     global tech_lef cell_lef macro_lefs corner_libs kit level build_root
+    set corners $args
+    if {[llength $corners] > 1} { define_corners {*}$corners }
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
-    foreach name [dict get $corner_libs $corner] {
-        set folder [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
-        read_liberty $kit/$folder/lib/$name.lib
-    }
-    if {$level eq "trk_bank"} {
-        read_lef $build_root/trk_ant/trk_ant.lef
-        read_liberty $build_root/trk_ant/trk_ant_$corner.lib
+    if {$level eq "trk_bank"} { read_lef $build_root/trk_ant/trk_ant.lef }
+    foreach corner $corners {
+        set files {}
+        foreach name [dict get $corner_libs $corner] {
+            set folder [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
+            lappend files $kit/$folder/lib/$name.lib
+        }
+        if {$level eq "trk_bank"} { lappend files $build_root/trk_ant/trk_ant_$corner.lib }
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
     }
 }
 
@@ -50,12 +61,17 @@ set floorplan {
 set die_area [dict get $floorplan $level die]
 set core_area [dict get $floorplan $level core]
 
-# Partition: one column of two-port macros against the east and south edges
-set sram_column {channel 40 halo 20}
+# Partition: one column of two-port macros against the east and south edges.
+# Macro and channel together are 427 Metal3 tracks (179.34 um). Every macro's
+# pins then meet a track as the lowest one's do, and no row's rail comes
+# within 1 um of a macro's edge.
+set sram_column {channel 42.37 halo 20}
 
-# Top: partitions in a row along the north edge, single-port macros in the south strip
+# Top: partitions in a row along the north edge, single-port macros in the
+# south strip. The 24 um strip north of the partitions holds five rows for the
+# port buffers, between each top pin and the partition pin below it.
 set partition_x {10 990 1970 2950}
-set partition_gap_north 12
+set partition_gap_north 24
 set sram_strip {blocks {400 2321} spacing 10.7 bottom 10 facing_channel 57 halo 10}
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
@@ -132,3 +148,118 @@ set scan_exclude {u_hub.* *u_rst.* *u_rst_t.* *u_hrst.*}
 # PLACEMENT
 set place_density {trk_ant 0.70 trk_bank 0.65}
 set utilization_limit {trk_ant 62.0 trk_bank 100.0}
+
+# MACRO CHANNELS
+# In the partition, logic other than the read registers and tie cells is kept
+# out of the SRAMs' pin channels beyond a strip along the pins, because every
+# wire that ends in a channel leaves it through its mouth on Metal3 and Metal5.
+# The top's facing channel holds its S4 datapath and stays as placed.
+set channel_depth 40.0
+set channel_pin_strip 12.0
+set clear_channels {trk_ant 1 trk_bank 0}
+
+# CLOCK TREE
+# Leaves take 8 sinks at most, the kit's fanout limit. The macros' clock pins
+# are tapped from the root through a buffer of their own, ahead of the tree.
+set clock_tree {cluster_size 8 cluster_diameter 60}
+set macro_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+
+# At the top, a partition's registers are held level with those of the top's
+# tracking clock, within the tolerance, by cells ahead of its clock pin.
+set top_tracking_clock TCLK_T
+set partition_clock_delay_cell sg13g2_buf_4
+set partition_clock_delay_cells 24
+set partition_clock_tolerance 0.05
+set repair_corners {slow fast}
+
+# PARTITION PORTS
+# At the top, a partition's clock reaches no register of the top's own, so the
+# budgets of the ports that a partition drives or reads count from the mux
+# output instead of the partition's port registers, over 3 ns early at the
+# slow corner once the trees are level. No repair can meet the outputs, and a
+# repair that chases them gives up on the whole design, while hold repair
+# pads every input by that much. For the repairs alone, those ports count from
+# the partition's clock pin plus its own mean insertion, as flat timing has
+# them, with the slow corner's insertion on the late side and the fast
+# corner's on the early side. The reports and sign-off read the constraints as
+# written.
+set partition_port_budget 2.6               ;# correlator and scan ports, high-rate mode
+
+proc shift_partition_ports {} {
+    global build_root partition_port_budget
+    set partitions {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "trk_ant"} { lappend partitions [$inst getName] }
+    }
+    if {![llength $partitions]} return
+    foreach corner {slow fast} {
+        set file [open $build_root/trk_ant/trk_ant_$corner.insertion]
+        dict set insertion $corner [string trim [read $file]]
+        close $file
+    }
+    set late [dict get $insertion slow]
+    set early [dict get $insertion fast]
+
+    # The new delays lie across the unchanged ones of these ports, which is meant.
+    suppress_message STA 3438
+    # Only ports that one partition alone drives or reads are moved.
+    foreach port [all_outputs] {
+        set owners [lsort -unique [lmap pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[get_property $pin is_port]} { string cat port } else { get_name [get_property $pin instance] }
+        }]]
+        if {[llength $owners] != 1 || [lindex $owners 0] ni $partitions} continue
+        set reference [get_pins [lindex $owners 0]/tclk]
+        set clock [get_property $reference clocks]
+        set_output_delay -max [expr {$partition_port_budget - $late}] -clock $clock -reference_pin $reference $port
+        set_output_delay -min [expr {-$early}] -clock $clock -reference_pin $reference $port
+    }
+    foreach port [all_inputs -no_clocks] {
+        set owners [lsort -unique [lmap pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $pin is_port]} { string cat port } else { get_name [get_property $pin instance] }
+        }]]
+        if {[llength $owners] != 1 || [lindex $owners 0] ni $partitions} continue
+        set reference [get_pins [lindex $owners 0]/tclk]
+        set clock [get_property $reference clocks]
+        set_input_delay -max [expr {$partition_port_budget + $late}] -clock $clock -reference_pin $reference $port
+        set_input_delay -min $early -clock $clock -reference_pin $reference $port
+    }
+    unsuppress_message STA 3438
+}
+
+# ROUTING
+# Global routing stops on overflow, and detailed routing starts only where the
+# setup slack between registers at global route is no worse than the gate.
+set route_setup_gate -0.15
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# FILL AND GDS
+# Fillers only: the kit's decap cells break Metal1 spacing beside some cells.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set gds_files [list \
+    $platform/gds/sg13g2_stdcell.gds \
+    $kit/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+    $kit/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds]
+set gds_tech $platform/sg13g2.lyt
+
+# Routing layers and adjustments of the level, as the placer had them.
+proc apply_routing_layers {} {
+    global routing_layers layer_adjustment level
+    set layers [dict get $routing_layers $level]
+    set_routing_layers -signal [dict get $layers signal] -clock [dict get $layers clock]
+    dict for {layer adjustment} $layer_adjustment {
+        if {$level eq "trk_ant" && $layer eq "TopMetal1"} continue
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Slack of each corner, as one line for the run table.
+proc report_corners {stage} {
+    global level repair_corners
+    foreach corner $repair_corners {
+        puts [format "%s %s %s: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $level $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}

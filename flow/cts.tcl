@@ -1,0 +1,162 @@
+source flow/settings.tcl
+
+# DESIGN
+read_views {*}$repair_corners
+read_db $build_dir/placed.odb
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+apply_routing_layers
+
+# PORT BUFFERS
+# The placer can leave a port's buffer far along the edge, in a channel between
+# blocks, and its wires then run along the edge in the narrow strip outside
+# the blocks. Each buffer that is the only cell on its port's net moves beside
+# its pin, and the legalizer finds it the nearest free site.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, [$box yMin]))}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "cts: $moved port buffers beside their pins"
+detailed_placement
+
+# MACRO CHANNELS
+# Where the level asks for it, soft blockages cover each SRAM's pin channel but
+# the strip along its pins, and the cells are placed again from where they
+# stand.
+set micron [$block getDbUnitsPerMicron]
+if {[dict get $clear_channels $level]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [list $sram_2p $sram_1p]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set y0 [expr {[$box yMax] + int($channel_pin_strip * $micron)}]
+            set y1 [expr {min([$box yMax] + int($channel_depth * $micron), [[$block getDieArea] yMax])}]
+        } else {
+            set y0 [expr {max([$box yMin] - int($channel_depth * $micron), 0)}]
+            set y1 [expr {[$box yMin] - int($channel_pin_strip * $micron)}]
+        }
+        [odb::dbBlockage_create $block [$box xMin] $y0 [$box xMax] $y1] setSoft
+    }
+    global_placement -incremental -timing_driven -routability_driven -density [dict get $place_density $level]
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+}
+
+# MACRO CLOCKS
+# The macros' clock pins leave the clock net while the tree is built, so that
+# the tree balances the registers alone.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $sram_2p $sram_1p]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict lappend macro_clocks [[$iterm getNet] getName] $iterm
+        $iterm disconnect
+    }
+}
+
+# TREE
+clock_tree_synthesis \
+    -sink_clustering_size [dict get $clock_tree cluster_size] \
+    -sink_clustering_max_diameter [dict get $clock_tree cluster_diameter] \
+    -apply_ndr none
+
+# Each macro goes back on its old net behind a buffer of its own beside its
+# clock pins. The SRAMs' read data then leaves early enough for the registers
+# in the pin channel, at the cost of the write side's ample margin.
+dict for {net_name iterms} $macro_clocks {
+    set net [$block findNet $net_name]
+    set by_macro {}
+    foreach iterm $iterms {
+        $iterm connect $net
+        dict lappend by_macro [[$iterm getInst] getName] $iterm
+    }
+    dict for {macro pins} $by_macro {
+        set box [[lindex $pins 0] getBBox]
+        set outward [expr {[[$block findInst $macro] getOrient] eq "MX" ? 6.0 : -6.0}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron + $outward}]
+        set names [lmap iterm $pins { string cat $macro / [[$iterm getMTerm] getName] }]
+        set stem [string map {. _} $macro]_clock
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $names] \
+            -location [list $x $y] -buffer_name $stem -net_name $stem
+    }
+}
+detailed_placement
+
+# PARTITION CLOCKS
+# The tree sees a partition's clock pin through its model, whose insertion
+# table does not hold the partition's registers level with the top's. Each
+# partition's clock pin gets buffers ahead of it until the partition's
+# registers, at the pin's arrival plus their own mean insertion, meet the mean
+# arrival of the top's registers on the same source. Late arrivals are
+# compared, because with the muxes free every clock reaches the registers and
+# the early ones come from other sources.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+set partitions [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "trk_ant"} continue
+    $inst getName
+}]
+if {[llength $partitions]} {
+    set file [open $build_root/trk_ant/trk_ant_slow.insertion]
+    set insertion [string trim [read $file]]
+    close $file
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $top_tracking_clock] -edge_triggered -clock_pins] {
+        if {[string match RM_* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach partition $partitions {
+        set pin [get_pins $partition/tclk]
+        set box [[[$block findInst $partition] findITerm tclk] getBBox]
+        set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron) - 8.0}]]
+        for {set count 0} {$count < $partition_clock_delay_cells} {incr count} {
+            set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+            if {$arrival >= $target - $partition_clock_tolerance} break
+            set stem [string map {. _} $partition]_clock_delay
+            insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins $pin -location $location \
+                -buffer_name $stem -net_name $stem
+            estimate_parasitics -placement
+        }
+        set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+        puts [format "cts: %s registers at %.3f ns against %.3f ns, %d cells ahead of the pin" $partition $arrival $target $count]
+    }
+    detailed_placement
+}
+
+# REPAIR
+# Port budgets count from the mean clock arrival once the tree exists, so the
+# constraints are read again.
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+report_corners tree
+shift_partition_ports
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# RESULTS
+estimate_parasitics -placement
+report_corners cts
+report_clock_skew
+report_design_area
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

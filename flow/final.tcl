@@ -1,0 +1,39 @@
+source flow/settings.tcl
+
+# DESIGN
+read_views {*}$repair_corners
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+
+# CHECKS
+check_placement -verbose
+check_antennas
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# HAND-OFF
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_corners final
+report_clock_skew
+report_design_area
+
+# GDS
+# The cells' and macros' layouts are merged into the routed DEF by KLayout. The
+# top takes the partition's own GDS for its instances.
+set lefs [list $tech_lef $cell_lef {*}$macro_lefs]
+set layouts $gds_files
+if {$level eq "trk_bank"} {
+    lappend lefs $build_root/trk_ant/trk_ant.lef
+    lappend layouts $build_root/trk_ant/final.gds
+}
+exec $::env(PYTHON_EXE) flow/gds.py $build_dir/final.def $build_dir/final.gds $gds_tech $platform/sg13g2.map \
+    {*}$lefs -- {*}$layouts >@ stdout 2>@ stderr
