@@ -369,8 +369,9 @@ Sizes
 
 The die's width is 10 um of west margin, four partitions, three 40 um
 channels between them and a 50 um channel east of ``u_ant3``
-(10 + 4 x 940 + 3 x 40 + 50 = 3,940 um). Its height is a 12 um north margin,
-the partitions and the top's strip (12 + 1,400 + 352 = 1,764 um). The
+(10 + 4 x 940 + 3 x 40 + 50 = 3,940 um). Its height is a 24 um north margin,
+the partitions and the top's strip (24 + 1,400 + 340 = 1,764 um). The margin
+holds five rows for the buffers of the north pins (see :doc:`floorplan`). The
 partitions stand at x = 10, 990, 1,970 and 2,950 um, all placed R0, so that
 their north pins keep the correlator's order. The partitions' 40 um and 50 um
 channels meet the requirements' limit of 50 um.
@@ -385,9 +386,10 @@ for 26,500 cells and four 0.07 mm2 macros, 61% at 19 um2 per cell, the average
 of scan-flop-heavy logic in this kit).
 
 In the partition the four two-port macros stand in one column flush with the
-east and south edges, each with a 40 um pin channel on its north side and a
-20 um halo on the west. The column is 4 x (136.97 + 40) = 708 um tall and
-702.83 + 20 = 723 um wide, 0.512 mm2. That leaves 0.804 mm2, which at 62% holds
+east and south edges, each with a pin channel of about 40 um (42.37 um, so that every SRAM pin meets
+a routing track) on its north side and a 20 um halo on the west. The column is
+4 x (136.97 + 40) = 708 um tall and 702.83 + 20 = 723 um wide, about 0.512 mm2.
+That leaves 0.804 mm2, which at 62% holds
 0.499 mm2 of cells, about 26,200 cells at 19 um2. A first synthesis above about
 0.50 mm2 of cells per partition therefore cannot keep both 62% and the die plan.
 We then keep 62% and the design's function, and the die area becomes a listed
@@ -418,7 +420,7 @@ The north edge holds 827 pins: 190 for each antenna (tick, dump handshake,
 channel, six 18-bit fields, NCO handshake, channel and two 32-bit words) and 67
 for the formatter stream, last. Each antenna's pins stand at a 4.8 um pitch
 over 907 um of its own partition's 940 um, straight above the partition's
-ports, so the top's north wires are 12 um long. The stream's pins share the
+ports, so the top's north wires are about 24 um long. The stream's pins share the
 50 um east channel on two layers a track apart, 32 um in all. The west edge
 holds the 146 pins of the clocks, resets, rate handshake, AHB-Lite slave and
 scan at a 2.1 um pitch within the strip's 352 um, next to the clock hub.

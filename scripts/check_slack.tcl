@@ -50,6 +50,42 @@ foreach level $levels {
     }
 }
 
+# LATER STAGES
+# Where a level got past placement, the flow's report holds one line per stage,
+# mode and corner, and the router's violation file must be empty.
+foreach level $levels {
+    set summary $build_dir/$level/report.txt
+    if {[file exists $build_dir/$level/cts.odb] && ![file exists $summary]} {
+        miss "$level: clock tree built but no report at $summary"
+    }
+    if {[file exists $summary]} {
+        set channel [open $summary]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {![regexp {^(\S+) (\S+) (\S+) (\S+): setup wns (-?[0-9.]+) tns \S+, hold wns (-?[0-9.]+) } $line -> name stage mode corner setup hold]} {
+                miss "$level: unreadable report line '$line'"
+                continue
+            }
+            set key ${stage}_slack_${level}_$mode
+            if {($setup < 0 || $hold < 0) && ![dict exists $listed $key]} {
+                miss "$level $stage $mode $corner: setup $setup ns, hold $hold ns, not listed as $key"
+            } else {
+                puts "ok   $level $stage $mode $corner: setup $setup ns, hold $hold ns"
+            }
+        }
+        close $channel
+    }
+    if {[file exists $build_dir/$level/routed.odb]} {
+        set violations $build_dir/$level/route_drc.rpt
+        if {![file exists $violations]} {
+            miss "$level: routed, but no router violation file at $violations"
+        } elseif {[file size $violations] > 0 && ![dict exists $listed router_drc_$level]} {
+            miss "$level: the router left violations in $violations, not listed as router_drc_$level"
+        } else {
+            puts "ok   $level: router violations [expr {[file size $violations] > 0 ? "listed" : "none"}]"
+        }
+    }
+}
+
 if {$misses > 0} {
     puts "check_slack: $misses misses"
     exit 1

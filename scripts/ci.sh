@@ -26,7 +26,12 @@ step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,benc
 step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 8
 
 # FLOW AT FULL SIZE
+# The partition goes to GDS, since the top is placed on its routed views. The
+# top goes as far as it now gets, its clock tree, because its global route
+# still overflows.
 step flow make place picture timing
+step partition_layout make final-trk_ant report-trk_ant
+step top_clock_tree make cts-trk_bank report-trk_bank
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
