@@ -29,11 +29,10 @@ We harden one partition, ``trk_ant``, and place it four times (``u_ant0`` to
 rest. The partition is placed with no parameter override. Its sizing parameter
 ``ENGINES`` (1 or 2, planned 2) is set to the value whose cell count lies
 nearest 26,500. It is 1. The first synthesis gave 36,730 cells with two
-engines and 24,585 with one. After the record FIFO was cut to 8 records the
-partition synthesizes to 20,481 cells with one engine and 32,749 with two
-(runs r1 and r3 in the run table), so one engine is still the nearer, and two
-would also need about 0.49 mm2 of cells before scan, against the 0.50 mm2 that
-62% of the free core allows.
+engines and 24,585 with one. The partition as built, with its 16-record FIFO,
+synthesizes to 24,608 cells with one engine (run r4 in the run table). An
+engine is about 12,200 cells, so one engine stays the nearer, and two would
+need more than the 0.50 mm2 of cells that 62% of the free core allows.
 
 .. list-table::
    :header-rows: 1

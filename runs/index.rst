@@ -67,11 +67,32 @@ routed.
      - not routed
      - 0.324
 
+   * - r4
+     - trk_ant
+     - routed, GDS
+     - +0.21
+     - 0.00
+     - +0.108 (fast)
+     - 9 edges, cleared
+     - 0
+     - 0.395
+   * - r4
+     - trk_bank
+     - clock tree; global route fails
+     - -3.03
+     -
+     - -2.32
+     - 4,392 edges
+     - not routed
+     -
+
 Records:
 
 - :doc:`r1_first_synthesis` sets ``ENGINES`` to 1.
 - :doc:`r2_first_placement` finds a path from port to port through ``hold``.
-- :doc:`r3_placement` is the placed state that CI rebuilds.
+- :doc:`r3_placement` is the placed state of both levels.
+- :doc:`r4_partition_routed` routes the partition and builds the top's tree.
 
-The layout pictures of r3 are ``trk_ant_placed.png`` and
-``trk_bank_placed.png`` in this folder, scaled down from the flow's pictures.
+The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
+(r3) and ``trk_ant_routed.png`` (r4) in this folder, scaled down from the
+flow's pictures.

@@ -26,3 +26,17 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # The top's bench runs the partition where it stands, beside the S4 macros.
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement, so the synthesized netlist has no chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func_hr", "func_sv"]
+reason = "the raw reset is asserted asynchronously and released through the partition's own two-flop synchronizer"
