@@ -67,11 +67,24 @@ before the [[inserted]] and [[crossing]] entries were added) gave:
    FAIL  gatesim      0 of 2 items passed   rec_valid high in reset from a random start
 
 The first three were configuration: the reset synchronizer's crossing and the
-scan that the layout inserts were not yet listed. The gate-level failure came
-from the bench, which started with both resets already low, so that no
-asynchronous reset saw a falling edge from a random start state. The bench
-now releases them for the first 0.5 ns. The DRC deck had not finished when
-this record was written.
+scan that the layout inserts were not yet listed. With both entries added,
+``--only crossings,equiv,rtl`` passes (5 of 5, 6 of 6 and 7 of 7 items). The
+gate-level failure came from the bench, which held both resets low from the
+start, so that no asynchronous reset saw a falling edge from a random start
+state. The bench now raises them for 0.1 ns at 0.5 ns, before any clock edge,
+and judges the reset-time outputs from 1 ns on. ``--only bench,gatesim`` then
+passes on the synthesized and the final netlist (2 of 2 items).
+
+The DRC deck found 133 markers of one rule:
+
+.. code-block:: text
+
+   FAIL  drc   3 of 4 items passed
+         fail rule/NW.b1: 133 of '5.1.NW.b1 : Min. PWell width between NWell
+         regions (different net) is 1.8 um'
+
+Their cause is not yet found, and the item is listed in ``signoff/pending``
+with the record check, which needs a whole recorded run.
 
 Top
 ---

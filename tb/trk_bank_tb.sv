@@ -148,9 +148,21 @@ module trk_bank_tb;
     $display("BENCH ERROR %s", text);
   endtask
 
+  // The resets are low from the start, and rise for 0.1 ns at 0.5 ns, before any
+  // clock edge, so that every asynchronous reset sees a falling edge from a
+  // random start state.
   initial begin
     rst_n = 0;
     hresetn = 0;
+    #0.5;
+    rst_n = 1;
+    hresetn = 1;
+    #0.1;
+    rst_n = 0;
+    hresetn = 0;
+  end
+
+  initial begin
     bench_errors = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -325,10 +337,11 @@ module trk_bank_tb;
     stream_valid_before = rec_valid;
   end
 
+  // Judged from 1 ns on, after the resets' first falling edge has acted.
   always @(negedge hclk) begin
-    if (hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+    if ($realtime > 1.0 && hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
       fail("AHB outputs not idle while hresetn is asserted");
-    if (rst_n === 1'b0 && rate_req !== 1'b0)
+    if ($realtime > 1.0 && rst_n === 1'b0 && rate_req !== 1'b0)
       fail("rate_req not low while rst_n is asserted");
   end
 
