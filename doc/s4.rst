@@ -414,5 +414,13 @@ is then 4.9 ns, in the second multiplier stage and the energy exponent. The
 energy add is split over two steps for that reason: alignment, add and
 exponent in one, the mantissa shift in the next. Synthesized against a 5 ns
 clock the unit reaches the 4.5 ns aim of logic per stage (4.52 ns, the energy
-exponent) at 15,620 cells. The macro read into the pin-channel registers takes
-5.1 ns, with no logic behind it.
+exponent) at 15,620 cells.
+
+The macros of antennas 0 and 1 form one block of two facing rows and those of
+antennas 2 and 3 the other, with word r of one antenna straight across the pin
+channel from word r of the other. Each block has three read registers in its
+pin channel, each fed from its two facing macros through one 2:1 select on the
+antenna's low bit, and the antenna's high bit then picks the block. Only 96
+read wires leave a block in this way, against 192 with a register for every
+macro, which the top's global route could not carry. The read takes the
+macro's 5.1 ns and one select into the register.

@@ -41,7 +41,7 @@ module trk_s4_unit
   logic [7:0]  macro_addr;
   logic [31:0] macro_din [3];
   logic [31:0] macro_dout [12];
-  logic [31:0] read_q [12];
+  logic [31:0] read_q [2][3];
   logic [95:0] half_read;
   logic [1:0]  access_antenna;
 
@@ -244,21 +244,19 @@ module trk_s4_unit
   trk_sram_1p u_ram10 (.clk(clk), .men(macro_enable[10]), .wen(macro_write), .addr(macro_addr), .din(macro_din[1]), .dout(macro_dout[10]));
   trk_sram_1p u_ram11 (.clk(clk), .men(macro_enable[11]), .wen(macro_write), .addr(macro_addr), .din(macro_din[2]), .dout(macro_dout[11]));
 
-  // The macros' output is late in the cycle, so it goes straight into a register.
-  for (genvar m = 0; m < 12; m++) begin : g_read
-    always_ff @(posedge clk) begin
-      read_q[m] <= macro_dout[m];
+  // The macros' output is late in the cycle. Each pair of facing macros in a block
+  // (antennas 0 and 1 in one, 2 and 3 in the other) goes through one 2:1 select
+  // into a register beside its pins, so that only 96 read wires leave a block.
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    for (genvar r = 0; r < 3; r++) begin : g_word
+      always_ff @(posedge clk) begin
+        read_q[b][r] <= antenna_q[0] ? macro_dout[6 * b + 3 + r] : macro_dout[6 * b + r];
+      end
     end
   end
 
-  always_comb begin
-    case (antenna_q)
-      2'd0: half_read = {read_q[2], read_q[1], read_q[0]};
-      2'd1: half_read = {read_q[5], read_q[4], read_q[3]};
-      2'd2: half_read = {read_q[8], read_q[7], read_q[6]};
-      default: half_read = {read_q[11], read_q[10], read_q[9]};
-    endcase
-  end
+  assign half_read = antenna_q[1] ? {read_q[1][2], read_q[1][1], read_q[1][0]}
+                                  : {read_q[0][2], read_q[0][1], read_q[0][0]};
 
   // STEP 2, EARLY HALF AND DECISIONS
   assign empty = (half_read[J_LSB +: J_W] == '0) & (half_read[BLOCKS_LSB +: BLOCKS_W] == '0)
