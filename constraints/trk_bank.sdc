@@ -108,8 +108,13 @@ set_max_delay $tracking_period -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
 # PORT BUDGETS
-# Each antenna's ports count from its own partition's clock, the stream and the
-# rate request from TCLK_T, and AHB-Lite from the fabric's clock.
+# The stream and the rate request count from TCLK_T, and AHB-Lite from the
+# fabric's clock. Each antenna's correlator and scan ports lead straight to its
+# partition, whose registers sit inside the partition's model, so that its own
+# mux output clocks no register that the mean arrival can be taken from. Those
+# ports count from the mean arrival of TCLK_T instead, from the same source,
+# because the tree holds the partitions' registers level with the top's
+# tracking registers.
 source /opt/signoff/sdc.tcl
 proc port_budget {clock max inputs outputs} {
     set outside [at_mean_arrival $clock]
@@ -126,7 +131,7 @@ proc port_budget {clock max inputs outputs} {
 # Correlator, antennas 0 to 3
 set correlator_ns [dict get {func_hr 2.6 func_sv 6.5 shift 20.0} $rate]
 foreach n {0 1 2 3} {
-    port_budget TCLK_A$n $correlator_ns \
+    port_budget TCLK_T $correlator_ns \
         [get_ports "a${n}_tick a${n}_dump_valid a${n}_dump_chan* a${n}_dump_p* a${n}_dump_e* a${n}_dump_l*"] \
         [get_ports "a${n}_dump_ready a${n}_nco_*"]
 }
@@ -143,12 +148,11 @@ port_budget $fabric_clock [dict get {func_hr 10.0 func_sv 10.0 shift 20.0} $rate
     [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}] \
     [get_ports {hreadyout hresp hrdata*}]
 
-# Scan chains: bits 4n to 4n+3 run through partition n, bits 16 to 19 through the top
+# Scan chains: bits 4n to 4n+3 run through partition n and bits 16 to 18 through
+# the top's tracking registers. Bit 19 takes the AHB slave's registers, the
+# smallest tree, which the scan step stitches last.
 set scan_ns [dict get {func_hr 2.6 func_sv 6.5 shift 20.0} $rate]
-foreach n {0 1 2 3} {
-    set bits [lmap bit {0 1 2 3} { expr {4 * $n + $bit} }]
-    port_budget TCLK_A$n $scan_ns [get_ports [lmap bit $bits { string cat "scan_in\[$bit\]" }]] \
-        [get_ports [lmap bit $bits { string cat "scan_out\[$bit\]" }]]
-}
-port_budget TCLK_T $scan_ns [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}] \
-    [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+port_budget TCLK_T $scan_ns \
+    [get_ports [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} { string cat "scan_in\[$bit\]" }]] \
+    [get_ports [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18} { string cat "scan_out\[$bit\]" }]]
+port_budget $fabric_clock $scan_ns [get_ports {scan_in[19]}] [get_ports {scan_out[19]}]

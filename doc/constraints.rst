@@ -78,7 +78,8 @@ Port budgets
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. Budgets count
 from the mean clock arrival at the registers, through ``at_mean_arrival`` of
-the sign-off helper, and every ``-min`` delay is 0.
+the sign-off helper, and every ``-min`` delay is 0 but the partition's
+correlator inputs (see below).
 
 The top's budgets are those of the specification:
 
@@ -92,7 +93,7 @@ The top's budgets are those of the specification:
      - func_sv
      - shift
    * - ``a<n>_tick``, ``a<n>_dump_*``, ``a<n>_nco_*``
-     - ``TCLK_A<n>``
+     - ``TCLK_T``
      - 2.6 ns
      - 6.5 ns
      - 20 ns
@@ -106,8 +107,13 @@ The top's budgets are those of the specification:
      - 10 ns
      - 10 ns
      - 20 ns
-   * - ``rate_req``, ``rate_sel``, ``scan_in``, ``scan_out``
-     - ``TCLK_T`` or the partition's clock
+   * - ``rate_req``, ``rate_sel``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``TCLK_T``
+     - 2.6 ns
+     - 6.5 ns
+     - 20 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``HCLK_T`` (SCLK in shift)
      - 2.6 ns
      - 6.5 ns
      - 20 ns
@@ -149,14 +155,23 @@ together, and reads it again once the clock tree exists, so that the budgets
 count from the mean clock arrival.
 
 At the top, a partition's clock (``TCLK_A<n>``) reaches no register of the
-top's own, only the partition's clock pin. The correlator and scan ports that a
-partition alone drives or reads therefore get their budgets from the mux
-output, not from the partition's port registers, which lie over 3 ns later at
-the slow corner once the trees are level. Read that way, every such output
-misses setup and every such input misses hold, by more than any layout can
-mend, and the repairs would pad or give up. For the repairs alone,
-``flow/settings.tcl`` moves these ports to the partition's clock pin plus the
-partition's own insertion, the slow corner's on the late side and the fast
-corner's on the early side, as flat timing has them. The reports and sign-off
-read the file as written, so the top's constraints must still name that
-reference before the top can pass.
+top's own, only the partition's clock pin, and the sign-off helper takes no
+macro or partition pin as a register. Named with ``TCLK_A<n>``, the correlator
+and scan ports of a partition would count from the mux output, over 4 ns ahead
+of the partition's port registers. They count from the mean arrival of
+``TCLK_T`` instead. Both clocks come from the same source through matched
+muxes, and the tree holds each partition's registers level with the top's
+tracking registers within 0.05 ns, so this is the arrival that the
+partition's own port registers see. The top chain on the AHB slave's registers
+(bit 19) counts from the fabric's clock. The flow's repairs read the same file
+as the reports and sign-off.
+
+The partition's registers and the top's port registers share their clock only
+up to the clock hub, so 5% OCV on both sides of the 5.1 ns trees costs about
+0.3 ns of hold at the fast corner and 0.47 ns at the slow one on every path
+between the levels. The delay cells for the correlator's inputs would have to
+sit in the 24 um strip above the partitions, which holds the port buffers, so
+the partition takes them itself: its correlator inputs carry a ``-min`` of
+-0.4 ns, a tighter hold budget than the top's 0. The link and scan inputs
+keep 0, because at the slow corner their 3.9 ns budget leaves no room for that
+delay, and the top pads them beside the partitions' south edges.

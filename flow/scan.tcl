@@ -86,9 +86,15 @@ proc scan_stitch {chains first_port} {
         dict incr share $best
     }
 
+    # Larger trees take the lower ports, so that the constraints can name each
+    # port's clock.
+    set order [lsort -integer -decreasing -index 1 [lmap {root insts} $trees { list $root [llength $insts] }]]
+
     set strip [expr {20 * $micron}]
     set chain $first_port
-    dict for {root insts} $trees {
+    foreach entry $order {
+        set root [lindex $entry 0]
+        set insts [dict get $trees $root]
         set count [dict get $share $root]
         set by_height [lsort -integer -index 1 [lmap inst $insts { list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0] }]]
         set size [expr {int(ceil([llength $by_height] / double($count)))}]
