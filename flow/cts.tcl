@@ -117,12 +117,27 @@ if {[llength $partitions]} {
     set file [open $build_root/trk_ant/trk_ant_slow.insertion]
     set insertion [string trim [read $file]]
     close $file
-    set arrivals {}
-    foreach pin [all_registers -rise_clock [get_clocks $top_tracking_clock] -edge_triggered -clock_pins] {
-        if {[string match RM_* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
-        lappend arrivals [get_property $pin arrival_max_rise]
+
+    # INSERTION
+    # The correlator's port registers see 5.1 ns, so the top's tracking
+    # registers are brought to it by cells at the root, right after the mux,
+    # where both functional modes share them.
+    set root_pin [get_pins $top_root_pin]
+    set root_net [get_nets -of_objects $root_pin]
+    set root_location [lmap value [[$block findInst [get_name [get_property $root_pin instance]]] getLocation] { expr {$value / double($micron)} }]
+    for {set count 0} {$count <= $root_delay_cells} {incr count} {
+        set arrivals {}
+        foreach pin [all_registers -rise_clock [get_clocks $top_tracking_clock] -edge_triggered -clock_pins] {
+            if {[string match RM_* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$target >= $insertion_target - $partition_clock_tolerance || $count == $root_delay_cells} break
+        insert_buffer -buffer_cell $root_delay_cell -net $root_net -location $root_location \
+            -buffer_name clock_root_delay -net_name clock_root_delay
+        estimate_parasitics -placement
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "cts: %s registers at %.3f ns, %d cells at the root" $top_tracking_clock $target $count]
     foreach partition $partitions {
         set pin [get_pins $partition/tclk]
         set box [[[$block findInst $partition] findITerm tclk] getBBox]
@@ -147,7 +162,6 @@ if {[llength $partitions]} {
 read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 report_corners tree
-shift_partition_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -13,6 +13,15 @@ check_antennas
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Every signal net with two pins or more carries a wire, or the stage stops.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend unrouted [$net getName] }
+}
+puts "final: [llength $unrouted] unrouted nets"
+if {[llength $unrouted]} { error "final: unrouted nets [lrange $unrouted 0 9]" }
+
 # HAND-OFF
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

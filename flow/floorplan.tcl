@@ -91,7 +91,39 @@ if {$level eq "trk_ant"} {
             place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0
         }
     }
-    cut_rows -halo_width_x [dict get $sram_strip halo] -halo_width_y 0
+    # Rows keep a few microns from the macros' edges, so that the router can
+    # reach the pins on the upper row's south edge.
+    cut_rows -halo_width_x [dict get $sram_strip halo] -halo_width_y [dict get $sram_strip halo_y]
+
+    # KEEP-OUTS
+    # Soft blockages keep the placer's logic out of the middle of each facing
+    # channel and out of the corridor above each block, which carry the memory
+    # buses and the partitions' links, and out of the channels between the
+    # partitions and the strip above them, which hold only port buffers. The
+    # channel east of the partitions stays open for the stream's output stage,
+    # and strips along the macros' pins for the read registers.
+    set keepouts [dict get $sram_strip keepouts]
+    set strip [dict get $sram_strip pin_strip]
+    set block_width [expr {3 * $width + 2 * $spacing}]
+    set corridor_top [expr {$die_y - $partition_gap_north - [lindex [master_size trk_ant] 1]}]
+    set boxes {}
+    foreach block_x [dict get $sram_strip blocks] {
+        set x1 [expr {$block_x + $block_width}]
+        if {"channel" in $keepouts} {
+            lappend boxes [list $block_x [expr {$bottom + $height + $strip}] $x1 [expr {$upper_y - $strip}]]
+        }
+        if {"corridor" in $keepouts} {
+            lappend boxes [list $block_x [expr {$upper_y + $height}] $x1 $corridor_top]
+        }
+    }
+    if {"north" in $keepouts} {
+        set east_edge [expr {[lindex $partition_x end] + [lindex [master_size trk_ant] 0]}]
+        lappend boxes [list 0 $corridor_top $east_edge $die_y]
+    }
+    foreach box $boxes {
+        lassign [lmap value $box { expr {int(round($value * $micron))} }] x0 y0 x1 y1
+        [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+    }
 }
 
 # SCAN FLOPS

@@ -30,7 +30,7 @@ if {$level eq "trk_bank"} {
 # straps cross them in a grid of their own, tied to TopMetal1 above.
 set sram_cells [expr {$level eq "trk_ant" ? $sram_2p : $sram_1p}]
 define_pdn_grid -name sram -macro -cells $sram_cells -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width [dict get $sram_grid m5_width] -pitch [dict get $sram_grid m5_pitch] -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width [dict get $sram_grid $level m5_width] -pitch [dict get $sram_grid $level m5_pitch] -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

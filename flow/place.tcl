@@ -8,12 +8,7 @@ source $platform/setRC.tcl
 
 # ROUTING LAYERS
 # The placer reads the routing adjustments too, so they are set before it.
-set layers [dict get $routing_layers $level]
-set_routing_layers -signal [dict get $layers signal] -clock [dict get $layers clock]
-dict for {layer adjustment} $layer_adjustment {
-    if {$level eq "trk_ant" && $layer eq "TopMetal1"} continue
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_routing_layers
 
 # FIRST PLACEMENT AND SCAN CHAINS
 # The target density never falls below the cells' share of the free rows, with

@@ -5,7 +5,6 @@ read_views {*}$repair_corners
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-shift_partition_ports
 source $platform/setRC.tcl
 apply_routing_layers
 
@@ -80,6 +79,9 @@ set worst [lindex [find_timing_paths -path_delay max -from [all_registers -clock
     -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack] 0]
 set wns [get_property $worst slack]
 puts [format "route: register paths %.3f ns, all paths %.3f ns at global route" $wns [worst_slack -max]]
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -format end
 if {$wns < $route_setup_gate} {
     error "route: setup slack [format %.3f $wns] ns between registers at global route, past the gate of $route_setup_gate ns"
 }

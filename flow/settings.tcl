@@ -72,7 +72,7 @@ set sram_column {channel 42.37 halo 20}
 # port buffers, between each top pin and the partition pin below it.
 set partition_x {10 990 1970 2950}
 set partition_gap_north 24
-set sram_strip {blocks {400 2321} spacing 10.7 bottom 10 facing_channel 57 halo 10}
+set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 10 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
 set track_pitch {x 0.48 y 0.42}
@@ -123,14 +123,24 @@ set routing_layers {
     trk_ant  {signal Metal2-Metal5 clock Metal2-Metal5}
     trk_bank {signal Metal2-TopMetal1 clock Metal2-Metal5}
 }
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top's cells are sparse, so its Metal3 keeps more of its tracks for the
+# buses that cross the macro blocks.
+set layer_adjustment {
+    trk_ant  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    trk_bank {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+}
 
 # POWER GRID
 set grid {
     trk_ant  {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 pins TopMetal1}
     trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
 }
-set sram_grid {m5_width 3.0 m5_pitch 12.0}
+# The top's macros draw little current, so its macro grid leaves half of the
+# Metal5 tracks over them to the buses that cross the blocks.
+set sram_grid {
+    trk_ant  {m5_width 3.0 m5_pitch 12.0}
+    trk_bank {m5_width 3.0 m5_pitch 24.0}
+}
 
 # SCAN
 set scan_chains {trk_ant 4 trk_bank 4}
@@ -153,7 +163,6 @@ set utilization_limit {trk_ant 62.0 trk_bank 100.0}
 # In the partition, logic other than the read registers and tie cells is kept
 # out of the SRAMs' pin channels beyond a strip along the pins, because every
 # wire that ends in a channel leaves it through its mouth on Metal3 and Metal5.
-# The top's facing channel holds its S4 datapath and stays as placed.
 set channel_depth 40.0
 set channel_pin_strip 12.0
 set clear_channels {trk_ant 1 trk_bank 0}
@@ -168,64 +177,14 @@ set hold_margin 0.1
 # At the top, a partition's registers are held level with those of the top's
 # tracking clock, within the tolerance, by cells ahead of its clock pin.
 set top_tracking_clock TCLK_T
+set top_root_pin u_hub.u_mux_t.u_scan_mux/X
+set insertion_target 5.1                    ;# slow corner, at the port registers
+set root_delay_cell sg13g2_buf_4
+set root_delay_cells 16
 set partition_clock_delay_cell sg13g2_buf_4
-set partition_clock_delay_cells 24
+set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
 set repair_corners {slow fast}
-
-# PARTITION PORTS
-# At the top, a partition's clock reaches no register of the top's own, so the
-# budgets of the ports that a partition drives or reads count from the mux
-# output instead of the partition's port registers, over 3 ns early at the
-# slow corner once the trees are level. No repair can meet the outputs, and a
-# repair that chases them gives up on the whole design, while hold repair
-# pads every input by that much. For the repairs alone, those ports count from
-# the partition's clock pin plus its own mean insertion, as flat timing has
-# them, with the slow corner's insertion on the late side and the fast
-# corner's on the early side. The reports and sign-off read the constraints as
-# written.
-set partition_port_budget 2.6               ;# correlator and scan ports, high-rate mode
-
-proc shift_partition_ports {} {
-    global build_root partition_port_budget
-    set partitions {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "trk_ant"} { lappend partitions [$inst getName] }
-    }
-    if {![llength $partitions]} return
-    foreach corner {slow fast} {
-        set file [open $build_root/trk_ant/trk_ant_$corner.insertion]
-        dict set insertion $corner [string trim [read $file]]
-        close $file
-    }
-    set late [dict get $insertion slow]
-    set early [dict get $insertion fast]
-
-    # The new delays lie across the unchanged ones of these ports, which is meant.
-    suppress_message STA 3438
-    # Only ports that one partition alone drives or reads are moved.
-    foreach port [all_outputs] {
-        set owners [lsort -unique [lmap pin [get_fanin -to $port -startpoints_only -flat] {
-            if {[get_property $pin is_port]} { string cat port } else { get_name [get_property $pin instance] }
-        }]]
-        if {[llength $owners] != 1 || [lindex $owners 0] ni $partitions} continue
-        set reference [get_pins [lindex $owners 0]/tclk]
-        set clock [get_property $reference clocks]
-        set_output_delay -max [expr {$partition_port_budget - $late}] -clock $clock -reference_pin $reference $port
-        set_output_delay -min [expr {-$early}] -clock $clock -reference_pin $reference $port
-    }
-    foreach port [all_inputs -no_clocks] {
-        set owners [lsort -unique [lmap pin [get_fanout -from $port -endpoints_only -flat] {
-            if {[get_property $pin is_port]} { string cat port } else { get_name [get_property $pin instance] }
-        }]]
-        if {[llength $owners] != 1 || [lindex $owners 0] ni $partitions} continue
-        set reference [get_pins [lindex $owners 0]/tclk]
-        set clock [get_property $reference clocks]
-        set_input_delay -max [expr {$partition_port_budget + $late}] -clock $clock -reference_pin $reference $port
-        set_input_delay -min $early -clock $clock -reference_pin $reference $port
-    }
-    unsuppress_message STA 3438
-}
 
 # ROUTING
 # Global routing stops on overflow, and detailed routing starts only where the
@@ -248,8 +207,7 @@ proc apply_routing_layers {} {
     global routing_layers layer_adjustment level
     set layers [dict get $routing_layers $level]
     set_routing_layers -signal [dict get $layers signal] -clock [dict get $layers clock]
-    dict for {layer adjustment} $layer_adjustment {
-        if {$level eq "trk_ant" && $layer eq "TopMetal1"} continue
+    dict for {layer adjustment} [dict get $layer_adjustment $level] {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
