@@ -115,6 +115,24 @@ foreach inst $cells {
 }
 if {$intruders} { miss "$intruders cells in keep-outs" } else { pass "keep-outs free of cells" }
 
+# CHANNELS
+# Each gap between neighbouring partitions, west to east, against the widest
+# channel that the requirements allow.
+if {$level eq "trk_bank"} {
+    set channel_limit 50.0
+    set spans {}
+    foreach inst $partitions {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        lappend spans [list $x0 $x1 [$inst getName]]
+    }
+    set spans [lsort -real -index 0 $spans]
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+        set width [expr {[lindex $east 0] - [lindex $west 1]}]
+        set text [format "channel %s to %s: %.1f um" [lindex $west 2] [lindex $east 2] $width]
+        if {$width < 0 || $width > $channel_limit} { miss "$text, limit $channel_limit um" } else { pass $text }
+    }
+}
+
 # UTILIZATION
 # Standard-cell area without fill, taps or decap, over the core less the
 # macros' footprints with their halos and channels.
