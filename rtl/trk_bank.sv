@@ -399,6 +399,7 @@ module trk_bank (
     .clk(tclk_t),
     .rst_n(rst_t_n),
     .hold(hold),
+    .scan_en(scan_en),
     .record_valid(record_valid[2]),
     .record_ready(record_ready[2]),
     .record_antenna(record_antenna),

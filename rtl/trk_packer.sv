@@ -5,6 +5,7 @@ module trk_packer
   input  logic                    clk,            // TCLK_T
   input  logic                    rst_n,
   input  logic                    hold,
+  input  logic                    scan_en,
   input  logic                    record_valid,
   output logic                    record_ready,
   input  logic [1:0]              record_antenna,
@@ -148,16 +149,34 @@ module trk_packer
       second <= 1'b0;
       rec_valid <= 1'b0;
       rec_last <= 1'b0;
-      rec_data <= 64'd0;
     end else begin
       if (load) begin
         second <= ~second;
         rec_last <= second;
-        rec_data <= head_beat;
         rec_valid <= 1'b1;
       end else if (transfer) begin
         rec_valid <= 1'b0;
       end
+    end
+  end
+
+  // The beat is loaded through a clock gate. rec_ready comes late from the
+  // formatter, and as a load select it had to reach the data input of all 64
+  // registers, 1.4 mm below the pins; now it reaches one gate.
+  logic beat_clk;
+
+  trk_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= 64'd0;
+    end else begin
+      rec_data <= head_beat;
     end
   end
 
