@@ -69,10 +69,11 @@ REPORT_CORNERS := slow fast
 
 define route_rules
 $(BUILD)/$(1)/cts.sum: FORCE $(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/cts.tcl)
+	$$(call stamp,$(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/cts.tcl flow/shift_hold.tcl)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/shift_hold.log flow/shift_hold.tcl
 
 $(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
 	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/route.tcl)
@@ -80,8 +81,14 @@ $(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
-$(BUILD)/$(1)/final.sum: FORCE $(BUILD)/$(1)/routed.odb $(FINAL_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/routed.odb $(FINAL_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/final.tcl flow/gds.py)
+$(BUILD)/$(1)/eco.sum: FORCE $(BUILD)/$(1)/routed.odb
+	$$(call stamp,$(BUILD)/$(1)/routed.odb $(FLOW) constraints/$(1).sdc flow/eco.tcl)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
+
+$(BUILD)/$(1)/final.sum: FORCE $(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/final.tcl flow/gds.py)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/final.log flow/final.tcl
@@ -89,9 +96,10 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	FLOW_STAGE=final FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/$(1)/picture_final.log flow/picture.tcl
 
-.PHONY: cts-$(1) route-$(1) final-$(1) report-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) report-$(1)
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/routed.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
 report-$(1): $(BUILD)/$(1)/cts.odb
@@ -145,6 +153,27 @@ clean:
 
 FORCE:
 
+# SIGN-OFF
+# Both levels to GDS from what is committed, the sign-off command on each, and
+# the project's own checks on the same layouts. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS := signoff-trk_ant signoff-trk_bank flat-timing clock-tree ir-split switching-netlist xprop scan-shift-final equiv bad-cases
+.PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist scan-shift-final
+signoff: final views
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; exit $$status
+
+signoff-trk_ant: $(BUILD)/trk_ant/final.gds
+	signoff run signoff/trk_ant.toml --out $(BUILD)/signoff/trk_ant
+
+signoff-trk_bank: $(BUILD)/trk_bank/final.gds
+	signoff run signoff/trk_bank.toml --out $(BUILD)/signoff/trk_bank
+
+switching-netlist: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
+	bash tests/switching/run.sh --netlist $(BUILD)/trk_bank/final.v --netlist $(BUILD)/trk_ant/final.v
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -159,6 +188,52 @@ switching:
 
 xprop:
 	bash tools/xprop.sh
+
+# EQUIVALENCE
+# The last netlist of each level against the RTL.
+.PHONY: equiv equiv-trk_ant equiv-trk_bank
+equiv: equiv-trk_ant equiv-trk_bank
+
+equiv-trk_ant: $(BUILD)/trk_ant/final.gds
+	bash tools/equiv.sh trk_ant $(BUILD)/trk_ant/final.v
+
+equiv-trk_bank: $(BUILD)/trk_bank/final.gds
+	bash tools/equiv.sh trk_bank $(BUILD)/trk_bank/final.v
+
+# FLAT TIMING AND CLOCK TREE
+# The top with the partition's netlist and parasitics in its four places, in
+# every mode and corner, and the clock insertion, skew and mode-to-mode
+# difference at every sink. FLAT_TOP_ESTIMATE names a database whose
+# parasitics are estimated instead, before the top is routed.
+FLAT_TOP_ESTIMATE ?=
+FLAT_ENV = FLOW_BUILD=$(BUILD) FLAT_TOP_ESTIMATE=$(FLAT_TOP_ESTIMATE)
+.PHONY: flat-timing clock-tree bad-cases
+flat-timing: $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
+	mkdir -p $(BUILD)/flat
+	status=0; for corner in $(REPORT_CORNERS); do for mode in $(REPORT_MODES); do \
+	  SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(FLAT_ENV) $(PNR) -log $(BUILD)/flat/flat_$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null || status=1; \
+	done; done; grep -h '^flat trk_bank \|^FAIL' $(BUILD)/flat/flat_*.log; exit $$status
+
+clock-tree: $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
+	mkdir -p $(BUILD)/flat
+	status=0; for corner in $(REPORT_CORNERS); do for level in trk_ant trk_bank; do \
+	  for mode in $(REPORT_MODES); do \
+	    CLOCK_LEVEL=$$level SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(FLAT_ENV) $(PNR) -log $(BUILD)/flat/clock_$${level}_$${mode}_$$corner.log scripts/clock_tree_check.tcl > /dev/null || status=1; \
+	  done; \
+	  CLOCK_STEP=compare CLOCK_LEVEL=$$level FLOW_CORNER=$$corner FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/flat/clock_$${level}_compare_$$corner.log scripts/clock_tree_check.tcl > /dev/null || status=1; \
+	done; done; grep -h '^PASS\|^FAIL\|^INFO' $(BUILD)/flat/clock_*.log; exit $$status
+
+# IR DROP SPLIT
+# The partition's static drop and the top's at the partitions' pins and its
+# own cells, summed per rail at the slow corner.
+IR_TOP_DEF ?= $(BUILD)/trk_bank/final.def
+.PHONY: ir-split
+ir-split: $(BUILD)/trk_ant/final.def $(BUILD)/trk_ant/trk_ant.lef $(IR_TOP_DEF)
+	IR_TOP_DEF=$(IR_TOP_DEF) FLOW_BUILD=$(BUILD) IR_SPLIT_OUT=$(BUILD)/ir_split $(OPENROAD) -threads 2 scripts/ir_split.tcl
+
+# Each own check once on a bad input, where it must fail.
+bad-cases:
+	PNR="$(PNR)" IR_TOP_DEF=$(IR_TOP_DEF) $(FLAT_ENV) bash tests/own_checks/run_bad_cases.sh
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the partition, and of the top with

@@ -61,7 +61,7 @@ set_false_path -hold -from [get_ports rst_n]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival TCLK]
 
-# The correlator's inputs are held to a hold budget 0.4 ns tighter than the
+# The correlator's inputs are held to a hold budget 0.3 ns tighter than the
 # top's. At the top the partition's registers and the top's port registers
 # share the clock only up to the clock hub, and 5% OCV on both sides of the
 # 5.1 ns trees costs about 0.3 ns of hold at the fast corner. The partition
@@ -69,16 +69,23 @@ set outside [at_mean_arrival TCLK]
 # for the delay cells. The link and scan inputs, whose budgets leave no room
 # for the delay at the slow corner, are padded at the top, beside the
 # partition's south edge.
-set input_hold_ns -0.4
+set input_hold_ns -0.3
 
 # Correlator: tick, dump handshake and fields, NCO words
 set correlator_ns [dict get {func_hr 2.8 func_sv 6.7 shift 22.0} $rate]
-set correlator_in [get_ports {tick dump_valid dump_chan* dump_p* dump_e* dump_l*}]
+set correlator_in [get_ports {tick dump_chan* dump_p* dump_e* dump_l*}]
 set correlator_out [get_ports {dump_ready nco_*}]
 set_input_delay {*}$outside -max $correlator_ns $correlator_in
 set_input_delay {*}$outside -min $input_hold_ns $correlator_in
 set_output_delay {*}$outside -max $correlator_ns $correlator_out
 set_output_delay {*}$outside -min 0.0 $correlator_out
+
+# dump_valid loads all 117 input registers of the dispatch. At the top, OCV
+# between the top's reference register and the partition's registers takes
+# about 0.47 ns of its budget at the slow corner, and the top has no logic on
+# it to spare, so the partition times it 0.4 ns tighter.
+set_input_delay {*}$outside -max [expr {$correlator_ns + 0.4}] [get_ports dump_valid]
+set_input_delay {*}$outside -min $input_hold_ns [get_ports dump_valid]
 
 # Top link: records, state writes, busy and hold
 set link_ns [dict get {func_hr 3.9 func_sv 9.8 shift 22.0} $rate]

@@ -172,6 +172,11 @@ up to the clock hub, so 5% OCV on both sides of the 5.1 ns trees costs about
 between the levels. The delay cells for the correlator's inputs would have to
 sit in the 24 um strip above the partitions, which holds the port buffers, so
 the partition takes them itself: its correlator inputs carry a ``-min`` of
--0.4 ns, a tighter hold budget than the top's 0. The link and scan inputs
+-0.3 ns, a tighter hold budget than the top's 0. At -0.4 ns the delay cells took up to 2.3 ns at the slow corner, and the same ports then missed setup at the top by 0.27 ns. The link and scan inputs
 keep 0, because at the slow corner their 3.9 ns budget leaves no room for that
 delay, and the top pads them beside the partitions' south edges.
+
+The same OCV takes about 0.47 ns of every setup budget between the levels at
+the slow corner. Only ``dump_valid``, which loads all 117 input registers of
+the dispatch, missed by it at the routed top (-0.08 ns), so the partition times
+it 0.4 ns tighter than the other correlator inputs.

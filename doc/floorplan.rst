@@ -56,12 +56,19 @@ them are 40 um, and the one east of ``u_ant3`` is 50 um and carries the stream
 to its pins.
 
 The south strip is 340 um tall. Its twelve ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-macros (416.64 x 118.78 um) form two blocks of two facing rows of three, at
-x = 400 and 2,321 um, each 1,271.3 um wide with 10.7 um between macros. The
-lower row is mirrored (MX) at y = 10 um, the upper row is R0 at y = 185.78 um,
-and both face a 57 um pin channel. Antenna a uses ``u_ram{3a..3a+2}``, so
-antennas 0 and 1 sit in the west block and 2 and 3 in the east one. Above the
-upper row a 35 um corridor runs under the partitions for the links.
+macros (416.64 x 118.78 um) form two blocks of two facing rows of three, each
+1,271.3 um wide with 10.7 um between macros, one at the strip's west end
+(x = 110.4 um) and one at its east end (x = 2,658.24 um). The lower row is
+mirrored (MX) at y = 10 um, the upper row is R0 at y = 185.78 um, and both face
+a 57 um pin channel. Antenna a uses ``u_ram{3a..3a+2}``, so antennas 0 and 1
+sit in the west block and 2 and 3 in the east one, with word r of one antenna
+straight across the channel from word r of the other. The S4 unit's read
+registers stand in that channel, and only 96 read wires leave a block.
+
+The S4 datapath, the link merge and the gain solver take the 1,277 um between
+the blocks. With the blocks at x = 400 and 2,321 um and the datapath between
+them, the datapath did not fit in the 650 um centre and spread over both
+blocks, and 1,148 nets had to cross 735 tracks into the east block (run r5).
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +78,28 @@ upper row a 35 um corridor runs under the partitions for the links.
      - x (um)
      - contents
    * - west
-     - 0 to 400
-     - clock hub, AHB-Lite slave, rate sequencer, reset synchronizers
+     - 0 to 110
+     - clock hub and reset synchronizers, beside the clock pins
+   * - west block and corridor
+     - 110 to 1,382
+     - AHB-Lite slave and rate sequencer in the corridor above the block
    * - centre
-     - 1,671 to 2,321
-     - link merge, S4 datapath, gain solver
-   * - east
-     - 3,593 to 3,940
-     - packer and the stream's output registers
+     - 1,382 to 2,658
+     - S4 datapath, link merge, gain solver, write bus
+   * - east channel
+     - 3,890 to 3,940
+     - the stream's output stage, under its pins
+
+Soft blockages keep the placer's logic out of the middle of each facing channel
+(a 12 um strip along each row's pins stays open), out of the channels between
+the partitions and out of the strip above them, which hold only port buffers.
+Without them the S4 datapath went up the 40 um channels between the
+partitions. Rows keep 3 um from every macro's edge, because with rows up to
+the upper row's south edge the router found no access to 56 of its pins. Two
+fences hold registers near the pins that they serve: the write bus (x = 1,380
+to 1,800 um along the corridor), which drives all four links, and the stream's
+output registers and read pointer (the east channel from y = 1,470 um), which
+``rec_ready`` enables.
 
 The free area of the top, with the macros' halos taken off, is 1.039 mm2, and
 its cells take 0.431 mm2 (41.5%) as placed.
@@ -123,14 +144,16 @@ Power grid
 Metal1 rails (0.44 um) run under every row and climb to TopMetal1 straps
 (4 um wide, 75.6 um apart) on stacked vias. Metal5 runs the same way as the
 rails, so it carries straps only in the SRAM grids: 3 um straps every 12 um
-across each macro cross its upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+(24 um at the top) across each macro cross its upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` and join TopMetal1 above. The partition's supply pins are its
 TopMetal1 straps. The top adds TopMetal2 straps (6 um, 75.6 um apart), which
 join the partitions' TopMetal1 pins and carry the block's own supply pins.
 
 Signals route on Metal2 to Metal5 in a partition and up to TopMetal1 at the
 top, with global-route adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
-above.
+above. The top keeps more of its Metal3 (0.35), and its macro grids put their
+Metal5 straps 24 um apart rather than 12, because its cells are sparse and its
+buses cross the macro blocks on Metal3 and Metal5.
 
 Clock tree and routing
 ----------------------
@@ -166,9 +189,18 @@ The tree is built on the registers alone:
   its registers, at the pin's late arrival plus the partition's own mean
   insertion, meet the mean late arrival of the registers on ``TCLK_T`` within
   0.05 ns.
+* At the top, buffers right after the ``TCLK_T`` mux bring the tracking
+  registers' mean insertion to the specification's 5.1 ns at the slow corner,
+  before the partitions are levelled to them. Buffers after the HCLK mux then
+  bring the AHB slave's registers level with them too. In shift both trees run
+  on SCLK, and the crossings between them, which the functional modes leave
+  without a hold check, missed hold by 2.1 ns with the fabric's tree 2.3 ns
+  ahead.
 * The constraints are read again with ``clock_tree_built`` set, so that the
   port budgets count from the mean clock arrival. Setup and hold are then
   repaired at the slow and fast corners together, hold with a 0.1 ns margin.
+* A second session (``flow/shift_hold.tcl``) reads the constraints in shift
+  alone and repairs hold there.
 
 Routing follows:
 
@@ -178,8 +210,12 @@ Routing follows:
 * Global routing stops the stage on overflow. Timing and hold are repaired on
   the global routes, and antennas with a 30% margin.
 * Detailed routing starts only if the setup slack between registers is at least
-  -0.15 ns at global route. Fillers without decap go in ahead of it.
-* The final stage checks placement, antennas and the grid, writes the netlist,
+  -0.4 ns at global route. Fillers without decap go in ahead of it.
+* The ECO stage (``flow/eco.tcl``) reads the routed database with its
+  extracted parasitics at both corners, repairs setup and hold, takes the wires
+  off every net of a new, resized or moved cell, and routes those nets again.
+* The final stage checks placement, antennas, the grid and that every net of
+  two pins or more has a wire, writes the netlist,
   the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into
   the routed DEF (``flow/gds.py``). The top takes the partition's own GDS.
 

@@ -122,22 +122,32 @@ if {[llength $partitions]} {
     # The correlator's port registers see 5.1 ns, so the top's tracking
     # registers are brought to it by cells at the root, right after the mux,
     # where both functional modes share them.
-    set root_pin [get_pins $top_root_pin]
-    set root_net [get_nets -of_objects $root_pin]
-    set root_location [lmap value [[$block findInst [get_name [get_property $root_pin instance]]] getLocation] { expr {$value / double($micron)} }]
-    for {set count 0} {$count <= $root_delay_cells} {incr count} {
+    proc mean_register_arrival {clock} {
         set arrivals {}
-        foreach pin [all_registers -rise_clock [get_clocks $top_tracking_clock] -edge_triggered -clock_pins] {
+        foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
             if {[string match RM_* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
             lappend arrivals [get_property $pin arrival_max_rise]
         }
-        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$target >= $insertion_target - $partition_clock_tolerance || $count == $root_delay_cells} break
-        insert_buffer -buffer_cell $root_delay_cell -net $root_net -location $root_location \
-            -buffer_name clock_root_delay -net_name clock_root_delay
-        estimate_parasitics -placement
+        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
     }
-    puts [format "cts: %s registers at %.3f ns, %d cells at the root" $top_tracking_clock $target $count]
+    proc delay_root {clock pin_name target} {
+        global block micron root_delay_cell root_delay_cells partition_clock_tolerance
+        set root_pin [get_pins $pin_name]
+        set root_net [get_nets -of_objects $root_pin]
+        set location [lmap value [[$block findInst [get_name [get_property $root_pin instance]]] getLocation] { expr {$value / double($micron)} }]
+        set stem [string tolower $clock]_root_delay
+        for {set count 0} {$count <= $root_delay_cells} {incr count} {
+            set arrival [mean_register_arrival $clock]
+            if {$arrival >= $target - $partition_clock_tolerance || $count == $root_delay_cells} break
+            insert_buffer -buffer_cell $root_delay_cell -net $root_net -location $location \
+                -buffer_name $stem -net_name $stem
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s registers at %.3f ns, %d cells at the root" $clock $arrival $count]
+        return $arrival
+    }
+    set target [delay_root $top_tracking_clock $top_root_pin $insertion_target]
+
     foreach partition $partitions {
         set pin [get_pins $partition/tclk]
         set box [[[$block findInst $partition] findITerm tclk] getBBox]

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 # DESIGN
 read_views {*}$repair_corners
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl

@@ -59,7 +59,9 @@ if {$level eq "trk_ant"} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX
     }
     set halo [dict get $sram_column halo]
-    cut_rows -halo_width_x $halo -halo_width_y 0
+    # Rows keep 3 um from the macros' edges. Rows up to the edges put the cells'
+    # NWell within 1.8 um of the macros' own, on another net, which breaks NW.b1.
+    cut_rows -halo_width_x $halo -halo_width_y [dict get $sram_column halo_y]
 } else {
     # Partitions in a row along the north edge, all R0, so that their pins keep
     # the correlator's order.
@@ -123,6 +125,27 @@ if {$level eq "trk_ant"} {
     foreach box $boxes {
         lassign [lmap value $box { expr {int(round($value * $micron))} }] x0 y0 x1 y1
         [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+    }
+
+    # FENCES
+    # The write bus drives all four partitions' links, so its registers are
+    # fenced near the middle of their pins rather than beside the AHB slave.
+    # The stream's output stage is fenced in the east channel under its pins,
+    # so that rec_ready reaches the registers that it enables within its
+    # budget.
+    dict for {name fence} $fences {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign [lmap value [dict get $fence box] { expr {int(round($value * $micron))} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern [dict get $fence cells] {
+                if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members; break }
+            }
+        }
+        puts "floorplan: $members cells fenced in $name"
     }
 }
 

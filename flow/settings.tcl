@@ -65,13 +65,17 @@ set core_area [dict get $floorplan $level core]
 # Macro and channel together are 427 Metal3 tracks (179.34 um). Every macro's
 # pins then meet a track as the lowest one's do, and no row's rail comes
 # within 1 um of a macro's edge.
-set sram_column {channel 42.37 halo 20}
+set sram_column {channel 42.37 halo 20 halo_y 3}
 
 # Top: partitions in a row along the north edge, single-port macros in the
 # south strip. The 24 um strip north of the partitions holds five rows for the
 # port buffers, between each top pin and the partition pin below it.
 set partition_x {10 990 1970 2950}
 set partition_gap_north 24
+set fences {
+    write_bus {cells {u_wrbus.*} box {1380 240 1800 336}}
+    stream    {cells {u_pack.rec_* u_pack.read_pointer* u_pack.second* u_pack.u_beat_gate.*} box {3892 1470 3938 1736}}
+}
 set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 10 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
@@ -178,9 +182,10 @@ set hold_margin 0.1
 # tracking clock, within the tolerance, by cells ahead of its clock pin.
 set top_tracking_clock TCLK_T
 set top_root_pin u_hub.u_mux_t.u_scan_mux/X
+set fabric_root_pin u_hub.u_mux_h.u_cell/X
 set insertion_target 5.1                    ;# slow corner, at the port registers
 set root_delay_cell sg13g2_buf_4
-set root_delay_cells 16
+set root_delay_cells 40
 set partition_clock_delay_cell sg13g2_buf_4
 set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
@@ -188,8 +193,11 @@ set repair_corners {slow fast}
 
 # ROUTING
 # Global routing stops on overflow, and detailed routing starts only where the
-# setup slack between registers at global route is no worse than the gate.
-set route_setup_gate -0.15
+# setup slack between registers at global route is no worse than the gate. The
+# ECO stage on the routed database repairs what is left with extracted
+# parasitics.
+set route_setup_gate -0.4
+set eco_setup_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

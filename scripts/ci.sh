@@ -26,18 +26,21 @@ step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,benc
 step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 8
 
 # FLOW AT FULL SIZE
-# The partition goes to GDS, since the top is placed on its routed views. The
-# top goes as far as it now gets, its clock tree, because its global route
-# still overflows.
+# Both levels go through detailed routing to GDS. The final stage stops on an
+# unrouted net, and the slack check below holds each stage's slack and the
+# router's violations to the pending list.
 step flow make place picture timing
 step partition_layout make final-trk_ant report-trk_ant
-step top_clock_tree make cts-trk_bank report-trk_bank
+step top_layout make final-trk_bank report-trk_bank
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
 
 # PLACED SLACK AGAINST THE PENDING LIST
 step slack tclsh scripts/check_slack.tcl build signoff/pending
+
+# EQUIVALENCE OF THE LAST NETLISTS
+step equiv make equiv
 
 # CONSTRAINTS ON THE PLACED LAYOUTS
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
