@@ -31,3 +31,52 @@ name = "trk_ant"
 lef = "build/trk_ant/trk_ant.lef"
 gds = "build/trk_ant/final.gds"
 lib = { slow = "build/trk_ant/trk_ant_slow.lib", typical = "build/trk_ant/trk_ant_typ.lib", fast = "build/trk_ant/trk_ant_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement, so the synthesized netlist has no chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_ack_fmt", "rate_ack_cor"]
+to = ["u_seq.u_sync_fmt.stage1", "u_seq.u_sync_cor.stage1"]
+reason = "the neighbours' rate acknowledges are asynchronous levels into two-flop synchronizers on TCLK_T"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.changing_q", "u_ahb.rate_pending", "u_ahb.u_config.acknowledge", "u_ahb.u_config.request", "u_ahb.u_counts.acknowledge", "u_ahb.u_counts.request", "u_ahb.u_rate.acknowledge", "u_ahb.u_rate.request", "u_ahb.u_write.acknowledge", "u_ahb.u_write.request", "u_seq.select_s"]
+reason = "toggle handshakes between HCLK_T and TCLK_T, the rate status levels, and the clock select into each mux's CLKH and CLKS synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_write.data"]
+to = ["u_wrbus.beat_antenna", "u_wrbus.host_gain_open", "u_wrbus.wr_addr", "u_wrbus.wr_data"]
+reason = "a host write is held in the AHB slave while its request toggle crosses, and the write bus takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_rate.data", "u_ahb.u_config.data", "u_ahb.u_counts.data"]
+to = ["u_ahb.rate_target", "u_ahb.gain_interval", "u_ahb.s4_window", "u_ahb.drops_reg", "u_ahb.gaps_reg"]
+reason = "configuration and counter words are held while their request toggle crosses, and are taken only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ant*.rst_n"]
+reason = "each partition releases the raw reset through its own two-flop synchronizer, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "rst_n"]
+to = ["u_seq.rate_sel", "u_seq.select_s"]
+reason = "the clock-source clear, low only while both resets are, clears the mux select so that neither reset alone changes the rate; TCLK_T is stopped while it is low and restarts several CLKH cycles after it rises, so its release meets recovery without a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn", "rst_n"]
+modes = ["func_hr", "func_sv"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear"
