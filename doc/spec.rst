@@ -557,3 +557,12 @@ top, each within one clock tree. Scan flops are swapped after the floorplan and
 stitched by location. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
 with the test enable on ``scan_en``. The engines are gated off while idle, which
 is most of every epoch. In shift every mux output and ``HCLK_T`` carry SCLK.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a0f9695, the last change to ``rtl/``, which loads
+the stream beat through a clock gate. From there on an RTL change must name,
+in its commit, the report, review row or failing test that calls for it. The
+line and branch coverage of the top-level bench is held to 90% in CI from the
+freeze on.

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size, at the slow corner with ideal
 clocks unless the stage says otherwise. WNS and TNS are setup figures in
 func_hr, the tightest mode. Hold is the worst hold slack before any clock tree,
-so it is not yet a figure to close. Area is the standard-cell area without the
+so it is not yet a figure to close, and from r4 on the worst over every mode
+and corner on the routed database, with propagated clocks. Area is the standard-cell area without the
 macros, from synthesis. Overflow and router DRC stay empty until a level is
 routed.
 
@@ -86,13 +87,33 @@ routed.
      - not routed
      -
 
+   * - r5
+     - trk_ant
+     - routed, ECO, GDS
+     - +0.07
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.394
+   * - r5
+     - trk_bank
+     - routed, ECO, GDS
+     - +0.14
+     - 0.00
+     - +0.051 (fast, shift)
+     - 0
+     - 0
+     - 0.315
+
 Records:
 
 - :doc:`r1_first_synthesis` sets ``ENGINES`` to 1.
 - :doc:`r2_first_placement` finds a path from port to port through ``hold``.
 - :doc:`r3_placement` is the placed state of both levels.
 - :doc:`r4_partition_routed` routes the partition and builds the top's tree.
+- :doc:`r5_top_routed` routes the top, after a new strip layout.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
-(r3) and ``trk_ant_routed.png`` (r4) in this folder, scaled down from the
-flow's pictures.
+(r3), and ``trk_ant_routed.png`` and ``trk_bank_routed.png`` (r5) in this
+folder, scaled down from the flow's pictures.
