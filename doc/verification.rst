@@ -214,9 +214,27 @@ the code discriminator, the C/N0 step catches a wrong overflow test in the S4
 divider, and the FIFO overflow in ``stall`` catches a wrong ``SEQ_GAPS`` sum
 and a record count that falls when a push meets the end of a read.
 
+In ``reset_both`` with seed 3 the resets fall in a cycle in which every
+antenna shows the NCO words of a channel other than zero. Both resets stop
+the tracking clocks, so an NCO register that the reset does not clear keeps
+its word until the clocks start again. At the end of every reset the bench
+checks that each port that ``rst_n`` holds is low and that the NCO words are
+zero, and this catches the ``nco_chan`` register of partition 1 left without
+its reset.
+
+One survivor keeps the read enable of S4 macro 9 (antenna 3) high during
+writes, so that the macro's output shows the word just written. The check
+sets such a mutant aside and redraws it when its analysis of the macro's
+reads finishes in time. In one of our last two runs it did, and the general
+draw reached 26 of 30. In the other the analysis did not finish and the
+mutant counted as a survivor.
+
 The survivors below change nothing that the ports show under any stimulus
 that the specification allows, or show it only where the specification
-gives no value.
+gives no value. With the mux, status flag, read enable, S4 level and C/N0
+mutants switched on in turn, the ``rate`` and ``ahb`` runs (and the
+``survey`` and ``reset_both`` runs for the mux) gave the same value on every
+port at every CLKH and CLKS edge as the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +246,19 @@ gives no value.
      - TCLK_T then starts and stops one CLKH edge before the partitions'
        clocks. ``hold`` covers every handover and the resets cover the start,
        so no transfer between top and partitions and no port timing that the
-       specification gives changes. The clock phases are left to the
-       switching measurement.
+       specification gives changes. The specification lets the five mux
+       outputs start up to one source cycle apart, so a check of the handover
+       at the ports cannot tell this from a synchronizer that resolves late.
+       The clock phases are left to the switching measurement.
    * - synchronized CLKH flag of mux 3 into HCLK_T stuck at 1
      - The five muxes share their clocks, select and clear, so their flags
        change together and the AND in ``RATE_STATUS`` never depends on the
        one flag alone.
+   * - read enable of S4 macro 9 stuck at 1
+     - The output register beside the macros loads in every cycle, but the
+       unit takes a record's fields from it only in steps 2 and 3, after the
+       reads of the accept cycle and step 1. A word shown by a write is
+       therefore never used.
    * - saturation constant of the S4 power level at scale 31
      - A record's power is below 2\ :sup:`32`, so the scale stays below 21
        and the branch is never taken.
@@ -241,13 +266,6 @@ gives no value.
      - The estimate lies between -476 and 675 before saturation. The bit is
        clear for every positive value, and clearing it leaves a negative
        value negative, which saturates to zero either way.
-   * - ``nco_chan`` of partition 1 without reset
-     - The register loads zero at every edge while ``nco_valid`` is low, so
-       it differs only while both resets stop the clocks or before the first
-       edge after power-up. :doc:`interface` now gives zero for the NCO
-       words while ``nco_valid`` is low, reset included, and the scoreboard
-       checks that in every cycle. The mutant still survives, because the
-       mutant runs start the register at zero, where it never differs.
    * - S4 next level loaded in every cycle instead of step 3 (control)
      - Its inputs are loaded in step 2 only and it is read in step 14, so
        the value written is the same.

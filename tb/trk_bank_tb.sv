@@ -345,6 +345,37 @@ module trk_bank_tb;
       fail("rate_req not low while rst_n is asserted");
   end
 
+  // Every port that rst_n holds, checked at the end of a reset of the
+  // minimum length. With both resets the tracking clocks stand still, so an
+  // NCO register that the reset does not clear still shows its last word.
+  task automatic check_reset_ports(string name);
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (dump_ready[a] !== 1'b0 || nco_valid[a] !== 1'b0)
+        fail($sformatf("antenna %0d dump_ready %b nco_valid %b at the end of %s", a, dump_ready[a], nco_valid[a], name));
+      if (nco_chan[a] !== 7'd0 || nco_carr[a] !== 32'd0 || nco_code[a] !== 32'd0)
+        fail($sformatf("antenna %0d NCO words %h %h %h at the end of %s, expected zero", a, nco_chan[a], nco_carr[a],
+                       nco_code[a], name));
+    end
+    if (rec_valid !== 1'b0 || rate_req !== 1'b0)
+      fail($sformatf("rec_valid %b rate_req %b at the end of %s", rec_valid, rate_req, name));
+  endtask
+
+  // Returns at a falling edge at which every antenna shows NCO words of a
+  // channel other than zero, so that a reset that follows meets them.
+  task automatic wait_nco_all(int limit_cycles);
+    for (int n = 0; n < limit_cycles; n++) begin
+      bit all;
+      @(negedge cor_clk);
+      all = 1;
+      for (int a = 0; a < ANTENNAS; a++)
+        if (nco_valid[a] !== 1'b1 || nco_chan[a] == 7'd0)
+          all = 0;
+      if (all)
+        return;
+    end
+    fail($sformatf("no cycle with NCO words on every antenna within %0d cycles", limit_cycles));
+  endtask
+
   // HELPERS
   task automatic bring_up(int window, int interval);
     reset_both(100.0);
@@ -598,6 +629,7 @@ module trk_bank_tb;
     rst_n = 0;
     u_cor.flush();
     #10.0;
+    check_reset_ports("rst_n");
     rst_n = 1;
     fork
       expect_register(REG_S4_WINDOW, 32'd25);
@@ -680,8 +712,11 @@ module trk_bank_tb;
     u_cor.finish_epoch();
     case (moment)
       0: begin
-        u_cor.run_epochs(1);
-        u_cor.wait_epoch_cycle(20 + plan.below(200));
+        fork
+          u_cor.run_epochs(1);
+        join_none
+        next_epoch_at(20 + plan.below(u_cor.survey ? 100 : 200));
+        wait_nco_all(100);
       end
       1: begin
         u_ahb.write(REG_WR_ADDR, {20'd0, 2'd0, 2'd0, 7'd100, 1'b0});
@@ -702,6 +737,7 @@ module trk_bank_tb;
     hresetn = 0;
     u_cor.flush();
     #(length);
+    check_reset_ports("both resets");
     hresetn = 1;
     rst_n = 1;
     wait (!u_cor.changing && !u_fmt.changing);
