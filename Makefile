@@ -5,7 +5,7 @@ LEVELS := trk_ant trk_bank
 # Packages are read ahead of the modules that import them.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
-FLOW := flow/settings.tcl tools/tools.mk
+FLOW := flow/settings.tcl flow/spef_scale.py tools/tools.mk
 
 .PHONY: all synth floorplan place picture check timing cts route final views report clean FORCE
 all: place

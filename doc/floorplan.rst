@@ -214,6 +214,12 @@ Routing follows:
 * The ECO stage (``flow/eco.tcl``) reads the routed database with its
   extracted parasitics at both corners, repairs setup and hold, takes the wires
   off every net of a new, resized or moved cell, and routes those nets again.
+  The kit's extraction rules are nominal only, and sign-off takes the slow and
+  fast corners with every capacitance 12% above and below them, so the ECO
+  stage, the final reports, the partition's views and the flat timing read
+  copies of the SPEF scaled the same way (``flow/spef_scale.py``). Read at the
+  nominal capacitance, the top showed +0.144 ns where sign-off found -0.075 ns,
+  on a write-data bus into the S4 macros.
 * The final stage checks placement, antennas, the grid and that every net of
   two pins or more has a wire, writes the netlist,
   the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into

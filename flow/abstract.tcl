@@ -25,7 +25,7 @@ set ::env(SIGNOFF_MODE) func_hr
 set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform/setRC.tcl
-read_spef $build_dir/final.spef
+read_corner_spef $build_dir/final.spef $corner
 
 # VIEWS
 # The mean late clock arrival at the registers goes beside the views, for the

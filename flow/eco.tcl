@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 apply_routing_layers
-foreach corner $repair_corners { read_spef -corner $corner $build_dir/routed.spef }
+read_corner_spef $build_dir/routed.spef $repair_corners
 report_corners eco_start
 
 # REPAIR
@@ -52,6 +52,6 @@ write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+read_corner_spef $build_dir/eco.spef $repair_corners
 report_corners eco
 report_design_area

@@ -30,7 +30,7 @@ write_verilog $build_dir/final.v
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_corner_spef $build_dir/final.spef $repair_corners
 report_corners final
 report_clock_skew
 report_design_area

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 if {$stage eq "final"} {
-    read_spef $build_dir/final.spef
+    read_corner_spef $build_dir/final.spef $corner
 } else {
     estimate_parasitics -placement
 }

@@ -102,6 +102,6 @@ write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
+read_corner_spef $build_dir/routed.spef $repair_corners
 report_corners routed
 report_design_area

@@ -135,9 +135,12 @@ set layer_adjustment {
 }
 
 # POWER GRID
+# The top's TopMetal1 straps stand twice as dense as the partition's: at 75.6 um
+# the clock hub's buffers in the 110 um west zone drew 1.08% of drop at an
+# activity of 0.5, against the top's 1.0%.
 set grid {
     trk_ant  {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 pins TopMetal1}
-    trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
+    trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 37.8 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
 }
 # The top's macros draw little current, so its macro grid leaves half of the
 # Metal5 tracks over them to the buses that cross the blocks.
@@ -190,6 +193,25 @@ set partition_clock_delay_cell sg13g2_buf_4
 set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
 set repair_corners {slow fast}
+
+# PARASITICS
+# The kit's extraction rules are nominal only, and sign-off reads the slow and
+# fast corners with every capacitance 12% above and below them. The ECO stage
+# and the final reports read copies scaled the same way.
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+proc read_corner_spef {spef corners} {
+    global corner_cap_scale
+    foreach corner $corners {
+        set scaled [file rootname $spef]_$corner.spef
+        exec python3 flow/spef_scale.py $spef $scaled [dict get $corner_cap_scale $corner] >@ stdout
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+    }
+}
 
 # ROUTING
 # Global routing stops on overflow, and detailed routing starts only where the

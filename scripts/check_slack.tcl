@@ -74,8 +74,14 @@ foreach level $levels {
         }
         close $channel
     }
-    if {[file exists $build_dir/$level/routed.odb]} {
+    # The ECO stage routes again, so its violation file holds the last word.
+    set violations ""
+    if {[file exists $build_dir/$level/eco.odb]} {
+        set violations $build_dir/$level/eco_drc.rpt
+    } elseif {[file exists $build_dir/$level/routed.odb]} {
         set violations $build_dir/$level/route_drc.rpt
+    }
+    if {$violations ne ""} {
         if {![file exists $violations]} {
             miss "$level: routed, but no router violation file at $violations"
         } elseif {[file size $violations] > 0 && ![dict exists $listed router_drc_$level]} {

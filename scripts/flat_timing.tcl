@@ -41,12 +41,13 @@ if {$corner ni {slow fast}} { lappend missing "FLOW_CORNER must be slow or fast,
 
 # INPUTS
 # The partition's routed netlist stands in for its abstract under every
-# instance. For a top that is not yet routed, FLAT_TOP_ESTIMATE names its
+# instance. The parasitics are the final stage's copies for the corner, with
+# the capacitance scaled as sign-off scales it. For a top that is not yet routed, FLAT_TOP_ESTIMATE names its
 # placed database, whose netlist is written out and whose parasitics are
 # estimated from the placement.
 set out [setting FLAT_OUT $build_root/flat]
 set partition_netlist [input_file FLAT_PARTITION_NETLIST $build_root/trk_ant/final.v]
-set partition_spef [input_file FLAT_PARTITION_SPEF $build_root/trk_ant/final.spef]
+set partition_spef [input_file FLAT_PARTITION_SPEF $build_root/trk_ant/final_$corner.spef]
 set estimate [expr {$flat_level eq "trk_bank" && [setting FLAT_TOP_ESTIMATE ""] ne ""}]
 if {$estimate} {
     set top_database [input_file FLAT_TOP_ESTIMATE ""]
@@ -54,7 +55,7 @@ if {$estimate} {
     set top_spef $out/top_estimate_${mode}_$corner.spef
 } elseif {$flat_level eq "trk_bank"} {
     set top_netlist [input_file FLAT_TOP_NETLIST $build_root/trk_bank/final.v]
-    set top_spef [input_file FLAT_TOP_SPEF $build_root/trk_bank/final.spef]
+    set top_spef [input_file FLAT_TOP_SPEF $build_root/trk_bank/final_$corner.spef]
 }
 if {!$design_only} { set pending_file [input_file FLAT_PENDING signoff/pending] }
 if {[llength $missing]} {
