@@ -80,3 +80,14 @@ scheme = "reset"
 from = ["hresetn", "rst_n"]
 modes = ["func_hr", "func_sv"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "only the ID register reads above bit 15, and these are its zero bits, so the read data is 0 there for every address"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the slave takes word accesses only and answers sequential beats like nonsequential ones, so the byte address, burst, protection, lock and sequential flag are not read"
