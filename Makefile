@@ -157,8 +157,8 @@ FORCE:
 # Both levels to GDS from what is committed, the sign-off command on each, and
 # the project's own checks on the same layouts. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-trk_ant signoff-trk_bank flat-timing clock-tree ir-split switching-netlist xprop scan-shift-final equiv bad-cases
-.PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist scan-shift-final
+SIGNOFF_STEPS := signoff-trk_ant signoff-trk_bank flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv bad-cases
+.PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; exit $$status
 
@@ -170,6 +170,12 @@ signoff-trk_bank: $(BUILD)/trk_bank/final.gds
 
 switching-netlist: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
 	bash tests/switching/run.sh --netlist $(BUILD)/trk_bank/final.v --netlist $(BUILD)/trk_ant/final.v
+
+# The clock hub cut from the routed top and simulated with its delays at the
+# slow and fast corners, for the phases at the five mux outputs.
+hub-timing: $(BUILD)/trk_bank/final.gds
+	bash tests/switching/hub_timing.sh --def $(BUILD)/trk_bank/final.def --netlist $(BUILD)/trk_bank/final.v \
+	    --spef $(BUILD)/trk_bank/final.spef --views $(BUILD)
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final

@@ -331,40 +331,30 @@ and runs it in about 25 s, most of it the build.
 
 All 512 channels are started at 46 to 52 dB-Hz and tracked for 22 epochs on
 CLKH, so that every channel has closed two records and the solver's first gain
-pass has ended. From then on a slip flag is an error. Four changes follow, with
-ticks 1,000 cycles of the tracking clock apart and the stream always ready:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - change
-     - request written
-     - taken
-   * - CLKH to CLKS
-     - at cycle 100, during the pass
-     - at the window of the same epoch
-   * - CLKS to CLKH
-     - at cycle 992, just before a tick
-     - at the window of the next epoch
-   * - CLKH to CLKS
-     - at cycle 2, right after a tick, with acknowledges 40 and 25 cycles late
-     - at the window of the same epoch
-   * - CLKS to CLKH
-     - at cycle 800, after the window
-     - at the window of the next epoch
+pass has ended. From then on a slip flag is an error. Seven changes follow,
+with ticks 1,000 cycles of the tracking clock apart and the stream always
+ready. Requests are written at epoch cycles 100, 992, 2 (with acknowledges 40
+and 25 cycles late), 300 (a request for the survey rate already in use, which
+must change nothing), 558 (just before the window) and 800 (after it), and
+one more is written while a change is in progress and must wait for the next
+window.
 
 The run fails on any of these:
 
 - a high or low phase under 3.2 ns at any of the five outputs, or an unknown
   value there, at any time after the first known edge,
-- a change that does not show at all five outputs, or a tick that meets a
-  change in progress,
-- an NCO word that differs from the reference model. The model carries each
-  channel's state from pass to pass, so a channel that loses or corrupts its
-  state in a change gives wrong words in its next pass,
-- a slip flag after the settling epochs, or a started channel more than 0.05
-  cycle off its signal at the end,
+- a change that does not show at all five outputs, a handover for the request
+  of the rate in use, or a tick that meets a change in progress,
+- an NCO word that differs from the reference model, and at the end any
+  channel's loop state, gains or S4 state in the 28 macros that differs from
+  the model's,
+- a slip or lost flag after the settling epochs, a started channel more than
+  0.05 cycle off its signal at the end, or a record dropped,
+- a channel skipped in survey whose first record after the return to high
+  rate lacks the restart flag or does not close at the first whole decimation
+  window after its gap, or a restart flag anywhere else (checked after two of
+  the returns, one of them after a gap of two epochs, the shortest that
+  restarts a channel),
 - a stream packet that is wrong or dropped at the packer, or a record missing
   without ``SEQ_GAPS`` counting it.
 
@@ -377,42 +367,12 @@ no short pulse. The handover times below include this delay.
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-Every output has a shortest high and low phase of 3.258 ns (half a CLKH
-period at the bench's 1 ps resolution), in about 192,000 phases each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 16 36
-
-   * - output
-     - shortest phase, high and low
-     - handovers
-     - phases measured
-   * - ``u_mux_a0``
-     - 3.258 ns, 3.258 ns
-     - 4
-     - 192,199
-   * - ``u_mux_a1``
-     - 3.258 ns, 3.258 ns
-     - 4
-     - 192,199
-   * - ``u_mux_a2``
-     - 3.258 ns, 3.258 ns
-     - 4
-     - 192,199
-   * - ``u_mux_a3``
-     - 3.258 ns, 3.258 ns
-     - 4
-     - 192,199
-   * - ``u_mux_t``
-     - 3.258 ns, 3.258 ns
-     - 4
-     - 192,199
-
-Each change, as seen at the ports and the mux outputs. The output is low from
-the last pulse of the old source to the first of the new one, and the five
-outputs start on the new source in the same time step, because the RTL has no
-synchronizer that resolves late.
+In the run of ``make switching`` at commit a0f9695 and later, every output has
+a shortest high and low phase of 3.258 ns (half a CLKH period at the bench's
+1 ps resolution), in 271,011 phases each. Each change as seen at the ports and
+the mux outputs (the output is low from the last pulse of the old source to
+the first of the new one, and the five outputs start on the new source in the
+same time step, because the RTL has no synchronizer that resolves late):
 
 .. list-table::
    :header-rows: 1
@@ -423,45 +383,50 @@ synchronizer that resolves late.
      - ``rate_req`` high, TCLK_T cycles
      - ``rate_req`` falls, epoch cycle
      - output low
-   * - CLKH to CLKS
+   * - 1, CLKH to CLKS
      - 566
      - 23
      - 585
      - 72.0 ns, 4.4 CLKS periods
-   * - CLKS to CLKH
+   * - 2, CLKS to CLKH
      - 566
      - 18
      - 599
      - 23.8 ns, 3.7 CLKH periods
-   * - CLKH to CLKS
+   * - 3, CLKH to CLKS
      - 566
-     - 57
+     - 56
      - 621
-     - 72.2 ns, 4.4 CLKS periods
-   * - CLKS to CLKH
+     - 76.2 ns, 4.7 CLKS periods
+   * - 4, CLKS, rate in use
+     - 566
+     - 15
+     - 581
+     - no handover
+   * - 5, CLKS to CLKH
+     - 566
+     - 18
+     - 598
+     - 19.1 ns, 2.9 CLKH periods
+   * - 6, CLKH to CLKS
+     - 566
+     - 21
+     - 585
+     - 72.9 ns, 4.5 CLKS periods
+   * - 7, CLKS to CLKH
      - 566
      - 18
      - 599
-     - 20.4 ns, 3.1 CLKH periods
+     - 21.2 ns, 3.2 CLKH periods
 
 The output gaps lie in the ranges of :doc:`top` (62 to 78 ns and 18 to
-25 ns). The first pulse of the new source comes 106 ns (to CLKS) and 108 ns (to
-CLKH) after both acknowledges are high, and every change has ended by cycle
-621, far from the next tick. 18,944 dumps gave 18,944 NCO words, all equal to
-the model's, and 1,115 records were checked. No slip was flagged after the
-settling epochs, and four were flagged before them, in the first records after
-the start.
-
-Thirteen records were dropped at the partitions' record FIFOs, all in survey
-epochs and none during a change, and ``SEQ_GAPS`` counted all thirteen. In
-survey mode only the 64 L1 channels of a partition get dumps, so the pass
-lasts about 256 cycles instead of 512. In an epoch whose decimation count is
-even, the 13 channels that close a record are all L1 channels, so 52 records
-arrive in 256 cycles against the S4 unit's one every 16 cycles. The backlog of
-about 36 records exceeds the four 8-record FIFOs. The correlator streams its
-dumps right after the tick whatever the epoch length, so this also happens in
-the field. The backlog estimate in :doc:`partition` assumes a pass of about
-520 cycles, and the FIFO depth must be revisited for survey mode.
+25 ns). The first pulse of the new source comes 101 to 108 ns after both
+acknowledges are high, and every change has ended by cycle 621, far from the
+next tick. 38,144 dumps gave 38,144 NCO words, all equal to the model's, 2,712
+records were checked, and no record was dropped. At the end the loop state,
+gain pair and S4 state of all 512 channels equalled the model's, and all 512
+channels skipped in survey had resumed with a restart record. Four slips were
+flagged, all before the settling epochs, in the first records after the start.
 
 A failing case
 ~~~~~~~~~~~~~~
@@ -481,18 +446,35 @@ under 3.2 ns in all, and the script exits with 1.
 Netlists
 ~~~~~~~~
 
-``run.sh --netlist TOP.v --netlist PARTITION.v`` builds the same test on
-netlists instead of the RTL, with the mux cells found under their flattened
-names (``\u_hub.u_mux_a0.u_scan_mux``). The requirement asks for the test on
-the routed netlist, and the top has not been routed yet, so that run is still
-to be done. We built it once on the synthesized top with the routed
-partition's netlist. The mux cells were found, but the build took 17 minutes
-and the run had not reached the first change after 7 minutes, so the
-netlist run needs a shorter bring-up than 512 channels started over AHB.
-Verilator runs a netlist without delays, so such a run checks the handover
-logic as built and the channels' state, but not the phases that the routed
-cells and wires give. Those need the routed netlist with its delays in the
-simulator, which has not been set up.
+``run.sh --netlist TOP.v --netlist PARTITION.v`` builds the same test on the
+layout netlists (``make switching-netlist``), with the mux cells and macros
+found by instance name (``tests/switching/probes.py``), which stops the run
+with exit 2 when a name is not found. The kit's cell models gave wrong NCO
+words in Verilator from the first pass on, and built in about 30 minutes, so
+the build makes its cell models from the Liberty functions. The clock gates
+and the mux flops' 100 ps come from the kit. Netlist runs start from a zero
+state. On the top after its tree with the routed partition, the build took
+289 s and the run 12 s, and its log equalled the RTL run's.
+
+Verilator runs a netlist without delays, so that run checks the handover logic
+as built and the channels' state, not the phases. ``make hub-timing``
+(``tests/switching/hub_timing.sh``) cuts the five muxes and the source clock
+trees ahead of them from the routed top, writes their delays as SDF with the
+layout's parasitics, and simulates 24 changes of the select at the slow and
+fast corners with a clock of exactly 50% duty at the pins. The select is
+driven from the top mux's output rather than through the sequencer, reset arcs
+are zero, and timing checks are off so that the synchronizers give no false
+unknowns. On the top after its tree, with parasitics estimated from placement,
+the fast corner passed (shortest low phase 3.215 ns) and the slow corner
+failed: the low phases at ``u_mux_a0`` to ``a3`` and ``t`` were 3.206, 3.180,
+3.156, 3.161 and 3.209 ns. The OR and mux cells after the clock gates fall
+more slowly than they rise (``or2`` 0.118 ns and 0.194 ns, ``mux2`` 0.191 ns
+and 0.241 ns), which takes about 0.1 ns from CLKH's low phase against a
+margin of 58 ps. This miss stands in ``signoff/pending``.
+
+A netlist of the top with the cross-enable fault in ``u_mux_a2`` alone fails
+the netlist run (only that output fails), and fails the hub run at both
+corners.
 
 Four-state simulation
 ---------------------

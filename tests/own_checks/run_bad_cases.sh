@@ -53,6 +53,18 @@ sed -i -f tests/cases/switching_cross_enable.sed "$out/switching_rtl/trk_clock_m
 cmp -s rtl/trk_clock_mux.sv "$out/switching_rtl/trk_clock_mux.sv" && { echo "FAIL the cross enable case changed nothing"; status=1; }
 must_fail 1 env SWITCHING_NAME=cross_enable bash tests/switching/run.sh --rtl "$out/switching_rtl"
 
+# The top's netlist with the same fault in the mux of antenna 2 alone.
+top=${BAD_CASES_TOP:-build/trk_bank/final.v}
+sed -f tests/cases/switching_cross_enable_a2.sed "$top" > "$out/switching_cross_enable_a2.v" || status=1
+cmp -s "$top" "$out/switching_cross_enable_a2.v" && { echo "FAIL the antenna 2 cross enable case changed nothing"; status=1; }
+must_fail 1 env SWITCHING_NAME=cross_enable_a2 bash tests/switching/run.sh --netlist "$out/switching_cross_enable_a2.v" \
+    --netlist "$partition"
+
+# The same fault in the hub alone with the layout's delays, at the fast
+# corner too.
+must_fail 1 env SWITCHING_NAME=cross_enable_a2 bash tests/switching/hub_timing.sh --def "${top%.v}.def" \
+    --netlist "$out/switching_cross_enable_a2.v"
+
 # FLAT TIMING AND CLOCK TREE
 # PNR names the command that runs a layout script. The pending case reads the
 # routed partition and the top from the FLAT_* variables, and needs negative

@@ -7,7 +7,7 @@ module trk_switching_tb;
   localparam real CLKH_PERIOD = 6.5167;
   localparam real CLKS_PERIOD = 16.2919;
   localparam int  MUXES = 5;
-  localparam int  CHANGES = 4;
+  localparam int  CHANGES = 7;
 
   // CLOCKS
   logic clkh;
@@ -128,37 +128,16 @@ module trk_switching_tb;
     .rec_last(rec_last), .rec_data(rec_data)
   );
 
-  // MUX OUTPUTS
+  // MUX OUTPUTS AND MACROS
   // The OR cell's CLKS input is high during every pulse that CLKS gives, so
-  // it names the source of each output pulse. A flattened netlist keeps the
-  // cells under escaped names.
+  // it names the source of each output pulse. The run script finds the cells
+  // and macros by their instance names, in the RTL or in a netlist, and
+  // writes their paths here.
   logic [MUXES-1:0] mux_out;
   logic [MUXES-1:0] mux_from_s;
   string            mux_name [MUXES] = '{"u_mux_a0", "u_mux_a1", "u_mux_a2", "u_mux_a3", "u_mux_t"};
 
-`ifdef NETLIST
-  assign mux_out[0] = dut.\u_hub.u_mux_a0.u_scan_mux .X;
-  assign mux_out[1] = dut.\u_hub.u_mux_a1.u_scan_mux .X;
-  assign mux_out[2] = dut.\u_hub.u_mux_a2.u_scan_mux .X;
-  assign mux_out[3] = dut.\u_hub.u_mux_a3.u_scan_mux .X;
-  assign mux_out[4] = dut.\u_hub.u_mux_t.u_scan_mux .X;
-  assign mux_from_s[0] = dut.\u_hub.u_mux_a0.u_or .B;
-  assign mux_from_s[1] = dut.\u_hub.u_mux_a1.u_or .B;
-  assign mux_from_s[2] = dut.\u_hub.u_mux_a2.u_or .B;
-  assign mux_from_s[3] = dut.\u_hub.u_mux_a3.u_or .B;
-  assign mux_from_s[4] = dut.\u_hub.u_mux_t.u_or .B;
-`else
-  assign mux_out[0] = dut.u_hub.u_mux_a0.clk_out;
-  assign mux_out[1] = dut.u_hub.u_mux_a1.clk_out;
-  assign mux_out[2] = dut.u_hub.u_mux_a2.clk_out;
-  assign mux_out[3] = dut.u_hub.u_mux_a3.clk_out;
-  assign mux_out[4] = dut.u_hub.u_mux_t.clk_out;
-  assign mux_from_s[0] = dut.u_hub.u_mux_a0.u_or.B;
-  assign mux_from_s[1] = dut.u_hub.u_mux_a1.u_or.B;
-  assign mux_from_s[2] = dut.u_hub.u_mux_a2.u_or.B;
-  assign mux_from_s[3] = dut.u_hub.u_mux_a3.u_or.B;
-  assign mux_from_s[4] = dut.u_hub.u_mux_t.u_or.B;
-`endif
+`include "probes.svh"
 
   // PHASE MONITOR
   // Every high and low phase of the five outputs from their first known
@@ -170,6 +149,7 @@ module trk_switching_tb;
   realtime first_new_pulse [MUXES];
   realtime handover_gap [MUXES];
   logic    last_source [MUXES];
+  bit      source_known [MUXES];
   bit      seen_edge [MUXES];
   int      phases [MUXES];
   int      short_phases;
@@ -185,7 +165,7 @@ module trk_switching_tb;
       seen_edge[m] = 0;
       phases[m] = 0;
       handovers[m] = 0;
-      last_source[m] = 1'bx;
+      source_known[m] = 0;
     end
   end
 
@@ -212,14 +192,16 @@ module trk_switching_tb;
               $display("BENCH ERROR %s %s phase of %0.3f ns ending at %0.3f ns", mux_name[m],
                        mux_out[m] === 1'b1 ? "low" : "high", phase, $realtime);
           end
-          if (mux_out[m] === 1'b1 && last_source[m] !== 1'bx && mux_from_s[m] !== last_source[m]) begin
+          if (mux_out[m] === 1'b1 && source_known[m] && mux_from_s[m] !== last_source[m]) begin
             handover_gap[m] = phase;
             first_new_pulse[m] = $realtime;
             handovers[m]++;
           end
         end
-        if (mux_out[m] === 1'b1)
+        if (mux_out[m] === 1'b1) begin
           last_source[m] = mux_from_s[m];
+          source_known[m] = 1;
+        end
         seen_edge[m] = 1;
         last_edge[m] = $realtime;
       end
@@ -229,15 +211,20 @@ module trk_switching_tb;
   // CHANGE FIGURES
   // Port-side timing of each change: rate_req high in TCLK_T cycles, both
   // acknowledges high to the first pulse of the new source at each output,
-  // and the epoch cycle at which the change ended.
+  // and the epoch cycle at which the change ended. A request for the rate in
+  // use runs the handshake and must leave the outputs on their source.
   int      changes;
+  int      expected_handovers;
   int      tclk_cycles;
   realtime acks_high;
   int      worst_end_cycle;
+  logic    rate_now;
 
   initial begin
     changes = 0;
+    expected_handovers = 0;
     worst_end_cycle = 0;
+    rate_now = 0;
   end
 
   always @(posedge mux_out[4])
@@ -248,11 +235,14 @@ module trk_switching_tb;
     int start_cycle;
     int end_cycle;
     logic target;
+    bit handover;
+    string kind;
     longint request_epoch_cycle;
     realtime latest;
     realtime earliest;
     string line;
     target = rate_sel;
+    handover = (target != rate_now);
     request_epoch_cycle = u_cor.epoch_cycle();
     foreach (handovers[m])
       handovers_before[m] = handovers[m];
@@ -262,15 +252,25 @@ module trk_switching_tb;
     wait (rate_req === 1'b0);
     end_cycle = int'(u_cor.epoch_cycle());
     changes++;
+    if (handover)
+      expected_handovers++;
+    rate_now = target;
     if (end_cycle > worst_end_cycle)
       worst_end_cycle = end_cycle;
+    kind = target ? "CLKS" : "CLKH";
+    if (!handover)
+      kind = {kind, " (rate in use)"};
     $display("change %0d to %s in epoch %0d: rate_req rose at cycle %0d, high for %0d TCLK_T cycles, fell at cycle %0d",
-             changes, target ? "CLKS" : "CLKH", u_cor.epoch_number, request_epoch_cycle, tclk_cycles - start_cycle,
-             end_cycle);
+             changes, kind, u_cor.epoch_number, request_epoch_cycle, tclk_cycles - start_cycle, end_cycle);
     latest = 0.0;
     earliest = 1.0e12;
     line = "";
     for (int m = 0; m < MUXES; m++) begin
+      if (!handover) begin
+        if (handovers[m] != handovers_before[m])
+          fail($sformatf("change %0d: %s changed source on a request for the rate in use", changes, mux_name[m]));
+        continue;
+      end
       if (handovers[m] == handovers_before[m]) begin
         fail($sformatf("change %0d: %s showed no handover", changes, mux_name[m]));
         continue;
@@ -282,11 +282,178 @@ module trk_switching_tb;
       if (first_new_pulse[m] < earliest)
         earliest = first_new_pulse[m];
     end
-    $display("  output low during the handover:%s", line);
-    if (latest > 0.0)
-      $display("  first new pulse %0.1f ns after both acknowledges, the five outputs within %0.1f ns",
-               latest - acks_high, latest - earliest);
+    if (handover) begin
+      $display("  output low during the handover:%s", line);
+      if (latest > 0.0)
+        $display("  first new pulse %0.1f ns after both acknowledges, the five outputs within %0.1f ns",
+                 latest - acks_high, latest - earliest);
+    end
+    $fflush();
   end
+
+  // SKIPPED CHANNELS
+  // A channel that gets no dumps in survey mode restarts on its first pass
+  // back in high rate. Its window that closes next is partial and gives no
+  // record, and the one after it gives a record with the restart flag.
+  // Records are read off the stream, so this holds for the netlists too.
+  bit          skipped [ANTENNAS][CHANNELS];
+  bit          resuming [ANTENNAS][CHANNELS];
+  int          resume_close [ANTENNAS][CHANNELS];   // epoch of the first record after the gap
+  int          resumed;
+  int          stream_packets;
+  bit          check_flags;
+  logic        stream_valid_before;
+  logic [63:0] stream_data_before;
+  logic [63:0] stream_first_beat;
+  bit          stream_have_first;
+
+  initial begin
+    resumed = 0;
+    stream_packets = 0;
+    check_flags = 0;
+    stream_have_first = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        skipped[a][c] = 0;
+        resuming[a][c] = 0;
+      end
+  end
+
+  // Called when the correlator's plan changes from the given epoch on. A
+  // channel closes its decimation window when the epoch count mod 10 equals
+  // its number mod 10.
+  function void mark_survey(bit survey, int next_epoch);
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (survey && !u_cor.tracked[a][c]) begin
+          skipped[a][c] = 1;
+          resuming[a][c] = 0;
+        end
+        if (!survey && skipped[a][c]) begin
+          int first_close;
+          first_close = next_epoch;
+          while (first_close % 10 != c % 10)
+            first_close++;
+          skipped[a][c] = 0;
+          resuming[a][c] = 1;
+          resume_close[a][c] = first_close + 10;
+        end
+      end
+  endfunction
+
+  always @(negedge fmt_clk) begin
+    if (rst_n === 1'b1) begin
+      if (stream_valid_before === 1'b1 && rec_ready === 1'b1) begin
+        if (!stream_have_first) begin
+          stream_first_beat = stream_data_before;
+          stream_have_first = 1;
+        end else begin
+          stream_have_first = 0;
+          if (stream_first_beat[63:62] == PACKET_OBS)
+            take_observation(stream_first_beat);
+        end
+      end
+      stream_valid_before = rec_valid;
+      stream_data_before = rec_data;
+    end else begin
+      stream_valid_before = 0;
+      stream_have_first = 0;
+    end
+  end
+
+  function void take_observation(logic [63:0] beat0);
+    int a;
+    int c;
+    bit slip;
+    bit restart;
+    bit lost;
+    logic [5:0] index;
+    a = int'(beat0[61:60]);
+    c = int'(beat0[59:53]);
+    slip = beat0[44];
+    restart = beat0[43];
+    lost = beat0[42];
+    index = beat0[16:11];
+    stream_packets++;
+    if (!check_flags)
+      return;
+    if (lost)
+      fail($sformatf("antenna %0d channel %0d record of epoch index %0d is marked lost", a, c, index));
+    if (resuming[a][c]) begin
+      resuming[a][c] = 0;
+      if (!restart || slip || index != 6'(resume_close[a][c]))
+        fail($sformatf("antenna %0d channel %0d first record after its gap: epoch index %0d restart %0d slip %0d, expected index %0d restart 1 slip 0",
+                               a, c, index, restart, slip, 6'(resume_close[a][c])));
+      else
+        resumed++;
+    end else if (restart) begin
+      fail($sformatf("antenna %0d channel %0d record of epoch index %0d has a restart flag with no gap", a, c, index));
+    end
+  endfunction
+
+  // Every channel that came back from a gap must have sent its restart record.
+  function void check_resumed(string when);
+    int waiting;
+    waiting = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (resuming[a][c]) begin
+          waiting++;
+          if (waiting <= 5)
+            fail($sformatf("antenna %0d channel %0d has not sent its restart record due at epoch %0d (%s)",
+                                   a, c, resume_close[a][c], when));
+        end
+    $display("resume %s: %0d channels resumed with a restart record so far, %0d still waiting", when, resumed, waiting);
+    $fflush();
+  endfunction
+
+  // STATE
+  // After the run every channel's state in the macros must equal the
+  // model's: loop state and gains in the partitions, S4 state in the top.
+  // Word w of macro m belongs to channel c at address 2c + w.
+  function void check_state();
+    int loop_wrong;
+    int gain_wrong;
+    int s4_wrong;
+    int gains_compared;
+    loop_wrong = 0;
+    gain_wrong = 0;
+    s4_wrong = 0;
+    gains_compared = 0;
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [191:0] loop_state;
+        logic [63:0]  gain_pair;
+        logic [191:0] s4_state;
+        for (int m = 0; m < 3; m++) begin
+          loop_state[64 * m +: 32] = state_word(a, m, 2 * c);
+          loop_state[64 * m + 32 +: 32] = state_word(a, m, 2 * c + 1);
+          s4_state[64 * m +: 32] = s4_word(3 * a + m, 2 * c);
+          s4_state[64 * m + 32 +: 32] = s4_word(3 * a + m, 2 * c + 1);
+        end
+        gain_pair = {state_word(a, 3, 2 * c + 1), state_word(a, 3, 2 * c)};
+        if (loop_state !== u_sb.state[a][c]) begin
+          loop_wrong++;
+          if (loop_wrong <= 3)
+            fail($sformatf("antenna %0d channel %0d loop state %h, model %h", a, c, loop_state, u_sb.state[a][c]));
+        end
+        if (!u_sb.pending[a][c]) begin
+          gains_compared++;
+          if (gain_pair !== u_sb.gains[a][c]) begin
+            gain_wrong++;
+            if (gain_wrong <= 3)
+              fail($sformatf("antenna %0d channel %0d gains %h, model %h", a, c, gain_pair, u_sb.gains[a][c]));
+          end
+        end
+        if (s4_state !== u_sb.s4_state[a][c]) begin
+          s4_wrong++;
+          if (s4_wrong <= 3)
+            fail($sformatf("antenna %0d channel %0d S4 state %h, model %h", a, c, s4_state, u_sb.s4_state[a][c]));
+        end
+      end
+    $display("note: state of %0d channels compared with the model: %0d loop, %0d of %0d gain pairs and %0d S4 states differ",
+             ANTENNAS * CHANNELS, loop_wrong, gain_wrong, gains_compared, s4_wrong);
+  endfunction
 
 `ifndef NETLIST
   // RECORD DROPS
@@ -322,17 +489,28 @@ module trk_switching_tb;
   int bench_errors;
   trk_tb_random plan;
 
-  task automatic fail(string text);
+  function void fail(string text);
     bench_errors++;
     $display("BENCH ERROR %s", text);
-  endtask
+  endfunction
 
   initial begin
-    rst_n = 0;
-    hresetn = 0;
     bench_errors = 0;
     tclk_cycles = 0;
     plan = new(64'd7919 * 64'd5 + 64'd17);
+  end
+
+  // The resets rise for 0.1 ns before the first clock edge, so that every
+  // asynchronous reset sees a falling edge from a random start state.
+  initial begin
+    rst_n = 0;
+    hresetn = 0;
+    #0.5;
+    rst_n = 1;
+    hresetn = 1;
+    #0.1;
+    rst_n = 0;
+    hresetn = 0;
   end
 
   initial begin
@@ -385,20 +563,35 @@ module trk_switching_tb;
     u_ahb.write(REG_RATE_CMD, {30'd0, survey, 1'b1});
   endtask
 
-  // Ticks on until the change has run, then the correlator sends the bands
-  // of the new mode.
-  task automatic run_until_rate(bit survey, int max_epochs);
+  // Ticks on until the given change has run, then the correlator sends the
+  // bands of the new mode.
+  task automatic run_until_rate(bit survey, int change_number, int max_epochs);
     logic [31:0] status;
     for (int n = 0; n < max_epochs; n++) begin
       u_cor.run_epochs(1);
       u_cor.finish_epoch();
       u_ahb.read(REG_RATE_STATUS, status);
-      if (status[3:0] == (survey ? 4'b0010 : 4'b0001) && u_cor.survey == survey && !u_cor.changing) begin
+      if (changes >= change_number && status[3] == 1'b0 && status[1:0] == (survey ? 2'b10 : 2'b01)
+          && u_cor.survey == survey && !u_cor.changing) begin
         u_cor.track_survey(survey);
+        mark_survey(survey, u_cor.epoch_number + 1);
         return;
       end
     end
-    fail($sformatf("rate change to %s did not complete in %0d epochs", survey ? "survey" : "high rate", max_epochs));
+    fail($sformatf("rate change %0d to %s did not complete in %0d epochs", change_number,
+                   survey ? "survey" : "high rate", max_epochs));
+  endtask
+
+  // Requests a rate at a cycle of the next epoch, while that epoch runs.
+  task automatic request_in_next_epoch(bit survey, longint offset);
+    fork
+      u_cor.run_epochs(1);
+      begin
+        next_epoch_at(offset);
+        request_rate(survey);
+      end
+    join
+    u_cor.finish_epoch();
   endtask
 
   task automatic next_epoch_at(longint offset);
@@ -443,8 +636,11 @@ module trk_switching_tb;
   endtask
 
   // SEQUENCE
-  // All 512 channels track through four changes, each requested at another
-  // point of the epoch.
+  // All 512 channels track through seven changes, each requested at another
+  // point of the epoch. Skipped channels must resume after the second and
+  // the last change.
+  localparam int RESUME_EPOCHS = 20;
+
   initial begin
     logic [31:0] drops;
     logic [31:0] gaps;
@@ -466,58 +662,78 @@ module trk_switching_tb;
       for (int c = 0; c < CHANNELS; c++)
         start_channel(a, c, 46.0 + 6.0 * plan.uniform(), 8000.0 * (plan.uniform() - 0.5),
                       0.6 * (plan.uniform() - 0.5));
+    $display("note: 512 channels started at %0.1f us", $realtime / 1000.0);
+    $fflush();
 
     // The C/N0 estimate reads high in the first records after a start, so
     // weak channels may flag a slip then. Slips are judged once every channel
     // has closed two records and the solver's first gain pass has ended.
+    // From then on no record may be dropped, so that the S4 state can be
+    // compared at the end.
     u_sb.records_may_drop = 1;
     u_cor.run_epochs(22);
     u_cor.finish_epoch();
-    $display("note: %0d slips flagged while the channels settled", u_sb.slips_seen);
+    $display("note: %0d slips flagged while the channels settled, %0d records missing", u_sb.slips_seen,
+             u_sb.records_missing);
+    $fflush();
+    if (u_sb.records_missing != 0)
+      fail($sformatf("%0d records dropped while the channels settled", u_sb.records_missing));
     u_sb.check_slips = 1;
+    u_sb.records_may_drop = 0;
+    check_flags = 1;
 
-    // survey, requested during the pass
-    fork
-      u_cor.run_epochs(1);
-      begin
-        next_epoch_at(100);
-        request_rate(1);
-      end
-    join
-    u_cor.finish_epoch();
-    run_until_rate(1, 2);
+    // 1: survey, requested during the pass
+    request_in_next_epoch(1, 100);
+    run_until_rate(1, 1, 2);
     u_cor.run_epochs(3);
 
-    // high rate, requested just before a tick
+    // 2: high rate, requested just before a tick
     u_cor.wait_epoch_cycle(992);
     request_rate(0);
-    run_until_rate(0, 2);
-    u_cor.run_epochs(3);
+    run_until_rate(0, 2, 2);
+    u_cor.run_epochs(RESUME_EPOCHS);
+    u_cor.finish_epoch();
+    drain(100);
+    check_resumed("after change 2");
 
-    // survey, requested in the cycles after a tick, with late acknowledges
+    // 3: survey, requested in the cycles after a tick, with late acknowledges
     u_cor.ack_delay_cor = 40;
     u_fmt.ack_delay_fmt = 25;
-    fork
-      u_cor.run_epochs(1);
-      begin
-        next_epoch_at(2);
-        request_rate(1);
-      end
-    join
-    u_cor.finish_epoch();
-    run_until_rate(1, 2);
-    u_cor.run_epochs(3);
-
-    // high rate, requested after the window, so it waits an epoch
+    request_in_next_epoch(1, 2);
+    run_until_rate(1, 3, 2);
     u_cor.ack_delay_cor = 3;
     u_fmt.ack_delay_fmt = 5;
+    u_cor.run_epochs(1);
+
+    // 4: survey again, the rate in use
+    request_in_next_epoch(1, 300);
+    run_until_rate(1, 4, 2);
+    u_cor.run_epochs(1);
+
+    // 5: high rate, requested as the epoch window opens, so it may start in
+    // this epoch or the next
+    request_in_next_epoch(0, 558);
+    run_until_rate(0, 5, 3);
+    u_cor.run_epochs(2);
+
+    // 6: survey, requested after the window, so it waits an epoch
+    // 7: high rate, requested during change 6, so it waits for the next window
     u_cor.wait_epoch_cycle(800);
-    request_rate(0);
-    run_until_rate(0, 3);
-    u_cor.run_epochs(4);
+    request_rate(1);
+    fork
+      run_until_rate(1, 6, 3);
+      begin
+        wait (rate_req === 1'b1);
+        u_cor.wait_cycles(8);
+        request_rate(0);
+      end
+    join
+    run_until_rate(0, 7, 2);
+    u_cor.run_epochs(RESUME_EPOCHS);
 
     // VERDICT
     drain(300);
+    check_resumed("at the end");
     u_ahb.read(REG_DROPS, drops);
     u_ahb.read(REG_SEQ_GAPS, gaps);
     u_sb.flush_expectations();
@@ -527,12 +743,13 @@ module trk_switching_tb;
       fail($sformatf("DROPS %0d and %0d S4 packets missing with the stream always ready", drops, u_sb.s4_missing));
     if (gaps > 32'(u_sb.records_missing))
       fail($sformatf("SEQ_GAPS %0d against %0d records missing on the stream", gaps, u_sb.records_missing));
+    check_state();
     check_lock();
     if (changes != CHANGES)
       fail($sformatf("%0d rate changes ran, expected %0d", changes, CHANGES));
     for (int m = 0; m < MUXES; m++)
-      if (handovers[m] != CHANGES)
-        fail($sformatf("%s showed %0d handovers, expected %0d", mux_name[m], handovers[m], CHANGES));
+      if (handovers[m] != expected_handovers)
+        fail($sformatf("%s showed %0d handovers, expected %0d", mux_name[m], handovers[m], expected_handovers));
     if (unknown_edges != 0)
       fail($sformatf("%0d unknown values at the mux outputs", unknown_edges));
     if (short_phases != 0)
@@ -541,8 +758,10 @@ module trk_switching_tb;
     $display("note: %0d dumps, %0d NCO words, %0d records and %0d S4 packets checked, %0d slips, %0d restarts",
              u_sb.dumps_accepted, u_sb.nco_words, u_sb.records_checked, u_sb.s4_checked, u_sb.slips_seen,
              u_sb.restarts_seen);
+    $display("note: %0d observation packets read for flags, %0d channels resumed after a gap", stream_packets, resumed);
     $display("note: NCO return %0d cycles, NCO latency %0d cycles, latest change end at epoch cycle %0d",
              u_sb.max_return, u_sb.max_latency, worst_end_cycle);
+    $display("note: run ended at %0.1f us", $realtime / 1000.0);
     for (int m = 0; m < MUXES; m++)
       $display("shortest phase %-8s high %0.3f ns, low %0.3f ns, %0d phases", mux_name[m], shortest_high[m],
                shortest_low[m], phases[m]);

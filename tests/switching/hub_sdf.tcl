@@ -1,0 +1,26 @@
+source flow/settings.tcl
+
+# VIEWS AND LAYOUT
+set corner $::env(HUB_CORNER)
+read_views $corner
+read_def $::env(HUB_DEF)
+read_sdc constraints/trk_bank.sdc
+
+# The mode's case analysis on the mux enables would leave the other source's
+# arcs out of the file, and the simulation runs both sources.
+unset_case_analysis [get_pins u_hub.u_mux_*.u_sync_h2/Q]
+unset_case_analysis [get_pins u_hub.u_mux_*.u_sync_s2/Q]
+
+# PARASITICS
+# A routed top brings its SPEF. Before routing the wires are estimated from
+# the placement, and the run says so.
+if {[info exists ::env(HUB_SPEF)] && $::env(HUB_SPEF) ne ""} {
+    read_spef $::env(HUB_SPEF)
+    puts "HUB PARASITICS extracted $::env(HUB_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    puts "HUB PARASITICS estimated from the placement"
+}
+
+write_sdf -divider . $::env(HUB_SDF)
