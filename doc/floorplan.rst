@@ -86,20 +86,23 @@ blocks, and 1,148 nets had to cross 735 tracks into the east block (run r5).
    * - centre
      - 1,382 to 2,658
      - S4 datapath, link merge, gain solver, write bus
-   * - east channel
-     - 3,890 to 3,940
-     - the stream's output stage, under its pins
+   * - east block and corridor
+     - 2,658 to 3,930
+     - packer, in the corridor above the block and beside the datapath
 
 Soft blockages keep the placer's logic out of the middle of each facing channel
 (a 12 um strip along each row's pins stays open), out of the channels between
 the partitions and out of the strip above them, which hold only port buffers.
 Without them the S4 datapath went up the 40 um channels between the
 partitions. Rows keep 3 um from every macro's edge, because with rows up to
-the upper row's south edge the router found no access to 56 of its pins. Two
-fences hold registers near the pins that they serve: the write bus (x = 1,380
-to 1,800 um along the corridor), which drives all four links, and the stream's
-output registers and read pointer (the east channel from y = 1,470 um), which
-``rec_ready`` enables.
+the upper row's south edge the router found no access to 56 of its pins. A
+fence holds the write bus's registers near the middle of the four links that
+it drives (x = 1,380 to 1,800 um along the corridor). The channel east of the
+partitions is left open to the placer. A fence of the stream's output
+registers in that channel, under their pins, put 1.4 mm of wire between the
+packer's FIFO and the registers' data inputs, which missed setup by up to
+0.77 ns at global route, so the output registers stand by the FIFO and their
+outputs run to the pins.
 
 The free area of the top, with the macros' halos taken off, is 1.039 mm2, and
 its cells take 0.431 mm2 (41.5%) as placed.

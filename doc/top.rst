@@ -259,7 +259,7 @@ The packer turns every record into an observation packet and takes the S4 unit's
 beats, and ``rec_last`` marks the second. Packets pass a packet register and a FIFO of four packets, and the stream
 beat is driven from a register. The 64 beat registers load through a clock gate (``u_beat_gate``), whose enable is the
 only gate that ``rec_ready`` must reach within its 2.9 ns budget. As the select of every register's data input it
-missed setup at the routed top by up to 0.38 ns, with the registers fenced under the stream's pins.
+missed setup at the routed top by up to 0.38 ns.
 
 Drop rules:
 

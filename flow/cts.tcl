@@ -166,6 +166,45 @@ if {[llength $partitions]} {
     detailed_placement
 }
 
+# MACRO CLOCK LEAD
+# The macros' buffers tap the clock at the root, ahead of the tree. At the top
+# the tree is deep, and they led the registers by 2.5 ns, which the read path
+# does not need and the macros' enables and data then missed. Cells go ahead
+# of each macro buffer until it leads the mean register arrival of its clock
+# by the level's lead at most.
+set lead [dict get $macro_clock_lead $level]
+if {$lead ne ""} {
+    estimate_parasitics -placement
+    dict for {net_name iterms} $macro_clocks {
+        foreach iterm $iterms {
+            set macro [[$iterm getInst] getName]
+            set macro_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+            set clock [lindex [get_property $macro_pin clocks] 0]
+            set arrivals {}
+            foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+                set cell [get_name [get_property [get_property $pin instance] liberty_cell]]
+                if {[string match RM_* $cell] || $cell eq "trk_ant"} continue
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+            set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
+            set driver [get_pins -of_objects [get_nets -of_objects $macro_pin] -filter "direction == output"]
+            set buffer [get_name [get_property $driver instance]]
+            lassign [[$block findInst $buffer] getLocation] x y
+            set stem [string map {. _} $macro]_clock_delay
+            for {set count 0} {$count < $macro_clock_delay_cells} {incr count} {
+                if {[get_property $macro_pin arrival_max_rise] >= $target} break
+                insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins $buffer/A] \
+                    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+                    -buffer_name $stem -net_name $stem
+                estimate_parasitics -placement
+            }
+            puts [format "cts: %s at %.3f ns, %.3f ns ahead of its registers, %d cells" [get_full_name $macro_pin] \
+                [get_property $macro_pin arrival_max_rise] [expr {$target + $lead - [get_property $macro_pin arrival_max_rise]}] $count]
+        }
+    }
+    detailed_placement
+}
+
 # REPAIR
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again.

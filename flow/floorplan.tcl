@@ -130,9 +130,6 @@ if {$level eq "trk_ant"} {
     # FENCES
     # The write bus drives all four partitions' links, so its registers are
     # fenced near the middle of their pins rather than beside the AHB slave.
-    # The stream's output stage is fenced in the east channel under its pins,
-    # so that rec_ready reaches the registers that it enables within its
-    # budget.
     dict for {name fence} $fences {
         set region [odb::dbRegion_create $block $name]
         $region setRegionType INCLUSIVE

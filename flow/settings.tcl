@@ -74,7 +74,6 @@ set partition_x {10 990 1970 2950}
 set partition_gap_north 24
 set fences {
     write_bus {cells {u_wrbus.*} box {1380 240 1800 336}}
-    stream    {cells {u_pack.rec_* u_pack.read_pointer* u_pack.second* u_pack.u_beat_gate.*} box {3892 1470 3938 1736}}
 }
 set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 10 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
 
@@ -135,12 +134,9 @@ set layer_adjustment {
 }
 
 # POWER GRID
-# The top's TopMetal1 straps stand twice as dense as the partition's: at 75.6 um
-# the clock hub's buffers in the 110 um west zone drew 1.08% of drop at an
-# activity of 0.5, against the top's 1.0%.
 set grid {
     trk_ant  {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 pins TopMetal1}
-    trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 37.8 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
+    trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
 }
 # The top's macros draw little current, so its macro grid leaves half of the
 # Metal5 tracks over them to the buses that cross the blocks.
@@ -179,6 +175,8 @@ set clear_channels {trk_ant 1 trk_bank 0}
 # are tapped from the root through a buffer of their own, ahead of the tree.
 set clock_tree {cluster_size 8 cluster_diameter 60}
 set macro_clock_buffer sg13g2_buf_8
+set macro_clock_lead {trk_ant {} trk_bank 1.2}
+set macro_clock_delay_cells 30
 set hold_margin 0.1
 
 # At the top, a partition's registers are held level with those of the top's
@@ -220,6 +218,7 @@ proc read_corner_spef {spef corners} {
 # parasitics.
 set route_setup_gate -0.4
 set eco_setup_margin 0.05
+set eco_rounds 3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
