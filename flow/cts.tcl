@@ -95,6 +95,30 @@ dict for {net_name iterms} $macro_clocks {
         insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $names] \
             -location [list $x $y] -buffer_name $stem -net_name $stem
     }
+
+    # The kit's fanout limit of 8 holds on the clock too. Where the tree's root
+    # and the macros' buffers would load one net with more, the buffers go
+    # behind one more buffer for each group of six, west to east.
+    set buffers [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {_clock\d*$} [$inst getName]] || [$iterm isOutputSignal]} continue
+        list [lindex [$inst getLocation] 0] [$inst getName]
+    }]
+    if {[llength $buffers] + 1 > 8} {
+        set buffers [lsort -integer -index 0 $buffers]
+        for {set first 0} {$first < [llength $buffers]} {incr first 6} {
+            set group [lrange $buffers $first [expr {$first + 5}]]
+            set xs [lmap entry $group { lindex $entry 0 }]
+            set ys [lmap entry $group { lindex [[$block findInst [lindex $entry 1]] getLocation] 1 }]
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($micron)}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($micron)}]]
+            set stem [string map {. _} $net_name]_macros_[expr {$first / 6}]
+            insert_buffer -buffer_cell $macro_clock_buffer -location $location \
+                -load_pins [get_pins [lmap entry $group { string cat [lindex $entry 1] /A }]] \
+                -buffer_name $stem -net_name $stem
+        }
+        puts "cts: [llength $buffers] macro clock buffers on $net_name behind [expr {([llength $buffers] + 5) / 6}] more"
+    }
 }
 detailed_placement
 

@@ -217,7 +217,7 @@ proc read_corner_spef {spef corners} {
 # ECO stage on the routed database repairs what is left with extracted
 # parasitics.
 set route_setup_gate -0.4
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 set eco_rounds 3
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
