@@ -464,13 +464,14 @@ layout's parasitics, and simulates 24 changes of the select at the slow and
 fast corners with a clock of exactly 50% duty at the pins. The select is
 driven from the top mux's output rather than through the sequencer, reset arcs
 are zero, and timing checks are off so that the synchronizers give no false
-unknowns. On the top after its tree, with parasitics estimated from placement,
-the fast corner passed (shortest low phase 3.215 ns) and the slow corner
-failed: the low phases at ``u_mux_a0`` to ``a3`` and ``t`` were 3.206, 3.180,
-3.156, 3.161 and 3.209 ns. The OR and mux cells after the clock gates fall
-more slowly than they rise (``or2`` 0.118 ns and 0.194 ns, ``mux2`` 0.191 ns
-and 0.241 ns), which takes about 0.1 ns from CLKH's low phase against a
-margin of 58 ps. This miss stands in ``signoff/pending``.
+unknowns. On the routed top of run r5 with its extracted parasitics the fast
+corner passed (shortest low phase 3.221 ns) and the slow corner failed: the
+shortest low phases at ``u_mux_a0`` to ``a3`` and ``t`` were 3.260, 3.260,
+3.218, 3.170 and 3.187 ns, and the high phases 3.256 ns and above. The OR and
+mux cells after the clock gates fall more slowly than they rise (``or2``
+0.118 ns and 0.194 ns, ``mux2`` 0.191 ns and 0.241 ns), and the source trees
+add their own imbalance, which takes up to 0.09 ns from CLKH's low phase
+against a margin of 58 ps. This miss stands in ``signoff/pending``.
 
 A netlist of the top with the cross-enable fault in ``u_mux_a2`` alone fails
 the netlist run (only that output fails), and fails the hub run at both

@@ -90,7 +90,7 @@ routed.
    * - r5
      - trk_ant
      - routed, ECO, GDS
-     - +0.07
+     - +0.05
      - 0.00
      - +0.112 (fast)
      - 0
@@ -99,9 +99,9 @@ routed.
    * - r5
      - trk_bank
      - routed, ECO, GDS
-     - +0.14
-     - 0.00
-     - +0.051 (fast, shift)
+     - -0.03
+     - -0.04
+     - +0.065 (fast, shift)
      - 0
      - 0
      - 0.315

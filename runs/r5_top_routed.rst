@@ -87,11 +87,37 @@ levels the fabric's tree in shift (17 cells after the HCLK mux) and repairs
 hold there. The ECO stage on the routed database then repairs setup and hold
 with extracted parasitics.
 
+Later fixes
+-----------
+
+Sign-off reads the slow and fast corners with the kit's nominal capacitance
+scaled by 1.12 and 0.88, and found -0.075 ns where the flow had read +0.144 ns
+at the nominal value, so the ECO stage, the reports, the views and the flat
+timing now read SPEF copies scaled the same way. After detailed routing the
+top then read -0.53 to -0.58 ns, and the ECO stage, in up to three rounds with
+slew and capacitance repair, closes it.
+
+Three more misses came from sign-off and global route:
+
+* The macros' clock buffers led the registers by 2.5 ns at the top, and the
+  S4 macros' enables missed setup by 0.15 ns. Cells ahead of each buffer now
+  hold the lead at 1.2 ns.
+* A fence of the stream's output registers under the pins put 1.4 mm of wire
+  between the packer's FIFO and their data inputs (-0.60 to -0.77 ns at global
+  route). The fence is gone, and the registers stand by the FIFO.
+* The last root delay cell drove the tree's root and the twelve macro clock
+  buffers, a fanout of 13 against 8. The macro buffers now go behind one buffer
+  per group of six.
+
+TopMetal1 straps at half the pitch (37.8 um) took the top's own VDD drop at
+an activity of 0.5 from 1.08% to 0.83%, but their via stacks cost the routing
+0.5 ns at global route, so the pitch is back at 75.6 um.
+
 Results
 -------
 
-The flow's reports on the final database (``make report-trk_bank``), before
-the last two changes above:
+The flow's reports on the final database (``make report-trk_bank``), with the
+capacitance scaled as sign-off scales it:
 
 .. list-table::
    :header-rows: 1
@@ -102,23 +128,23 @@ the last two changes above:
      - setup fast (ns)
      - hold fast (ns)
    * - func_hr
-     - -0.082
-     - +0.328
-     - +2.137
+     - -0.025
+     - +0.330
+     - +2.081
      - +0.110
    * - func_sv
-     - +5.230
-     - +0.328
-     - +5.990
-     - +0.090
+     - +3.588
+     - +0.332
+     - +5.996
+     - +0.111
    * - shift
-     - +2.720
-     - +0.311
-     - +4.818
-     - +0.082
+     - +2.552
+     - +0.332
+     - +4.796
+     - +0.065
 
-The miss in func_hr was ``dump_valid`` into the partitions (-0.04 to -0.08 ns)
-and one scan input (-0.01 ns). Global route had no overflow, the router and the
+The miss in func_hr is ``dump_valid`` and ``tick`` into ``u_ant0`` (-0.02 ns),
+listed in the pending list. Global route had no overflow, the router and the
 ECO stage's router left no violation and no antenna fault, and no net was left
-unrouted. The mean insertion of the tracking registers was 5.143 ns at the slow
-corner, with 12 cells at the root.
+unrouted. The partition, rebuilt with the same flow, passed its whole sign-off
+run (``signoff_trk_ant.rst``).
