@@ -29,3 +29,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.5]
+
+# OUTLINE
+# 62% utilization at the routed cell area (501,663 um2) needs 808,100 um2 of
+# free core, a partition of 940 x 1,418 um. The die plan's 7 mm2 still binds
+# the top.
+[[goal]]
+figure = "die_area_um2"
+max = 1333000

@@ -1,5 +1,6 @@
 include = "signoff/trk_bank.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/trk_bank/synth.v"
