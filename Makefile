@@ -154,19 +154,29 @@ clean:
 FORCE:
 
 # SIGN-OFF
-# Both levels to GDS from what is committed, the sign-off command on each, and
-# the project's own checks on the same layouts. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_STEPS := signoff-trk_ant signoff-trk_bank flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv bad-cases
+# Both levels to GDS from what is committed, the sign-off command on the
+# partition and then on the top, which reads the partition's passing run on the
+# very GDS that it merges, and the project's own checks on the same layouts
+# beside the top's run. Every step runs, and the target fails if any of them
+# failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
+OWN_STEPS := flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv bad-cases
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory signoff-trk_ant || { echo "signoff: signoff-trk_ant failed"; status=1; }; \
+	{ $(MAKE) --no-print-directory signoff-trk_bank > $(BUILD)/signoff_trk_bank.log 2>&1; echo $$? > $(BUILD)/signoff_trk_bank.status; } & \
+	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	wait; cat $(BUILD)/signoff_trk_bank.log; \
+	[ "$$(cat $(BUILD)/signoff_trk_bank.status)" = 0 ] || { echo "signoff: signoff-trk_bank failed"; status=1; }; \
+	exit $$status
 
 signoff-trk_ant: $(BUILD)/trk_ant/final.gds
-	signoff run signoff/trk_ant.toml --out $(BUILD)/signoff/trk_ant
+	signoff run signoff/trk_ant.toml --out $(BUILD)/signoff/trk_ant $(SIGNOFF_ARGS)
 
 signoff-trk_bank: $(BUILD)/trk_bank/final.gds
-	signoff run signoff/trk_bank.toml --out $(BUILD)/signoff/trk_bank
+	signoff run signoff/trk_bank.toml --out $(BUILD)/signoff/trk_bank $(SIGNOFF_ARGS)
 
 switching-netlist: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
 	bash tests/switching/run.sh --netlist $(BUILD)/trk_bank/final.v --netlist $(BUILD)/trk_ant/final.v

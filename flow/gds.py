@@ -42,5 +42,11 @@ missing = sorted(set(empty) - set(allowed))
 if missing:
     sys.exit("gds: no layout for " + ", ".join(missing[:20]))
 
-layout.write(gds_file)
+# WRITER
+# No dates in the library and structure headers, so that an unchanged layout
+# gives the same file byte for byte and a sign-off run of it stays valid.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file} with top cell {top.name} and {layout.cells()} cells")
