@@ -73,19 +73,21 @@ set input_hold_ns -0.3
 
 # Correlator: tick, dump handshake and fields, NCO words
 set correlator_ns [dict get {func_hr 2.8 func_sv 6.7 shift 22.0} $rate]
-set correlator_in [get_ports {tick dump_chan* dump_p* dump_e* dump_l*}]
+set correlator_in [get_ports {dump_chan* dump_p* dump_e* dump_l*}]
 set correlator_out [get_ports {dump_ready nco_*}]
 set_input_delay {*}$outside -max $correlator_ns $correlator_in
 set_input_delay {*}$outside -min $input_hold_ns $correlator_in
 set_output_delay {*}$outside -max $correlator_ns $correlator_out
 set_output_delay {*}$outside -min 0.0 $correlator_out
 
-# dump_valid loads all 117 input registers of the dispatch. At the top, OCV
-# between the top's reference register and the partition's registers takes
-# about 0.47 ns of its budget at the slow corner, and the top has no logic on
-# it to spare, so the partition times it 0.4 ns tighter.
-set_input_delay {*}$outside -max [expr {$correlator_ns + 0.4}] [get_ports dump_valid]
-set_input_delay {*}$outside -min $input_hold_ns [get_ports dump_valid]
+# dump_valid loads all 117 input registers of the dispatch, and tick the epoch
+# logic. At the top, OCV between the top's reference register and the
+# partition's registers takes about 0.47 ns of their budget at the slow corner,
+# and the top has no logic on them to spare, so the partition times both 0.5 ns
+# tighter.
+set correlator_early [get_ports {tick dump_valid}]
+set_input_delay {*}$outside -max [expr {$correlator_ns + 0.5}] $correlator_early
+set_input_delay {*}$outside -min $input_hold_ns $correlator_early
 
 # Top link: records, state writes, busy and hold
 set link_ns [dict get {func_hr 3.9 func_sv 9.8 shift 22.0} $rate]

@@ -12,36 +12,34 @@ read_corner_spef $build_dir/routed.spef $repair_corners
 report_corners eco_start
 
 # ROUNDS
-# Each round repairs setup and hold on the parasitics extracted after the one
-# before. Every instance's master and place are taken before the repairs, so
-# that the nets of new, resized or moved cells lose their wires and are routed
-# again. The rounds stop once setup and hold are met at both corners.
-set block [ord::get_db_block]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# Each round repairs on the parasitics extracted after the one before. Every
+# instance's master and place are taken before the repairs, so that the nets of
+# new, resized or moved cells lose their wires and are routed again.
+proc eco_round {name repairs} {
+    global build_dir filler_cells platform repair_corners
+    set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    uplevel #0 $repairs
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
+        set inst_name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq $now} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
         }
     }
-    dict for {name net} $touched {
+    dict for {net_name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "eco: round $round, [dict size $touched] nets routed again"
+    puts "eco: $name, [dict size $touched] nets routed again"
     global_route -end_incremental
 
     # ROUTE
@@ -59,8 +57,37 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build_dir/eco.spef
     read_corner_spef $build_dir/eco.spef $repair_corners
-    report_corners "eco round $round"
+    report_corners "eco $name"
+}
+
+# The repair rounds stop once setup and hold are met at both corners.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    eco_round "round $round" {
+        repair_design
+        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
     if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+}
+
+# AREA RECOVERY
+# Where the level asks for it, cells off the critical paths are sized down in
+# one more round, for the area that the tree and the repairs added. The round
+# is kept only if setup and hold stay met at both corners.
+if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    write_db $build_dir/eco_repaired.odb
+    file copy -force $build_dir/eco.def $build_dir/eco_repaired.def
+    file copy -force $build_dir/eco.spef $build_dir/eco_repaired.spef
+    report_design_area
+    eco_round recovery {
+        repair_timing -recover_power [dict get $eco_recover $level] -setup_margin $eco_setup_margin
+    }
+    if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+        puts "eco: recovery broke timing, the repaired database stands"
+        file copy -force $build_dir/eco_repaired.odb $build_dir/eco.odb
+        file copy -force $build_dir/eco_repaired.def $build_dir/eco.def
+        file copy -force $build_dir/eco_repaired.spef $build_dir/eco.spef
+    }
 }
 
 # RESULTS

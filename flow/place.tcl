@@ -34,7 +34,7 @@ scan_stitch [dict get $scan_chains $level] [dict get $scan_first_port $level]
 global_placement -density $density -timing_driven -routability_driven
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length [dict get $repeater_spacing $level]
 detailed_placement
 repair_timing -setup -skip_pin_swap
 detailed_placement

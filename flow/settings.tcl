@@ -55,8 +55,8 @@ proc read_views {args} {
 # the straps that reach it stay inside the die.
 set site CoreSite
 set floorplan {
-    trk_ant  {die {0 0 940 1400} core {0 3.78 940 1400}}
-    trk_bank {die {0 0 3940 1764} core {0 3.78 3940 1764}}
+    trk_ant  {die {0 0 940 1418} core {0 3.78 940 1418}}
+    trk_bank {die {0 0 3940 1776} core {0 3.78 3940 1776}}
 }
 set die_area [dict get $floorplan $level die]
 set core_area [dict get $floorplan $level core]
@@ -73,9 +73,15 @@ set sram_column {channel 42.37 halo 20 halo_y 3}
 set partition_x {10 990 1970 2950}
 set partition_gap_north 24
 set fences {
-    write_bus {cells {u_wrbus.*} box {1380 240 1800 336}}
+    write_bus {cells {u_wrbus.*} box {1380 234 1800 330}}
 }
-set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 10 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
+set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
+
+# Repeaters: at the top the scan, reset and test nets from the west pins run up
+# to 3.5 mm to the partitions' south pins. Placement cuts every net into pieces
+# of at most this length (um, 0 for none), so that no driver carries more than
+# about 150 fF of wire. The partition's longest net is under 1.4 mm.
+set repeater_spacing {trk_ant 0 trk_bank 700}
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
 set track_pitch {x 0.48 y 0.42}
@@ -219,6 +225,8 @@ proc read_corner_spef {spef corners} {
 set route_setup_gate -0.4
 set eco_setup_margin 0.1
 set eco_rounds 3
+# Percent of paths with slack that the partition's recovery round sizes down.
+set eco_recover {trk_ant 100 trk_bank 0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

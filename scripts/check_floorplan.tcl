@@ -80,7 +80,8 @@ if {$level eq "trk_ant"} {
     set strip_east [expr {[lindex [lindex $keepouts 0] 1]}]
 } else {
     set partitions [by_master trk_ant]
-    set expected_y [expr {$die_y1 - $partition_gap_north - 1400.0}]
+    set partition_height [lindex [dict get $floorplan trk_ant die] 3]
+    set expected_y [expr {$die_y1 - $partition_gap_north - $partition_height}]
     foreach inst $partitions x $partition_x {
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
         if {[$inst getOrient] ne "R0"} { miss "[$inst getName] is [$inst getOrient], not R0" }
