@@ -3,18 +3,19 @@
 set -uo pipefail
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
+rm -f "$out"/*.result
 
+# Each step leaves its verdict in NAME.result, so that steps run beside each
+# other are counted alike.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "$out/$name.result"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
+        echo fail > "$out/$name.result"
         echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
         tail -n 15 "$out/$name.log"
     fi
@@ -22,8 +23,13 @@ step() {
 }
 
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
-step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 8
-step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 8
+# These read only the RTL and the bench, so they run beside the flow, with six
+# jobs against the flow's eight threads.
+(
+    step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 6
+    step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
+) > "$out/function.txt" 2>&1 &
+function_checks=$!
 
 # FLOW AT FULL SIZE
 # Both levels go through detailed routing to GDS. The final stage stops on an
@@ -46,5 +52,12 @@ step equiv make equiv
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
 step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/placed.def --out "$out/early_trk_bank"
 
+wait "$function_checks"
+cat "$out/function.txt"
+for name in function_trk_bank function_trk_ant; do
+    [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
+done
+passed=$(grep -l '^pass$' "$out"/*.result | wc -l)
+failed=$(grep -l '^fail$' "$out"/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
