@@ -5,7 +5,8 @@ LEVELS := trk_ant trk_bank
 # Packages are read ahead of the modules that import them.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
-FLOW := flow/settings.tcl flow/spef_scale.py tools/tools.mk
+# The flow's settings count by their digest for each level (flow/settings_digest.tcl).
+FLOW_FILES := flow/spef_scale.py tools/tools.mk
 
 .PHONY: all synth floorplan place picture check timing cts route final views report clean FORCE
 all: place
@@ -21,20 +22,25 @@ endef
 
 # STAGES PER LEVEL
 define level_rules
+$(BUILD)/$(1)/settings.digest: FORCE
+	@mkdir -p $$(@D)
+	@tclsh flow/settings_digest.tcl $(1) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
 $(BUILD)/$(1)/synth.sum: FORCE
 	$$(call stamp,$(RTL) tools/synth.tcl constraints/$(1).sdc)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$(SYNTH) $(1) $(BUILD)/$(1) $(SYNTH_THREADS) $(RTL) > $(BUILD)/$(1)/synth.log 2>&1
 
-$(BUILD)/$(1)/floorplan.sum: FORCE $(BUILD)/$(1)/synth.v $(FLOORPLAN_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/synth.v $(FLOORPLAN_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)
+$(BUILD)/$(1)/floorplan.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/synth.v $(FLOORPLAN_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/synth.v $(FLOORPLAN_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/$(1)/place.sum: FORCE $(BUILD)/$(1)/floorplan.odb
-	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(FLOW) constraints/$(1).sdc flow/place.tcl flow/scan.tcl)
+$(BUILD)/$(1)/place.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/floorplan.odb
+	$$(call stamp,$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/place.tcl flow/scan.tcl)
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/place.log flow/place.tcl
@@ -68,27 +74,27 @@ REPORT_MODES := func_hr func_sv shift
 REPORT_CORNERS := slow fast
 
 define route_rules
-$(BUILD)/$(1)/cts.sum: FORCE $(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/cts.tcl flow/shift_hold.tcl)
+$(BUILD)/$(1)/cts.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/placed.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/cts.tcl flow/shift_hold.tcl)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/shift_hold.log flow/shift_hold.tcl
 
-$(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/route.tcl)
+$(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/route.tcl)
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
-$(BUILD)/$(1)/eco.sum: FORCE $(BUILD)/$(1)/routed.odb
-	$$(call stamp,$(BUILD)/$(1)/routed.odb $(FLOW) constraints/$(1).sdc flow/eco.tcl)
+$(BUILD)/$(1)/eco.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/routed.odb
+	$$(call stamp,$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/eco.tcl)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.sum: FORCE $(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1)) $(FLOW) constraints/$(1).sdc flow/final.tcl flow/gds.py)
+$(BUILD)/$(1)/final.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1))
+	$$(call stamp,$(BUILD)/$(1)/eco.odb $(FINAL_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/final.tcl flow/gds.py)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/final.log flow/final.tcl
@@ -122,8 +128,8 @@ FLOORPLAN_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_an
 FINAL_NEEDS_trk_bank := $(BUILD)/trk_ant/final.gds
 REPAIR_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion
 
-$(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/final.odb
-	$(call stamp,$(BUILD)/trk_ant/final.odb $(BUILD)/trk_ant/final.spef $(FLOW) constraints/trk_ant.sdc flow/abstract.tcl)
+$(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/settings.digest $(BUILD)/trk_ant/final.odb
+	$(call stamp,$(BUILD)/trk_ant/final.odb $(BUILD)/trk_ant/final.spef $(BUILD)/trk_ant/settings.digest $(FLOW_FILES) constraints/trk_ant.sdc flow/abstract.tcl)
 
 $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/trk_ant_fast.lib $(BUILD)/trk_ant/trk_ant_typ.lib $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion &: $(BUILD)/trk_ant/abstract.sum
 	for corner in slow fast typ; do \
