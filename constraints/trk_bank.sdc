@@ -48,11 +48,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MUX ENABLES
 # In high-rate mode the handover has settled on CLKH: every mux holds its CLKH
-# enable at 1 and its CLKS enable at 0. In survey mode it has settled on CLKS.
+# enable at 1 and its CLKS enable at 0. The CLKH enable is the inverted output
+# of its flop, so that the clock-source clear leaves CLKH running. In survey mode it has settled on CLKS.
 # In shift the scan mux passes SCLK whatever the enables hold, so they stay free.
 if {$rate ne "shift"} {
     set clkh_enabled [expr {$rate eq "func_hr"}]
-    set_case_analysis $clkh_enabled [get_pins u_hub.u_mux_*.u_sync_h2/Q]
+    set_case_analysis $clkh_enabled [get_pins u_hub.u_mux_*.u_sync_h2/Q_N]
     set_case_analysis [expr {!$clkh_enabled}] [get_pins u_hub.u_mux_*.u_sync_s2/Q]
 }
 

@@ -53,7 +53,8 @@ Exceptions
 Each line gives the reason that stands beside the exception in the file.
 
 * Mux enables (top, ``func_hr`` and ``func_sv``): the handover has settled on the
-  mode's source, so ``u_sync_h2`` and ``u_sync_s2`` of each mux hold that state.
+  mode's source, so ``u_sync_h2`` (its ``Q_N``, the CLKH enable) and
+  ``u_sync_s2`` of each mux hold that state.
 * ``scan_mode``: 0 in the functional modes and 1 in shift. It selects SCLK,
   bypasses the reset synchronizers and keeps the clock source from being
   cleared.

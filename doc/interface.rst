@@ -781,11 +781,13 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously in every flop that they
-clear and released through two flops of each domain clock. No clock needs to
-run while a reset is asserted, so the minimum length is set by the reset pins
-of the flops (10 ns, derived in :doc:`top`) and, for ``rst_n``, by the
-partition's reset paths, which are bounded to one tracking clock period
-(:doc:`partition`). The survey period is the longer of the two.
+clear and released through two flops of each domain clock. The tracking clock
+runs through every reset. While both resets are asserted it runs on CLKH, from
+the first CLKH rising edge after the second reset falls, whichever rate was in
+use. The minimum length is set by the reset pins of the flops (10 ns, derived
+in :doc:`top`) and, for ``rst_n``, by one tracking clock edge inside the reset
+and the partition's reset paths, which are bounded to one tracking clock
+period (:doc:`partition`). The survey period is the longer of the two.
 
 .. list-table::
    :header-rows: 1
@@ -806,8 +808,8 @@ partition's reset paths, which are bounded to one tracking clock period
        the next cycle is taken, ``dump_ready`` rises in the next accept slot
        and ``busy`` falls 259 cycles after the release.
    * - both released
-     - the tracking clock starts on CLKH at the third CLKH edge, and the
-       ``rst_n`` figure follows, 261 CLKH cycles in all
+     - the tracking clock already runs on CLKH, so the ``rst_n`` figure
+       follows in CLKH cycles, 258 in all
    * - ``hresetn`` released
      - an AHB access is accepted 2 HCLK cycles later, and the crossings work
        2 ``TCLK_T`` cycles after that
@@ -846,4 +848,6 @@ ports behind it accept nothing:
        is cleared and a state write that has not crossed is lost. The clock
        source, tracking and the record stream continue.
    * - both
-     - The clock source is cleared as well, and the bank restarts on CLKH.
+     - The clock source is cleared as well. The tracking clock moves to CLKH
+       at the next CLKH rising edge and keeps running through the reset, and the
+       bank comes out of it at the high rate.

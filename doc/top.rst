@@ -37,9 +37,12 @@ an integrated clock gate, which is transparent while that clock is low. The requ
 gated by the other side's enable, synchronized into its own clock by two more flops. An OR cell joins the two gated
 clocks and a mux2 cell passes SCLK instead while ``scan_mode`` is high.
 
+The CLKH side holds its request and enable inverted. ``u_req_h`` is an OR cell that gives the inverted request, and
+the enable is the Q_N output of ``u_sync_h2``, so the clock-source clear sets the CLKH enable and clears the rest.
+
 Because an enable reaches the gate only through a latch that is closed while its clock is high, a pulse is never cut
-short, also not by the clear. Every output phase is therefore a whole phase of one source, at least 3.258 ns at
-CLKH. A handover takes these times:
+short, also not by the clear. In a handover every output phase is therefore a whole phase of one source, at least
+3.258 ns at CLKH. A handover takes these times:
 
 =============== ======================================================================= ===================
 handover        steps after ``select_s`` changes                                        output low
@@ -64,13 +67,37 @@ stale and enable both sources. The sequencer keeps the select for a whole epoch 
 The enables are the mux status (``active_h``, ``active_s``). The hub synchronizes all ten into TCLK_T for the
 sequencer and into HCLK_T for the RATE_STATUS register.
 
-The clock-source clear ``clear_n`` is ``rst_n`` OR ``hresetn`` (``u_clear_or``), OR ``scan_mode``
-(``u_clear_test``), so it is low only while both resets are asserted and never in scan shift. It clears every flop of
-the five muxes and the sequencer's select register. After it rises, CLKH is enabled and the first TCLK pulse follows
-on the third CLKH rising edge. TCLK_T is stopped while ``clear_n`` is low, so the release of the select register
-cannot meet a TCLK_T edge.
-
 The HCLK test mux ``u_mux_h`` is one mux2 cell that gives HCLK_T, which carries SCLK in scan shift.
+
+Clock-source clear
+~~~~~~~~~~~~~~~~~~
+
+The clock-source clear ``clear_n`` is ``rst_n`` OR ``hresetn`` (``u_clear_or``), OR ``scan_mode``
+(``u_clear_test``), so it is low only while both resets are asserted and never in scan shift. It acts on the five
+muxes and the sequencer's select register:
+
+* Every mux flop is cleared. For ``u_sync_h1`` and ``u_sync_h2`` this sets the CLKH request and enable.
+* ``select_s`` and ``rate_sel`` are cleared.
+
+Every mux therefore passes CLKH from the first CLKH rising edge after the clear, and the tracking clocks run through
+the whole reset. A register behind a reset synchronizer thus sees clock edges while its reset is asserted, so it is
+cleared from any start state, also where its reset input sees no falling edge because the synchronizer started with
+its output low.
+
+The release is safe without a synchronizer, because it changes no enable:
+
+* Each mux flop already has its cleared value at its D input, since the select is cleared too. The one exception is
+  ``u_xsync_s1``, the first stage of the CLKS side's copy of the CLKH enable, which sees the enable high. Its second
+  stage resolves it, and the CLKS request stays low while the select is low.
+* The output goes on with CLKH pulses across the release, even where the release meets a clock edge.
+* ``rst_n`` is low whenever ``clear_n`` is, and keeps the sequencer idle until at least two TCLK_T cycles after the
+  release. An idle sequencer reloads ``select_s`` and ``rate_sel`` with their own values, which are the cleared
+  ones, so a release that meets a TCLK_T edge changes nothing.
+
+Note that the assertion is not glitch-free when the muxes pass CLKS. The CLKS pulse in flight ends whole, but the
+first CLKH pulses follow at once, so the output can show one low phase of any length, or a CLKS pulse that merges with
+a CLKH pulse. Both resets are asserted at that moment, so every register on the tracking clocks is held by its
+asynchronous reset, and the macros are swept after ``rst_n``. No state depends on that phase.
 
 Rate change
 -----------
@@ -193,7 +220,7 @@ rst_n            u_rst_t on TCLK_T       sequencer state, merge, packer, write b
                  its own)
 hresetn          u_hrst on HCLK_T,       AHB registers to reset values, a pending rate request, both ends of
                  u_hrst_t on TCLK_T      every crossing, the tracking copies of S4_WINDOW and GAIN_INTERVAL
-both together    clear_n, asynchronous   the five muxes and the select, so the bank restarts on CLKH
+both together    clear_n, asynchronous   the five muxes and the select, so the tracking clocks run on CLKH
 ================ ======================= ===================================================================
 
 Each reset is asserted asynchronously in every flop that it clears and released through two flops of the domain
@@ -207,13 +234,18 @@ the rate running. A record stream in progress continues, and a state write that 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-No clock needs to run while a reset is asserted, because every flop that it clears, the synchronizers included, is
-cleared through its asynchronous reset pin. That also holds while TCLK_T is stopped in a handover. The length is
-therefore set by the reset pins themselves. The slow Liberty gives a minimum pulse width of 4.14 ns on RESET_B of
-sg13g2_dfrbp_1 at a 2.5 ns input slew, the largest entry of its table. With margin for the slew at the end of the
-reset trees this gives 10 ns for ``hresetn``. ``rst_n`` also clears the partitions, whose reset paths are bounded to
-one tracking clock period, so ``rst_n`` and the overlap of both resets take one CLKS period (16.3 ns). The figures
-stand in :doc:`interface` (Resets).
+Every flop that a reset clears, the synchronizers included, has that reset on its asynchronous reset pin, so the
+pins set the floor. The slow Liberty gives a minimum pulse width of 4.14 ns on RESET_B of sg13g2_dfrbp_1 at a 2.5 ns
+input slew, the largest entry of its table. With margin for the slew at the end of the reset trees this gives 10 ns
+for ``hresetn``.
+
+The tracking side also needs a clock edge inside the reset, so that a register whose synchronized reset starts low
+is cleared on that edge. The tracking clocks run through every reset, on the current source while ``rst_n`` alone is
+asserted and on CLKH from the first CLKH edge after the clock-source clear. ``rst_n`` and the overlap of both resets
+therefore take one CLKS period (16.3 ns), which holds at least one rising edge of CLKS, or two of CLKH. That length
+also covers the partitions' reset paths, which are bounded to one tracking clock period. A handover stops TCLK for
+up to 78 ns, so a reset of the minimum length that falls into one relies on the reset pins alone. The figures stand
+in :doc:`interface` (Resets).
 
 Reset to ready
 ~~~~~~~~~~~~~~
@@ -226,7 +258,7 @@ hresetn          AHB access accepted                                            
                                                                                      cycles later
 rst_n            ``dump_ready`` high after 2 synchronizer cycles and the 256-cycle   258 TCLK cycles: 1.68 us
                  sweep                                                               at CLKH, 4.20 us at CLKS
-both             CLKH enabled after 3 CLKH edges, then as ``rst_n``                  261 CLKH cycles, 1.70 us
+both             as ``rst_n`` on CLKH, which already runs through the reset          258 CLKH cycles, 1.68 us
 ================ =================================================================== ===========================
 
 The first rate change after ``rst_n`` can start at the window of the first epoch whose tick follows the sweep.

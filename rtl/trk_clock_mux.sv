@@ -11,9 +11,9 @@ module trk_clock_mux (
   output logic active_s
 );
 
-  logic request_h;
+  logic request_h_n;
   logic request_s;
-  logic stage_h;
+  logic stage_h_n;
   logic stage_s;
   logic enable_h;
   logic enable_s;
@@ -26,26 +26,28 @@ module trk_clock_mux (
   logic clk_func;
 
   // CLKH SIDE
-  sg13g2_nor2_1 u_req_h (
+  // The CLKH request and enable are held inverted, so that the clear leaves CLKH enabled and the tracking clocks
+  // run through reset. Every flop then holds its cleared value at the release, because select_s is cleared too.
+  sg13g2_or2_1 u_req_h (
     .A(select_s),
     .B(enable_s_seen_h),
-    .Y(request_h)
+    .X(request_h_n)
   );
 
   sg13g2_dfrbp_1 u_sync_h1 (
     .CLK(clk_h),
     .RESET_B(clear_n),
-    .D(request_h),
-    .Q(stage_h),
+    .D(request_h_n),
+    .Q(stage_h_n),
     .Q_N()
   );
 
   sg13g2_dfrbp_1 u_sync_h2 (
     .CLK(clk_h),
     .RESET_B(clear_n),
-    .D(stage_h),
-    .Q(enable_h),
-    .Q_N()
+    .D(stage_h_n),
+    .Q(),
+    .Q_N(enable_h)
   );
 
   sg13g2_dfrbp_1 u_xsync_h1 (
@@ -93,6 +95,7 @@ module trk_clock_mux (
     .Q_N()
   );
 
+  // The clear leaves this first stage low while enable_h is high, so it alone can change at the release.
   sg13g2_dfrbp_1 u_xsync_s1 (
     .CLK(clk_s),
     .RESET_B(clear_n),

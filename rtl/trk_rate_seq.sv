@@ -157,8 +157,9 @@ module trk_rate_seq
   assign changing = state != IDLE;
 
   // MUX SELECT
-  // Only the clock-source clear resets the select, so that rst_n alone keeps the rate. TCLK_T is stopped while
-  // clear_n is low and restarts several CLKH cycles after it rises, so the release meets recovery.
+  // Only the clock-source clear resets the select, so that rst_n alone keeps the rate. TCLK_T runs on CLKH through
+  // the clear, and the release needs no synchronizer: rst_n is low whenever clear_n is, and holds the sequence idle
+  // until two TCLK_T cycles after the release, so both registers load their own cleared value meanwhile.
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       select_s <= 1'b0;

@@ -74,7 +74,7 @@ reason = "each partition releases the raw reset through its own two-flop synchro
 scheme = "other"
 from = ["hresetn", "rst_n"]
 to = ["u_seq.rate_sel", "u_seq.select_s"]
-reason = "the clock-source clear, low only while both resets are, clears the mux select so that neither reset alone changes the rate; TCLK_T is stopped while it is low and restarts several CLKH cycles after it rises, so its release meets recovery without a synchronizer"
+reason = "the clock-source clear, low only while both resets are, clears the mux select so that neither reset alone changes the rate; TCLK_T runs on CLKH through the clear, and rst_n, low whenever the clear is, holds the sequencer idle until two TCLK_T cycles after its own release, so the select's D equals its cleared value at the clear's release"
 
 [[crossing]]
 scheme = "reset"

@@ -7,8 +7,9 @@ read_def $::env(HUB_DEF)
 read_sdc constraints/trk_bank.sdc
 
 # The mode's case analysis on the mux enables would leave the other source's
-# arcs out of the file, and the simulation runs both sources.
-unset_case_analysis [get_pins u_hub.u_mux_*.u_sync_h2/Q]
+# arcs out of the file, and the simulation runs both sources. The CLKH enable
+# is the Q_N output of its flop, and both outputs are freed.
+unset_case_analysis [get_pins {u_hub.u_mux_*.u_sync_h2/Q u_hub.u_mux_*.u_sync_h2/Q_N}]
 unset_case_analysis [get_pins u_hub.u_mux_*.u_sync_s2/Q]
 
 # PARASITICS
