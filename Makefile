@@ -82,13 +82,13 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/shift_hold.log flow/shift_hold.tcl
 
 $(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/route.tcl)
+	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/route.tcl flow/clock_levels.tcl)
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
 $(BUILD)/$(1)/eco.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/routed.odb
-	$$(call stamp,$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/eco.tcl)
+	$$(call stamp,$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/eco.tcl flow/clock_levels.tcl)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/eco.log flow/eco.tcl

@@ -10,6 +10,10 @@ source $platform/setRC.tcl
 apply_routing_layers
 read_corner_spef $build_dir/routed.spef $repair_corners
 report_corners eco_start
+if {$level eq "trk_bank"} {
+    source flow/clock_levels.tcl
+    report_clock_levels extracted
+}
 
 # ROUNDS
 # Each round repairs on the parasitics extracted after the one before. Every

@@ -56,6 +56,19 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_corners groute
 
+# CLOCK LEVELS
+# At the top the delay chains are set again on the global routes' parasitics.
+if {$level eq "trk_bank"} {
+    source flow/clock_levels.tcl
+    global_route -start_incremental
+    level_clocks {
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    report_corners levelled
+}
+
 # REPAIR AT GLOBAL ROUTE
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

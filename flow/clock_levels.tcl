@@ -1,0 +1,118 @@
+# CLOCK LEVELS
+# The tree stage levels the top's tracking registers at the insertion target,
+# and each partition's registers with them, on placement parasitics. Routed
+# wires then add about 0.2 ns to the top's own tree and little to the
+# partitions' delay chains, so the port budgets, which count from the top's
+# mean arrival, moved 0.2 ns late. Once routed parasitics are known, cells
+# come out of or go into the root's delay chain and each partition's chain,
+# each cell's own delay counted, until every mean lies within the tolerance.
+
+proc clock_register_mean {clock} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[string match RM_* [get_name [get_property [get_property $pin instance] liberty_cell]]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Instances of a delay chain, by the name stem that the tree stage gave them.
+proc delay_chain {stem} {
+    global block
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match ${stem}* [$inst getName]]} { lappend chain [$inst getName] }
+    }
+    return [lsort -dictionary $chain]
+}
+
+proc chain_cell_delay {chain} {
+    if {![llength $chain]} { error "clock levels: an empty delay chain" }
+    set delays {}
+    foreach name $chain {
+        lappend delays [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}
+}
+
+# Takes count cells out of the chain, or puts -count cells in ahead of the
+# load pins, and routes the changed nets again.
+proc change_chain {stem chain count load_pins location} {
+    global block micron root_delay_cell
+    if {$count > 0} {
+        set names [lrange $chain end-[expr {$count - 1}] end]
+        if {[llength $names] != $count} { error "clock levels: $stem has [llength $chain] cells, $count to remove" }
+        remove_buffers {*}$names
+    } elseif {$count < 0} {
+        for {set added 0} {$added < -$count} {incr added} {
+            insert_buffer -buffer_cell $root_delay_cell -load_pins $load_pins -location $location \
+                -buffer_name ${stem}_level -net_name ${stem}_level
+        }
+    }
+}
+
+proc level_clocks {refresh} {
+    global block micron insertion_target partition_clock_tolerance top_tracking_clock build_root
+    set micron [$block getDbUnitsPerMicron]
+    set file [open $build_root/trk_ant/trk_ant_slow.insertion]
+    set insertion [string trim [read $file]]
+    close $file
+    set partitions [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "trk_ant"} continue
+        $inst getName
+    }]
+
+    # TOP REGISTERS
+    set stem [string tolower $top_tracking_clock]_root_delay
+    set chain [delay_chain $stem]
+    set mean [clock_register_mean $top_tracking_clock]
+    set cell_delay [chain_cell_delay $chain]
+    set count [expr {round(($mean - $insertion_target) / $cell_delay)}]
+    if {abs($mean - $insertion_target) <= $partition_clock_tolerance} { set count 0 }
+    set count [expr {min($count, [llength $chain])}]
+    puts [format "clock levels: %s registers at %.3f ns, %d cells of %.3f ns out of %d at the root" \
+        $top_tracking_clock $mean $count $cell_delay [llength $chain]]
+    set location [lmap value [[$block findInst [lindex $chain 0]] getLocation] { expr {$value / double($micron)} }]
+    change_chain $stem $chain $count [get_pins [lindex $chain end]/A] $location
+    set target [expr {$mean - $count * $cell_delay}]
+
+    # PARTITIONS
+    foreach partition $partitions {
+        set pin [get_pins $partition/tclk]
+        set pstem [string map {. _} $partition]_clock_delay
+        set pchain [delay_chain $pstem]
+        set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+        set pdelay [chain_cell_delay $pchain]
+        set pcount [expr {round(($arrival - $target) / $pdelay)}]
+        if {abs($arrival - $target) <= $partition_clock_tolerance} { set pcount 0 }
+        set pcount [expr {min($pcount, [llength $pchain])}]
+        puts [format "clock levels: %s registers at %.3f ns against %.3f ns, %d cells of %.3f ns out of %d" \
+            $partition $arrival $target $pcount $pdelay [llength $pchain]]
+        set box [[[$block findInst $partition] findITerm tclk] getBBox]
+        set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron) - 8.0}]]
+        change_chain $pstem $pchain $pcount $pin $location
+    }
+
+    # RESULT
+    if {$refresh ne ""} {
+        uplevel #0 $refresh
+        puts [format "clock levels: %s registers now at %.3f ns" $top_tracking_clock [clock_register_mean $top_tracking_clock]]
+        foreach partition $partitions {
+            puts [format "clock levels: %s registers now at %.3f ns" $partition \
+                [expr {[get_property [get_pins $partition/tclk] arrival_max_rise] + $insertion}]]
+        }
+    }
+}
+
+proc report_clock_levels {stage} {
+    global block top_tracking_clock build_root
+    set file [open $build_root/trk_ant/trk_ant_slow.insertion]
+    set insertion [string trim [read $file]]
+    close $file
+    puts [format "clock levels %s: %s registers at %.3f ns" $stage $top_tracking_clock [clock_register_mean $top_tracking_clock]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "trk_ant"} continue
+        puts [format "clock levels %s: %s registers at %.3f ns" $stage [$inst getName] \
+            [expr {[get_property [get_pins [$inst getName]/tclk] arrival_max_rise] + $insertion}]]
+    }
+}
