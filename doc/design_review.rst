@@ -174,8 +174,10 @@ the test or run that covers it. A test not yet written is marked planned.
        lost, with no records and NCO words held, until the host restarts it.
      - ``tests/unit/ant/run_ant.sh``: 4,296 epochs in which the scan marks
        every silent channel lost. ``tests/unit/engine/run.sh``: gaps of
-       4,095, 4,096, 4,097 and 65,535 epochs against the model. A gap past the
-       stamp's wrap in the whole partition is planned.
+       4,095, 4,096, 4,097 and 65,535 epochs against the model.
+       ``tests/unit/ant_wrap/run_ant_wrap.sh``: the whole partition for
+       68,000 epochs past the wrap, with every lost mark in its expected
+       epoch (:doc:`verification`, Epoch wrap run).
    * - S5
      - With insertion as a ceiling and port budgets without a clock reference,
        the correlator interface could fail hold at chip level.
@@ -183,4 +185,5 @@ the test or run that covers it. A test not yet written is marked planned.
      - 5.1 ns is a target with a tolerance at the port registers, budgets
        count from the mean clock arrival, and the tree is built to the target
        (:doc:`spec`).
-     - flat insertion and skew script on the routed levels (planned)
+     - ``make clock-tree`` and the mode-to-mode insertion report
+       (``runs/insertion_report.txt``) on the routed levels

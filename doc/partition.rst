@@ -132,7 +132,8 @@ Epoch and busy
 
 A tick is taken unless the sweep is running or ``hold`` is high. The tick cycle
 is cycle 0 of the epoch. One cycle later the epoch count (16 bits, wrapping)
-and the decimation count (epoch mod 10) advance and the seen map is cleared. A
+and the decimation count (epochs since reset mod 10, running on through the
+epoch count's wrap) advance and the seen map is cleared. A
 dump taken in the tick cycle or later belongs to the new epoch and starts with
 the new counts.
 

@@ -102,7 +102,8 @@ partition's clock from the tick.
    discriminator and the loop update, and emits the NCO words on ``nco_valid``
    at most 24 cycles after the dump was accepted. It writes the new state back
    in its own port B slot a few cycles later.
-#. When the common decimation count (epoch count mod 10) equals the channel
+#. When the common decimation count (epochs since reset mod 10, which keeps
+   its cycle through the epoch count's wrap) equals the channel
    number mod 10, the engine closes the channel's 10-epoch power sum and pushes
    a record into the FIFO. About 13 records leave each partition per epoch.
 #. At cycle 560 the correlator commits the NCO words. ``busy`` stays high

@@ -292,7 +292,11 @@ Known misses and weaknesses
 - The clock phases at the mux outputs (at least 3.2 ns) are inside the bank
   and are left to the switching measurement.
 - Lost channels (gaps beyond ``MAX_GAP``), the stamp scan and the stamp wrap
-  (S4 of the second review) need thousands of epochs and are not run.
+  (S4 of the second review) are run only in the partition's epoch wrap run,
+  on RTL with seed 1. That run leaves idle time for every scan visit, so a
+  visit dropped by a late dump or tick, a start write that meets a visit and
+  the restart of a running channel are not run past the wrap, nor is a
+  netlist or the top-level bench.
 - While the gain solver's pass may meet a FIFO overflow, a due record can be
   lost before the solver sees it, so the bench then accepts a skipped pair.
   The overflow in ``stall`` is run with no further pass started.
@@ -535,3 +539,116 @@ of the 12,098 samples, and the simulator exits with 1.
 
 The run does not cover the record stream (the channels stay lost, so no
 record is made), scan mode, or a netlist.
+
+Epoch wrap run
+--------------
+
+``tests/unit/ant_wrap/run_ant_wrap.sh`` runs the partition RTL with its
+engines, for one and for two engines, through 68,000 epochs from reset, past
+the wrap of the epoch count at epoch 65,536. No counter is deposited, so every
+epoch is simulated. An epoch is a tick, the dumps of up to 14 channels and the
+idle cycles until ``busy`` has fallen and the stamp scan has made its visit,
+about 570 cycles. Every pass goes through ``trk_loop_model::engine_pass``, and
+the NCO words and records must match it. At the end of every epoch the state
+and gains of all 128 channels in the four macros must equal the model's. The
+bench applies the scan of :doc:`partition` after the passes of each epoch, one
+visit per epoch in channel order, starting at channel 0 in the first epoch.
+
+Eighteen channels are started before the first tick:
+
+- 0 to 3 are dumped in every epoch, 16 in every epoch but ten across the wrap,
+  4 every 1,000 epochs and 5 every 4,096. None may be lost, and every pass
+  across the wrap must see a gap of 1 (11, 1,000 and 4,096 for 16, 4 and 5).
+- 6 to 11 stop at a stamp that puts a scan visit at a gap of exactly 4,096 or
+  4,097, or that lets a dump at a gap of 4,097 find the channel first. 6 to 8
+  do so before the wrap and 9 to 11 across it.
+- 12 stops in epoch 200 and is dumped again 65,536, 65,537 and 65,538 epochs
+  later, when its gap modulo 2\ :sup:`16` is 0, 1 and 2. It must stay lost.
+- 13, 14 and 15 are lost and then started again by the host in epochs 65,496,
+  63,000 and 65,836, with a stamp of 0xbeef that the loader must replace.
+  13 and 15 are then dumped in every epoch. 14 gets no dump and is lost again
+  after the wrap.
+- 17 is started and never dumped.
+
+A lost channel gets a few dumps later on, and each must give the NCO words of
+its frozen state and no record. Each channel must be lost in exactly the epoch
+below, and no other channel may be lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 14 22
+
+   * - channel
+     - last pass or start, epoch
+     - lost in epoch (count)
+     - gap
+     - marked by
+   * - 17
+     - start, 0
+     - 4,114 (4,114)
+     - 4,114
+     - scan
+   * - 12
+     - 200
+     - 4,365 (4,365)
+     - 4,165
+     - scan
+   * - 13, 14, 15
+     - 1,000
+     - 5,134 to 5,136
+     - 4,134 to 4,136
+     - scan
+   * - 8
+     - 5,127
+     - 9,224 (9,224)
+     - 4,097
+     - pass
+   * - 7
+     - 5,127
+     - 9,224 (9,224)
+     - 4,097
+     - scan
+   * - 6
+     - 5,127
+     - 9,351 (9,351)
+     - 4,224
+     - scan, after a visit at 4,096
+   * - 14
+     - start, 63,000
+     - 67,215 (1,679)
+     - 4,215
+     - scan
+   * - 11
+     - 63,498
+     - 67,595 (2,059)
+     - 4,097
+     - pass
+   * - 10
+     - 63,498
+     - 67,595 (2,059)
+     - 4,097
+     - scan
+   * - 9
+     - 63,498
+     - 67,722 (2,186)
+     - 4,224
+     - scan, after a visit at 4,096
+
+Both runs passed with seed 1 on the partition RTL as last changed in commit
+acad755, with the same figures: 38,760,727 cycles, 553,919 passes (101 of them lost), 55,353
+records (18 with the restart flag), 16,947 normal passes after the wrap and an
+NCO latency of at most 13 cycles. The runs take 80 s with one engine and
+109 s with two, each after a build of about 23 s.
+
+The decimation count keeps its 10-epoch cycle through the wrap, so it is 6 in
+the epoch in which the epoch count wraps to 0. :doc:`spec` counts it in epochs since
+reset, so the bench and the RTL agree with it there.
+
+The script's self test forces the scan's mark low and fails in epoch 4,114.
+A scratch copy of the RTL whose scan takes the gap as a signed 17-bit
+difference, so that it never marks across the wrap, fails in epoch 67,215::
+
+    cp -r rtl build/ant/wrap/no_wrap_rtl
+    sed -i "s/(stamp_gap > GAP_LIMIT)/(\$signed({1'b0, epoch} - {1'b0, stamp_word[15:0]}) > 17'sd4096)/" \
+        build/ant/wrap/no_wrap_rtl/trk_state_store.sv
+    ENGINES=1 RTL_DIR=build/ant/wrap/no_wrap_rtl BUILD_DIR=build/ant/wrap/no_wrap tests/unit/ant_wrap/run_ant_wrap.sh
