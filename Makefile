@@ -1,4 +1,5 @@
 include tools/tools.mk
+include reports.mk
 
 BUILD := build
 LEVELS := trk_ant trk_bank
@@ -167,7 +168,8 @@ FORCE:
 # failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
-OWN_STEPS := flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv bad-cases
+OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
+    pin-order insertion-report switching-report reports-bad-cases
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \
