@@ -34,8 +34,9 @@ Clock hub
 Each of the five muxes (``u_mux_a0`` to ``u_mux_a3`` and ``u_mux_t``) is built from kit cells and kept whole by
 dont_touch. A side is enabled by a request that passes two rising-edge flops in its own clock and then the latch of
 an integrated clock gate, which is transparent while that clock is low. The request of each side is its select level
-gated by the other side's enable, synchronized into its own clock by two more flops. An OR cell joins the two gated
-clocks and a mux2 cell passes SCLK instead while ``scan_mode`` is high.
+gated by the other side's enable, synchronized into its own clock by two more flops. Two NOR cells in series
+(``u_or`` and ``u_func_nor``) join the two gated clocks, and a mux2 cell (``u_scan_mux``) passes SCLK instead while
+``scan_mode`` is high.
 
 The CLKH side holds its request and enable inverted. ``u_req_h`` is an OR cell that gives the inverted request, and
 the enable is the Q_N output of ``u_sync_h2``, so the clock-source clear sets the CLKH enable and clears the rest.
@@ -68,6 +69,54 @@ The enables are the mux status (``active_h``, ``active_s``). The hub synchronize
 sequencer and into HCLK_T for the RATE_STATUS register.
 
 The HCLK test mux ``u_mux_h`` is one mux2 cell that gives HCLK_T, which carries SCLK in scan shift.
+
+Output balance
+~~~~~~~~~~~~~~
+
+A phase at a mux output is the source's half period plus the difference between the fall and the rise delay from the
+pin. At CLKH the half period is 3.258 ns, so the whole path from the pin to ``u_scan_mux/X`` may lose at most 58 ps
+to that difference. The cells of the output path are chosen for it:
+
+=============== =============== ===================================================
+cell            kit cell        at the slow corner, at the loads of the hub
+=============== =============== ===================================================
+``u_gate_*``    sg13g2_lgcp_1   falls about 15 ps sooner than it rises
+``u_or``        sg13g2_nor2_2   inverting, rises about 30 ps slower than it falls
+``u_func_nor``  sg13g2_nor2_1   inverting, rises about 35 ps slower than it falls
+``u_scan_mux``  sg13g2_mux2_1   falls about 30 ps later than it rises
+=============== =============== ===================================================
+
+A rising output edge passes the gate's rise, the fall of ``u_or``, the rise of ``u_func_nor`` and the mux's rise, and
+a falling one the opposite transitions, so each edge passes one slow NOR rise and the four terms cancel. An OR cell
+in place of the two NOR cells falls about 50 ps later than it rises, because its output inverter follows a NOR stage,
+and that took the low phase under 3.2 ns. The second input of ``u_func_nor`` is ``scan_mode``, which holds the
+functional clock low in scan shift.
+
+``scripts/hub_duty.tcl`` measures the hub with static timing, one corner per run, on the cut that
+``tests/switching/hub_cut.py`` takes from the synthesized top (with ``-`` for the SDF and model files). The pins
+get ideal clocks of 50% duty with 0.15 ns edges, each output drives 10 fF (the root buffer of its tree and its
+wire), and the shortest phase takes the earliest fall after the latest rise. All five muxes give the same figures
+before layout:
+
+=========== ===================== =====================
+corner      OR cell, high / low   NOR pair, high / low
+=========== ===================== =====================
+slow        3.324 / 3.180 ns      3.235 / 3.236 ns
+typical     3.304 / 3.204 ns      3.244 / 3.242 ns
+fast        3.286 / 3.224 ns      3.251 / 3.246 ns
+=========== ===================== =====================
+
+The balance holds only if the layout keeps it:
+
+* The cells from ``u_gate_*`` to ``u_scan_mux`` must keep their sizes, with no buffer between them. The routed top
+  had ``u_or`` and ``u_scan_mux`` upsized and a tree buffer between them in two muxes.
+* The path from each pin to the gates' CLK pins must be balanced itself and alike for all five muxes. A
+  sg13g2_buf_8 or sg13g2_buf_16 stage falls about 6 ps later than it rises, while a sg13g2_buf_4 stage falls about
+  25 ps sooner and a sg13g2_buf_1 stage up to 26 ps sooner. Two sg13g2_buf_4 stages ahead of the gates take the
+  high phase to 3.166 ns at the slow corner, and two sg13g2_buf_8 stages leave it at 3.237 ns.
+
+``tests/switching/hub_timing.sh`` checks the routed hub with its delays at the slow, typical and fast corners, with
+the capacitance of each corner as sign-off reads it, and fails on a phase under 3.2 ns.
 
 Clock-source clear
 ~~~~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ module trk_clock_mux (
   logic enable_h_seen_s;  // enable_h in the CLKS domain
   logic gated_h;
   logic gated_s;
+  logic clk_func_n;
   logic clk_func;
 
   // CLKH SIDE
@@ -119,10 +120,20 @@ module trk_clock_mux (
   );
 
   // OUTPUT
-  sg13g2_or2_1 u_or (
+  // Two NOR cells in series join the gated clocks instead of an OR cell, so that each output edge passes one NOR rise
+  // and one NOR fall. The OR cell falls about 50 ps later than it rises at the slow corner, which took the low phase
+  // under 3.2 ns. The sizes are those that balance the pair together with the gate and the mux. The second NOR also
+  // holds the functional clock low in scan shift.
+  sg13g2_nor2_2 u_or (
     .A(gated_h),
     .B(gated_s),
-    .X(clk_func)
+    .Y(clk_func_n)
+  );
+
+  sg13g2_nor2_1 u_func_nor (
+    .A(clk_func_n),
+    .B(scan_mode),
+    .Y(clk_func)
   );
 
   sg13g2_mux2_1 u_scan_mux (

@@ -104,15 +104,19 @@ def write_models(kit, types, name):
             out.write(found.group(0) + "\n\n")
 
 
+# Before layout there is no SDF, and static timing of the cut needs no
+# models, so "-" leaves out the SDF files and the models.
 def main():
     if len(sys.argv) != 7:
-        sys.exit("usage: hub_cut.py TOP.v TOP.sdf KIT_CELLS.v CUT.v CUT.sdf CELLS.v")
+        sys.exit("usage: hub_cut.py TOP.v TOP.sdf|- KIT_CELLS.v|- CUT.v CUT.sdf|- CELLS.v|-")
     top, sdf, kit, cut_name, sdf_name, models_name = sys.argv[1:]
     cells = read_cells(open(top).read())
     keep, inputs = cut(cells)
     write_netlist(cells, keep, inputs, cut_name)
-    write_sdf(open(sdf).read(), keep, sdf_name)
-    write_models(kit, {cells[cell][0] for cell in keep}, models_name)
+    if sdf != "-":
+        write_sdf(open(sdf).read(), keep, sdf_name)
+    if kit != "-":
+        write_models(kit, {cells[cell][0] for cell in keep}, models_name)
     print(f"hub cut: {len(keep)} cells, inputs {' '.join(sorted(inputs))}")
 
 

@@ -13,11 +13,16 @@ unset_case_analysis [get_pins {u_hub.u_mux_*.u_sync_h2/Q u_hub.u_mux_*.u_sync_h2
 unset_case_analysis [get_pins u_hub.u_mux_*.u_sync_s2/Q]
 
 # PARASITICS
-# A routed top brings its SPEF. Before routing the wires are estimated from
-# the placement, and the run says so.
+# A routed top brings its SPEF, read with the capacitance of each corner as
+# sign-off reads it, in a copy beside the SDF. Before routing the wires are
+# estimated from the placement, and the run says so.
 if {[info exists ::env(HUB_SPEF)] && $::env(HUB_SPEF) ne ""} {
-    read_spef $::env(HUB_SPEF)
-    puts "HUB PARASITICS extracted $::env(HUB_SPEF)"
+    set scale [dict get $corner_cap_scale $corner]
+    set scaled [file rootname $::env(HUB_SDF)].spef
+    exec python3 flow/spef_scale.py $::env(HUB_SPEF) $scaled $scale >@ stdout
+    read_spef $scaled
+    file delete $scaled
+    puts "HUB PARASITICS extracted $::env(HUB_SPEF), capacitance times $scale"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

@@ -23,21 +23,23 @@ done
 for file in "$def" "$netlist" ${spef:+"$spef"} "$views/trk_ant/trk_ant.lef"; do
   [ -f "$file" ] || { echo "$file not found"; exit 2; }
 done
-build=build/switching/hub_${SWITCHING_NAME:-timing}
+build=${HUB_TIMING_BUILD:-build/switching/hub_${SWITCHING_NAME:-timing}}
 mkdir -p "$build"
 
 # TOOLS
 # The layout tool and the simulator come from the make include, with the
-# layout tool on 4 threads.
+# layout tool on 4 threads unless HUB_TIMING_THREADS says otherwise.
 tool() {
-  printf 'print:\n\t@echo $(%s)\n' "$1" | make --no-print-directory -s -f tools/tools.mk -f - print PNR_THREADS=4
+  printf 'print:\n\t@echo $(%s)\n' "$1" | make --no-print-directory -s -f tools/tools.mk -f - print \
+    PNR_THREADS="${HUB_TIMING_THREADS:-4}"
 }
 pnr=$(tool PNR)
 sim=$(tool SIM)
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 verdict=0
-for corner in slow fast; do
+corners=(slow typ fast)
+for corner in "${corners[@]}"; do
 
   # DELAYS
   if ! env FLOW_LEVEL=trk_bank FLOW_BUILD="$views" HUB_CORNER=$corner HUB_DEF="$def" HUB_SPEF="$spef" \
@@ -64,4 +66,38 @@ for corner in slow fast; do
   fi
   [ "$result" = "HUB TIMING PASS" ] || verdict=1
 done
+
+# TABLE
+# Shortest high and low phase of each mux output at each corner, from the
+# runs' own lines. A missing line stops the table, and a phase under the
+# limit is marked.
+muxes=(u_mux_a0 u_mux_a1 u_mux_a2 u_mux_a3 u_mux_t)
+minimum=3.2
+printf '\n%-10s' mux
+for corner in "${corners[@]}"; do printf ' %10s %10s' "$corner high" "$corner low"; done
+printf '\n'
+for mux in "${muxes[@]}"; do
+  printf '%-10s' "$mux"
+  for corner in "${corners[@]}"; do
+    line=$(grep -E "^$corner corner: shortest phase $mux high " "$build/run_$corner.log" || true)
+    if ! [[ $line =~ high\ ([0-9.]+)\ ns,\ low\ ([0-9.]+)\ ns ]]; then
+      printf '\nno phases of %s in %s\n' "$mux" "$build/run_$corner.log"
+      exit 2
+    fi
+    for phase in "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}"; do
+      if awk -v p="$phase" -v m="$minimum" 'BEGIN { exit !(p < m) }'; then
+        printf ' %9s*' "$phase"
+        verdict=1
+      else
+        printf ' %10s' "$phase"
+      fi
+    done
+  done
+  printf '\n'
+done
+if [ $verdict -ne 0 ]; then
+  echo "HUB TIMING FAIL: a phase under $minimum ns (marked *) or a failed run"
+else
+  echo "HUB TIMING PASS: every phase at least $minimum ns"
+fi
 exit $verdict

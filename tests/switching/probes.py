@@ -76,7 +76,7 @@ def main():
     # MUX CELLS
     for index, mux in enumerate(MUXES):
         scan_mux = path(f"u_hub.{mux}.u_scan_mux", "sg13g2_mux2")
-        or_cell = path(f"u_hub.{mux}.u_or", "sg13g2_or2")
+        or_cell = path(f"u_hub.{mux}.u_or", "sg13g2_nor2")
         lines.append(f"assign mux_out[{index}] = dut.{scan_mux}.X;")
         lines.append(f"assign mux_from_s[{index}] = dut.{or_cell}.B;")
 
