@@ -41,4 +41,33 @@ close $insertion
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+
+    # One TopMetal1 strap ends 0.13 um beyond the die, and the abstract's
+    # bloated obstructions take that extent on every layer, which shuts the
+    # north pins in at the top. The obstructions below TopMetal1 are clipped to
+    # the die, where their shapes lie.
+    set die [[ord::get_db_block] getDieArea]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[$die xMax] / double($micron)}]
+    set height [expr {[$die yMax] / double($micron)}]
+    set file [open $build_dir/$level.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set output [open $build_dir/$level.lef w]
+    set in_obs 0
+    set layer ""
+    set clipped 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {}
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+        if {$in_obs && $layer ne "TopMetal1" && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> lead x0 y0 x1 y1 tail]} {
+            set box [list [expr {max(0.0, $x0)}] [expr {max(0.0, $y0)}] [expr {min($width, $x1)}] [expr {min($height, $y1)}]]
+            if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} { incr clipped }
+            set line "$lead[join [lmap value $box { format %g $value }] " "]$tail"
+        }
+        puts $output $line
+    }
+    close $output
+    puts "abstract: $clipped obstructions clipped to the die"
 }

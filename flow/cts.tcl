@@ -70,10 +70,14 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+set tree_options {}
+if {[llength [dict get $clock_tree_buffers $level]]} {
+    lappend tree_options -buf_list [dict get $clock_tree_buffers $level]
+}
 clock_tree_synthesis \
     -sink_clustering_size [dict get $clock_tree cluster_size] \
     -sink_clustering_max_diameter [dict get $clock_tree cluster_diameter] \
-    -apply_ndr none
+    -apply_ndr none {*}$tree_options
 
 # Each macro goes back on its old net behind a buffer of its own beside its
 # clock pins. The SRAMs' read data then leaves early enough for the registers

@@ -6,6 +6,28 @@ read_db $build_dir/floorplan.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 
+# CLOCK HUB
+# The muxes' gates, NOR pair and scan mux are sized for rise and fall balance,
+# so repair and the tree builder leave the cells and the nets between them as
+# they are.
+set block [ord::get_db_block]
+set hub_cells 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_hub\.u_mux_[^.]+\.(u_gate_h|u_gate_s|u_or|u_func_nor|u_scan_mux)$} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr hub_cells
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set inside 1
+        foreach load [$net getITerms] {
+            if {![regexp {^u_hub\.u_mux_} [[$load getInst] getName]]} { set inside 0 }
+        }
+        if {$inside} { $net setDoNotTouch 1 }
+    }
+}
+puts "place: $hub_cells clock hub cells kept as written"
+
 # ROUTING LAYERS
 # The placer reads the routing adjustments too, so they are set before it.
 apply_routing_layers
@@ -13,7 +35,6 @@ apply_routing_layers
 # FIRST PLACEMENT AND SCAN CHAINS
 # The target density never falls below the cells' share of the free rows, with
 # room for repair, or the placer refuses to start.
-set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -79,9 +79,10 @@ set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 h
 
 # Repeaters: at the top the scan, reset and test nets from the west pins run up
 # to 3.5 mm to the partitions' south pins. Placement cuts every net into pieces
-# of at most this length (um, 0 for none), so that no driver carries more than
-# about 150 fF of wire. The partition's longest net is under 1.4 mm.
-set repeater_spacing {trk_ant 0 trk_bank 700}
+# of at most this length (um, 0 for none), a little under the 1,484 um that the
+# repair finds best for its buffers, so that a 3.5 mm net gets three repeaters.
+# The partition's longest net is under 1.4 mm.
+set repeater_spacing {trk_ant 0 trk_bank 1200}
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
 set track_pitch {x 0.48 y 0.42}
@@ -180,6 +181,11 @@ set clear_channels {trk_ant 1 trk_bank 0}
 # Leaves take 8 sinks at most, the kit's fanout limit. The macros' clock pins
 # are tapped from the root through a buffer of their own, ahead of the tree.
 set clock_tree {cluster_size 8 cluster_diameter 60}
+# The top's tree, which also feeds the clock hub's gates from the pins, takes
+# only buffers whose rise and fall delays match within a few picoseconds at the
+# slow corner. sg13g2_buf_4 ends a high phase 22 to 33 ps early at each stage.
+# The delay chains after the muxes take sg13g2_buf_2 for the same reason.
+set clock_tree_buffers {trk_ant {} trk_bank {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}}
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead {trk_ant {} trk_bank 1.2}
 set macro_clock_delay_cells 30
@@ -191,9 +197,9 @@ set top_tracking_clock TCLK_T
 set top_root_pin u_hub.u_mux_t.u_scan_mux/X
 set fabric_root_pin u_hub.u_mux_h.u_cell/X
 set insertion_target 5.1                    ;# slow corner, at the port registers
-set root_delay_cell sg13g2_buf_4
+set root_delay_cell sg13g2_buf_2
 set root_delay_cells 40
-set partition_clock_delay_cell sg13g2_buf_4
+set partition_clock_delay_cell sg13g2_buf_2
 set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
 set repair_corners {slow fast}
