@@ -24,7 +24,7 @@ close $output
 set ::env(SIGNOFF_MODE) func_hr
 set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform/setRC.tcl
+read_rc
 read_corner_spef $build_dir/final.spef $corner
 
 # VIEWS

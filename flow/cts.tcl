@@ -4,7 +4,7 @@ source flow/settings.tcl
 read_views {*}$repair_corners
 read_db $build_dir/placed.odb
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 apply_routing_layers
 
 # PORT BUFFERS
@@ -167,8 +167,13 @@ if {[llength $partitions]} {
         for {set count 0} {$count <= $root_delay_cells} {incr count} {
             set arrival [mean_register_arrival $clock]
             if {$arrival >= $target - $partition_clock_tolerance || $count == $root_delay_cells} break
+            # The hub's scan mux is kept as written, which would also refuse a
+            # cell on its output net, so it is freed for the insertion alone.
+            set driver [$block findInst [get_name [get_property $root_pin instance]]]
+            $driver setDoNotTouch 0
             insert_buffer -buffer_cell $root_delay_cell -net $root_net -location $location \
                 -buffer_name $stem -net_name $stem
+            $driver setDoNotTouch 1
             estimate_parasitics -placement
         }
         puts [format "cts: %s registers at %.3f ns, %d cells at the root" $clock $arrival $count]

@@ -6,7 +6,7 @@ read_views {*}$repair_corners
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 apply_routing_layers
 read_corner_spef $build_dir/routed.spef $repair_corners
 report_corners eco_start
@@ -58,9 +58,7 @@ proc eco_round {name repairs} {
     # patches.
     write_db $build_dir/eco.odb
     write_def $build_dir/eco.def
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build_dir/eco.spef
-    read_corner_spef $build_dir/eco.spef $repair_corners
+    extract_spef $build_dir/eco.spef $repair_corners
     report_corners "eco $name"
 }
 

@@ -5,7 +5,7 @@ read_views {*}$repair_corners
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 
 # CHECKS
 check_placement -verbose
@@ -28,9 +28,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_corner_spef $build_dir/final.spef $repair_corners
+extract_spef $build_dir/final.spef $repair_corners
 report_corners final
 report_clock_skew
 report_design_area

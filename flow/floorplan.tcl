@@ -5,7 +5,7 @@ read_views slow
 read_verilog $build_dir/synth.v
 link_design $level
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 
 # DIE AND ROWS
 # The core fills the die but for what whole rows and sites leave: a partition's

@@ -4,7 +4,7 @@ source flow/settings.tcl
 read_views slow
 read_db $build_dir/floorplan.odb
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 
 # CLOCK HUB
 # The muxes' gates, NOR pair and scan mux are sized for rise and fall balance,

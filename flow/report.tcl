@@ -9,7 +9,7 @@ read_views $corner
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 if {$stage eq "final"} {
     read_corner_spef $build_dir/final.spef $corner
 } else {

@@ -5,7 +5,7 @@ read_views {*}$repair_corners
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 apply_routing_layers
 
 # PARTITION PINS
@@ -113,8 +113,6 @@ check_antennas
 # The database is written before extraction, which drops the router's patches.
 write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/routed.spef
-read_corner_spef $build_dir/routed.spef $repair_corners
+extract_spef $build_dir/routed.spef $repair_corners
 report_corners routed
 report_design_area

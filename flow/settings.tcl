@@ -22,6 +22,15 @@ set corner_libs {
 set sram_2p RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_1p RM_IHPSG13_1P_256x32_c2_bm_bist
 
+# The cells' Liberty is the platform's copy, which sign-off reads: the kit's
+# newer revision times a long port path of the top about 0.07 ns faster. The
+# SRAMs' views are the kit's.
+proc liberty_file {name} {
+    global kit platform
+    if {[string match RM_* $name]} { return $kit/sg13g2_sram/lib/$name.lib }
+    return $platform/lib/$name.lib
+}
+
 # The top reads the partition's abstract beside the kit's views. With more
 # than one corner, each library is read into its own corner.
 proc read_views {args} {
@@ -33,11 +42,7 @@ proc read_views {args} {
     foreach lef $macro_lefs { read_lef $lef }
     if {$level eq "trk_bank"} { read_lef $build_root/trk_ant/trk_ant.lef }
     foreach corner $corners {
-        set files {}
-        foreach name [dict get $corner_libs $corner] {
-            set folder [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
-            lappend files $kit/$folder/lib/$name.lib
-        }
+        set files [lmap name [dict get $corner_libs $corner] { liberty_file $name }]
         if {$level eq "trk_bank"} { lappend files $build_root/trk_ant/trk_ant_$corner.lib }
         foreach file $files {
             if {[llength $corners] > 1} {
@@ -264,3 +269,6 @@ proc report_corners {stage} {
             [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
     }
 }
+
+# PARASITICS OF THE ROUTED LEVELS
+source flow/extraction.tcl

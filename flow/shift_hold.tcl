@@ -9,7 +9,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 apply_routing_layers
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ set mode $::env(SIGNOFF_MODE)
 read_views slow
 read_db $build_dir/placed.odb
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+read_rc
 estimate_parasitics -placement
 
 # REPORTS

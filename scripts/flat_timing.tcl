@@ -71,8 +71,7 @@ if {$estimate} {
 # VIEWS
 # Liberty comes first, so that an estimate's SPEF is written in its units.
 foreach name [dict get $corner_libs $corner] {
-    set folder [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
-    read_liberty $kit/$folder/lib/$name.lib
+    read_liberty [liberty_file $name]
 }
 if {$estimate} {
     if {[catch {read_db $top_database} message]} { refuse "top database $top_database: $message" }
@@ -88,7 +87,7 @@ if {$estimate} {
 # below has replaced the placed design. The database keeps the flow's routing
 # layers, which the estimate follows.
 if {$estimate} {
-    source $platform/setRC.tcl
+    read_rc
     estimate_parasitics -placement -spef_file $top_spef
     write_verilog $top_netlist
 }

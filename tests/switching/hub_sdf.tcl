@@ -24,7 +24,7 @@ if {[info exists ::env(HUB_SPEF)] && $::env(HUB_SPEF) ne ""} {
     file delete $scaled
     puts "HUB PARASITICS extracted $::env(HUB_SPEF), capacitance times $scale"
 } else {
-    source $platform/setRC.tcl
+    read_rc
     estimate_parasitics -placement
     puts "HUB PARASITICS estimated from the placement"
 }
