@@ -51,6 +51,23 @@ proc change_chain {stem chain count load_pins location} {
     }
 }
 
+# Late arrivals of the top's registers and at each partition's clock pin in
+# survey mode, where CLKS reaches the muxes by its own source tree. The
+# constraints are read again in survey mode for the measurement and then in
+# the flow's own mode.
+proc survey_arrivals {partitions} {
+    global level top_tracking_clock
+    set ::env(SIGNOFF_MODE) func_sv
+    read_sdc constraints/$level.sdc
+    set arrivals [dict create $top_tracking_clock [clock_register_mean $top_tracking_clock]]
+    foreach partition $partitions {
+        dict set arrivals $partition [get_property [get_pins $partition/tclk] arrival_max_rise]
+    }
+    unset ::env(SIGNOFF_MODE)
+    read_sdc constraints/$level.sdc
+    return $arrivals
+}
+
 proc level_clocks {refresh} {
     global block micron insertion_target partition_clock_tolerance top_tracking_clock build_root
     set micron [$block getDbUnitsPerMicron]
@@ -62,26 +79,32 @@ proc level_clocks {refresh} {
         $inst getName
     }]
 
+    # Each tree is centred between its two functional modes: the high-rate
+    # arrival aims at the target plus half of its lead over survey mode.
+    set survey [survey_arrivals $partitions]
+
     # TOP REGISTERS
     set stem [string tolower $top_tracking_clock]_root_delay
     set chain [delay_chain $stem]
     set mean [clock_register_mean $top_tracking_clock]
+    set aim [expr {$insertion_target + ($mean - [dict get $survey $top_tracking_clock]) / 2.0}]
     set cell_delay [chain_cell_delay $chain]
-    set count [expr {round(($mean - $insertion_target) / $cell_delay)}]
-    if {abs($mean - $insertion_target) <= $partition_clock_tolerance} { set count 0 }
+    set count [expr {round(($mean - $aim) / $cell_delay)}]
+    if {abs($mean - $aim) <= $partition_clock_tolerance} { set count 0 }
     set count [expr {min($count, [llength $chain])}]
-    puts [format "clock levels: %s registers at %.3f ns, %d cells of %.3f ns out of %d at the root" \
-        $top_tracking_clock $mean $count $cell_delay [llength $chain]]
+    puts [format "clock levels: %s registers at %.3f ns against %.3f ns, %d cells of %.3f ns out of %d at the root" \
+        $top_tracking_clock $mean $aim $count $cell_delay [llength $chain]]
     set location [lmap value [[$block findInst [lindex $chain 0]] getLocation] { expr {$value / double($micron)} }]
     change_chain $stem $chain $count [get_pins [lindex $chain end]/A] $location
-    set target [expr {$mean - $count * $cell_delay}]
 
     # PARTITIONS
     foreach partition $partitions {
         set pin [get_pins $partition/tclk]
         set pstem [string map {. _} $partition]_clock_delay
         set pchain [delay_chain $pstem]
-        set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+        set pin_arrival [get_property $pin arrival_max_rise]
+        set arrival [expr {$pin_arrival + $insertion}]
+        set target [expr {$insertion_target + ($pin_arrival - [dict get $survey $partition]) / 2.0}]
         set pdelay [chain_cell_delay $pchain]
         set pcount [expr {round(($arrival - $target) / $pdelay)}]
         if {abs($arrival - $target) <= $partition_clock_tolerance} { set pcount 0 }
