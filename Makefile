@@ -1,5 +1,6 @@
 include tools/tools.mk
 include reports.mk
+include handoff.mk
 
 BUILD := build
 LEVELS := trk_ant trk_bank
@@ -83,13 +84,13 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/shift_hold.log flow/shift_hold.tcl
 
 $(BUILD)/$(1)/route.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1))
-	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/route.tcl flow/clock_levels.tcl)
+	$$(call stamp,$(BUILD)/$(1)/cts.odb $(REPAIR_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/route.tcl $(CLOCK_LEVELS_$(1)))
 
 $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/route.log flow/route.tcl
 
 $(BUILD)/$(1)/eco.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/routed.odb
-	$$(call stamp,$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/eco.tcl flow/clock_levels.tcl)
+	$$(call stamp,$(BUILD)/$(1)/routed.odb $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/eco.tcl $(CLOCK_LEVELS_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
@@ -127,6 +128,8 @@ endef
 # the partition's.
 FLOORPLAN_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/trk_ant_fast.lib
 FINAL_NEEDS_trk_bank := $(BUILD)/trk_ant/final.gds
+# The top's route and ECO stages also level its clock chains.
+CLOCK_LEVELS_trk_bank := flow/clock_levels.tcl
 REPAIR_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion
 
 $(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/settings.digest $(BUILD)/trk_ant/final.odb

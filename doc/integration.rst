@@ -1,121 +1,491 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the bank beside the correlator.
 The bank is one hard block, ``trk_bank``, with four copies of the hardened
-partition ``trk_ant`` inside it. The ports and their behaviour are specified
-in :doc:`interface`, and the targets in :doc:`spec`.
+partition ``trk_ant`` inside it, and it goes to the chip as two hard blocks:
+the top with the partitions merged in, and the partition on its own. The
+ports and their behaviour are specified in :doc:`interface`, the targets in
+:doc:`spec` and the constraints in :doc:`constraints`. These notes give what
+the chip receives and what it must provide.
 
 Hand-off views
 --------------
 
-The Makefile is to build every view from a clean checkout, and none of them is
-kept in the repository. So far it builds the flow up to placement and the
-partition's abstract, and the block's own views follow once the block routes.
+``make handoff`` writes every view from the final databases of both levels
+into ``build/handoff`` and ends with a manifest, ``MANIFEST.txt``, which
+gives the size and sha256 of every view and of the two databases they were
+written from. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 30 56
 
    * - view
+     - files
      - contents
    * - GDS
-     - ``trk_bank`` with the four partitions and all 28 macros merged in
+     - ``trk_bank.gds``, ``trk_ant.gds``
+     - the final stage's layout; the top's holds the four partitions and all
+       28 macros merged in
    * - LEF
-     - the block's abstract, with its pins, obstructions and the TopMetal2
-       supply straps
+     - ``trk_bank.lef``, ``trk_ant.lef``
+     - abstracts with pins, supply pins and obstructions (see Blockages); the
+       partition's is the one that the top was built on
    * - Liberty
-     - a timing model per corner (slow_1p08V_125C and fast_1p32V_m40C) and per
-       functional mode
+     - ``<level>_<mode>_<corner>.lib``, nine per level
+     - timing models, one per mode and corner (see Views per mode)
    * - netlist
-     - the routed Verilog of the top and of the partition
+     - ``<level>.v``, ``<level>_physical.v``
+     - the final netlist without fill, decap, tap and antenna diode cells,
+       and with every cell and the supply connections
    * - SPEF
-     - parasitics of each level, for the slow corner with maximum RC and the
-       fast corner with minimum RC
+     - ``<level>_slow.spef``, ``_typ``, ``_fast``
+     - the final extraction, nominal at the typical corner and with every
+       capacitance 12% above and below it at the slow and fast corners, as
+       sign-off reads them
    * - SDC
-     - one file per mode (func_hr, func_sv, shift), as described in
-       :doc:`constraints`
+     - ``<level>_<mode>.sdc``
+     - the constraints of one mode as the chip reads them (see Port timing)
    * - pin order
-     - the as-built order and positions of every pin on the north and west
-       edges
+     - ``<level>_pins.txt``
+     - the as-built order and position of every pin, checked against
+       :doc:`interface`
 
-The pin order must be compared with the correlator's before the block is
-placed. Antenna 0's ports come first at the west end of the north edge, each
-antenna's pins straight above its partition on Metal4, and the formatter
-stream last, in the east channel on Metal2 and Metal4. The west-edge pins are
-on Metal3 within the south 352 um of the edge.
+The SPEF names the antenna diodes, so a timing run that reads it with the
+netlist without physical cells warns about their pins and drops their loads.
+Timing with parasitics should read ``<level>_physical.v``.
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 34 24
 
-``clkh``, ``clks``, ``hclk`` and ``sclk`` enter on the west edge and reach the
-clock hub within a short distance. CLKH and CLKS must be delivered to their
-pins with the same insertion as the correlator's own clocks up to its tree.
+   * - corner
+     - cells
+     - macros
+     - parasitics
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - nominal x 1.12
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - nominal x 0.88
 
-The bank builds its tree so that the mean clock arrival at its port registers
-is 5.1 ns from the pins, within the tolerance derived in :doc:`spec`, in both
-functional modes. The port budgets count from that mean arrival, so they hold
-at chip level only while the correlator's port registers also see 5.1 ns. Two
-points need the chip team's own analysis:
+Views per mode
+--------------
 
-- The requirements give 5.1 ns at the slow corner only. At the fast corner we
-  report our own insertion, and the correlator's must agree with it within the
-  same tolerance.
-- In a flat analysis with 5% OCV the two 5.1 ns trees share only the chip's
-  clock source, so the derates of both trees appear in the hold checks between
-  the correlator and the bank. Our budgets do not cover that pessimism.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 12 26
+
+   * - mode
+     - mux outputs carry
+     - ``scan_mode``
+     - ``scan_en``
+     - arcs of the top's model
+   * - ``func_hr``
+     - CLKH (6.5167 ns), AHB on HCLK
+     - 0
+     - 0
+     - on ``clkh`` and ``hclk``
+   * - ``func_sv``
+     - CLKS (16.2919 ns), AHB on HCLK
+     - 0
+     - 0
+     - on ``clks`` and ``hclk``
+   * - ``shift``
+     - SCLK (40 ns), AHB registers too
+     - 1
+     - 1
+     - on ``sclk``
+
+Each model is written in a session of its own, for one level, one mode and
+one corner. With several corners in one session the fast model would take
+the slow clock-to-output and hide hold. The sessions read the mode's
+constraints without the driving cells, because a model would count a driver
+into every arc, and the chip brings its own. The top's model of a mode reads
+the partition's models of the same mode and corner.
+
+The chip times the bank in a mode with that mode's model and constraints,
+because the arcs hang on the clock that the muxes pass. A rate change is not
+a timing mode. It runs the handshake below while no transfer takes place.
+
+Note that the flow and the sign-off run time the top on the partition's
+``func_hr`` models in every mode. The hand-off gives the shift models as well,
+in which ``scan_mode`` bypasses the reset synchronizers.
+
+The partition's models were checked against its netlist and parasitics in
+the top, in every mode and corner (``make model-check``, run record r7). Every
+port group differs by the same 48 to 66 ps, because the model lumps the
+0.39 pF of the partition's clock wire at its ``tclk`` pin, so the top's last
+clock cell ahead of each partition drives it without the wire's resistance
+and is that much slower. Beside that shift the groups agree within 20 ps,
+with three exceptions of 20 to 31 ps on the pessimistic side and one on
+``rst_n`` (see Open items). The top's models were not checked against a flat
+run.
 
 Power
 -----
 
-The block's supply pins are its TopMetal2 straps, VDD and VSS. The partitions'
-TopMetal1 pins and every macro's supplies, including the macros' array supply,
-are joined inside the block. The static IR drop inside the block is limited to
-3% per rail in total, shared out as given in :doc:`spec`, so the chip's grid
-must deliver the supply at the TopMetal2 straps with its own drop on top of
-that.
+The block's supply pins are its TopMetal2 straps. VDD and VSS have 24 each,
+horizontal at a 75.6 um pitch and alternating every 37.8 um, 6 um wide but
+for a 3 um one of each along the north edge, and each runs across the whole
+width of the block. TopMetal2 is the kit's top
+metal, so no via can reach the straps from above. The chip's grid must join
+them on TopMetal2 itself, where every strap ends at the west and east edges,
+either with straps of its own at the same positions or with a ring. The LEF
+gives the positions.
 
-Rate change
------------
+The LEF also lists small Metal1 shapes (0.16 x 0.44 um) of VDD and VSS on
+the west edge, the ends of the cells' rails. They are no supply entry, and
+the chip must not connect there.
 
-A rate change is a handshake between the bank, the correlator and the
-formatter, specified in :doc:`interface`. Both neighbours must:
+Inside the block the partitions' TopMetal1 pins and every macro's supplies,
+the macros' array supply included, are joined to the straps. The static IR
+drop inside the block is limited to 3% per rail in total, shared out as given
+in :doc:`spec` (Power and IR drop), so the chip's own drop to the straps comes
+on top of that.
 
-- stop their transfers on the bank's ports when ``rate_req`` rises, and send
-  no tick, dump or stream acceptance until it falls,
-- switch their own clock to the rate given by ``rate_sel`` and only then
-  raise their acknowledge,
-- keep the acknowledge high until ``rate_req`` falls, and lower it after that,
-- when ``rate_req`` falls, run at the rate that ``rate_sel`` shows, which after
-  a change cut short by ``rst_n`` is the old one.
+Blockages
+---------
 
-The acknowledges are synchronized inside the bank and may come from any clock.
-The correlator must also keep its ticks more than an epoch pass apart and wait
-for the reset-to-ready time after a reset before the first tick, both given
-in :doc:`interface`. The resets may be asserted without any clock running.
+The top's abstract obstructs its whole outline on Metal1 to TopMetal2, every
+layer that it uses: Metal1 for the rails, Metal2 to TopMetal1 for signals and
+TopMetal2 for the supply. The chip routes nothing over the block and reaches
+it only at its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - edge
+     - pins
+     - layer
+     - shape
+   * - north
+     - 827
+     - Metal4, the stream's on Metal2 and Metal4
+     - 0.3 um wide and 1 um deep, in the correlator's order west to east
+   * - west
+     - 146
+     - Metal3
+     - 0.3 um wide and 1 um deep, within the south 352 um
+
+The pin shapes lie inside the obstructions, as the abstract writer leaves
+them. The router reached the partitions' pins, whose abstract is written the
+same way. The partition's own abstract obstructs Metal1 to TopMetal1 and has
+its pins on Metal4 on its north and south edges, with its supply pins on
+TopMetal1.
+
+What the chip must provide at the pins
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - pins
+     - the chip must provide
+   * - ``clkh``, ``clks``
+     - 153.45 MHz and 61.38 MHz, asynchronous to each other, with 50% duty at
+       the pins, and with the same timing at the bank's pins as at the
+       correlator's clock pins
+   * - ``hclk``, ``sclk``
+     - 50 MHz and 25 MHz, 50% duty; ``sclk`` only in scan shift
+   * - every input
+     - a driver at least as strong as ``sg13g2_buf_4``, within the budgets
+       of Port timing
+   * - every output
+     - at most 10 fF of load
+   * - ``rst_n``, ``hresetn``
+     - the minimum lengths of Resets; no clock needs to run
+   * - ``scan_mode``
+     - static, 0 in the functional modes; ``scan_en`` 0 unless shifting
+   * - ``rate_ack_cor``, ``rate_ack_fmt``
+     - the handshake of Rate change, from any clock
+   * - supplies
+     - VDD and VSS on the TopMetal2 straps, with the drop above
+
+The duty cycle at the pins matters because no phase at a mux output may fall
+under 3.2 ns, and half of the CLKH period is only 3.258 ns. With exactly 50%
+at the pins, the hub's cells already leave a shortest low phase of 3.170 ns
+at the slow corner (see Open items), so every picosecond of duty distortion
+in the chip's clock tree comes off that figure.
+
+Port timing against the correlator's clock
+------------------------------------------
+
+The budgets are those of :doc:`constraints` (Port budgets): 2.6 ns, 6.5 ns
+and 20 ns for the correlator and the rate request, 2.9 ns, 7.3 ns and 20 ns
+for the formatter stream, and 10 ns for AHB-Lite (20 ns in shift), in
+``func_hr``, ``func_sv`` and ``shift``. The project's constraints count them
+from the bank's own register that lies nearest the mean arrival of its clock
+(``at_mean_arrival``). That register shares its tree with the port registers,
+so part of the OCV between the two sides cancels.
+
+The chip's constraints count them from virtual clocks instead:
+
+- ``CORRELATOR`` stands for the correlator's and the formatter's port
+  registers. Its latency is the correlator's insertion, 5.1 ns at the slow
+  corner. At the typical and fast corners the requirements give none, and it
+  carries the bank's own mean arrival at its tracking registers, which the
+  correlator must match.
+- ``FABRIC`` stands for the AHB master's registers and carries the bank's own
+  mean arrival at its AHB registers.
+- Each latency takes the same 5% early and late derates as the bank's trees,
+  because the two trees share only the chip's clock source.
+- The corner is chosen by setting ``trk_corner`` to ``typ`` or ``fast``
+  before the file is read. It defaults to ``slow``.
+
+The virtual clocks join their real clocks in every exception between clock
+sources. Drivers, loads, case analysis and derates stay as sign-off has them.
+In the partition's constraints ``CORRELATOR`` also stands for the top's
+registers at the link ports, and ``TCLK`` takes as source latency the part of
+the top's tree ahead of the partition's clock pin, so that the partition's
+registers sit at the same insertion.
+
+With the layouts of run r7 the latencies were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode
+     - clock
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - ``func_hr``
+     - ``CORRELATOR``
+     - 5.100
+     - 3.270
+     - 2.133
+   * - ``func_sv``
+     - ``CORRELATOR``
+     - 5.100
+     - 3.252
+     - 2.118
+   * - ``shift``
+     - ``CORRELATOR``
+     - 5.100
+     - 3.081
+     - 2.007
+   * - ``func_hr``, ``func_sv``
+     - ``FABRIC``
+     - 2.979
+     - 1.840
+     - 1.233
+   * - ``shift``
+     - ``FABRIC``
+     - 4.748
+     - 2.920
+     - 1.950
+
+The top's own tracking registers sit at 5.35 ns in ``func_hr`` at the slow
+corner, 0.25 ns after the correlator's registers. Against the project's
+constraints, the chip's constraints move the top's ports as follows in
+``func_hr`` (worst port group of each kind):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - correlator inputs
+     - +0.278
+     - -0.189
+     - +0.043
+     - -0.002
+   * - ``dump_ready``, ``nco_*``
+     - -0.222
+     - +0.244
+     - -0.017
+     - +0.028
+   * - ``rec_valid``, ``rec_last``, ``rec_data``
+     - -0.623
+     - -0.156
+     - -0.180
+     - -0.134
+   * - ``rate_req``, ``rate_sel``
+     - -0.668
+     - -0.202
+     - -0.219
+     - -0.173
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - -0.285
+     - -0.313
+     - -0.118
+     - -0.132
+
+Every figure is in ns. The outputs of the top's own registers lose the most,
+because their reference register shared the whole tree with them. With the
+chip's constraints ``rate_req`` (-0.012 ns), ``rate_sel`` (-0.022 ns) and
+``scan_out`` (-0.013 ns) miss hold at the fast corner, and ``scan_out`` misses
+setup by 0.645 ns at the slow one, where the project's constraints give
+-0.422 ns (see Open items).
+
+The partition's constraints, read on the partition alone, lose 0.27 to
+0.34 ns on its inputs and 0.38 to 0.54 ns on its outputs at the slow corner
+against its own reference register. They then miss setup on ``obs_ready``
+(-0.234 ns), ``wr_addr``, ``dump_valid``, ``wr_valid`` and ``obs_data``, and
+hold on ``nco_*`` (-0.139 ns). The partition's budgets had taken the OCV
+between the levels into account only where :doc:`constraints` says so.
+Inside the bank the top's constraints are the ones that count, and its flat
+timing joins both levels.
+
+Clocks and insertion
+--------------------
+
+``clkh``, ``clks``, ``hclk`` and ``sclk`` enter on the west edge next to the
+clock hub. The hub's five glitch-free muxes pass CLKH, CLKS or SCLK to the
+four partitions (``TCLK_A0`` to ``TCLK_A3``) and to the top (``TCLK_T``),
+and the HCLK test mux passes HCLK, or SCLK in shift, to the AHB slave. Every
+tree after a mux is shared by both functional modes, so a sink's insertion
+differs between them only by its mux's two gated paths.
+
+The tree is built so that the mean arrival at the port registers is 5.1 ns
+from the pins at the slow corner, within the tolerance of 0.10 ns derived in
+:doc:`spec` (Clock tree and insertion), in both functional modes. The port
+budgets hold at chip level only while the correlator's port registers also
+see 5.1 ns. Each model carries the insertion of its level in its clock tree
+path arcs, so that a chip tree can be balanced against it.
+
+Rate-change handshake
+---------------------
+
+A rate change is a write-to-start command in an AHB register. The bank's rate
+sequencer runs it between epochs, after every partition has finished its pass,
+and the correlator and the formatter take part through ``rate_req``,
+``rate_sel``, ``rate_ack_cor`` and ``rate_ack_fmt`` (:doc:`interface`, Rate
+change handshake):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - action
+   * - 1
+     - ``hold`` rises inside the bank. No dump, link beat, state write or
+       stream beat is taken or offered until it falls, and a tick is ignored.
+   * - 2
+     - ``rate_sel`` shows the target (1 survey), and ``rate_req`` rises 4
+       cycles after ``hold``.
+   * - 3
+     - The correlator stops, switches its own clock to ``rate_sel`` and raises
+       ``rate_ack_cor``. The formatter does the same with ``rate_ack_fmt``.
+   * - 4
+     - Once both acknowledges are seen high, the muxes change over.
+   * - 5
+     - Once all five muxes show only the new source, ``hold`` and
+       ``rate_req`` fall together.
+   * - 6
+     - The neighbours lower their acknowledges. A further change waits until
+       both are low.
+
+The correlator and the formatter must:
+
+- send no tick or dump, and expect no beat, from raising the acknowledge
+  until ``rate_req`` falls,
+- raise the acknowledge only when their own clock runs at ``rate_sel``, keep
+  it high until ``rate_req`` falls, and lower it after that,
+- when ``rate_req`` falls, run at the rate that ``rate_sel`` shows, which
+  differs from the target only after a change cut short by ``rst_n``,
+- acknowledge soon enough that the change ends before the next tick. The
+  window opens after cycle 560 of an epoch, which in the switching test with
+  ticks 1,000 cycles apart leaves about 440 cycles for the whole change.
+
+``rate_req`` and ``rate_sel`` leave registers on ``TCLK_T`` with the
+correlator's budget. The acknowledges are asynchronous levels into two-flop
+synchronizers on ``TCLK_T`` and may come from any clock. Their paths are
+bounded to one tracking period and have no hold check. ``rec_valid`` falls
+in the cycle after ``hold`` rises, and a beat withdrawn in this way is offered
+again, unchanged, after the change.
+
+Resets
+------
+
+``rst_n`` clears the tracking logic and ``hresetn`` the AHB slave. Both are
+low active, asserted asynchronously in every flop that they clear and
+released through two flops of each domain clock. No clock needs to run while
+a reset is asserted. The figures are those of :doc:`interface` (Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - reset
+     - figure
+   * - ``rst_n``
+     - asserted for at least 16.3 ns (one CLKS period)
+   * - ``hresetn``
+     - asserted for at least 10 ns
+   * - both together
+     - asserted together for at least 16.3 ns, which also clears the clock
+       source and moves the tracking clock to CLKH
+   * - ``rst_n`` released
+     - ticks are ignored and ``dump_ready`` is low for 258 tracking clock
+       cycles (one more when a synchronizer resolves late), and ``busy``
+       falls 259 cycles after the release
+   * - ``hresetn`` released
+     - an AHB access is accepted 2 HCLK cycles later, and the crossings work
+       2 ``TCLK_T`` cycles after that
+
+Neither reset alone changes the rate. While ``rst_n`` is asserted and during
+the sweep after it, ``dump_ready``, ``nco_valid``, ``rec_valid`` and
+``rate_req`` are low. While ``hresetn`` is asserted, ``hreadyout`` is high and
+``hresp`` OKAY, with no register access taken. In the constraints both resets
+are bounded to one tracking period from their pins, with no hold check.
 
 Scan
 ----
 
-The block has 20 scan chains, four per partition and four in the top,
-shifted on ``sclk`` at 25 MHz with ``scan_mode`` and ``scan_en`` high. Chain n
-runs from ``scan_in[n]`` to ``scan_out[n]``, partition n owns chains 4n to
-4n+3 and the top owns chains 16 to 19. The chain lengths and the order of the
-flops are written by the scan stitching step for the pattern generator. The
-macros are not in the chains, and their BIST ports are tied off.
+The block has 20 scan chains, four per partition and four in the top, shifted
+on ``sclk`` at 25 MHz with ``scan_mode`` and ``scan_en`` high. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``, partition n owns chains 4n to 4n+3 and
+the top owns chains 16 to 19. The chain lengths and the order of the flops are
+written by the scan stitching step for the pattern generator. The macros are
+not in the chains, and their BIST ports are tied off.
 
-What is not signed off
-----------------------
+Open items
+----------
 
-The design is not signed off. Until the sign-off run passes at both levels in
-all three modes, the open items are listed in ``signoff/pending`` with their
-figures. Besides those, the following are open for the chip team:
+The design is not signed off. The misses that ``signoff/pending`` lists with
+their figures are open, and so are the following points of the hand-off:
 
-- the correlator's fast-corner insertion and the chip-level OCV on the
-  correlator interface (see Clocks),
-- the clock tree has not been built yet, so the 5.1 ns insertion, the skew and
-  the mode-to-mode difference are targets without a measured figure,
-- the kit gives the macros' fast timing at -55 C, against -40 C for the cells,
-  so hold into and out of the macros at the fast corner rests on that view,
+- The partition's models put the 0.39 pF of the partition's clock wire at
+  its ``tclk`` pin, which moves every port of the partition by 48 to 66 ps
+  against flat timing (inputs gain setup and outputs gain hold in the model).
+  A clock buffer at the pin would remove it.
+- The top bounds ``rst_n`` by a maximum delay that ignores clock latency. The
+  partition's model folds its own clock insertion into its ``rst_n`` check,
+  so it reads 0.5 to 1.4 ns more slack than flat timing, which gives 4.5 ns
+  in ``func_hr`` at the slow corner.
+- Against the correlator's clock with OCV on both trees, ``rate_req``,
+  ``rate_sel`` and ``scan_out`` miss hold at the fast corner by up to 22 ps,
+  and the stream and rate outputs lose about 0.6 ns of setup at the slow
+  corner (Port timing).
+- Read alone with the chip's constraints, the partition misses setup on
+  five port groups by up to 0.23 ns and hold on ``nco_*`` by up to 0.14 ns
+  at the slow corner (Port timing).
+- The correlator's insertion at the typical and fast corners is not given.
+  The constraints take the bank's own, and the correlator must match it.
+- With a clock of exactly 50% duty, the hub gives a shortest low phase of
+  3.170 ns at the slow corner against 3.2 ns.
+- The abstract lists Metal1 rail ends as supply pin shapes on the west edge
+  (Power).
+- The top's models were not checked against a flat run.
+- The kit gives the macros' fast timing at -55 C, against -40 C for the
+  cells, so hold into and out of the macros at the fast corner rests on that
+  view.
 - S4 and sigma-phi accuracy is checked against the reference model only within
   the bound given in :doc:`s4`.

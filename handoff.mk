@@ -1,0 +1,109 @@
+# HAND-OFF VIEWS
+# Both levels' views for the chip, from their final databases, in
+# $(HANDOFF). Every timing model is written in a session of its own, one level,
+# mode and corner each, and so are each level's constraints for a mode. The
+# top's models and constraints read the partition's models of the same mode.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func_hr func_sv shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_ENV = FLOW_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+
+handoff_layout = $(addprefix $(BUILD)/$(1)/,final.odb final.v final.spef final_slow.spef final_fast.spef)
+handoff_models = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(mode)_$(corner).lib))
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)_$(mode).sdc)
+handoff_physical = $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_physical.v
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef)
+handoff_views = $(HANDOFF)/$(1).gds $(HANDOFF)/$(1).lef $(call handoff_models,$(1)) $(call handoff_sdc,$(1)) \
+    $(call handoff_physical,$(1)) $(call handoff_spef,$(1)) $(HANDOFF)/$(1)_pins.txt
+
+HANDOFF_NEEDS_trk_bank := $(call handoff_models,trk_ant)
+HANDOFF_SDC_NEEDS_trk_ant := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/trk_bank_$(mode).correlator)
+HANDOFF_SDC_NEEDS_trk_bank := $(call handoff_models,trk_ant)
+
+define handoff_rules
+$(HANDOFF_WORK)/$(1)_models.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/final.gds $(HANDOFF_NEEDS_$(1))
+	$$(call stamp,$(call handoff_layout,$(1)) $(HANDOFF_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/handoff_views.tcl)
+
+$(call handoff_models,$(1)) &: $(HANDOFF_WORK)/$(1)_models.sum
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_VIEW=model SIGNOFF_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_LEVEL=$(1) $(HANDOFF_ENV) \
+	    $(PNR) -log $(HANDOFF_WORK)/$(1)_$$$${mode}_$$$$corner.log flow/handoff_views.tcl > /dev/null || exit 1; \
+	  grep -h '^handoff:' $(HANDOFF_WORK)/$(1)_$$$${mode}_$$$$corner.log; \
+	done; done
+
+$(HANDOFF_WORK)/$(1)_physical.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/final.gds
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/settings.digest flow/handoff_views.tcl)
+
+$(call handoff_physical,$(1)) $(if $(filter trk_bank,$(1)),$(HANDOFF)/$(1).lef) &: $(HANDOFF_WORK)/$(1)_physical.sum
+	HANDOFF_VIEW=physical FLOW_LEVEL=$(1) $(HANDOFF_ENV) $(PNR) -log $(HANDOFF_WORK)/$(1)_physical.log flow/handoff_views.tcl > /dev/null
+	grep -h '^handoff:' $(HANDOFF_WORK)/$(1)_physical.log
+
+$(HANDOFF_WORK)/$(1)_sdc.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/final.gds $(HANDOFF_SDC_NEEDS_$(1))
+	$$(call stamp,$(call handoff_layout,$(1)) $(HANDOFF_SDC_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/handoff_sdc.tcl)
+
+$(call handoff_sdc,$(1)) $(if $(filter trk_bank,$(1)),$(HANDOFF_SDC_NEEDS_trk_ant)) &: $(HANDOFF_WORK)/$(1)_sdc.sum
+	for mode in $(HANDOFF_MODES); do \
+	  SIGNOFF_MODE=$$$$mode FLOW_LEVEL=$(1) $(HANDOFF_ENV) \
+	    $(PNR) -log $(HANDOFF_WORK)/$(1)_$$$${mode}_sdc.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	  grep -h '^handoff:' $(HANDOFF_WORK)/$(1)_$$$${mode}_sdc.log; \
+	done
+
+# The as-built pin order, checked against the interface on the way.
+$(HANDOFF)/$(1)_pins.txt: $(BUILD)/$(1)/final.def scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $(1) $(BUILD)/$(1)/final.def $$@
+
+# The flow writes the GDS with the partitions merged in, and the parasitics of
+# every corner, in its final stage. The typical corner is the nominal
+# extraction.
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_typ.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)_slow.spef $(HANDOFF)/$(1)_fast.spef: $(HANDOFF)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final_$$*.spef $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The partition's abstract is the one that the top was built on.
+$(HANDOFF)/trk_ant.lef: $(BUILD)/trk_ant/trk_ant.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# MANIFEST
+HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --source $(BUILD)/trk_ant/final.odb --source $(BUILD)/trk_bank/final.odb \
+	    $@ $(HANDOFF_VIEWS)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# MODEL CHECK
+# The top timed on the partition's models and again flat, on the partition's
+# netlist and parasitics, in every mode and corner. The check fails where the
+# worst slack of a partition port group differs by more than 20 ps between the
+# two, unless signoff/pending lists the reason.
+MODEL_CHECK_MODES ?= $(HANDOFF_MODES)
+MODEL_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
+MODEL_CHECK_OUT ?= $(BUILD)/model_check
+MODEL_CHECK_ENV = FLOW_BUILD=$(BUILD) MODEL_CHECK_MODELS=$(HANDOFF) MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) \
+    MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)"
+
+.PHONY: model-check
+model-check: $(call handoff_models,trk_ant) $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
+	mkdir -p $(MODEL_CHECK_OUT)
+	rm -f $(MODEL_CHECK_OUT)/*.slack
+	status=0; for mode in $(MODEL_CHECK_MODES); do for corner in $(MODEL_CHECK_CORNERS); do for view in model flat; do \
+	  MODEL_CHECK_VIEW=$$view SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(MODEL_CHECK_ENV) \
+	    $(PNR) -log $(MODEL_CHECK_OUT)/$${view}_$${mode}_$$corner.log scripts/model_check.tcl > /dev/null || status=1; \
+	done; done; done; \
+	MODEL_CHECK_STEP=compare $(MODEL_CHECK_ENV) tclsh scripts/model_check.tcl || status=1; exit $$status
