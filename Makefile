@@ -172,7 +172,7 @@ FORCE:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
-    pin-order insertion-report switching-report reports-bad-cases
+    pin-order insertion-report switching-report reports-bad-cases model-check
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \

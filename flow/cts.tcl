@@ -79,6 +79,34 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter [dict get $clock_tree cluster_diameter] \
     -apply_ndr none {*}$tree_options
 
+# CLOCK HUB SOURCES
+# Each mux's two gates take their source straight from the clock pin's net,
+# beside which the hub stands, so that every gate sees both edges through the
+# same short wire and no tree buffer ends a phase early. The tree keeps the
+# synchronizers' flops, and a tree buffer left without loads is taken out.
+set hub_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_hub\.u_mux_[^.]+\.u_gate_([hs])$} [$inst getName]  -> side]} continue
+    set port_net [[$block findBTerm [expr {$side eq "h" ? "clkh" : "clks"}]] getNet]
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $port_net
+    incr hub_gates
+}
+set idle {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0} { lappend idle $inst }
+}
+foreach inst $idle {
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts: $hub_gates hub gates on the clock pins' nets, [llength $idle] idle tree buffers taken out"
+
 # Each macro goes back on its old net behind a buffer of its own beside its
 # clock pins. The SRAMs' read data then leaves early enough for the registers
 # in the pin channel, at the cost of the write side's ample margin.
@@ -234,6 +262,26 @@ if {$lead ne ""} {
             puts [format "cts: %s at %.3f ns, %.3f ns ahead of its registers, %d cells" [get_full_name $macro_pin] \
                 [get_property $macro_pin arrival_max_rise] [expr {$target + $lead - [get_property $macro_pin arrival_max_rise]}] $count]
         }
+    }
+    detailed_placement
+}
+
+# CLOCK PORT
+# In the partition the tree's root and the macros' buffers hang on the clock
+# port's net, whose 0.39 pF of wire the timing model lumps at the pin, so that
+# the top read the last cell ahead of the pin 66 ps slower than flat timing
+# did. One buffer beside the pin drives them, and the pin sees only its input.
+set port_buffer [dict get $clock_port_buffer $level]
+if {$port_buffer ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] ne [dict get $clock_port_name $level]} continue
+        set box [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - 4000, [$box xMin]))}]
+        set y [expr {max([$core yMin], [$box yMin])}]
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name clock_port_buffer -net_name clock_port
+        puts "cts: [$bterm getName] drives one $port_buffer beside its pin"
     }
     detailed_placement
 }

@@ -186,12 +186,14 @@ set clear_channels {trk_ant 1 trk_bank 0}
 # Leaves take 8 sinks at most, the kit's fanout limit. The macros' clock pins
 # are tapped from the root through a buffer of their own, ahead of the tree.
 set clock_tree {cluster_size 8 cluster_diameter 60}
-# The top's tree, which also feeds the clock hub's gates from the pins, takes
-# only buffers whose rise and fall delays match within a few picoseconds at the
-# slow corner. sg13g2_buf_4 ends a high phase 22 to 33 ps early at each stage.
-# The delay chains after the muxes take sg13g2_buf_2 for the same reason.
-set clock_tree_buffers {trk_ant {} trk_bank {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}}
+# The delay chains after the muxes take sg13g2_buf_2, whose rise and fall
+# delays match within a few picoseconds at the slow corner, where sg13g2_buf_4
+# ends a high phase 22 to 33 ps early at each stage. The tree builder keeps its
+# own choice of cells, which after the muxes changes no mux output's phases.
+set clock_tree_buffers {trk_ant {} trk_bank {}}
 set macro_clock_buffer sg13g2_buf_8
+set clock_port_buffer {trk_ant sg13g2_buf_16 trk_bank {}}
+set clock_port_name {trk_ant tclk trk_bank {}}
 set macro_clock_lead {trk_ant {} trk_bank 1.2}
 set macro_clock_delay_cells 30
 set hold_margin 0.1
