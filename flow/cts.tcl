@@ -89,8 +89,10 @@ foreach inst [$block getInsts] {
     if {![regexp {^u_hub\.u_mux_[^.]+\.u_gate_([hs])$} [$inst getName]  -> side]} continue
     set port_net [[$block findBTerm [expr {$side eq "h" ? "clkh" : "clks"}]] getNet]
     set iterm [$inst findITerm CLK]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $port_net
+    $inst setDoNotTouch 1
     incr hub_gates
 }
 set idle {}
