@@ -54,8 +54,59 @@ scan_stitch [dict get $scan_chains $level] [dict get $scan_first_port $level]
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $density -timing_driven -routability_driven
 buffer_ports
+
+# REPEATERS
+# At the top, the scan, reset and test nets run from the west pins along the
+# corridor under the partitions to their south pins, up to 3.5 mm. Every path
+# between a partition pin and a pin more than the spacing away gets repeaters
+# of its own at even steps, in the corridor 6 um below the partitions.
+set spacing [dict get $repeater_spacing $level]
+if {$spacing > 0} {
+    set micron [$block getDbUnitsPerMicron]
+    proc pin_point {object} {
+        set box [$object getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set paths {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { set driver $bterm }
+        }
+        if {$driver eq "" || [string match *clk* [$net getName]]} continue
+        if {[$driver getObjectType] eq "dbITerm" && [string match u_hub.* [[$driver getInst] getName]]} continue
+        set driver_on_partition [expr {[$driver getObjectType] eq "dbITerm" && [[[$driver getInst] getMaster] isBlock]}]
+        lassign [pin_point $driver] dx dy
+        foreach load $loads {
+            set load_on_partition [[[$load getInst] getMaster] isBlock]
+            if {$load_on_partition && [[$load getMTerm] getName] eq "tclk"} continue
+            if {!$driver_on_partition && !$load_on_partition} continue
+            lassign [pin_point $load] lx ly
+            set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($micron)}]
+            if {$length <= $spacing} continue
+            lappend paths [list $load [expr {int($length / $spacing)}] $dx $lx [expr {($load_on_partition ? $ly : $dy) / double($micron) - 6.0}]]
+        }
+    }
+    set repeaters 0
+    foreach path $paths {
+        lassign $path load count dx lx y
+        set name [[$load getInst] getName]/[[$load getMTerm] getName]
+        for {set step 1} {$step <= $count} {incr step} {
+            set x [expr {($dx + ($lx - $dx) * $step / ($count + 1.0)) / $micron}]
+            insert_buffer -buffer_cell $repeater_cell -load_pins [get_pins $name] -location [list $x $y] \
+                -buffer_name repeater -net_name repeater
+            incr repeaters
+        }
+    }
+    puts "place: $repeaters repeaters on [llength $paths] paths longer than $spacing um"
+}
 estimate_parasitics -placement
-repair_design -max_wire_length [dict get $repeater_spacing $level]
+repair_design
 detailed_placement
 repair_timing -setup -skip_pin_swap
 detailed_placement

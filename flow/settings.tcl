@@ -83,11 +83,12 @@ set fences {
 set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
 
 # Repeaters: at the top the scan, reset and test nets from the west pins run up
-# to 3.5 mm to the partitions' south pins. Placement cuts every net into pieces
-# of at most this length (um, 0 for none), a little under the 1,484 um that the
-# repair finds best for its buffers, so that a 3.5 mm net gets three repeaters.
-# The partition's longest net is under 1.4 mm.
-set repeater_spacing {trk_ant 0 trk_bank 1200}
+# to 3.5 mm to the partitions' south pins. Each path from or to a partition
+# pin longer than this (um, 0 for none) gets repeaters every spacing or less,
+# below the 1,484 um that the repair finds best for its buffers, so that a
+# 3.5 mm path gets three. The partition's longest net is under 1.4 mm.
+set repeater_spacing {trk_ant 0 trk_bank 1000}
+set repeater_cell sg13g2_buf_4
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
 set track_pitch {x 0.48 y 0.42}
