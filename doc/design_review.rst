@@ -110,7 +110,8 @@ the test or run that covers it. A test not yet written is marked planned.
        for 26,500 cells at 62%.
      - high
      - Utilization is cell area over the core free of macros and halos, and
-       the partition is 940 x 1,400 um (:doc:`spec`).
+       the partition is 940 x 1,418 um, from the final database's cell area
+       (:doc:`spec`, :doc:`floorplan`).
      - first synthesis and ``scripts/check_floorplan.tcl`` on each placed
        partition (figures in :doc:`floorplan`)
    * - R12

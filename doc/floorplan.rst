@@ -12,7 +12,7 @@ design to the figures below.
 Partition
 ---------
 
-``trk_ant`` is 940 x 1,400 um (1.316 mm2). Its four
+``trk_ant`` is 940 x 1,418 um (1.333 mm2). Its four
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um, 0.0963 mm2
 each) stand in one column against the east and south edges of the core, in the
 order ``u_ram3`` (south, whose write port takes the gain loader) to ``u_ram0``
@@ -29,14 +29,16 @@ halo on the west keeps cells off the macros' edge.
   them had no access point in detailed routing.
 * The west strip beside the column is 217 um wide and carries the memory buses
   north and the link to the south edge.
-* Free area: 1.316 - 0.518 = 0.798 mm2. The check measures 0.792 mm2, because
-  the core starts one row above the die's edge and ends on whole sites.
-* At the specification's 62% the cells may take 0.496 mm2.
+* Free area, as the check measures it: 0.810 mm2.
 
 Utilization is standard-cell area without fill, taps or decap, over that free
-area. The first synthesis gave 0.565 mm2 of cells before scan, and that netlist
-placed at 0.481 mm2 with scan (60.2%). The current RTL places at 0.480 mm2
-(60.6%).
+area. The outline comes from the measured area. At 940 x 1,400 um the final
+database held 0.501 mm2 of cells over 0.792 mm2 free (63.2%), because the
+clock tree, hold cells and repairs add about 4% to the placed 60.6%. 62% of
+the final area needs 0.808 mm2 free, which 18 um more height gives, so the
+partition is 940 x 1,418 um, and the ECO stage ends with a round that sizes
+down cells off the critical paths. The final database of run r6 holds
+0.497 mm2 over 0.810 mm2 (61.4%).
 
 The core is the die less one row at the south and the part of a site at the
 east, so the macros lie 3.78 um above the south edge and 0.45 um inside the
@@ -45,25 +47,27 @@ east edge.
 Top
 ---
 
-``trk_bank`` is 3,940 x 1,764 um (6.95 mm2, 2.23:1). The partitions are placed
-R0 at x = 10, 990, 1,970 and 2,950 um, 24 um below the north edge (y = 340 to
-1,740 um), so that each keeps the correlator's pin order. The 24 um strip
-above them holds five rows for the port buffers, each between its top pin and
-the partition pin below. A 12 um strip kept no rows above the partitions, and
-the buffers then went into the channels between them, 190 wires an antenna
-along a strip with room for about 40. The channels between
-them are 40 um, and the one east of ``u_ant3`` is 50 um and carries the stream
-to its pins.
+``trk_bank`` is 3,940 x 1,776 um (6.997 mm2, 2.22:1), inside the die plan's
+7 mm2. The partitions are placed R0 at x = 10, 990, 1,970 and 2,950 um, 24 um
+below the north edge (y = 334 to 1,752 um), so that each keeps the
+correlator's pin order. The 24 um strip above them holds five rows for the
+port buffers, each between its top pin and the partition pin below. A 12 um
+strip kept no rows above the partitions, and the buffers then went into the
+channels between them, 190 wires an antenna along a strip with room for about
+40. The channels between them are 40 um, and the one east of ``u_ant3`` is
+50 um and carries the stream to its pins.
 
-The south strip is 340 um tall. Its twelve ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-macros (416.64 x 118.78 um) form two blocks of two facing rows of three, each
+The south strip is 334 um tall, which is what the taller partitions leave of
+the 7 mm2. Its twelve ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros
+(416.64 x 118.78 um) form two blocks of two facing rows of three, each
 1,271.3 um wide with 10.7 um between macros, one at the strip's west end
 (x = 110.4 um) and one at its east end (x = 2,658.24 um). The lower row is
-mirrored (MX) at y = 10 um, the upper row is R0 at y = 185.78 um, and both face
-a 57 um pin channel. Antenna a uses ``u_ram{3a..3a+2}``, so antennas 0 and 1
-sit in the west block and 2 and 3 in the east one, with word r of one antenna
-straight across the channel from word r of the other. The S4 unit's read
-registers stand in that channel, and only 96 read wires leave a block.
+mirrored (MX) at y = 4 um, the upper row is R0 at y = 179.78 um, and both face
+a 57 um pin channel, so that the corridor between the upper row and the
+partitions stays 35.4 um. Antenna a uses ``u_ram{3a..3a+2}``, so antennas 0
+and 1 sit in the west block and 2 and 3 in the east one, with word r of one
+antenna straight across the channel from word r of the other. The S4 unit's
+read registers stand in that channel, and only 96 read wires leave a block.
 
 The S4 datapath, the link merge and the gain solver take the 1,277 um between
 the blocks. With the blocks at x = 400 and 2,321 um and the datapath between
@@ -97,7 +101,7 @@ Without them the S4 datapath went up the 40 um channels between the
 partitions. Rows keep 3 um from every macro's edge, because with rows up to
 the upper row's south edge the router found no access to 56 of its pins. A
 fence holds the write bus's registers near the middle of the four links that
-it drives (x = 1,380 to 1,800 um along the corridor). The channel east of the
+it drives (x = 1,380 to 1,800 um and y = 234 to 330 um, along the corridor). The channel east of the
 partitions is left open to the placer. A fence of the stream's output
 registers in that channel, under their pins, put 1.4 mm of wire between the
 packer's FIFO and the registers' data inputs, which missed setup by up to

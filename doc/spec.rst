@@ -355,11 +355,11 @@ Sizes
      - size
      - area
    * - die
-     - 3,940 x 1,764 um (2.23:1)
-     - 6.95 mm2, against the die plan's 7 mm2
+     - 3,940 x 1,776 um (2.22:1)
+     - 6.997 mm2, against the die plan's 7 mm2
    * - partition
-     - 940 x 1,400 um
-     - 1.316 mm2
+     - 940 x 1,418 um
+     - 1.333 mm2
    * - two-port macro (kit LEF)
      - 702.83 x 136.97 um
      - 0.0963 mm2
@@ -370,7 +370,9 @@ Sizes
 The die's width is 10 um of west margin, four partitions, three 40 um
 channels between them and a 50 um channel east of ``u_ant3``
 (10 + 4 x 940 + 3 x 40 + 50 = 3,940 um). Its height is a 24 um north margin,
-the partitions and the top's strip (24 + 1,400 + 340 = 1,764 um). The margin
+the partitions and the top's strip (24 + 1,418 + 334 = 1,776 um). The
+partition's height gives 62% utilization at the cell area of its final
+database (see :doc:`floorplan`). The margin
 holds five rows for the buffers of the north pins (see :doc:`floorplan`). The
 partitions stand at x = 10, 990, 1,970 and 2,950 um, all placed R0, so that
 their north pins keep the correlator's order. The partitions' 40 um and 50 um
