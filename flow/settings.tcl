@@ -187,10 +187,11 @@ set clear_channels {trk_ant 1 trk_bank 0}
 # Leaves take 8 sinks at most, the kit's fanout limit. The macros' clock pins
 # are tapped from the root through a buffer of their own, ahead of the tree.
 set clock_tree {cluster_size 8 cluster_diameter 60}
-# The delay chains after the muxes take sg13g2_buf_2, whose rise and fall
-# delays match within a few picoseconds at the slow corner, where sg13g2_buf_4
-# ends a high phase 22 to 33 ps early at each stage. The tree builder keeps its
-# own choice of cells, which after the muxes changes no mux output's phases.
+# The tree builder keeps its own choice of cells, which after the muxes changes
+# no mux output's phases. The delay chains stay on sg13g2_buf_4: with
+# sg13g2_buf_2, whose rise and fall match better, the chains needed half as
+# many cells again, scaled less from the slow to the fast corner than the
+# top's own tree, and left 136 ns of hold misses at the partitions' ports.
 set clock_tree_buffers {trk_ant {} trk_bank {}}
 set macro_clock_buffer sg13g2_buf_8
 set clock_port_buffer {trk_ant sg13g2_buf_16 trk_bank {}}
@@ -205,9 +206,9 @@ set top_tracking_clock TCLK_T
 set top_root_pin u_hub.u_mux_t.u_scan_mux/X
 set fabric_root_pin u_hub.u_mux_h.u_cell/X
 set insertion_target 5.1                    ;# slow corner, at the port registers
-set root_delay_cell sg13g2_buf_2
+set root_delay_cell sg13g2_buf_4
 set root_delay_cells 40
-set partition_clock_delay_cell sg13g2_buf_2
+set partition_clock_delay_cell sg13g2_buf_4
 set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
 set repair_corners {slow fast}
