@@ -80,11 +80,11 @@ if {$spacing > 0} {
         }
         if {$driver eq "" || [string match *clk* [$net getName]]} continue
         if {[$driver getObjectType] eq "dbITerm" && [string match u_hub.* [[$driver getInst] getName]]} continue
-        set driver_on_partition [expr {[$driver getObjectType] eq "dbITerm" && [[[$driver getInst] getMaster] isBlock]}]
+        set driver_on_partition [expr {[$driver getObjectType] eq "dbITerm" && [[[$driver getInst] getMaster] getName] eq "trk_ant"}]
         lassign [pin_point $driver] dx dy
         foreach load $loads {
-            set load_on_partition [[[$load getInst] getMaster] isBlock]
-            if {$load_on_partition && [[$load getMTerm] getName] eq "tclk"} continue
+            set load_on_partition [expr {[[[$load getInst] getMaster] getName] eq "trk_ant"}]
+            if {[string match -nocase *clk* [[$load getMTerm] getName]]} continue
             if {!$driver_on_partition && !$load_on_partition} continue
             lassign [pin_point $load] lx ly
             set length [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($micron)}]
