@@ -169,8 +169,11 @@ FORCE:
 # very GDS that it merges, and the project's own checks on the same layouts
 # beside the top's run. Every step runs, and the target fails if any of them
 # failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run. The top's
+# DRC runs the kit deck's extra rules in six parts, which take over an hour
+# each, so sign-off gets ten cores and the own checks beside it four threads.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases model-check
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
@@ -178,16 +181,16 @@ signoff: final views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-trk_ant || { echo "signoff: signoff-trk_ant failed"; status=1; }; \
 	{ $(MAKE) --no-print-directory signoff-trk_bank > $(BUILD)/signoff_trk_bank.log 2>&1; echo $$? > $(BUILD)/signoff_trk_bank.status; } & \
-	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step PNR_THREADS=4 || { echo "signoff: $$step failed"; status=1; }; done; \
 	wait; cat $(BUILD)/signoff_trk_bank.log; \
 	[ "$$(cat $(BUILD)/signoff_trk_bank.status)" = 0 ] || { echo "signoff: signoff-trk_bank failed"; status=1; }; \
 	exit $$status
 
 signoff-trk_ant: $(BUILD)/trk_ant/final.gds
-	signoff run signoff/trk_ant.toml --out $(BUILD)/signoff/trk_ant $(SIGNOFF_ARGS)
+	signoff run signoff/trk_ant.toml --out $(BUILD)/signoff/trk_ant -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-trk_bank: $(BUILD)/trk_bank/final.gds
-	signoff run signoff/trk_bank.toml --out $(BUILD)/signoff/trk_bank $(SIGNOFF_ARGS)
+	signoff run signoff/trk_bank.toml --out $(BUILD)/signoff/trk_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 switching-netlist: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
 	bash tests/switching/run.sh --netlist $(BUILD)/trk_bank/final.v --netlist $(BUILD)/trk_ant/final.v
