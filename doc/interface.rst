@@ -619,6 +619,26 @@ write of ``RATE_CMD`` until the sequencer takes the request, and bit 3 from
 then until the neighbours' acknowledges have fallen after the change, so that
 a request is never shown as neither pending nor in progress.
 
+A mux raises its enable at the edge of its source before its first pulse and
+lowers it at its last pulse (see the rate change below). Bits 0, 1 and 3 pass
+two ``HCLK_T`` flops, so a read shows them as they stood at the ``HCLK``
+rising edge two cycles before the end of its data phase. Bit 3 passes a
+``TCLK_T`` register first, so it follows the sequencer one tracking clock
+edge late. In and just after the resets ``RATE_STATUS`` reads as follows:
+
+- An access whose address phase is sampled while ``hresetn`` or its
+  synchronizer holds the slave in reset, up to the second ``HCLK`` rising
+  edge after the release, completes with OKAY, has no effect and reads zero.
+  A read whose data phase ends in that time reads zero as well.
+- The first read taken after ``hresetn`` shows bits 0, 1 and 3 as zero,
+  because their synchronizers start cleared. The next one shows them.
+  ``hresetn`` clears bit 2.
+- ``rst_n`` alone leaves every bit as it is, except that a change which it
+  cuts short ends bit 3 at the next ``TCLK_T`` edge, which in a handover is
+  the first pulse of the new source.
+- Both resets together also set every mux on CLKH from the assertion, so
+  from the second read taken after the release ``RATE_STATUS`` reads 0x1.
+
 A write to ``S4_WINDOW``, ``GAIN_INTERVAL`` or ``RATE_CMD`` never stalls. It
 reaches ``TCLK_T`` through a toggle handshake with held data a few cycles
 later, and a second write that comes before the first has crossed replaces
@@ -685,6 +705,17 @@ of each step is given in :doc:`top`.
    * - 6
      - The neighbours lower their acknowledges. A further change waits until
        both are low.
+
+At the pins the handover is counted in rising edges of the two sources.
+The select changes at the third edge of the old source after both
+acknowledges are high, and the old source gives its last pulse at its second
+edge after that. The new source raises the enables at its fourth edge after
+the last old pulse and gives its first pulse at the fifth. ``hold`` and
+``rate_req`` fall at the seventh pulse of the new source. In silicon each
+synchronizer on the way can resolve one edge late, which is why the five
+muxes can start up to one source cycle apart. A simulation without delays
+resolves none late, so all five start on the same edge and these figures
+hold exactly.
 
 The correlator and the formatter must:
 
@@ -755,7 +786,11 @@ Where requests meet
        select keeps its value, so the muxes finish a handover that has
        started, and ``rate_sel`` falls back to the rate selected. A neighbour
        whose clock then differs from ``rate_sel`` must switch back. The host
-       reads ``RATE_STATUS`` and repeats the command if needed.
+       reads ``RATE_STATUS`` and repeats the command if needed. A reset
+       released while the handover stops the tracking clocks starts the
+       sweep's 258 cycles at the first pulse of the new source, in the
+       partitions and the top alike, so a tick up to the 258th pulse is
+       ignored and opens no window.
    * - ``hresetn`` alone during a change
      - The change runs to its end. Only a request still pending is cleared.
    * - a tick during the reset sweep

@@ -25,11 +25,13 @@ Bench structure
      - register map and gain table as specified, the stimulus random source
        and the simulated signal of one channel
    * - ``tb/trk_tb_correlator.sv``
-     - ticks and dumps for the four antennas, NCO feedback, the rate handshake
+     - ticks and dumps for the four antennas, a lone tick for the reset
+       sweep, NCO feedback, the rate handshake
    * - ``tb/trk_tb_formatter.sv``
      - ``rec_ready`` patterns and stalls, the offer rule, the rate handshake
    * - ``tb/trk_tb_ahb_master.sv``
-     - single and back-to-back AHB-Lite transfers, ERROR response check
+     - single and back-to-back AHB-Lite transfers, transfers in every cycle,
+       ERROR response check
    * - ``tb/trk_tb_scoreboard.sv``
      - per-channel loop and S4 model state, NCO, record and packet checks,
        the gain solver's choice, latency and return figures
@@ -38,8 +40,18 @@ Bench structure
 
 Every bench process samples and drives on the falling edge of its clock. The
 dut's outputs are steady there and the bench's inputs are steady at the next
-rising edge, so no process needs a delay of its own and the bench adds no time
-steps to the simulation.
+rising edge, so no process needs a delay of its own. The one exception is the
+check 50 ps after each assertion of ``rst_n``, which must come before the next
+clock edge.
+
+``tests/bench_run.sh`` reads the kit's cell models, in which a mux flop on
+CLKH or CLKS takes a select that a TCLK register changes on the same edge, so
+a handover there ends one source cycle early. The script gives the muxes'
+output cells 50 ps and their flops 100 ps from clock to output, as a clock
+tree orders them, and the handover then takes the steps of :doc:`top` as in
+the sign-off build. The extra time steps make its runs about 1.7 times
+slower (the decimation run took 16.2 s against 9.4 s without them, side by
+side on one machine).
 
 Stimulus
 ~~~~~~~~
@@ -97,9 +109,20 @@ Checks
   the correlator's last dump. ``dump_ready`` is low and no stream beat is newly
   offered while it is high. A stream beat once offered stays offered with its
   data until taken.
-- While ``rst_n`` is asserted ``dump_ready``, ``nco_valid``, ``rec_valid`` and
-  ``rate_req`` are low; while ``hresetn`` is asserted ``hreadyout`` is high and
+- ``dump_ready``, ``nco_valid``, ``rec_valid`` and ``rate_req`` are low and
+  the NCO words zero 50 ps after every assertion of ``rst_n``, at the end of
+  the reset and in every cycle of the 258-cycle sweep that follows, counted
+  on the source that ``rate_sel`` shows. Where a test knows the first
+  tracking clock edge after the release, ``dump_ready`` must stay low
+  through 258 edges and rise by edge 262, and a tick at edge 258 must open
+  no window. While ``hresetn`` is asserted ``hreadyout`` is high and
   ``hresp`` OKAY.
+- ``RATE_STATUS`` is read in every HCLK cycle across each kind of reset and
+  through three handovers, and every read must give the value of
+  :doc:`interface` (AHB-Lite registers), with the mux enables placed at the
+  source edges that the rate change gives at the pins. In the two handovers
+  that no reset cuts short, ``rate_req`` must fall at the seventh pulse of
+  the new source.
 - The loop package's gain table, default gains, idle state and ``MAX_GAP`` are
   held to the loop specification, because the models read them.
 
@@ -107,9 +130,12 @@ Runs
 ----
 
 Each run ends with a watchdog of 5 ms simulated time. Times are wall-clock
-seconds per run on RTL from ``tests/bench_run.sh``; the sign-off build, with
-its own cell models, needs 10.2 s of simulation for all runs. The integrated
-RTL has one engine per partition, which the return figure reflects.
+seconds per run on the RTL of commit b8d4b88 from ``tests/bench_run.sh``
+(into ``build/bench3/rtl``, four runs side by side on a shared machine). The
+sign-off build of ``signoff run signoff/trk_bank.toml --only bench,coverage``
+(``build/bench3/so_bench``), with its own cell models, needed 15.3 s of
+simulation for all runs. The integrated RTL has one engine per partition,
+which the return figure reflects.
 
 .. list-table::
    :header-rows: 1
@@ -122,50 +148,67 @@ RTL has one engine per partition, which the return figure reflects.
    * - ``workload``
      - All 512 channels started, four antennas at full rate for 25 epochs of
        1,000 cycles, S4 window 25 records and gain interval 10. Prints
-       ``nco_return_cycles`` (524) and ``nco_latency_cycles`` (13).
+       ``nco_return_cycles`` (523) and ``nco_latency_cycles`` (13).
      - R1, R12
-     - 1.5
+     - 3.2
    * - ``survey``
      - A request before the first tick, then L1-only epochs, a paused
        correlator whose dumps run past cycle 560 with a request in that epoch,
        a request for the rate in use, and high rate again with the skipped
        channels resuming with restart records.
      - R10, S3
-     - 1.0
+     - 1.8
    * - ``rate``
      - High rate, survey, high rate while tracking, with requests during the
        pass, at cycle 990 just before a tick, after the window with a second
        request replacing the target, neighbours that acknowledge 40 and 25
        cycles late, a formatter holding beats across a change, and no slip
-       allowed.
+       allowed. ``RATE_STATUS`` read in every cycle through the last change.
      - R6, S2
-     - 0.7
+     - 1.5
    * - ``reset_track``
-     - ``rst_n`` alone for 10 ns in survey mode in mid-pass. The rate and the
-       registers stay, an AHB read in the first cycle after the release, the
-       first tick in the first cycle of ``dump_ready``, channels restarted.
+     - ``rst_n`` alone for its minimum of 16.3 ns in survey in mid-pass, with
+       a request for high rate pending and a state write in flight.
+       ``RATE_STATUS`` read in every cycle across it, the rate and the
+       registers stay, a tick in the sweep's last cycle is ignored and the
+       first epoch's tick and dump come in the next cycle, and the pending
+       request starts at that epoch's window. Then ``rst_n`` at 24 moments
+       5 ns apart through a state write's crossing. Last, a change to survey
+       read in every cycle, and ``rst_n`` in the handover gap of the change
+       back: the sweep counts from the first CLKH pulse, a tick at its 258th
+       pulse is ignored, and a request written in the sweep waits for the
+       next window.
      - R8, R9
-     - 1.2
+     - 3.0
    * - ``reset_host``
-     - ``hresetn`` alone for 10 ns in survey mode in mid-pass with a rate
-       request pending. Tracking continues bit for bit, the request is gone,
-       the registers read their reset values, an access in the first cycle
-       after the release completes OKAY.
+     - ``hresetn`` alone for its minimum of 10 ns in survey in mid-pass with a
+       rate request pending, read in every cycle across it. Tracking
+       continues bit for bit, the request is gone, the registers read their
+       reset values. Writes at the first, second and third HCLK edges after a
+       second release, of which only the third is taken. ``hresetn`` at 24
+       moments 5 ns apart through each crossing into TCLK_T (a state write, a
+       gain interval and a request for the rate in use), none of which may
+       take effect, then a channel started.
      - R9
-     - 1.0
+     - 2.2
    * - ``reset_both`` (seeds 3, 4, 8)
-     - Both resets for 10 ns or a random longer time, in mid-pass, during a
-       state write crossing, or during a rate change with both acknowledges
-       high. The bank restarts on CLKH with reset values and tracks again.
+     - Both resets for their minimum of 16.3 ns or a random longer time, in
+       mid-pass at a cycle with NCO words on every antenna, during a state
+       write crossing, or during a rate change with both acknowledges high.
+       ``RATE_STATUS`` read in every cycle from the release, the sweep counted
+       on CLKH, and away from a change a tick in its last cycle ignored and
+       the next one taken. Seed 4 repeats both resets at 24 moments 5 ns
+       apart through a state write's crossing. The bank comes out on CLKH
+       with reset values and tracks again.
      - R8
-     - 0.8, 0.7, 0.7
+     - 1.4, 1.7, 1.5
    * - ``ahb``
      - Every register's reset value and access type, field widths, byte and
        halfword accesses, the two-cycle ERROR at reserved offsets, a read right
        after a write, ``WR_ADDR`` toggling, ``RATE_CMD`` without and with its
        start bit.
      - 
-     - 0.2
+     - 0.4
    * - ``stall``
      - All 512 channels, ``rec_ready`` at 70% and then low for 8,000 cycles
        over 11 epochs. Dropped packets equal ``DROPS`` (27 in the current
@@ -174,16 +217,16 @@ RTL has one engine per partition, which the return figure reflects.
        for the rate in use whose acknowledge comes 3 to 12 cycles late, so
        the merge resumes in every cycle position against the partitions'
        record pushes. The FIFOs overflow, and ``SEQ_GAPS`` must equal the
-       missing records (61 in the current RTL) with ``DROPS`` zero.
+       missing records (29 in the current RTL) with ``DROPS`` zero.
      - R7
-     - 1.6
+     - 3.1
    * - ``protocol``
      - Repeated dumps in shuffled order, 24 host gain pairs aimed at the read
        of their own channel (7 took effect one pass later, the rest at once), a
        lone gain word 1, a channel started during a pass, dumps after the
        commit.
      - R4
-     - 1.1
+     - 2.2
    * - ``decimation``
      - Ten channels per antenna, every decimation phase, 530 epochs of 600
        cycles, S4 window of one block, two windows per channel: constant
@@ -193,48 +236,81 @@ RTL has one engine per partition, which the return figure reflects.
        and a weak channel whose C/N0 rises by 14 dB in its second window.
        Every S4 packet bit for bit.
      - R2, R3, S1 (bit-exact part)
-     - 6.5
+     - 12.0
    * - all
      - 
      - 
-     - 17.5
+     - 34.0
 
 Five faults seeded into a scratch copy of the RTL were each caught by several
 runs: a CORDIC angle constant, the 560-cycle busy window, the S4 window reset
 value, the slip and restart flags swapped in the packer, and the decimation
 count wrap.
 
+Three more faults, each in a scratch copy of the RTL of commit b8d4b88 run
+with ``BENCH_RTL=build/bench3/NAME/rtl tests/bench_run.sh``, show the new
+reset checks failing:
+
+- ``fault_sweep``, the top's S4 sweep one cycle shorter (``sweep_addr ==
+  8'hFE``): ``reset_track`` fails, because the tick in the sweep's last
+  cycle opens the window of the pending request, and ``rate_req`` rises 7
+  cycles after it.
+- ``fault_status``, a third flop after the HCLK synchronizers of the CLKH
+  flags: ``rate``, ``reset_track`` and the three ``reset_both`` runs fail on
+  ``RATE_STATUS`` reads one cycle late.
+- ``fault_hrst``, the slave's ``hresetn`` synchronizer with one flop:
+  ``reset_host`` and the three ``reset_both`` runs fail. The write at the
+  second edge after the release is taken, and the first read taken shows the
+  rate.
+
 Mutants
 -------
 
-The sign-off mutant check catches 25 of the 30 mutants drawn over all
-modules (26 are needed) and 16 of the 20 drawn in control logic (14 are
-needed). The full-scale channel catches a stuck bit in the late envelope of
-the code discriminator, the C/N0 step catches a wrong overflow test in the S4
+We ran the sign-off mutant check as ``signoff run signoff/trk_bank.toml
+--only mutants -j 4 --out build/bench3/so_mutants``, on the RTL of commit
+b8d4b88 with this bench. It catches 26 of the 30 mutants drawn over all
+modules (23 fail a run and 3 hang it; 26 are needed) and 16 of the 20 drawn
+in control logic (13 and 3; 14 are needed). In each draw one mutant was
+proved equivalent and drawn again. The draw is the one of the runs before.
+The full-scale channel catches a stuck bit in the late envelope of the code
+discriminator, the C/N0 step catches a wrong overflow test in the S4
 divider, and the FIFO overflow in ``stall`` catches a wrong ``SEQ_GAPS`` sum
 and a record count that falls when a push meets the end of a read.
 
-In ``reset_both`` with seed 3 the resets fall in a cycle in which every
-antenna shows the NCO words of a channel other than zero. Both resets stop
-the tracking clocks, so an NCO register that the reset does not clear keeps
-its word until the clocks start again. At the end of every reset the bench
-checks that each port that ``rst_n`` holds is low and that the NCO words are
-zero, and this catches the ``nco_chan`` register of partition 1 left without
-its reset.
+The clock hub now keeps the tracking clocks running on CLKH through both
+resets. With the bench as it stood before the tests below, the same check on
+the hub of commit da1c758 (``build/bench3/so_mut_base``, ``-j 2``) caught
+only 24 of 30 and 16 of 20, because the ``nco_chan`` register of partition 1
+left without its reset was no longer caught. Two tests now catch the two
+mutants that a port can show:
 
-One survivor keeps the read enable of S4 macro 9 (antenna 3) high during
-writes, so that the macro's output shows the word just written. The check
-sets such a mutant aside and redraws it when its analysis of the macro's
-reads finishes in time. In one of our last two runs it did, and the general
-draw reached 26 of 30. In the other the analysis did not finish and the
-mutant counted as a survivor.
+- In ``reset_both`` with seed 3 the resets fall in a cycle in which every
+  antenna shows the NCO words of a channel other than zero. The clock edges
+  inside a reset now load the register without its reset with zero before
+  the reset ends, so the end-of-reset check misses it. The check 50 ps after
+  the assertion, before the next edge, finds channel 50 still on partition
+  1.
+- ``reset_track`` releases ``rst_n`` while a handover to CLKH stops the
+  tracking clocks, writes a rate request during the sweep and sends a tick at
+  the 258th pulse of the new source. The mutant that clocks
+  ``u_mux_t.u_sync_h2`` on the falling CLKH edge starts TCLK_T one CLKH edge
+  before the partitions' clocks. The top's sweep then ends a cycle early, the
+  tick opens the window, and ``rate_req`` rises 7 cycles after it.
+
+The survivor that keeps the read enable of S4 macro 9 (antenna 3) high
+during writes shows in the macro's output the word just written. The check
+sets such a mutant aside and draws another when its analysis of the macro's
+reads finishes in time. In one run before these tests it did, and in
+``so_mut_base`` and ``so_mutants`` it did not, so the mutant counted as a
+survivor.
 
 The survivors below change nothing that the ports show under any stimulus
 that the specification allows, or show it only where the specification
-gives no value. With the mux, status flag, read enable, S4 level and C/N0
-mutants switched on in turn, the ``rate`` and ``ahb`` runs (and the
-``survey`` and ``reset_both`` runs for the mux) gave the same value on every
-port at every CLKH and CLKS edge as the unchanged RTL.
+gives no value. With the status flag, read enable, S4 level and C/N0 mutants
+switched on in turn, the ``rate`` and ``ahb`` runs gave the same value on
+every port at every CLKH and CLKS edge as the unchanged RTL. In
+``so_mutants`` every run passed with the flag mutant, the reset runs with
+their reads in every cycle included.
 
 .. list-table::
    :header-rows: 1
@@ -242,18 +318,12 @@ port at every CLKH and CLKS edge as the unchanged RTL.
 
    * - mutant
      - why no run sees it
-   * - ``u_mux_t.u_sync_h2`` clocked on the falling CLKH edge
-     - TCLK_T then starts and stops one CLKH edge before the partitions'
-       clocks. ``hold`` covers every handover and the resets cover the start,
-       so no transfer between top and partitions and no port timing that the
-       specification gives changes. The specification lets the five mux
-       outputs start up to one source cycle apart, so a check of the handover
-       at the ports cannot tell this from a synchronizer that resolves late.
-       The clock phases are left to the switching measurement.
    * - synchronized CLKH flag of mux 3 into HCLK_T stuck at 1
-     - The five muxes share their clocks, select and clear, so their flags
-       change together and the AND in ``RATE_STATUS`` never depends on the
-       one flag alone.
+     - The five muxes share their clocks, select and clear, and a simulation
+       resolves no synchronizer late, so their flags change together and the
+       AND in ``RATE_STATUS`` bit 0 never depends on the one flag alone. The
+       reads in every cycle through the resets and the handovers show the
+       timing of the AND, not this flag.
    * - read enable of S4 macro 9 stuck at 1
      - The output register beside the macros loads in every cycle, but the
        unit takes a record's fields from it only in steps 2 and 3, after the
@@ -279,8 +349,9 @@ port at every CLKH and CLKS edge as the unchanged RTL.
        pass changes the source.
    * - partition ``busy`` without reset (control)
      - ``busy`` is internal. It differs only in reset and up to the first
-       clock edge after it, when the sequencer is in reset and the sweep
-       holds the loader and the stamp scan.
+       clock edge after it, which in a handover comes after the release. The
+       sequencer and the loader are then still held by their own reset
+       synchronizers, and the sweep holds the stamp scan.
 
 Known misses and weaknesses
 ---------------------------
@@ -312,10 +383,32 @@ Known misses and weaknesses
   A record of the previous epoch that reaches the top late, behind S4 window
   ends, would open it one epoch early and make the bench report a false
   mismatch.
-- Resets meet transfers between clocks at three moments with random offsets,
-  not in every cycle of each transfer.
-- An access in the first HCLK cycle after ``hresetn`` is checked for its
-  response only; register effects are checked after the 2-cycle ready time.
+- Each reset meets a state write's crossing at 24 moments 5 ns apart, which
+  covers every HCLK and TCLK_T cycle of it, and ``hresetn`` meets the gain
+  interval and rate request crossings in the same way. ``rst_n`` meets one
+  handover, in its gap, and both resets meet one at a random moment. The
+  resets are not run in every cycle of a handover.
+- A simulation resolves no synchronizer late, so the five muxes always start
+  on the same edge. In silicon a partition's mux can start one source cycle
+  after the top's. If ``rst_n`` is released in a handover gap, the top's
+  sweep then ends a cycle before the partitions', and a tick in their last
+  ignored cycle opens the window of a pending request before any epoch pass,
+  which is what the mux mutant shows. The bench cannot make a synchronizer
+  resolve late, so this case is not run.
+- The gain solver counts antenna 0's ticks from the top's reset on, also the
+  ones that the partitions ignore in their sweep, so such a tick moves the
+  phase of its passes. :doc:`s4` gives no phase for them, and the bench
+  follows the RTL.
+- The write bus takes a state write into its beat register one cycle after
+  its own reset ends, during the partitions' sweep, and the beat lands after
+  the sweep. ``WR_STATUS`` therefore clears during the sweep, while
+  :doc:`interface` (Resets) can be read as keeping the write in
+  ``WR_DATA`` until the sweep ends. The bench checks only that ``WR_STATUS``
+  clears by the end of the first epoch after the reset. Its writes carry the
+  value that the sweep leaves, so a write lost in a reset goes unseen.
+- The new reset tests ran on RTL only, in the sign-off build and in
+  ``tests/bench_run.sh``. The sign-off gate simulation on the netlists was
+  not run with them.
 - ``scan_mode`` stays low; SCLK toggles but scan is not exercised.
 - Slips are an error only in the ``rate`` run. Elsewhere they are counted,
   because the C/N0 estimate reads high in the first epochs after a start and

@@ -346,19 +346,29 @@ module trk_bank_tb;
   end
 
   // Every port that rst_n holds, checked at the end of a reset of the
-  // minimum length. With both resets the tracking clocks stand still, so an
-  // NCO register that the reset does not clear still shows its last word.
+  // minimum length. Such a reset holds as few as two tracking clock edges,
+  // or none where it falls into a handover, so an NCO register that the
+  // reset does not clear can still show its last word.
   task automatic check_reset_ports(string name);
     for (int a = 0; a < ANTENNAS; a++) begin
       if (dump_ready[a] !== 1'b0 || nco_valid[a] !== 1'b0)
-        fail($sformatf("antenna %0d dump_ready %b nco_valid %b at the end of %s", a, dump_ready[a], nco_valid[a], name));
+        fail($sformatf("antenna %0d dump_ready %b nco_valid %b at %s", a, dump_ready[a], nco_valid[a], name));
       if (nco_chan[a] !== 7'd0 || nco_carr[a] !== 32'd0 || nco_code[a] !== 32'd0)
-        fail($sformatf("antenna %0d NCO words %h %h %h at the end of %s, expected zero", a, nco_chan[a], nco_carr[a],
+        fail($sformatf("antenna %0d NCO words %h %h %h at %s, expected zero", a, nco_chan[a], nco_carr[a],
                        nco_code[a], name));
     end
     if (rec_valid !== 1'b0 || rate_req !== 1'b0)
-      fail($sformatf("rec_valid %b rate_req %b at the end of %s", rec_valid, rate_req, name));
+      fail($sformatf("rec_valid %b rate_req %b at %s", rec_valid, rate_req, name));
   endtask
+
+  // The same ports just after every assertion of rst_n, before the next
+  // tracking clock edge can load them: their registers are cleared
+  // asynchronously, the NCO words included.
+  always @(negedge rst_n) begin
+    #0.05;
+    if ($realtime > 1.0 && rst_n === 1'b0)
+      check_reset_ports("the assertion of rst_n");
+  end
 
   // Returns at a falling edge at which every antenna shows NCO words of a
   // channel other than zero, so that a reset that follows meets them.
@@ -374,6 +384,249 @@ module trk_bank_tb;
         return;
     end
     fail($sformatf("no cycle with NCO words on every antenna within %0d cycles", limit_cycles));
+  endtask
+
+  // The ports that rst_n holds stay low in reset and through the 258 cycles
+  // of the sweep. The cycles are counted on the source that rate_sel shows,
+  // which runs at least as often as the tracking clock.
+  int sweep_left;
+  bit reset_seen_before;
+
+  initial begin
+    sweep_left = 0;
+    reset_seen_before = 0;
+  end
+
+  always @(posedge rst_n)
+    sweep_left = 258;
+
+  task automatic check_sweep_ports();
+    if ($realtime > 1.0 && ((rst_n !== 1'b1 && reset_seen_before) || (rst_n === 1'b1 && sweep_left > 0))) begin
+      for (int a = 0; a < ANTENNAS; a++)
+        if (dump_ready[a] !== 1'b0 || nco_valid[a] !== 1'b0)
+          fail($sformatf("antenna %0d dump_ready %b nco_valid %b %s", a, dump_ready[a], nco_valid[a],
+                         rst_n === 1'b1 ? "in the reset sweep" : "in reset"));
+      if (rec_valid !== 1'b0 || rate_req !== 1'b0)
+        fail($sformatf("rec_valid %b rate_req %b %s", rec_valid, rate_req, rst_n === 1'b1 ? "in the reset sweep" : "in reset"));
+    end
+    if (rst_n === 1'b1 && sweep_left > 0)
+      sweep_left--;
+    reset_seen_before = rst_n !== 1'b1;
+  endtask
+
+  always @(negedge clkh)
+    if (rate_sel !== 1'b1)
+      check_sweep_ports();
+
+  always @(negedge clks)
+    if (rate_sel === 1'b1)
+      check_sweep_ports();
+
+  // Called at the first rising edge of the tracking clock after rst_n is
+  // released, as edge 1. dump_ready must stay low for the 258 cycles of the
+  // sweep and rise in the next accept slot, at most 4 cycles later.
+  task automatic watch_sweep(string name, bit survey);
+    int edges;
+    bit any;
+    bit all;
+    edges = 1;
+    forever begin
+      if (survey)
+        @(negedge clks);
+      else
+        @(negedge clkh);
+      any = 0;
+      all = 1;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        any |= dump_ready[a] === 1'b1;
+        all &= dump_ready[a] === 1'b1;
+      end
+      if (any)
+        break;
+      if (edges == 262) begin
+        fail($sformatf("dump_ready still low 262 cycles after %s", name));
+        return;
+      end
+      if (survey)
+        @(posedge clks);
+      else
+        @(posedge clkh);
+      edges++;
+    end
+    $display("note: dump_ready rose at tracking clock edge %0d after %s", edges, name);
+    if (!all)
+      fail($sformatf("dump_ready rose on some antennas only, at edge %0d after %s", edges, name));
+    if (edges <= 258)
+      fail($sformatf("dump_ready rose at edge %0d after %s, inside the 258 cycles of the sweep", edges, name));
+  endtask
+
+  // Ticks after a sweep that begins at the given correlator cycle, the one
+  // of edge 1: one in the last cycle that the sweep ignores, and the first
+  // epoch's in the next, with its first dump offered in the same cycle.
+  task automatic ticks_after_sweep(longint first);
+    for (int a = 0; a < ANTENNAS; a++)
+      u_sb.ticks_ignored[a] = 1;
+    u_cor.lone_tick = first + 257;
+    u_cor.next_tick = first + 258;
+    u_cor.stream_delay = 0;
+    u_cor.run_epochs(1);
+    u_cor.stream_delay = 1;
+  endtask
+
+  // RATE_STATUS
+  // Bits 0, 1 and 3 reach the register through two HCLK_T flops, so a read
+  // shows them as they stood at the HCLK edge two cycles before its data
+  // phase ends. The test gives the moments at which the bits change.
+  typedef struct {
+    realtime    at;
+    logic [3:0] bits;
+  } status_step_t;
+
+  status_step_t status_steps [$];
+  realtime      host_reset_from [$];
+  realtime      host_reset_to [$];         // the second HCLK edge after the release
+
+  always @(negedge hresetn) begin
+    host_reset_from.push_back($realtime);
+    host_reset_to.push_back(1.0e12);
+  end
+
+  always @(posedge hresetn) begin
+    repeat (2)
+      @(posedge hclk);
+    host_reset_to[$] = $realtime;
+  end
+
+  function automatic bit slave_in_reset(realtime at);
+    foreach (host_reset_from[i])
+      if (at >= host_reset_from[i] - 0.01 && at <= host_reset_to[i] + 0.01)
+        return 1;
+    return 0;
+  endfunction
+
+  // Both values where a step lies within 0.3 ns of the edge.
+  function automatic void status_at(realtime at, output logic [3:0] earlier, output logic [3:0] later);
+    earlier = 4'bx;
+    later = 4'bx;
+    foreach (status_steps[i]) begin
+      if (status_steps[i].at <= at - 0.3)
+        earlier = status_steps[i].bits;
+      if (status_steps[i].at <= at + 0.3)
+        later = status_steps[i].bits;
+    end
+  endfunction
+
+  task automatic check_status_reads(string name, logic [31:0] data [$], logic resp [$], realtime sampled [$]);
+    realtime period;
+    int mismatches;
+    period = hclk_period;
+    mismatches = 0;
+    foreach (data[i]) begin
+      realtime ends;
+      logic [3:0] earlier;
+      logic [3:0] later;
+      logic [31:0] expected;
+      logic [31:0] other;
+      ends = sampled[i] + period / 2.0;
+      if (slave_in_reset(sampled[i]) || slave_in_reset(ends - period)) begin
+        expected = 32'd0;
+        other = 32'd0;
+      end else begin
+        status_at(ends - 2.0 * period, earlier, later);
+        expected = {28'd0, earlier};
+        other = {28'd0, later};
+        if (slave_in_reset(ends - 2.0 * period)) begin
+          expected[3] = 1'b0;
+          expected[1:0] = 2'b00;
+          other = expected;
+        end
+      end
+      if (resp[i] !== 1'b0 || (data[i] !== expected && data[i] !== other)) begin
+        mismatches++;
+        fail($sformatf("RATE_STATUS read %0d of %s, data phase ending at %0.3f ns, gave 0x%h with response %b, expected 0x%h%s",
+                       i, name, ends, data[i], resp[i], expected, other !== expected ? $sformatf(" or 0x%h", other) : ""));
+      end
+    end
+    $display("note: %0d RATE_STATUS reads in every cycle through %s, %0d wrong", data.size(), name, mismatches);
+  endtask
+
+  // Reads RATE_STATUS in every HCLK cycle through a change, from the cycle
+  // in which both acknowledges are high at the pins. The old source gives
+  // its last pulse at its fifth rising edge after that, and the new source
+  // raises its enable at its fourth edge after the last old pulse and gives
+  // its first pulse at the fifth. With reset_in_gap, rst_n falls 2 ns after
+  // the last old pulse for its minimum length, so that it is released while
+  // the handover stops the tracking clocks, and the sweep is then watched
+  // from the first new pulse. Bit 3 passes a TCLK_T register first, so the
+  // reset ends it only at that pulse.
+  longint gap_first;
+
+  task automatic status_through_change(string name, bit from_survey, bit reset_in_gap);
+    logic [31:0] data [$];
+    logic resp [$];
+    realtime sampled [$];
+    logic [3:0] settled;
+    wait (rate_ack_cor === 1'b1 && rate_ack_fmt === 1'b1);
+    status_steps.delete();
+    status_steps.push_back('{0.0, from_survey ? 4'hA : 4'h9});
+    settled = from_survey ? 4'h9 : 4'hA;
+    fork
+      // ends before the acknowledges fall, which ends bit 3
+      u_ahb.read_every_cycle(REG_RATE_STATUS, from_survey ? 10 : 14, data, resp, sampled);
+      begin
+        repeat (5)
+          if (from_survey)
+            @(posedge clks);
+          else
+            @(posedge clkh);
+        status_steps.push_back('{$realtime, 4'h8});
+        fork
+          if (reset_in_gap) begin
+            #2.0;
+            rst_n = 0;
+            u_cor.flush();
+            #16.3;
+            check_reset_ports("the end of rst_n in a handover");
+            rst_n = 1;
+          end
+          begin
+            repeat (4)
+              if (from_survey)
+                @(posedge clkh);
+              else
+                @(posedge clks);
+            status_steps.push_back('{$realtime, settled});
+            if (from_survey)
+              @(posedge clkh);
+            else
+              @(posedge clks);
+            gap_first = u_cor.cycle;
+            if (reset_in_gap) begin
+              status_steps.push_back('{$realtime, {1'b0, settled[2:0]}});
+              for (int a = 0; a < ANTENNAS; a++)
+                u_sb.ticks_ignored[a] = 1;
+              u_cor.lone_tick = gap_first + 257;
+              watch_sweep("rst_n released in a handover", !from_survey);
+            end else begin
+              // hold and rate_req fall at the seventh pulse of the new source
+              for (int pulse = 2; pulse <= 7; pulse++) begin
+                if (from_survey) begin
+                  @(posedge clkh);
+                  @(negedge clkh);
+                end else begin
+                  @(posedge clks);
+                  @(negedge clks);
+                end
+                if (rate_req !== (pulse == 7 ? 1'b0 : 1'b1))
+                  fail($sformatf("rate_req %b after pulse %0d of the new source in %s, expected to fall at pulse 7",
+                                 rate_req, pulse, name));
+              end
+            end
+          end
+        join
+      end
+    join
+    check_status_reads(name, data, resp, sampled);
   endtask
 
   // HELPERS
@@ -603,7 +856,10 @@ module trk_bank_tb;
     u_cor.run_epochs(3);
     request_rate(0);
     u_cor.track_survey(0);
-    run_until_rate(0, 2);
+    fork
+      status_through_change("the change back to high rate", 1, 0);
+      run_until_rate(0, 2);
+    join
     u_cor.run_epochs(4);
     drain(200);
     expect_stream_complete();
@@ -612,10 +868,16 @@ module trk_bank_tb;
     check_drops();
   endtask
 
-  // rst_n alone in survey mode, mid-pass: the rate and the registers stay,
-  // tracking restarts from the sweep, and the first tick and a state write
-  // come in the first cycle they can.
+  // rst_n alone at its minimum length in survey, mid-pass, with a request
+  // pending and a state write in flight: the rate, the registers and the
+  // request stay, and the first tick and dump come in the first cycle that
+  // the sweep allows. Then rst_n in every cycle of a state write's crossing,
+  // and once while a handover stops the tracking clocks.
   task automatic test_reset_track();
+    logic [31:0] data [$];
+    logic resp [$];
+    realtime sampled [$];
+    int changes_before;
     bring_up(25, 10);
     start_block(0, 12, 44.0, 52.0);
     request_rate(1);
@@ -623,39 +885,125 @@ module trk_bank_tb;
     run_until_rate(1, 3);
     u_cor.run_epochs(4);
     u_cor.finish_epoch();
-    u_cor.run_epochs(1);
-    u_cor.wait_epoch_cycle(40 + plan.below(60));
-    #(plan.uniform() * 10.0);
-    rst_n = 0;
-    u_cor.flush();
-    #10.0;
-    check_reset_ports("rst_n");
-    rst_n = 1;
+
+    // mid-pass, with a request for high rate pending and a state write
+    // in flight, of the value that the sweep leaves
     fork
-      expect_register(REG_S4_WINDOW, 32'd25);
+      u_cor.run_epochs(1);
+    join_none
+    next_epoch_at(10);
+    request_rate(0);
+    u_sb.host_writing = 1;
+    u_ahb.write(REG_WR_ADDR, {20'd0, 2'd2, 2'd1, 7'd100, 1'b0});
+    u_ahb.write(REG_WR_DATA, 32'd0);
+    u_cor.wait_epoch_cycle(40 + plan.below(60));
+    changes_before = rate_changes;
+    status_steps.delete();
+    status_steps.push_back('{0.0, 4'h6});
+    fork
+      u_ahb.read_every_cycle(REG_RATE_STATUS, 12, data, resp, sampled);
       begin
-        wait_ready(2000);
-        u_cor.next_tick = u_cor.cycle;
-        u_cor.run_epochs(1);
+        repeat (2)
+          @(negedge hclk);
+        #(0.5 + plan.uniform() * 9.0);
+        rst_n = 0;
+        u_cor.flush();
+        #16.3;
+        check_reset_ports("the end of rst_n");
+        rst_n = 1;
+        @(posedge clks);
+        fork
+          watch_sweep("rst_n", 1);
+          ticks_after_sweep(u_cor.cycle);
+        join
       end
     join
+    check_status_reads("rst_n", data, resp, sampled);
+    expect_register(REG_S4_WINDOW, 32'd25);
     expect_register(REG_GAIN_INTERVAL, 32'd10);
-    expect_rate(1, 2);
     u_cor.finish_epoch();
+    if (rate_changes != changes_before + 1)
+      fail("the request pending across rst_n did not start at the window of the first epoch after the sweep");
+    expect_rate(0, 4);
+    expect_register(REG_WR_STATUS, 32'd0);
+    u_sb.host_writing = 0;
+    u_cor.track_survey(0);
+
+    // rst_n in every cycle of a state write's crossing: the write waits in
+    // WR_DATA, or has reached the write bus and is swept over
+    u_sb.host_writing = 1;
+    for (int n = 0; n < 24; n++) begin
+      u_ahb.write(REG_WR_ADDR, {20'd0, 2'd1, 2'd1, 7'd101, 1'b0});
+      u_ahb.write(REG_WR_DATA, 32'd0);
+      #(0.5 + 5.0 * n);
+      rst_n = 0;
+      u_cor.flush();
+      #16.3;
+      rst_n = 1;
+      @(posedge clkh);
+      watch_sweep("rst_n in a state write's crossing", 0);
+      wait_write_idle();
+    end
+    u_sb.host_writing = 0;
     start_block(0, 12, 44.0, 52.0);
-    u_cor.run_epochs(22);
+    u_cor.run_epochs(12);
+    u_cor.finish_epoch();
+
+    // a change to survey read in every cycle, and one back with rst_n in its
+    // handover gap; a request written during the sweep waits for the window
+    // of the first epoch after it, also past a tick in the sweep's last cycle
+    changes_before = rate_changes;
+    request_rate(1);
+    u_cor.track_survey(1);
+    fork
+      status_through_change("the change to survey", 0, 0);
+      u_cor.run_epochs(1);
+    join
+    u_cor.finish_epoch();
+    expect_rate(1, 4);
+    u_cor.run_epochs(2);
+    u_cor.finish_epoch();
+    request_rate(0);
+    u_cor.track_survey(0);
+    fork
+      u_cor.run_epochs(1);
+      status_through_change("the change back with rst_n in its handover", 1, 1);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        #300.0;
+        request_rate(1);
+      end
+    join
+    if (rate_sel !== 1'b0)
+      fail("rate_sel does not show high rate after rst_n cut the change short");
+    u_cor.next_tick = gap_first + 400;
+    u_cor.run_epochs(1);
+    u_cor.finish_epoch();
+    if (rate_changes != changes_before + 3)
+      fail($sformatf("%0d rate changes, expected 3", rate_changes - changes_before));
+    expect_rate(1, 4);
+    u_cor.track_survey(1);
+    start_block(0, 12, 44.0, 52.0);
+    u_cor.run_epochs(12);
     drain(200);
     expect_stream_complete();
     check_drops();
   endtask
 
-  // hresetn alone in survey mode, mid-pass, with a rate request pending:
-  // tracking runs on, the registers return to their reset values and the
-  // request is gone.
+  // hresetn alone at its minimum length in survey, mid-pass, with a rate
+  // request pending: tracking continues bit for bit, the request is gone,
+  // the registers read their reset values and accesses are taken from the
+  // third HCLK edge after the release. Then hresetn in every cycle of each
+  // crossing into TCLK_T.
   task automatic test_reset_host();
     logic [31:0] status;
-    logic [31:0] data;
-    logic resp;
+    logic [31:0] data [$];
+    logic resp [$];
+    realtime sampled [$];
+    logic [11:0] addresses [$];
+    bit writes [$];
+    logic [31:0] wdata [$];
     bring_up(6000, 100);
     start_block(0, 12, 44.0, 52.0);
     request_rate(1);
@@ -664,31 +1012,88 @@ module trk_bank_tb;
     u_ahb.write(REG_WR_ADDR, 32'h0000_0ABC);
     u_cor.run_epochs(3);
     u_cor.finish_epoch();
-    u_cor.run_epochs(1);
-    u_cor.wait_epoch_cycle(30);
+    fork
+      u_cor.run_epochs(1);
+    join_none
+    next_epoch_at(30);
     request_rate(0);
     u_ahb.read(REG_RATE_STATUS, status);
     if (status[2] !== 1'b1)
       fail($sformatf("RATE_STATUS 0x%h does not show the pending request", status));
+
+    // read in every cycle through the reset
+    status_steps.delete();
+    status_steps.push_back('{0.0, 4'h6});
+    fork
+      u_ahb.read_every_cycle(REG_RATE_STATUS, 10, data, resp, sampled);
+      begin
+        repeat (3)
+          @(negedge hclk);
+        #(0.5 + plan.uniform() * 4.0);
+        hresetn = 0;
+        status_steps.push_back('{$realtime, 4'h2});
+        forbid_rate_req = 1;
+        #10.0;
+        hresetn = 1;
+      end
+    join
+    check_status_reads("hresetn", data, resp, sampled);
+
+    // writes with their address phase at the first, second and third HCLK
+    // edges after a release: only the third is taken
     @(negedge hclk);
-    #(plan.uniform() * 5.0);
+    #(0.5 + plan.uniform() * 4.0);
     hresetn = 0;
-    forbid_rate_req = 1;
     #10.0;
     hresetn = 1;
+    addresses = '{REG_S4_WINDOW, REG_GAIN_INTERVAL, REG_WR_ADDR, REG_S4_WINDOW, REG_GAIN_INTERVAL, REG_WR_ADDR, REG_ID};
+    writes = '{1, 1, 1, 0, 0, 0, 0};
+    wdata = '{32'd111, 32'd222, 32'h5A6, 32'd0, 32'd0, 32'd0, 32'd0};
+    u_ahb.access_every_cycle(addresses, writes, wdata, data, resp, sampled);
+    foreach (resp[i])
+      if (resp[i] !== 1'b0)
+        fail($sformatf("access %0d after hresetn got ERROR", i));
+    if (data[0] !== 32'd0 || data[1] !== 32'd0 || data[2] !== 32'd0)
+      fail("a write in the first three cycles after hresetn read back nonzero data");
+    if (data[3] !== 32'(S4_WINDOW_RESET) || data[4] !== 32'(GAIN_INTERVAL_RESET))
+      fail($sformatf("S4_WINDOW %0d GAIN_INTERVAL %0d: a write in the first two cycles after hresetn was taken", data[3], data[4]));
+    if (data[5] !== 32'h5A6)
+      fail($sformatf("WR_ADDR 0x%h: the write at the third edge after hresetn was not taken", data[5]));
+    if (data[6] !== ID_VALUE)
+      fail($sformatf("ID read 0x%h after hresetn", data[6]));
 
-    // first cycle after the release: completes OKAY; 2 cycles on: taken
-    u_ahb.transfer(REG_ID, 0, 3'd2, 32'd0, data, resp);
-    if (resp !== 1'b0)
-      fail("AHB access in the first cycle after hresetn got ERROR");
-    u_ahb.write(REG_GAIN_INTERVAL, 32'd100);
-    expect_register(REG_GAIN_INTERVAL, 32'd100);
+    // hresetn in every cycle of each crossing: a state write (a lone gain
+    // word 1, which the loader discards), a gain interval and a request for
+    // the rate in use, none of which may take effect
+    u_sb.host_writing = 1;
+    for (int kind = 0; kind < 3; kind++)
+      for (int n = 0; n < 24; n++) begin
+        case (kind)
+          0: begin
+            u_ahb.write(REG_WR_ADDR, {20'd0, 2'd1, 2'd3, 7'd5, 1'b1});
+            u_ahb.write(REG_WR_DATA, 32'hFFFF_FFFF);
+          end
+          1: u_ahb.write(REG_GAIN_INTERVAL, 32'd10);
+          default: u_ahb.write(REG_RATE_CMD, 32'h3);
+        endcase
+        #(0.5 + 5.0 * n);
+        hresetn = 0;
+        #10.0;
+        hresetn = 1;
+        repeat (3)
+          @(posedge hclk);
+        expect_register(REG_WR_STATUS, 32'd0);
+        expect_register(REG_GAIN_INTERVAL, 32'(GAIN_INTERVAL_RESET));
+        expect_register(REG_RATE_STATUS, 32'h2);
+      end
+    u_sb.host_writing = 0;
     expect_register(REG_S4_WINDOW, 32'(S4_WINDOW_RESET));
     expect_register(REG_WR_ADDR, 32'd0);
     expect_register(REG_ID, ID_VALUE);
     u_cor.run_epochs(4);
     u_cor.finish_epoch();
     expect_rate(1, 2);
+    start_channel(0, 14, 48.0, 1500.0, 0.1);
     u_cor.run_epochs(16);
     drain(200);
     expect_stream_complete();
@@ -696,10 +1101,13 @@ module trk_bank_tb;
   endtask
 
   // Both resets from a random moment: during a pass, a state write or a
-  // rate change; the bank restarts on CLKH and tracks again.
+  // rate change; the bank comes out on CLKH and tracks again.
   task automatic test_reset_both();
     int moment;
     real length;
+    logic [31:0] data [$];
+    logic resp [$];
+    realtime sampled [$];
     moment = seed % 3;
     bring_up(25, 10);
     start_block(0, 10, 44.0, 52.0);
@@ -730,16 +1138,38 @@ module trk_bank_tb;
         #(plan.uniform() * 30.0);
       end
     endcase
-    length = 10.0 + (plan.below(2) == 1 ? 0.0 : 300.0 * plan.uniform());
+    length = 16.3 + (plan.below(2) == 1 ? 0.0 : 300.0 * plan.uniform());
     $display("note: both resets at moment %0d for %0.1f ns", moment, length);
     #(0.1 + 3.0 * plan.uniform());
     rst_n = 0;
     hresetn = 0;
     u_cor.flush();
+    status_steps.delete();
+    status_steps.push_back('{$realtime, 4'h1});
     #(length);
-    check_reset_ports("both resets");
-    hresetn = 1;
-    rst_n = 1;
+    check_reset_ports("the end of both resets");
+
+    // read in every cycle from the release; away from a change, the first
+    // tick and dump in the first cycle that the sweep allows
+    if (!u_cor.changing && !u_fmt.changing) begin
+      u_cor.survey = 0;
+      u_fmt.survey = 0;
+      u_cor.track_survey(0);
+    end
+    fork
+      u_ahb.read_every_cycle(REG_RATE_STATUS, 8, data, resp, sampled);
+      begin
+        hresetn = 1;
+        rst_n = 1;
+        @(posedge clkh);
+        fork
+          watch_sweep("both resets", 0);
+          if (!u_cor.changing && !u_fmt.changing)
+            ticks_after_sweep(u_cor.cycle);
+        join
+      end
+    join
+    check_status_reads("both resets", data, resp, sampled);
     wait (!u_cor.changing && !u_fmt.changing);
     u_cor.survey = 0;
     u_fmt.survey = 0;
@@ -749,6 +1179,19 @@ module trk_bank_tb;
     expect_register(REG_S4_WINDOW, 32'(S4_WINDOW_RESET));
     expect_register(REG_GAIN_INTERVAL, 32'(GAIN_INTERVAL_RESET));
     expect_register(REG_DROPS, 32'd0);
+
+    // both resets in every cycle of a state write's crossing: the write is
+    // lost or swept over
+    if (moment == 1)
+      for (int n = 0; n < 24; n++) begin
+        u_ahb.write(REG_WR_ADDR, {20'd0, 2'd3, 2'd1, 7'd101, 1'b0});
+        u_ahb.write(REG_WR_DATA, 32'd0);
+        #(0.5 + 5.0 * n);
+        reset_both(16.3);
+        @(posedge clkh);
+        watch_sweep("both resets in a state write's crossing", 0);
+        expect_register(REG_WR_STATUS, 32'd0);
+      end
     configure(25, 10);
     start_block(0, 10, 44.0, 52.0);
     u_cor.run_epochs(22);

@@ -124,6 +124,62 @@ module trk_tb_ahb_master (
     end
   endtask
 
+  // Transfers in every cycle: each address phase overlaps the data phase of
+  // the one before. Gives the read data, the response and the falling edge
+  // at which each was sampled, half a cycle before its data phase ends.
+  task automatic access_every_cycle(input logic [11:0] address [$], input bit write [$], input logic [31:0] wdata [$],
+                                    output logic [31:0] rdata [$], output logic resp [$],
+                                    output realtime sampled [$]);
+    int next;
+    int current;
+    bit data_driven;
+    rdata.delete();
+    resp.delete();
+    sampled.delete();
+    next = 0;
+    current = -1;
+    data_driven = 0;
+    @(negedge hclk);
+    while (rdata.size() < address.size()) begin
+      if (current >= 0 && !data_driven) begin
+        hwdata <= write[current] ? wdata[current] : 32'd0;
+        data_driven = 1;
+      end
+      if (hreadyout === 1'b1) begin
+        if (current >= 0) begin
+          rdata.push_back(hrdata);
+          resp.push_back(hresp);
+          sampled.push_back($realtime);
+        end
+        if (next < address.size()) begin
+          address_phase(address[next], write[next], 3'd2);
+          current = next;
+          next++;
+          data_driven = 0;
+        end else begin
+          idle_phase();
+          current = -1;
+        end
+      end
+      if (rdata.size() < address.size())
+        @(negedge hclk);
+    end
+    accesses += address.size();
+  endtask
+
+  task automatic read_every_cycle(input logic [11:0] address, input int count, output logic [31:0] rdata [$],
+                                  output logic resp [$], output realtime sampled [$]);
+    logic [11:0] addresses [$];
+    bit          writes [$];
+    logic [31:0] wdata [$];
+    for (int n = 0; n < count; n++) begin
+      addresses.push_back(address);
+      writes.push_back(0);
+      wdata.push_back(32'd0);
+    end
+    access_every_cycle(addresses, writes, wdata, rdata, resp, sampled);
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] rdata;
     logic resp;

@@ -43,6 +43,7 @@ module trk_tb_correlator
   int late_ticks;
   longint next_tick;
   longint tick_sent;
+  longint lone_tick;                     // a tick with no epoch behind it, for the reset sweep
 
   // Everything below runs on the falling edge: dut outputs are steady there,
   // and inputs driven then are steady at the next rising edge.
@@ -72,6 +73,7 @@ module trk_tb_correlator
     late_ticks = 0;
     next_tick = 0;
     tick_sent = -1;
+    lone_tick = -1;
     rate_ack_cor = 0;
     rng = new(64'd1);
     for (int a = 0; a < ANTENNAS; a++) begin
@@ -181,6 +183,11 @@ module trk_tb_correlator
     // Tick
     for (int a = 0; a < ANTENNAS; a++)
       tick[a] <= 1'b0;
+    if (cycle == lone_tick) begin
+      for (int a = 0; a < ANTENNAS; a++)
+        tick[a] <= 1'b1;
+      tick_sent = cycle;
+    end
     if (epochs_left > 0 && cycle >= next_tick) begin
       if (changing) begin
         if (cycle == next_tick) begin

@@ -61,6 +61,7 @@ module trk_tb_scoreboard
   logic [7:0]   seq_count [ANTENNAS];
   longint       tick_cycle [ANTENNAS];
   int           ticks [ANTENNAS];
+  int           ticks_ignored [ANTENNAS];  // coming ticks that fall in a reset sweep
 
   nco_expect_t    nco_queue [ANTENNAS][$];
   record_expect_t record_queue [ANTENNAS][$];
@@ -121,6 +122,7 @@ module trk_tb_scoreboard
       decim_count[a] = '0;
       seq_count[a] = '0;
       ticks[a] = 0;
+      ticks_ignored[a] = 0;
       tick_cycle[a] = -1;
       armed[a] = 1;
       window_open[a] = 0;
@@ -210,8 +212,12 @@ module trk_tb_scoreboard
       end
     end else begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        if (tick[a] === 1'b1)
+        if (tick[a] === 1'b1 && ticks_ignored[a] > 0) begin
+          ticks_ignored[a]--;
+          count_solver_epoch(a);
+        end else if (tick[a] === 1'b1) begin
           take_tick(a);
+        end
         if (dump_valid[a] === 1'b1 && ready_before[a] === 1'b1)
           take_dump(a, dump_chan[a], dump[a]);
         if (nco_valid[a] === 1'b1)
@@ -234,7 +240,13 @@ module trk_tb_scoreboard
     ticks[a]++;
     for (int c = 0; c < CHANNELS; c++)
       seen[a][c] = 0;
-    // The solver starts a pass after the reset and then every interval.
+    count_solver_epoch(a);
+  endfunction
+
+  // The solver starts a pass after the reset and then every interval. It
+  // counts antenna 0's ticks from the top's reset on, also those that the
+  // partitions ignore in their sweep.
+  function void count_solver_epoch(int a);
     if (a == 0) begin
       solver_epochs++;
       if (solver_epochs >= (gain_interval < 10 ? 10 : gain_interval)) begin

@@ -25,9 +25,22 @@ fi
 # Read from the PDK. The cell models clock their flops through the delayed
 # nets of their timing checks, which Verilator does not drive, so the build
 # reads a functional form of them, with those nets joined to the pins.
+# The table models also let a mux flop on CLKH or CLKS take the select that
+# a TCLK register changes on the same edge, which ends a handover one source
+# cycle early. The build gives the clock muxes' output cell 50 ps and their
+# flops 100 ps from clock to output, so that TCLK follows its source as the
+# clock tree makes it and the handover takes the steps of the top's
+# specification, as in the sign-off build.
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sed -e 's/delayed_//g' "$cells/sg13g2_stdcell.v" > "$build/sg13g2_stdcell_functional.v"
+sed -e 's/delayed_//g' \
+  -e '/^module sg13g2_dfrbp_1 /,/^endmodule/s/buf (Q\(_N\)\{0,1\}, /buf #0.1 (Q\1, /' \
+  -e '/^module sg13g2_mux2_1 /,/^endmodule/s/ihp_mux2 (X,/wire X_int; buf #0.05 (X, X_int); ihp_mux2 (X_int,/' \
+  "$cells/sg13g2_stdcell.v" > "$build/sg13g2_stdcell_functional.v"
+grep -q 'buf #0.1 (Q_N' "$build/sg13g2_stdcell_functional.v" && grep -q 'buf #0.05 (X, X_int)' "$build/sg13g2_stdcell_functional.v" || {
+  echo "cell model delays not applied, the kit's model text has changed"
+  exit 1
+}
 models=(
   "$cells/sg13g2_udp.v"
   "$build/sg13g2_stdcell_functional.v"
