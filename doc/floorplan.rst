@@ -101,12 +101,14 @@ Without them the S4 datapath went up the 40 um channels between the
 partitions. Rows keep 3 um from every macro's edge, because with rows up to
 the upper row's south edge the router found no access to 56 of its pins. A
 fence holds the write bus's registers near the middle of the four links that
-it drives (x = 1,380 to 1,800 um and y = 234 to 330 um, along the corridor). The channel east of the
-partitions is left open to the placer. A fence of the stream's output
-registers in that channel, under their pins, put 1.4 mm of wire between the
-packer's FIFO and the registers' data inputs, which missed setup by up to
-0.77 ns at global route, so the output registers stand by the FIFO and their
-outputs run to the pins.
+it drives (x = 1,380 to 1,800 um and y = 234 to 330 um, along the corridor). A soft blockage also
+covers the channel east of the partitions, which carries the stream's 67 wires
+to their pins. Left open, it took the packer's whole FIFO (393 registers in a
+column 50 um wide) once the partitions grew to 1,418 um, and global routing
+overflowed there. A fence of the stream's output registers in that channel,
+under their pins, had put 1.4 mm of wire between the packer's FIFO and the
+registers' data inputs, which missed setup by up to 0.77 ns at global route,
+so the output registers stand by the FIFO and their outputs run to the pins.
 
 The free area of the top, with the macros' halos taken off, is 1.039 mm2, and
 its cells take 0.431 mm2 (41.5%) as placed.

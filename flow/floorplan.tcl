@@ -101,9 +101,11 @@ if {$level eq "trk_ant"} {
     # Soft blockages keep the placer's logic out of the middle of each facing
     # channel and out of the corridor above each block, which carry the memory
     # buses and the partitions' links, and out of the channels between the
-    # partitions and the strip above them, which hold only port buffers. The
-    # channel east of the partitions stays open for the stream's output stage,
-    # and strips along the macros' pins for the read registers.
+    # partitions and the strip above them, which hold only port buffers, and
+    # out of the channel east of the partitions, which carries the stream to
+    # its pins. Left open, that channel took the packer's whole FIFO, 393
+    # registers in a column 50 um wide, and global routing overflowed there.
+    # Strips along the macros' pins stay open for the read registers.
     set keepouts [dict get $sram_strip keepouts]
     set strip [dict get $sram_strip pin_strip]
     set block_width [expr {3 * $width + 2 * $spacing}]
@@ -118,9 +120,12 @@ if {$level eq "trk_ant"} {
             lappend boxes [list $block_x [expr {$upper_y + $height}] $x1 $corridor_top]
         }
     }
+    set east_edge [expr {[lindex $partition_x end] + [lindex [master_size trk_ant] 0]}]
     if {"north" in $keepouts} {
-        set east_edge [expr {[lindex $partition_x end] + [lindex [master_size trk_ant] 0]}]
         lappend boxes [list 0 $corridor_top $east_edge $die_y]
+    }
+    if {"east" in $keepouts} {
+        lappend boxes [list $east_edge $corridor_top [lindex $die_area 2] [expr {$die_y - $partition_gap_north}]]
     }
     foreach box $boxes {
         lassign [lmap value $box { expr {int(round($value * $micron))} }] x0 y0 x1 y1

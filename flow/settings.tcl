@@ -80,7 +80,7 @@ set partition_gap_north 24
 set fences {
     write_bus {cells {u_wrbus.*} box {1380 234 1800 330}}
 }
-set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north}}
+set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north east}}
 
 # Repeaters: at the top the scan, reset and test nets from the west pins run up
 # to 3.5 mm to the partitions' south pins. Each path from or to a partition
