@@ -90,6 +90,15 @@ set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 h
 set repeater_spacing {trk_ant 0 trk_bank 1000}
 set repeater_cell sg13g2_buf_4
 
+# Settings that only the top's steps read. The partition's stamps leave them
+# out (flow/settings_digest.tcl).
+set top_settings {
+    partition_x partition_gap_north fences sram_strip repeater_cell
+    top_tracking_clock top_root_pin fabric_root_pin insertion_target
+    root_delay_cell root_delay_cells partition_clock_delay_cell partition_clock_delay_cells
+    partition_clock_tolerance macro_clock_delay_cells stream_ports west_ports
+}
+
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
 set track_pitch {x 0.48 y 0.42}
 
