@@ -61,15 +61,17 @@ set_false_path -hold -from [get_ports rst_n]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival TCLK]
 
-# The correlator's inputs are held to a hold budget 0.3 ns tighter than the
-# top's. At the top the partition's registers and the top's port registers
-# share the clock only up to the clock hub, and 5% OCV on both sides of the
-# 5.1 ns trees costs about 0.3 ns of hold at the fast corner. The partition
-# pads these inputs itself, because the strip above the partitions has no room
-# for the delay cells. The link and scan inputs, whose budgets leave no room
-# for the delay at the slow corner, are padded at the top, beside the
-# partition's south edge.
+# The correlator's inputs and outputs are held to a hold budget 0.3 ns tighter
+# than the top's. At the top the partition's registers and the top's port
+# registers share the clock only up to the clock hub, and 5% OCV on both sides
+# of the 5.1 ns trees costs about 0.3 ns of hold at the fast corner. The
+# partition pads these ports itself, because the strip above the partitions
+# has no room for the delay cells: with the outputs left to the top, 644 delay
+# cells filled it and global routing overflowed. The link and scan inputs,
+# whose budgets leave no room for the delay at the slow corner, are padded at
+# the top, beside the partition's south edge.
 set input_hold_ns -0.3
+set output_hold_ns -0.3
 
 # Correlator: tick, dump handshake and fields, NCO words
 set correlator_ns [dict get {func_hr 2.8 func_sv 6.7 shift 22.0} $rate]
@@ -78,7 +80,7 @@ set correlator_out [get_ports {dump_ready nco_*}]
 set_input_delay {*}$outside -max $correlator_ns $correlator_in
 set_input_delay {*}$outside -min $input_hold_ns $correlator_in
 set_output_delay {*}$outside -max $correlator_ns $correlator_out
-set_output_delay {*}$outside -min 0.0 $correlator_out
+set_output_delay {*}$outside -min $output_hold_ns $correlator_out
 
 # dump_valid loads all 117 input registers of the dispatch, and tick the epoch
 # logic. At the top, OCV between the top's reference register and the
