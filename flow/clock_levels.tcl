@@ -18,7 +18,7 @@ proc clock_register_mean {clock} {
 
 # Instances of a delay chain, by the name stem that the tree stage gave them.
 proc delay_chain {stem} {
-    global block
+    set block [ord::get_db_block]
     set chain {}
     foreach inst [$block getInsts] {
         if {[string match ${stem}* [$inst getName]]} { lappend chain [$inst getName] }
@@ -38,11 +38,25 @@ proc chain_cell_delay {chain} {
 # Takes count cells out of the chain, or puts -count cells in ahead of the
 # load pins, and routes the changed nets again.
 proc change_chain {stem chain count load_pins location} {
-    global block micron root_delay_cell
+    global root_delay_cell
+    set block [ord::get_db_block]
     if {$count > 0} {
         set names [lrange $chain end-[expr {$count - 1}] end]
         if {[llength $names] != $count} { error "clock levels: $stem has [llength $chain] cells, $count to remove" }
+
+        # The nets on both sides of a removed cell are joined, and the joined
+        # net loses its wire, so that a routed design routes it again.
+        set nets {}
+        foreach name $names {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
+            }
+        }
         remove_buffers {*}$names
+        foreach net_name [lsort -unique $nets] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
     } elseif {$count < 0} {
         for {set added 0} {$added < -$count} {incr added} {
             insert_buffer -buffer_cell $root_delay_cell -load_pins $load_pins -location $location \
@@ -69,7 +83,8 @@ proc survey_arrivals {partitions} {
 }
 
 proc level_clocks {refresh} {
-    global block micron insertion_target partition_clock_tolerance top_tracking_clock build_root
+    global insertion_target partition_clock_tolerance top_tracking_clock build_root
+    set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set file [open $build_root/trk_ant/trk_ant_slow.insertion]
     set insertion [string trim [read $file]]
@@ -128,7 +143,8 @@ proc level_clocks {refresh} {
 }
 
 proc report_clock_levels {stage} {
-    global block top_tracking_clock build_root
+    global top_tracking_clock build_root
+    set block [ord::get_db_block]
     set file [open $build_root/trk_ant/trk_ant_slow.insertion]
     set insertion [string trim [read $file]]
     close $file

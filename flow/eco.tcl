@@ -63,8 +63,12 @@ proc eco_round {name repairs} {
 }
 
 # The repair rounds stop once setup and hold are met at both corners.
+# At the top the first round also levels the clock chains again, on the
+# extracted parasitics: the top's own tree read 0.22 ns later extracted than on
+# the global routes.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round "round $round" {
+        if {$level eq "trk_bank" && $round == 1} { level_clocks {} }
         repair_design
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin
@@ -93,5 +97,6 @@ if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slac
 }
 
 # RESULTS
+if {$level eq "trk_bank"} { report_clock_levels final }
 report_corners eco
 report_design_area
