@@ -112,6 +112,17 @@ proc level_clocks {refresh} {
     set location [lmap value [[$block findInst [lindex $chain 0]] getLocation] { expr {$value / double($micron)} }]
     change_chain $stem $chain $count [get_pins [lindex $chain end]/A] $location
 
+    # In shift the fabric's registers run on the same clock as the tracking
+    # registers, levelled with them by the fabric's own chain in the shift
+    # hold stage, so that chain loses or gains as many cells.
+    set fabric_chain [delay_chain fabric_root_delay]
+    if {[llength $fabric_chain]} {
+        set fabric_count [expr {min($count, [llength $fabric_chain])}]
+        set fabric_location [lmap value [[$block findInst [lindex $fabric_chain 0]] getLocation] { expr {$value / double($micron)} }]
+        change_chain fabric_root_delay $fabric_chain $fabric_count [get_pins [lindex $fabric_chain end]/A] $fabric_location
+        puts [format "clock levels: %d cells of %d taken from the fabric's chain" $fabric_count [llength $fabric_chain]]
+    }
+
     # PARTITIONS
     foreach partition $partitions {
         set pin [get_pins $partition/tclk]
