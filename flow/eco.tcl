@@ -72,14 +72,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_design
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin
-
-        # Shift mode alone checks hold between the tracking and the fabric's
-        # registers, which both run on SCLK there.
-        set ::env(SIGNOFF_MODE) shift
-        read_sdc constraints/$level.sdc
-        repair_timing -hold -hold_margin $hold_margin
-        unset ::env(SIGNOFF_MODE)
-        read_sdc constraints/$level.sdc
     }
     if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
 }
