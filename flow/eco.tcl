@@ -15,6 +15,34 @@ if {$level eq "trk_bank"} {
     report_clock_levels extracted
 }
 
+# PORT BUFFERS
+# Every port meets a buffer first. A repair at the tree stage can take out the
+# buffer that a port's net had, as it did on rec_ready, whose pin then drove a
+# gate of the packer; each such port gets a buffer of its own in round 1.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clkh clks sclk hclk}} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set box [$bterm getBBox]
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+            -location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}]] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "eco: [$bterm getName] had no buffer, one added beside its pin"
+        incr added
+    }
+    return $added
+}
+
 # ROUNDS
 # Each round repairs on the parasitics extracted after the one before. Every
 # instance's master and place are taken before the repairs, so that the nets of
@@ -69,6 +97,7 @@ proc eco_round {name repairs} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round "round $round" {
         if {$level eq "trk_bank" && $round == 1} { level_clocks {} }
+        if {$round == 1} { buffer_bare_ports }
         repair_design
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin
