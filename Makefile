@@ -1,6 +1,4 @@
 include tools/tools.mk
-include reports.mk
-include handoff.mk
 
 BUILD := build
 LEVELS := trk_ant trk_bank
@@ -12,6 +10,10 @@ FLOW_FILES := flow/spef_scale.py tools/tools.mk
 
 .PHONY: all synth floorplan place picture check timing cts route final views report clean FORCE
 all: place
+
+# HAND-OFF AND REPORTS
+include reports.mk
+include handoff.mk
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the checksums of its inputs change, so a
