@@ -615,10 +615,11 @@ with their valid or in the AHB data phase.
 
 Before the resets, 26 of the 46 bits are unknown (``scan_out`` is tied low),
 which shows that the run starts from X. After that no bit was unknown in any
-of 12,098 samples. The run also gives the reset-to-ready times of
-:doc:`interface`. After both resets ``busy`` fell at the 261st CLKH edge and
-``dump_ready`` rose at the 262nd, in the next accept slot. After ``rst_n``
-alone in survey they came at the 259th and 260th CLKS edges.
+of 12,086 samples (run r6). The run also gives the reset-to-ready times of
+:doc:`interface`. The tracking clock runs on CLKH through both resets, so
+after both resets ``busy`` fell at the 259th tracking clock edge and
+``dump_ready`` rose at the 260th, in the next accept slot, the same figures as
+after ``rst_n`` alone in survey.
 
 A scratch copy of the RTL without the reset of ``rec_last`` in the packer fails
 the run, as it must::

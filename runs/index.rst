@@ -106,6 +106,25 @@ routed.
      - 0
      - 0.315
 
+   * - r6
+     - trk_ant
+     - routed, ECO, GDS, signed off
+     - +0.11
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.395
+   * - r6
+     - trk_bank
+     - routed, ECO, GDS, sign-off
+     - +0.22
+     - 0.00
+     - +0.049 (fast, shift)
+     - 0
+     - 0
+     - 0.318
+
 Records:
 
 - :doc:`r1_first_synthesis` sets ``ENGINES`` to 1.
@@ -113,7 +132,11 @@ Records:
 - :doc:`r3_placement` is the placed state of both levels.
 - :doc:`r4_partition_routed` routes the partition and builds the top's tree.
 - :doc:`r5_top_routed` routes the top, after a new strip layout.
+- :doc:`r6_parasitics` finds the flow's extraction short of the kit's via
+  resistance, and :doc:`r6_closure` closes both levels at the final outline.
+- :doc:`r7_model_check` compares the partition's timing models with flat
+  timing.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
-(r3), and ``trk_ant_routed.png`` and ``trk_bank_routed.png`` (r5) in this
+(r3), and ``trk_ant_routed.png`` and ``trk_bank_routed.png`` (r6) in this
 folder, scaled down from the flow's pictures.

@@ -1,16 +1,31 @@
 name,figure,value
 trk_ant,bench_nco_latency_cycles,13
-trk_ant,bench_nco_return_cycles,522
-trk_ant,cell_area_um2,501663
-trk_ant,core_area_um2,1.31091e+06
-trk_ant,die_area_um2,1.316e+06
-trk_ant,excepted_endpoints,5786
+trk_ant,bench_nco_return_cycles,523
+trk_ant,cell_area_um2,509340
+trk_ant,core_area_um2,1.32867e+06
+trk_ant,die_area_um2,1.33292e+06
+trk_ant,excepted_endpoints,5780
 trk_ant,exceptions,4
-trk_ant,hold_slack_ns,0.112835
+trk_ant,hold_slack_ns,0.112108
 trk_ant,max_delays_ns,62.8086
 trk_ant,period_ns,6.5167
-trk_ant,power_mw,28.7672
-trk_ant,setup_slack_ns,0.249181
-trk_ant,synth_cells,24543
-trk_ant,timed_endpoints,35117
-trk_ant,wire_length_um,1.71009e+06
+trk_ant,power_mw,28.8511
+trk_ant,setup_slack_ns,0.106666
+trk_ant,synth_cells,24580
+trk_ant,timed_endpoints,35114
+trk_ant,wire_length_um,1.8007e+06
+trk_bank,bench_nco_latency_cycles,13
+trk_bank,bench_nco_return_cycles,523
+trk_bank,cell_area_um2,427910
+trk_bank,core_area_um2,6.96973e+06
+trk_bank,die_area_um2,6.99744e+06
+trk_bank,excepted_endpoints,2638
+trk_bank,exceptions,8
+trk_bank,hold_slack_ns,0.049099
+trk_bank,max_delays_ns,79.1005
+trk_bank,period_ns,6.5167
+trk_bank,power_mw,143.243
+trk_bank,setup_slack_ns,0.223816
+trk_bank,synth_cells,22007
+trk_bank,timed_endpoints,24344
+trk_bank,wire_length_um,2.49825e+06
