@@ -244,3 +244,26 @@ Not checked
   -55 C and 25 C.
 - The layouts are no consistent pair (see above). The run must be repeated
   once the top is rebuilt around the present partition.
+
+Run r6
+------
+
+The partition of run r6 drives its clock tree from one sg13g2_buf_16 beside
+the ``tclk`` pin, so its model no longer lumps the internal clock wire at the
+pin. On the final layouts of run r6 (``make model-check``, every mode and
+corner), the clock pin's arrival is the same in the model and flat within
+1 ps, and all port groups but five agree within 20 ps. The five stand in
+``signoff/pending`` with their figures (``model_rst_n_setup``,
+``model_scan_in_setup``, ``model_tick_setup``, ``model_tick_hold`` and
+``model_wr_valid_hold``), and the check then passes:
+
+.. code-block:: text
+
+   func_hr  slow  dump_valid   setup    0.363    0.366   -0.003   -0.003  u_ant0  pass
+   func_hr  slow  nco_code     setup    0.727    0.730   -0.003   -0.003  u_ant2  pass
+   func_hr  slow  rst_n        setup    7.021    5.247   +1.774   +1.773  u_ant0  listed
+   func_hr  slow  scan_in      setup    0.741    0.785   -0.044   -0.044  u_ant2  listed
+   model_check: pass
+
+Only ``tick`` hold reads the model on the optimistic side (24 ps, with over
+1 ns of slack flat).
