@@ -213,9 +213,9 @@ What the chip must provide at the pins
 
 The duty cycle at the pins matters because no phase at a mux output may fall
 under 3.2 ns, and half of the CLKH period is only 3.258 ns. With exactly 50%
-at the pins, the hub's cells already leave a shortest low phase of 3.170 ns
-at the slow corner (see Open items), so every picosecond of duty distortion
-in the chip's clock tree comes off that figure.
+at the pins, the routed hub leaves a shortest phase of 3.220 ns at the slow
+corner (run r6, ``runs/switching_report.txt``), so the chip's clock tree may
+distort the duty by 20 ps at most.
 
 Port timing against the correlator's clock
 ------------------------------------------
@@ -459,28 +459,26 @@ not in the chains, and their BIST ports are tied off.
 Open items
 ----------
 
-The design is not signed off. The misses that ``signoff/pending`` lists with
-their figures are open, and so are the following points of the hand-off:
+The partition is signed off, and the top's sign-off runs are recorded in
+``runs/signoff_trk_bank.rst``. The own checks that miss stand in
+``signoff/pending`` with their figures, and so do the following points of the
+hand-off:
 
-- The partition's models put the 0.39 pF of the partition's clock wire at
-  its ``tclk`` pin, which moves every port of the partition by 48 to 66 ps
-  against flat timing (inputs gain setup and outputs gain hold in the model).
-  A clock buffer at the pin would remove it.
 - The top bounds ``rst_n`` by a maximum delay that ignores clock latency. The
   partition's model folds its own clock insertion into its ``rst_n`` check,
-  so it reads 0.5 to 1.4 ns more slack than flat timing, which gives 4.5 ns
-  in ``func_hr`` at the slow corner.
+  so it reads 0.7 to 1.8 ns more slack than flat timing, which gives 5.2 ns
+  in ``func_hr`` at the slow corner (run r6). Four other port groups differ
+  by 22 to 44 ps, three of them with the model on the pessimistic side.
 - Against the correlator's clock with OCV on both trees, ``rate_req``,
-  ``rate_sel`` and ``scan_out`` miss hold at the fast corner by up to 22 ps,
-  and the stream and rate outputs lose about 0.6 ns of setup at the slow
-  corner (Port timing).
-- Read alone with the chip's constraints, the partition misses setup on
-  five port groups by up to 0.23 ns and hold on ``nco_*`` by up to 0.14 ns
-  at the slow corner (Port timing).
+  ``rate_sel`` and ``scan_out`` missed hold at the fast corner by up to 22 ps,
+  and the stream and rate outputs lost about 0.6 ns of setup at the slow
+  corner, and the partition read alone missed setup on five port groups by up
+  to 0.23 ns and hold on ``nco_*`` by up to 0.14 ns (Port timing). These
+  figures were measured on the layouts of run r5 and not repeated on run r6.
+- The flat insertion at the port registers is 4.88 ns at the slow corner in
+  run r6, against the 5.1 ns that the correlator's budgets assume.
 - The correlator's insertion at the typical and fast corners is not given.
   The constraints take the bank's own, and the correlator must match it.
-- With a clock of exactly 50% duty, the hub gives a shortest low phase of
-  3.170 ns at the slow corner against 3.2 ns.
 - The abstract lists Metal1 rail ends as supply pin shapes on the west edge
   (Power).
 - The top's models were not checked against a flat run.
