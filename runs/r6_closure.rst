@@ -104,15 +104,14 @@ DRC
 An early DRC of the r5 top (``--only drc``, patience 4) ran the kit deck's
 extra rules in six parts. Two ended clean, after 73 and 102 minutes. Two more
 had run 2 hours 13 minutes without ending when the run was stopped to free
-the cores for r6. The DRC run of the final r6 layout is described in
-the README (Status) with what it reached.
+the cores for r6. DRC alone on the final r6 layout passed in 1,737 s, and the top's whole run
+that followed passed with DRC included (SIGNOFF PASS, 30 checks).
 
 Not run or not met
 ------------------
 
-- A whole sign-off run of the top in one piece, and ``make signoff`` from a
-  clean checkout, were not run in this session, because the top's DRC alone
-  takes longer than the session had left.
+- ``make signoff`` from a clean checkout was not run in one piece; the
+  sign-off runs were made on the build of the same commits.
 - The flat insertion at the port registers is 4.882 ns against 5.1 +-0.1 ns,
   and the shift-mode skew across the block 1.332 ns against 0.8 ns (listed in
   ``signoff/pending``).
