@@ -164,6 +164,39 @@ above. The top keeps more of its Metal3 (0.35), and its macro grids put their
 Metal5 straps 24 um apart rather than 12, because its cells are sparse and its
 buses cross the macro blocks on Metal3 and Metal5.
 
+IR drop
+~~~~~~~
+
+``scripts/ir_split.tcl`` (``make ir-split``) checks the static drop of each
+rail at the slow corner (1.08 V) in high-rate mode against the shares that
+the specification gives each level. The partition is fed at its TopMetal1
+pins, and the top carries each partition on its pins as a load of that
+partition's power. The partition's drop and the top's drop at the partition
+pins are added, and the top's own cells are held to the top's share.
+
+We judge the drop on the switching activity of the testbench's workload run,
+because that run is the bench's sustained operation and the activity that
+sign-off takes power from.
+``scripts/ir_activity.sh`` simulates it on the routed netlists of both levels
+and writes a SAIF from the first epoch tick to the end of the run, so that
+reset and the host's set-up writes do not dilute the tracking activity. The
+bench's epochs are 1,000 cycles long, so the engines are busy for about half
+of each epoch rather than under 0.4% of a 1 ms epoch, and the figure stays
+above what the bank draws in service. Each antenna's partition is analyzed on
+its own activity.
+
+Every pin of a clock net takes two transitions per period of the fastest
+clock that reaches it in high-rate mode, also after a clock gate. CLKH and the
+TCLK trees then run at 153.45 MHz, CLKS at 61.38 MHz, HCLK at 50 MHz and SCLK
+at 25 MHz, because the constraints define all four source clocks in every
+mode. The check fails when the SAIF is missing, when a pin of the layout is
+not in it, or when a source clock did not toggle at its own rate in it.
+
+The check also prints the drop with 0.5 transitions per cycle on every net
+that is not a clock. That basis assumes fresh random data in every cycle and
+gives about three times the workload's power in a partition and four times at
+the top, so it is kept for reference and does not decide the result.
+
 Clock tree and routing
 ----------------------
 
@@ -190,8 +223,16 @@ The tree is built on the registers alone:
   then see the clock about 1.2 ns before the registers at the slow corner. The
   read path into the pin-channel registers needs that time, and the write side
   affords it: its setup slack was 1.1 ns with ideal clocks, while ``B_DIN``
-  asks about 1 ns of hold.
+  asks about 1 ns of hold. At the top, the twelve macro buffers stand behind
+  one ``sg13g2_buf_16`` for each group of six, west to east, for the kit's
+  fanout limit, and the eastern group, 3.2 mm from the hub, is reached through
+  repeaters 1 mm apart.
 * Leaves drive at most 8 sinks, the kit's fanout limit, within 60 um.
+* In the clock hub, each mux's two gates take CLKH and CLKS, and each scan mux
+  and the HCLK test mux take SCLK, straight from the pin's net, beside which
+  the hub stands, SCLK through one ``sg13g2_buf_8`` beside its pin. The tree
+  builder had strung SCLK's six sinks on a cascade of buffers, which reached the muxes from 0.23 to 2.52 ns after the pin and left
+  the block's registers 1.33 ns apart in shift in run r6.
 * At the top, the tree reaches each partition's clock pin through the
   partition's timing model, which does not hold the partition's registers
   level with the top's. Buffers go ahead of each partition's clock pin until
@@ -200,7 +241,12 @@ The tree is built on the registers alone:
   0.05 ns.
 * At the top, buffers right after the ``TCLK_T`` mux bring the tracking
   registers' mean insertion to the specification's 5.1 ns at the slow corner,
-  before the partitions are levelled to them. Buffers after the HCLK mux then
+  before the partitions are levelled to them. The flow compares late
+  arrivals, which carry the constraints' 5% late derate on every cell and
+  wire, so it aims them at 5.1 x 1.05 = 5.355 ns: the nominal insertion, midway
+  between late and early, is what the correlator's clock and the port budgets
+  count. Aimed at 5.1 ns late, the port registers sat at 4.88 ns nominal in
+  run r6. Buffers after the HCLK mux then
   bring the AHB slave's registers level with them too. In shift both trees run
   on SCLK, and the crossings between them, which the functional modes leave
   without a hold check, missed hold by 2.1 ns with the fabric's tree 2.3 ns

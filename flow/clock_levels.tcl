@@ -83,7 +83,7 @@ proc survey_arrivals {partitions} {
 }
 
 proc level_clocks {refresh} {
-    global insertion_target partition_clock_tolerance top_tracking_clock build_root
+    global insertion_late_target partition_clock_tolerance top_tracking_clock build_root
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set file [open $build_root/trk_ant/trk_ant_slow.insertion]
@@ -102,7 +102,7 @@ proc level_clocks {refresh} {
     set stem [string tolower $top_tracking_clock]_root_delay
     set chain [delay_chain $stem]
     set mean [clock_register_mean $top_tracking_clock]
-    set aim [expr {$insertion_target + ($mean - [dict get $survey $top_tracking_clock]) / 2.0}]
+    set aim [expr {$insertion_late_target + ($mean - [dict get $survey $top_tracking_clock]) / 2.0}]
     set cell_delay [chain_cell_delay $chain]
     set count [expr {round(($mean - $aim) / $cell_delay)}]
     if {abs($mean - $aim) <= $partition_clock_tolerance} { set count 0 }
@@ -130,7 +130,7 @@ proc level_clocks {refresh} {
         set pchain [delay_chain $pstem]
         set pin_arrival [get_property $pin arrival_max_rise]
         set arrival [expr {$pin_arrival + $insertion}]
-        set target [expr {$insertion_target + ($pin_arrival - [dict get $survey $partition]) / 2.0}]
+        set target [expr {$insertion_late_target + ($pin_arrival - [dict get $survey $partition]) / 2.0}]
         set pdelay [chain_cell_delay $pchain]
         set pcount [expr {round(($arrival - $target) / $pdelay)}]
         if {abs($arrival - $target) <= $partition_clock_tolerance} { set pcount 0 }

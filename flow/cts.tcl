@@ -95,19 +95,60 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
     incr hub_gates
 }
-set idle {}
+
+# SCAN CLOCK SOURCES
+# SCLK has only the five scan muxes and the fabric's test mux as sinks, and
+# the tree builder strung them on a cascade of buffers, so that in shift the
+# muxes took SCLK from 0.23 to 2.52 ns after the pin and the block's registers
+# spread over 1.3 ns. Each mux's SCLK input takes the pin's net itself, as the
+# gates do with CLKH and CLKS, and every mux sees the same short wire.
+set scan_inputs 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    if {$output eq "" || [$output getNet] eq "NULL"} continue
-    if {[llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0} { lappend idle $inst }
+    if {![regexp {^u_hub\.u_mux_[^.]+\.(u_scan_mux|u_cell)$} [$inst getName]]} continue
+    set iterm [$inst findITerm A1]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set port_net [[$block findBTerm sclk] getNet]
+    if {[[$iterm getNet] getName] eq [$port_net getName]} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $port_net
+    $inst setDoNotTouch $kept
+    incr scan_inputs
 }
-foreach inst $idle {
-    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+
+# One buffer beside the pin drives them, so that the pin meets no logic
+# directly.
+if {$scan_inputs} {
+    set sclk_bterm [$block findBTerm sclk]
+    set box [$sclk_bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 4000, [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 4000, [$box yMin]))}]
+    insert_buffer -buffer_cell $scan_clock_buffer -net [get_nets [[$sclk_bterm getNet] getName]] \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name sclk_port_buffer -net_name sclk_port
 }
-puts "cts: $hub_gates hub gates on the clock pins' nets, [llength $idle] idle tree buffers taken out"
+
+# Tree buffers left without loads go, until none is left, since taking out a
+# leaf can leave the buffer ahead of it idle.
+set idle_count 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    incr idle_count [llength $idle]
+}
+puts "cts: $hub_gates hub gates on the clock pins' nets, $scan_inputs scan mux inputs on SCLK's, $idle_count idle tree buffers taken out"
 
 # Each macro goes back on its old net behind a buffer of its own beside its
 # clock pins. The SRAMs' read data then leaves early enough for the registers
@@ -147,9 +188,32 @@ dict for {net_name iterms} $macro_clocks {
             set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($micron)}] \
                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($micron)}]]
             set stem [string map {. _} $net_name]_macros_[expr {$first / 6}]
-            insert_buffer -buffer_cell $macro_clock_buffer -location $location \
+            insert_buffer -buffer_cell $macro_group_buffer -location $location \
                 -load_pins [get_pins [lmap entry $group { string cat [lindex $entry 1] /A }]] \
                 -buffer_name $stem -net_name $stem
+
+            # A group far from the root is reached through repeaters at the
+            # level's repeater spacing. Without them the eastern group's
+            # buffer, 3.2 mm from the hub, took the clock 0.69 ns after the
+            # western one, and the macros' read paths there kept 17 ps of
+            # setup slack in sign-off.
+            set load [get_name [get_property [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $group 0 1]/A]] -filter "direction == output"] instance]]
+            set root_driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+            set spacing [dict get $repeater_spacing $level]
+            if {[llength $root_driver] == 1 && $spacing > 0} {
+                lassign [[$block findInst $load] getLocation] gx gy
+                lassign [[$block findInst [get_name [get_property $root_driver instance]]] getLocation] rx ry
+                set distance [expr {(abs($gx - $rx) + abs($gy - $ry)) / double($micron)}]
+                set count [expr {int($distance / $spacing)}]
+                for {set step $count} {$step >= 1} {incr step -1} {
+                    set share [expr {double($step) / ($count + 1)}]
+                    insert_buffer -buffer_cell $macro_group_buffer -load_pins [get_pins $load/A] \
+                        -location [list [expr {($rx + ($gx - $rx) * $share) / double($micron)}] [expr {($ry + ($gy - $ry) * $share) / double($micron)}]] \
+                        -buffer_name ${stem}_repeater -net_name ${stem}_repeater
+                    set load [get_name [get_property [get_pins -of_objects [get_nets -of_objects [get_pins $load/A]] -filter "direction == output"] instance]]
+                }
+                puts [format "cts: %s %.0f um from the root, %d repeaters" $stem $distance $count]
+            }
         }
         puts "cts: [llength $buffers] macro clock buffers on $net_name behind [expr {([llength $buffers] + 5) / 6}] more"
     }
@@ -209,7 +273,7 @@ if {[llength $partitions]} {
         puts [format "cts: %s registers at %.3f ns, %d cells at the root" $clock $arrival $count]
         return $arrival
     }
-    set target [delay_root $top_tracking_clock $top_root_pin $insertion_target]
+    set target [delay_root $top_tracking_clock $top_root_pin $insertion_late_target]
 
     foreach partition $partitions {
         set pin [get_pins $partition/tclk]

@@ -21,6 +21,12 @@ add_pdn_stripe -grid core -layer Metal1 -width [grid_value rail_width] -followpi
 add_pdn_stripe -grid core -layer TopMetal1 -width [grid_value tm1_width] -pitch [grid_value tm1_pitch] -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 if {$level eq "trk_bank"} {
+    # The clock hub's source trees stand against the west edge, 18 um west of
+    # the first VDD strap, and in run r6 their Metal1 rails carried them there
+    # alone: 1.89% of VDD drop at the top's own cells on the workload, against
+    # the top's 1.0% share. One more VDD strap feeds the rails near the edge.
+    add_pdn_stripe -grid core -layer TopMetal1 -width [grid_value tm1_width] -pitch [grid_value tm1_pitch] \
+        -offset $west_vdd_strap -number_of_straps 1 -nets VDD
     add_pdn_stripe -grid core -layer TopMetal2 -width [grid_value tm2_width] -pitch [grid_value tm2_pitch] -offset 30.0
     add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }

@@ -94,9 +94,10 @@ set repeater_cell sg13g2_buf_4
 # out (flow/settings_digest.tcl).
 set top_settings {
     partition_x partition_gap_north fences sram_strip repeater_cell
-    top_tracking_clock top_root_pin fabric_root_pin insertion_target
+    top_tracking_clock top_root_pin fabric_root_pin insertion_target clock_late_derate insertion_late_target
     root_delay_cell root_delay_cells partition_clock_delay_cell partition_clock_delay_cells
-    partition_clock_tolerance macro_clock_delay_cells stream_ports west_ports
+    partition_clock_tolerance macro_clock_delay_cells stream_ports west_ports west_vdd_strap
+    scan_clock_buffer macro_group_buffer
 }
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
@@ -160,6 +161,9 @@ set grid {
     trk_ant  {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 pins TopMetal1}
     trk_bank {rail_width 0.44 tm1_width 4.0 tm1_pitch 75.6 tm2_width 6.0 tm2_pitch 75.6 pins TopMetal2}
 }
+# Offset from the core's west edge of the top's extra VDD strap on TopMetal1 at the west edge, beside the
+# clock hub (flow/pdn.tcl).
+set west_vdd_strap 6.0
 # The top's macros draw little current, so its macro grid leaves half of the
 # Metal5 tracks over them to the buses that cross the blocks.
 set sram_grid {
@@ -203,6 +207,8 @@ set clock_tree {cluster_size 8 cluster_diameter 60}
 # top's own tree, and left 136 ns of hold misses at the partitions' ports.
 set clock_tree_buffers {trk_ant {} trk_bank {}}
 set macro_clock_buffer sg13g2_buf_8
+set scan_clock_buffer sg13g2_buf_8           ;# at the top, between sclk and the hub's muxes
+set macro_group_buffer sg13g2_buf_16         ;# at the top, ahead of each group of six macro buffers
 set clock_port_buffer {trk_ant sg13g2_buf_16 trk_bank {}}
 set clock_port_name {trk_ant tclk trk_bank {}}
 set macro_clock_lead {trk_ant {} trk_bank 1.2}
@@ -215,6 +221,13 @@ set top_tracking_clock TCLK_T
 set top_root_pin u_hub.u_mux_t.u_scan_mux/X
 set fabric_root_pin u_hub.u_mux_h.u_cell/X
 set insertion_target 5.1                    ;# slow corner, at the port registers
+# The flow levels the trees on late arrivals, which carry the constraints' late
+# derate on every cell and wire delay, while the insertion is the nominal one,
+# midway between the late and early arrivals, as the correlator's clock and the
+# port budgets count it. Levelled on late arrivals at 5.1 ns, the port
+# registers sat at 4.88 ns in run r6.
+set clock_late_derate 1.05
+set insertion_late_target [expr {$insertion_target * $clock_late_derate}]
 set root_delay_cell sg13g2_buf_4
 set root_delay_cells 40
 set partition_clock_delay_cell sg13g2_buf_4
