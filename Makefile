@@ -18,18 +18,18 @@ include handoff.mk
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the checksums of its inputs change, so a
 # stage reruns on new content and never on a new date alone.
+# The new sum goes to a file of the shell's own, since makes that run side by
+# side can stamp the same stage at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # STAGES PER LEVEL
 define level_rules
 $(BUILD)/$(1)/settings.digest: FORCE
 	@mkdir -p $$(@D)
-	@tclsh flow/settings_digest.tcl $(1) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	@tclsh flow/settings_digest.tcl $(1) > $$@.$$$$$$$$.new && if cmp -s $$@.$$$$$$$$.new $$@; then rm -f $$@.$$$$$$$$.new; else mv -f $$@.$$$$$$$$.new $$@; fi
 
 $(BUILD)/$(1)/synth.sum: FORCE
 	$$(call stamp,$(RTL) tools/synth.tcl constraints/$(1).sdc)
@@ -174,6 +174,8 @@ FORCE:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run. The top's
 # DRC runs the kit deck's extra rules in six parts, which take over an hour
 # each, so sign-off gets ten cores and the own checks beside it four threads.
+# The workload's activity for the IR split is simulated beside the partition's
+# run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
@@ -181,7 +183,11 @@ OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-tim
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \
+	{ $(MAKE) --no-print-directory ir-activity > $(BUILD)/ir_activity.log 2>&1; echo $$? > $(BUILD)/ir_activity.status; } & \
+	activity=$$!; \
 	$(MAKE) --no-print-directory signoff-trk_ant || { echo "signoff: signoff-trk_ant failed"; status=1; }; \
+	wait $$activity; cat $(BUILD)/ir_activity.log; \
+	[ "$$(cat $(BUILD)/ir_activity.status)" = 0 ] || { echo "signoff: ir-activity failed"; status=1; }; \
 	{ $(MAKE) --no-print-directory signoff-trk_bank > $(BUILD)/signoff_trk_bank.log 2>&1; echo $$? > $(BUILD)/signoff_trk_bank.status; } & \
 	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step PNR_THREADS=4 || { echo "signoff: $$step failed"; status=1; }; done; \
 	wait; cat $(BUILD)/signoff_trk_bank.log; \
@@ -258,14 +264,26 @@ clock-tree: $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
 # IR DROP SPLIT
 # The partition's static drop and the top's at the partitions' pins and its
 # own cells, summed per rail at the slow corner.
+# The activity is the workload's, simulated on the routed netlists of both
+# levels (scripts/ir_activity.sh), and is simulated again when the netlists,
+# the bench or the script change.
 IR_TOP_DEF ?= $(BUILD)/trk_bank/final.def
-.PHONY: ir-split
-ir-split: $(BUILD)/trk_ant/final.def $(BUILD)/trk_ant/trk_ant.lef $(IR_TOP_DEF)
-	IR_TOP_DEF=$(IR_TOP_DEF) FLOW_BUILD=$(BUILD) IR_SPLIT_OUT=$(BUILD)/ir_split $(OPENROAD) -threads 2 scripts/ir_split.tcl
+IR_ACTIVITY := $(BUILD)/ir_activity/workload.saif
+.PHONY: ir-split ir-activity
+$(BUILD)/ir_activity/activity.sum: FORCE $(BUILD)/trk_bank/final.gds $(BUILD)/trk_ant/final.gds
+	$(call stamp,$(BUILD)/trk_bank/final.v $(BUILD)/trk_ant/final.v scripts/ir_activity.sh design.json $(sort $(wildcard tb/*.sv)) $(sort $(wildcard rtl/*_pkg.sv)) tools/tools.mk)
+
+$(IR_ACTIVITY): $(BUILD)/ir_activity/activity.sum
+	SIM_VERILATE="$(SIM_VERILATE)" IR_ACTIVITY_OUT=$(BUILD)/ir_activity bash scripts/ir_activity.sh $(BUILD)/trk_bank/final.v $(BUILD)/trk_ant/final.v
+
+ir-activity: $(IR_ACTIVITY)
+
+ir-split: $(BUILD)/trk_ant/final.def $(BUILD)/trk_ant/trk_ant.lef $(IR_TOP_DEF) $(IR_ACTIVITY)
+	IR_TOP_DEF=$(IR_TOP_DEF) IR_ACTIVITY=$(IR_ACTIVITY) FLOW_BUILD=$(BUILD) IR_SPLIT_OUT=$(BUILD)/ir_split $(OPENROAD) -threads 2 scripts/ir_split.tcl
 
 # Each own check once on a bad input, where it must fail.
-bad-cases:
-	PNR="$(PNR)" IR_TOP_DEF=$(IR_TOP_DEF) $(FLAT_ENV) bash tests/own_checks/run_bad_cases.sh
+bad-cases: $(IR_ACTIVITY)
+	PNR="$(PNR)" IR_TOP_DEF=$(IR_TOP_DEF) IR_ACTIVITY=$(IR_ACTIVITY) $(FLAT_ENV) bash tests/own_checks/run_bad_cases.sh
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the partition, and of the top with

@@ -440,6 +440,15 @@ partition and 1.0% in the top. The partition takes the larger share because
 its thin Metal1 rails carry the dense logic, while the top's current reaches it
 over thick TopMetal2.
 
+The drop is judged on the switching activity of the workload, the bench's
+sustained tracking run, simulated on the routed netlists from the first epoch
+tick to the end of the run, because that is the activity that sign-off takes
+its power from. Clock nets toggle at their own clock's rate. The bench's
+epochs are 1,000 cycles long, against 1 ms in service, so the engines are busy
+for a far larger share of each epoch, and the basis reads above what the bank
+draws in service. A flat activity of 0.5 on every other net, about three to
+four times the workload's power, is reported beside it and does not decide.
+
 Clock tree and insertion
 ------------------------
 
@@ -468,7 +477,9 @@ tree to it. The tolerance follows from the budgets:
   would allow 3.2 ns either way and does not bind.
 
 The mean insertion at the port registers is therefore 5.1 ns with a tolerance
-of +-0.10 ns, in both functional modes. Our tree is estimated at 0.4 ns in the
+of +-0.10 ns, in both functional modes. Insertion here is nominal: midway
+between the late and the early arrival under the 5% derates, as the port
+budgets and the correlator's clock count it. Our tree is estimated at 0.4 ns in the
 hub, 1.2 ns of trunk to the farthest partition (about 2.8 mm) and 1.5 ns in a
 partition, 3.1 ns in all, so the top adds the balance after the muxes, where
 both modes share it. :doc:`top` and :doc:`floorplan` give the delay and the

@@ -90,7 +90,8 @@ must_show "no arrival of u_s4.u_ram0.u_macro/CLK TCLK_T in func_sv"
 # The top's placed layout with u_ant2 moved east, and the routed partition with
 # its rails cut from TopMetal1 outside its west edge (see the awk files). Both
 # read the layouts under FLOW_BUILD, and the IR split takes the top's layout
-# from IR_TOP_DEF while the top does not route.
+# from IR_TOP_DEF while the top does not route, and the workload's SAIF from
+# IR_ACTIVITY or under FLOW_BUILD.
 build=${FLOW_BUILD:-build}
 awk -f tests/cases/floorplan_wide_channel.awk "$build/trk_bank/placed.def" > "$out/floorplan_wide_channel.def" || status=1
 cmp -s "$build/trk_bank/placed.def" "$out/floorplan_wide_channel.def" && { echo "FAIL the wide channel case changed nothing"; status=1; }
@@ -100,8 +101,18 @@ awk -f tests/cases/ir_cut_vias.awk "$build/trk_ant/final.def" > "$out/ir_cut_via
 cmp -s "$build/trk_ant/final.def" "$out/ir_cut_vias.def" && { echo "FAIL the cut vias case changed nothing"; status=1; }
 ln -sf "$(realpath "$build/trk_ant/final.spef")" "$out/ir_cut_vias.spef" || status=1
 must_fail 1 env IR_PARTITION_DEF="$out/ir_cut_vias.def" IR_SPLIT_OUT="$out/ir_cut_vias" $pnr scripts/ir_split.tcl
-must_show "^FAIL VDD partition "
+must_show "^FAIL  *VDD  *partition  "
 must_fail 1 env IR_PARTITION_DEF="$out/ir_missing.def" IR_SPLIT_OUT="$out/ir_missing" $pnr scripts/ir_split.tcl
 must_show "FAIL cannot read $out/ir_missing.def"
+
+# The IR split without its activity, and with the workload's SAIF stretched
+# to the whole run (see the awk file).
+must_fail 1 env IR_ACTIVITY="$out/ir_missing.saif" IR_SPLIT_OUT="$out/ir_missing_activity" $pnr scripts/ir_split.tcl
+must_show "FAIL cannot read activity $out/ir_missing.saif"
+activity=${IR_ACTIVITY:-$build/ir_activity/workload.saif}
+awk -f tests/cases/ir_saif_whole_run.awk "$activity" > "$out/ir_saif_whole_run.saif" || status=1
+cmp -s "$activity" "$out/ir_saif_whole_run.saif" && { echo "FAIL the whole run case changed nothing"; status=1; }
+must_fail 1 env IR_ACTIVITY="$out/ir_saif_whole_run.saif" IR_SPLIT_OUT="$out/ir_saif_whole_run" $pnr scripts/ir_split.tcl
+must_show "FAIL trk_ant: clock TCLK toggled .* times a second in the SAIF"
 
 exit $status
