@@ -66,14 +66,15 @@ must_fail 1 env SWITCHING_NAME=cross_enable_a2 bash tests/switching/hub_timing.s
     --netlist "$out/switching_cross_enable_a2.v"
 
 # FLAT TIMING AND CLOCK TREE
-# PNR names the command that runs a layout script. The pending case reads the
-# routed partition and the top from the FLAT_* variables, and needs negative
-# slack in func_hr at the slow corner, as the design has now.
+# PNR names the command that runs a layout script. The pending case needs
+# negative slack in func_hr at the slow corner, which the routed top no longer
+# has (+0.105 ns in run r8), so it reads the estimate of the placed top, which
+# has no clock tree yet and reads far negative (-75 ns in run r8).
 pnr=${PNR:-openroad -threads 4 -no_splash -exit}
 must_fail 1 env SIGNOFF_MODE=func_hr FLOW_CORNER=slow FLAT_OUT="$out" FLAT_TOP_ESTIMATE= \
     FLAT_TOP_SPEF=tests/cases/flat_empty.spef $pnr scripts/flat_timing.tcl
 must_show "FLAT_TOP_SPEF: no readable input"
-must_fail 1 env SIGNOFF_MODE=func_hr FLOW_CORNER=slow FLAT_OUT="$out" \
+must_fail 1 env SIGNOFF_MODE=func_hr FLOW_CORNER=slow FLAT_OUT="$out" FLAT_TOP_ESTIMATE="${FLOW_BUILD:-build}/trk_bank/placed.odb" \
     FLAT_PENDING=tests/cases/flat_pending_other_mode $pnr scripts/flat_timing.tcl
 must_show "func_hr_slow: .* not listed in tests/cases/flat_pending_other_mode"
 must_fail 1 env CLOCK_LEVEL=trk_ant SIGNOFF_MODE=func_hr FLOW_CORNER=slow FLAT_OUT="$out" \
