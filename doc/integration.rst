@@ -356,8 +356,13 @@ The tree is built so that the mean arrival at the port registers is 5.1 ns
 from the pins at the slow corner, within the tolerance of 0.10 ns derived in
 :doc:`spec` (Clock tree and insertion), in both functional modes. The port
 budgets hold at chip level only while the correlator's port registers also
-see 5.1 ns. Each model carries the insertion of its level in its clock tree
-path arcs, so that a chip tree can be balanced against it.
+see 5.1 ns. Insertion here is nominal, midway between the late and early
+arrival under the 5% derates. In run r8 the flat mean at the 879 port
+registers is 5.106 ns in ``func_hr`` and 5.097 ns in ``func_sv`` at the slow
+corner, and the registers of the whole block lie within 0.28 ns of each other
+in every mode, shift included (``make clock-tree``). Each model carries the
+insertion of its level in its clock tree path arcs, so that a chip tree can be
+balanced against it.
 
 Rate-change handshake
 ---------------------
@@ -475,8 +480,6 @@ hand-off:
   corner, and the partition read alone missed setup on five port groups by up
   to 0.23 ns and hold on ``nco_*`` by up to 0.14 ns (Port timing). These
   figures were measured on the layouts of run r5 and not repeated on run r6.
-- The flat insertion at the port registers is 4.88 ns at the slow corner in
-  run r6, against the 5.1 ns that the correlator's budgets assume.
 - The correlator's insertion at the typical and fast corners is not given.
   The constraints take the bank's own, and the correlator must match it.
 - The abstract lists Metal1 rail ends as supply pin shapes on the west edge

@@ -124,6 +124,15 @@ routed.
      - 0
      - 0
      - 0.318
+   * - r8
+     - trk_bank
+     - routed, ECO, GDS, signed off (clean checkout)
+     - +0.17
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
 
 Records:
 
@@ -136,7 +145,10 @@ Records:
   resistance, and :doc:`r6_closure` closes both levels at the final outline.
 - :doc:`r7_model_check` compares the partition's timing models with flat
   timing.
+- :doc:`r8_closure` levels the trees on nominal insertion, feeds the hub's
+  scan muxes from the SCLK pin and strengthens the grid at the west edge; the
+  partition of r6 stands, and ``make signoff`` ran from a clean checkout.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
-(r3), and ``trk_ant_routed.png`` and ``trk_bank_routed.png`` (r6) in this
+(r3), ``trk_ant_routed.png`` (r6) and ``trk_bank_routed.png`` (r8) in this
 folder, scaled down from the flow's pictures.

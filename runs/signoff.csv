@@ -16,16 +16,16 @@ trk_ant,timed_endpoints,35114
 trk_ant,wire_length_um,1.8007e+06
 trk_bank,bench_nco_latency_cycles,13
 trk_bank,bench_nco_return_cycles,523
-trk_bank,cell_area_um2,427910
+trk_bank,cell_area_um2,430064
 trk_bank,core_area_um2,6.96973e+06
 trk_bank,die_area_um2,6.99744e+06
 trk_bank,excepted_endpoints,2638
 trk_bank,exceptions,8
-trk_bank,hold_slack_ns,0.049099
+trk_bank,hold_slack_ns,0.110978
 trk_bank,max_delays_ns,79.1005
 trk_bank,period_ns,6.5167
-trk_bank,power_mw,143.243
-trk_bank,setup_slack_ns,0.223816
+trk_bank,power_mw,143.294
+trk_bank,setup_slack_ns,0.165114
 trk_bank,synth_cells,22007
 trk_bank,timed_endpoints,24344
-trk_bank,wire_length_um,2.49825e+06
+trk_bank,wire_length_um,2.49349e+06
