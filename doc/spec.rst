@@ -16,6 +16,9 @@ The bank runs in two live-switched rate modes, high-rate on CLKH and survey on
 CLKS, and in scan shift on SCLK. A host on the fabric clock controls it through
 an AHB-Lite slave.
 
+This specification describes release 1.0, the design at commit 1a013bc,
+laid out as run r8 and signed off at both levels in all three modes.
+
 The ports, registers, packet formats and handshakes are specified in
 :doc:`interface`. The units are specified in :doc:`loop`, :doc:`partition`,
 :doc:`top` and :doc:`s4`, the constraints in :doc:`constraints` and the

@@ -148,6 +148,7 @@ Records:
 - :doc:`r8_closure` levels the trees on nominal insertion, feeds the hub's
   scan muxes from the SCLK pin and strengthens the grid at the west edge; the
   partition of r6 stands, and ``make signoff`` ran from a clean checkout.
+- :doc:`release_1_0` gives the release runs at both levels.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6) and ``trk_bank_routed.png`` (r8) in this
