@@ -22,6 +22,11 @@ for the unchanged partition, r6: setup and hold slack (partition +0.107 /
 areas (1.333 and 6.997 mm2), the mutants (26 of 30 and 16 of 20 at the top)
 and the coverage.
 
+``make handoff`` on the same clean build then built the 40 views of its
+manifest (18:04 to 18:08 UTC, exit 0), and the model check of ``make
+signoff`` had passed on its models with the five port groups listed in
+``signoff/pending``.
+
 Later commits change run records, documents and one bad-case input of the
 project's own checks (the flat check's pending case), and nothing that the
 layouts are built from.
