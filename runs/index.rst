@@ -133,6 +133,24 @@ routed.
      - 0
      - 0
      - 0.318
+   * - r9
+     - trk_ant
+     - the layout of r6 rebuilt, signed off (``make signoff``, new machine)
+     - +0.11
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.395
+   * - r9
+     - trk_bank
+     - the layout of r8 rebuilt, signed off (``make signoff``, new machine)
+     - +0.17
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
 
 Records:
 
@@ -149,6 +167,8 @@ Records:
   scan muxes from the SCLK pin and strengthens the grid at the west edge; the
   partition of r6 stands, and ``make signoff`` ran from a clean checkout.
 - :doc:`release_1_0` gives the release runs at both levels.
+- :doc:`r9_whole_run` is ``make signoff`` in one piece from a clean checkout
+  on a new machine: SIGNOFF PASS at both levels, every own check passing.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6) and ``trk_bank_routed.png`` (r8) in this

@@ -2,7 +2,7 @@ r8: insertion, shift skew and IR drop at the top
 ================================================
 
 Run r8 rebuilt the top on the partition of run r6, which came out byte for
-byte the same (GDS sha256 ``4eba49c7f6d8b214e...``), with three changes to the
+byte the same (GDS sha256 ``4eba49c7f6d8b2144e...``), with three changes to the
 flow (commit 8b5a4f9) and the IR split on the workload's activity (commit
 8bb1411). The record's figures come from ``make signoff`` on a clean clone of
 commit 1a013bc, with ``build/`` starting empty, on 2026-12-23; the local build

@@ -6,7 +6,7 @@ signoff-trk_ant SIGNOFF_ARGS=--record``) on the partition's final layout as
 ``make signoff`` rebuilt it from a clean clone of commit 1a013bc, with
 ``build/`` starting empty, on 2026-12-23: the verdict lines of each check and
 the figures. The layout is that of run r6, rebuilt byte for byte (GDS sha256
-``4eba49c7f6d8b214e...``), at 940 x 1,418 um, and it is the GDS that the top of
+``4eba49c7f6d8b2144e...``), at 940 x 1,418 um, and it is the GDS that the top of
 run r8 merges. The lock check had nothing to compare in the clone, which has
 no lock beside it; ``signoff lock`` in the project compares it.
 
