@@ -20,6 +20,10 @@ for the partition, stands for r9 as well. The run regenerated the pin lists
 and the insertion report with the same layout checksums; they differ from the
 committed copies only in their dates, and were not committed again.
 
+``make handoff`` on the same build then built the 40 views of its manifest
+(exit 0), and ``make ci`` on another clean clone, with an empty home folder,
+passed 10 of 10 steps.
+
 The lock check had no lock to compare in the clone; ``signoff lock`` in the
 project passes. The top's DRC ran the kit deck's extra rules in six parts
 (1,067 s in all).
