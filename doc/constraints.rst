@@ -181,3 +181,53 @@ The same OCV takes about 0.47 ns of every setup budget between the levels at
 the slow corner. Only ``dump_valid``, which loads all 117 input registers of
 the dispatch, missed by it at the routed top (-0.08 ns), so the partition times
 it 0.4 ns tighter than the other correlator inputs.
+
+The flow's own mode
+-------------------
+
+The file read without ``SIGNOFF_MODE`` gives no mode of the design. It takes
+the clocks and bounds of ``func_hr`` and leaves ``scan_mode`` and ``scan_en``
+free, and a free ``scan_mode`` opens the test bypass of every reset
+synchronizer. ``rst_n`` and ``hresetn`` then reach the flops straight from
+their pins and are bounded to the high-rate period of 6.5167 ns. That path
+exists only in shift, where the bound is the 40 ns of SCLK. The mode serves
+synthesis and the repairs, and its slack is not a sign-off figure at either
+level.
+
+At the top the bypass reaches the packer. We timed the final database with
+the final SPEF scaled to the slow corner, one mode a session. Sign-off's
+extraction was not run for these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - mode
+     - worst path to ``RESET_B`` of ``u_pack.packet[48]``, slow corner
+     - slack
+   * - flow
+     - ``rst_n`` through the bypass of ``u_hub.u_rst_t``, 6.497 ns against
+       the 6.5167 ns bound
+     - -0.188 ns
+   * - ``func_hr``
+     - ``u_hub.u_rst_t.stage2``, recovery against ``TCLK_T``
+     - +0.357 ns
+   * - ``shift``
+     - ``rst_n`` through the bypass, against the 40 ns bound
+     - +33.295 ns
+
+The final slack is therefore read in the three sign-off modes only, one mode
+and one corner a session (``flow/report.tcl``), as sign-off reads it. With
+both corners in one session the fast corner's port budgets count from a
+reference about 0.04 ns later than with that corner alone (``rec_ready`` into
+``u_pack.count``, +2.203 ns against +2.240 ns).
+
+Note that ``read_sdc`` adds to the constraints that a session holds and takes
+none away. At the top the clock levelling in the route and ECO stages reads
+the file in survey mode and then again without ``SIGNOFF_MODE``, so the survey
+read's case analysis keeps ``scan_mode`` and ``scan_en`` at 0 for the rest of
+the session. The repairs and reports after the levelling time the top as
+``func_hr`` does. This is why the ECO stage read +0.105 ns on the database
+whose final report, in a fresh session, read -0.188 ns. Shift paths get their
+hold repair in the tree stage, which reads no other mode, and in the shift
+session after it (``flow/shift_hold.tcl``).
