@@ -134,6 +134,11 @@ FINAL_NEEDS_trk_bank := $(BUILD)/trk_ant/final.gds
 CLOCK_LEVELS_trk_bank := flow/clock_levels.tcl
 REPAIR_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion
 
+# ECO_LAYOUT=1 reads the layouts in $(BUILD) as they stand, with no rules to
+# build them: the ECOs' own checks run so, in the patched copy, on the
+# layouts that eco.mk made.
+ECO_LAYOUT ?=
+ifeq ($(ECO_LAYOUT),)
 $(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/settings.digest $(BUILD)/trk_ant/final.odb
 	$(call stamp,$(BUILD)/trk_ant/final.odb $(BUILD)/trk_ant/final.spef $(BUILD)/trk_ant/settings.digest $(FLOW_FILES) constraints/trk_ant.sdc flow/abstract.tcl)
 
@@ -144,6 +149,9 @@ $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+include eco.mk
+endif
 
 # WHOLE FLOW
 # Levels run one after the other, partition first, each with the thread counts
@@ -171,6 +179,8 @@ FORCE:
 # very GDS that it merges, and the project's own checks on the same layouts
 # beside the top's run. Every step runs, and the target fails if any of them
 # failed.
+# Release 1.1's ECOs follow on release 1.0's final databases, with their own
+# sign-off runs and own checks (eco.mk).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run. The top's
 # DRC runs the kit deck's extra rules in six parts, which take over an hour
 # each, so sign-off gets ten cores and the own checks beside it four threads.
@@ -192,6 +202,7 @@ signoff: final views
 	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step PNR_THREADS=4 || { echo "signoff: $$step failed"; status=1; }; done; \
 	wait; cat $(BUILD)/signoff_trk_bank.log; \
 	[ "$$(cat $(BUILD)/signoff_trk_bank.status)" = 0 ] || { echo "signoff: signoff-trk_bank failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: signoff-eco failed"; status=1; }; \
 	exit $$status
 
 signoff-trk_ant: $(BUILD)/trk_ant/final.gds
