@@ -80,9 +80,14 @@ $(HANDOFF)/trk_ant.lef: $(BUILD)/trk_ant/trk_ant.lef
 # MANIFEST
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 
+# Each view names its release, and with HANDOFF_PREVIOUS, the manifest of the
+# release before, a view equal to that release's keeps its release.
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_PREVIOUS ?=
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --source $(BUILD)/trk_ant/final.odb --source $(BUILD)/trk_bank/final.odb \
-	    $@ $(HANDOFF_VIEWS)
+	python3 scripts/handoff_manifest.py --release $(HANDOFF_RELEASE) $(if $(HANDOFF_PREVIOUS),--previous $(HANDOFF_PREVIOUS)) \
+	    --source $(BUILD)/trk_ant/final.odb --source $(BUILD)/trk_bank/final.odb $@ $(HANDOFF_VIEWS)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.txt

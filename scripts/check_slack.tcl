@@ -1,5 +1,5 @@
-# Run as: tclsh scripts/check_slack.tcl BUILD_DIR PENDING_FILE
-lassign $argv build_dir pending_file
+# Run as: tclsh scripts/check_slack.tcl BUILD_DIR PENDING_FILE [eco]
+lassign $argv build_dir pending_file scope
 set levels {trk_ant trk_bank}
 set modes {func_hr func_sv shift}
 set misses 0
@@ -26,7 +26,8 @@ close $channel
 
 # PLACED SETUP SLACK
 # The timing stage writes the worst setup slack on the first line of each report.
-foreach level $levels {
+# An ECO's folder has no placement stage of its own, only its final reports.
+foreach level [expr {$scope eq "eco" ? {} : $levels}] {
     foreach mode $modes {
         set report $build_dir/$level/timing_$mode.rpt
         set key placed_setup_${level}_$mode
@@ -55,7 +56,7 @@ foreach level $levels {
 # mode and corner, and the router's violation file must be empty.
 foreach level $levels {
     set summary $build_dir/$level/report.txt
-    if {[file exists $build_dir/$level/cts.odb] && ![file exists $summary]} {
+    if {([file exists $build_dir/$level/cts.odb] || $scope eq "eco") && ![file exists $summary]} {
         miss "$level: clock tree built but no report at $summary"
     }
     if {[file exists $summary]} {
