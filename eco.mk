@@ -45,16 +45,16 @@ $(ECO)/trk_ant/eco.odb: $(ECO)/trk_ant/eco.sum
 
 # TOP: CLOCK HUB
 # The top's 1.0 final database with the hub's cells changed, on the ECO
-# partition's views.
+# partition's views. The stage repairs nothing, so it times func_hr.
 $(ECO)/trk_bank/eco.sum: FORCE $(BUILD)/trk_bank/final.gds $(ECO)/trk_ant/trk_ant_slow.lib
 	$(call stamp,$(BUILD)/trk_bank/final.odb $(BUILD)/trk_bank/final.spef $(ECO)/trk_ant/trk_ant.lef \
 	    $(ECO)/trk_ant/trk_ant_slow.lib $(ECO)/trk_ant/trk_ant_fast.lib $(BUILD)/trk_bank/settings.digest \
 	    $(FLOW_FILES) constraints/trk_bank.sdc flow/eco/hub.tcl)
 
 $(ECO)/trk_bank/eco.odb: $(ECO)/trk_bank/eco.sum
-	FLOW_LEVEL=trk_bank FLOW_BUILD=$(ECO) ECO_START=$(BUILD)/trk_bank/final.odb \
+	SIGNOFF_MODE=func_hr FLOW_LEVEL=trk_bank FLOW_BUILD=$(ECO) ECO_START=$(BUILD)/trk_bank/final.odb \
 	    ECO_DIR=$(ECO)/trk_bank $(PNR) -log $(ECO)/trk_bank/eco.log flow/eco/hub.tcl
-	grep -h '^eco' $(ECO)/trk_bank/eco.log
+	grep -h '^hub' $(ECO)/trk_bank/eco.log
 
 # FINAL STAGE AND VIEWS
 # The 1.0 final stage and abstract, run on $(ECO) as their build folder: the
