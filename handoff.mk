@@ -21,14 +21,21 @@ HANDOFF_NEEDS_trk_bank := $(call handoff_models,trk_ant)
 HANDOFF_SDC_NEEDS_trk_ant := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/trk_bank_$(mode).correlator)
 HANDOFF_SDC_NEEDS_trk_bank := $(call handoff_models,trk_ant)
 
+# Release 1.1 writes the partition's models with flow/eco/handoff_models.tcl
+# (HANDOFF_MODEL_SCRIPT_trk_ant), which gives back the insertion that the
+# timer folds into the reset's recovery arc and pads the arcs that the lumped
+# pin wires make optimistic. Release 1.0 keeps its own script.
+HANDOFF_MODEL_SCRIPT_trk_ant ?= flow/handoff_views.tcl
+HANDOFF_MODEL_SCRIPT_trk_bank ?= flow/handoff_views.tcl
+
 define handoff_rules
 $(HANDOFF_WORK)/$(1)_models.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/final.gds $(HANDOFF_NEEDS_$(1))
-	$$(call stamp,$(call handoff_layout,$(1)) $(HANDOFF_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc flow/handoff_views.tcl)
+	$$(call stamp,$(call handoff_layout,$(1)) $(HANDOFF_NEEDS_$(1)) $(BUILD)/$(1)/settings.digest $(FLOW_FILES) constraints/$(1).sdc $(HANDOFF_MODEL_SCRIPT_$(1)))
 
 $(call handoff_models,$(1)) &: $(HANDOFF_WORK)/$(1)_models.sum
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_VIEW=model SIGNOFF_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_LEVEL=$(1) $(HANDOFF_ENV) \
-	    $(PNR) -log $(HANDOFF_WORK)/$(1)_$$$${mode}_$$$$corner.log flow/handoff_views.tcl > /dev/null || exit 1; \
+	    $(PNR) -log $(HANDOFF_WORK)/$(1)_$$$${mode}_$$$$corner.log $(HANDOFF_MODEL_SCRIPT_$(1)) > /dev/null || exit 1; \
 	  grep -h '^handoff:' $(HANDOFF_WORK)/$(1)_$$$${mode}_$$$$corner.log; \
 	done; done
 
@@ -100,8 +107,10 @@ handoff: $(HANDOFF)/MANIFEST.txt
 MODEL_CHECK_MODES ?= $(HANDOFF_MODES)
 MODEL_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 MODEL_CHECK_OUT ?= $(BUILD)/model_check
+MODEL_CHECK_REASONS ?= signoff/pending
 MODEL_CHECK_ENV = FLOW_BUILD=$(BUILD) MODEL_CHECK_MODELS=$(HANDOFF) MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) \
-    MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)"
+    MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)" \
+    MODEL_CHECK_REASONS=$(MODEL_CHECK_REASONS)
 
 .PHONY: model-check
 model-check: $(call handoff_models,trk_ant) $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
