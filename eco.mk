@@ -108,19 +108,29 @@ eco: eco-trk_ant eco-trk_bank
 # The sign-off command on the ECO partition, then on the ECO top, which reads
 # the partition's passing run, and beside it the project's own checks, run in
 # the patched copy on the ECO layouts: its build folder is a link to $(ECO).
+# The partition's models of release 1.1 come from flow/eco/handoff_models.tcl,
+# and the model check reads the reasons of release 1.1.
 ECO_OWN_STEPS := flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv \
     pin-order insertion-report switching-report model-check
-.PHONY: signoff-eco signoff-trk_ant_eco signoff-trk_bank_eco equiv-eco
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.1 \
+    HANDOFF_MODEL_SCRIPT_trk_ant=flow/eco/handoff_models.tcl MODEL_CHECK_REASONS=signoff/model_reasons_1_1
+.PHONY: signoff-eco signoff-trk_ant_eco signoff-trk_bank_eco equiv-eco eco-own-checks
 signoff-eco: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-trk_ant_eco || { echo "signoff: signoff-trk_ant_eco failed"; status=1; }; \
 	{ $(MAKE) --no-print-directory signoff-trk_bank_eco > $(ECO)/signoff_trk_bank_eco.log 2>&1; echo $$? > $(ECO)/signoff_trk_bank_eco.status; } & \
 	for step in $(ECO_OWN_STEPS); do \
-	  $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
+	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
 	done; \
 	wait; cat $(ECO)/signoff_trk_bank_eco.log; \
 	[ "$$(cat $(ECO)/signoff_trk_bank_eco.status)" = 0 ] || { echo "signoff: signoff-trk_bank_eco failed"; status=1; }; \
 	exit $$status
+
+# The own checks alone, for a run between layouts.
+eco-own-checks: eco
+	status=0; for step in $(ECO_OWN_STEPS); do \
+	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
+	done; exit $$status
 
 signoff-trk_ant_eco: $(ECO)/trk_ant/final.gds
 	signoff run signoff/trk_ant_eco.toml --out $(BUILD)/signoff/trk_ant_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -138,5 +148,4 @@ equiv-eco: $(ECO)/trk_ant/final.gds $(ECO)/trk_bank/final.gds
 .PHONY: handoff-eco
 # Its manifest marks the views that equal release 1.0's.
 handoff-eco: eco $(HANDOFF)/MANIFEST.txt
-	$(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 handoff HANDOFF_RELEASE=1.1 \
-	    HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt)
+	$(ECO_MAKE) handoff HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt)
