@@ -14,4 +14,5 @@ Scintillation tracking bank
    constraints
    verification
    integration
+   eco
    design_review

@@ -39,6 +39,12 @@ step flow make place picture timing
 step partition_layout make final-trk_ant report-trk_ant
 step top_layout make final-trk_bank report-trk_bank
 
+# ECOS OF RELEASE 1.1
+# Both ECOs on the final databases above, with their final slack in every
+# mode and corner held to the pending list like the flow's.
+step eco make eco report-eco
+step eco_slack tclsh scripts/check_slack.tcl build/eco signoff/pending eco
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
 
@@ -46,7 +52,9 @@ step floorplan make check
 step slack tclsh scripts/check_slack.tcl build signoff/pending
 
 # EQUIVALENCE OF THE LAST NETLISTS
+# The ECO partition's against the patched copy of the RTL.
 step equiv make equiv
+step equiv_eco make equiv-eco
 
 # CONSTRAINTS ON THE PLACED LAYOUTS
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
