@@ -110,12 +110,16 @@ eco: eco-trk_ant eco-trk_bank
 # the patched copy on the ECO layouts: its build folder is a link to $(ECO).
 # The partition's models of release 1.1 come from flow/eco/handoff_models.tcl,
 # and the model check reads the reasons of release 1.1.
+# The hand-off of release 1.1 is built among them, for the model check and
+# the port timing against the chip's constraints, and its manifest marks the
+# views that equal release 1.0's.
 ECO_OWN_STEPS := flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv \
-    pin-order insertion-report switching-report model-check
+    pin-order insertion-report switching-report handoff model-check port-timing
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.1 \
+    HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt) \
     HANDOFF_MODEL_SCRIPT_trk_ant=flow/eco/handoff_models.tcl MODEL_CHECK_REASONS=signoff/model_reasons_1_1
 .PHONY: signoff-eco signoff-trk_ant_eco signoff-trk_bank_eco equiv-eco eco-own-checks
-signoff-eco: eco
+signoff-eco: eco $(HANDOFF)/MANIFEST.txt
 	status=0; \
 	$(MAKE) --no-print-directory signoff-trk_ant_eco || { echo "signoff: signoff-trk_ant_eco failed"; status=1; }; \
 	{ $(MAKE) --no-print-directory signoff-trk_bank_eco > $(ECO)/signoff_trk_bank_eco.log 2>&1; echo $$? > $(ECO)/signoff_trk_bank_eco.status; } & \
@@ -127,7 +131,7 @@ signoff-eco: eco
 	exit $$status
 
 # The own checks alone, for a run between layouts.
-eco-own-checks: eco
+eco-own-checks: eco $(HANDOFF)/MANIFEST.txt
 	status=0; for step in $(ECO_OWN_STEPS); do \
 	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
 	done; exit $$status
@@ -146,6 +150,5 @@ equiv-eco: $(ECO)/trk_ant/final.gds $(ECO)/trk_bank/final.gds
 # HAND-OFF OF RELEASE 1.1
 # The hand-off rules of the patched copy on the ECO layouts.
 .PHONY: handoff-eco
-# Its manifest marks the views that equal release 1.0's.
 handoff-eco: eco $(HANDOFF)/MANIFEST.txt
-	$(ECO_MAKE) handoff HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt)
+	$(ECO_MAKE) handoff

@@ -121,3 +121,29 @@ model-check: $(call handoff_models,trk_ant) $(BUILD)/trk_ant/final.spef $(BUILD)
 	    $(PNR) -log $(MODEL_CHECK_OUT)/$${view}_$${mode}_$$corner.log scripts/model_check.tcl > /dev/null || status=1; \
 	done; done; done; \
 	MODEL_CHECK_STEP=compare $(MODEL_CHECK_ENV) tclsh scripts/model_check.tcl || status=1; exit $$status
+
+# PORT TIMING AGAINST THE CHIP'S CONSTRAINTS
+# The routed top on the partition's models, timed once with its own
+# constraints and once with the hand-off constraints of the mode, in every mode
+# and corner, and the worst slack of each port group under both, with the
+# misses under the chip's constraints. The hand-off views must be written
+# first. Release 1.1's run is one of its own checks in the patched copy
+# (eco.mk), on its own layouts and hand-off.
+PORT_TIMING_MODES ?= $(HANDOFF_MODES)
+PORT_TIMING_CORNERS ?= $(HANDOFF_CORNERS)
+PORT_TIMING_HANDOFF ?= $(HANDOFF)
+PORT_TIMING_OUT ?= $(BUILD)/port_timing
+PORT_TIMING_ENV = FLOW_BUILD=$(BUILD) PORT_TIMING_HANDOFF=$(PORT_TIMING_HANDOFF) PORT_TIMING_OUT=$(PORT_TIMING_OUT) \
+    PORT_TIMING_MODES="$(PORT_TIMING_MODES)" PORT_TIMING_CORNERS="$(PORT_TIMING_CORNERS)"
+
+.PHONY: port-timing
+port-timing:
+	mkdir -p $(PORT_TIMING_OUT)
+	rm -f $(PORT_TIMING_OUT)/*.slack $(PORT_TIMING_OUT)/port_timing.txt
+	status=0; for mode in $(PORT_TIMING_MODES); do for corner in $(PORT_TIMING_CORNERS); do for constraints in project handoff; do \
+	  PORT_TIMING_CONSTRAINTS=$$constraints SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(PORT_TIMING_ENV) \
+	    $(PNR) -log $(PORT_TIMING_OUT)/$${constraints}_$${mode}_$$corner.log scripts/port_timing.tcl > /dev/null || status=1; \
+	done; done; done; \
+	grep -h '^FAIL' $(PORT_TIMING_OUT)/*.log; \
+	PORT_TIMING_STEP=compare $(PORT_TIMING_ENV) tclsh scripts/port_timing.tcl || status=1; \
+	exit $$status
