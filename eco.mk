@@ -113,7 +113,7 @@ eco: eco-trk_ant eco-trk_bank
 # The hand-off of release 1.1 is built among them, for the model check and
 # the port timing against the chip's constraints, and its manifest marks the
 # views that equal release 1.0's.
-ECO_OWN_STEPS := flat-timing clock-tree ir-split switching-netlist hub-timing xprop scan-shift-final equiv \
+ECO_OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv \
     pin-order insertion-report switching-report handoff model-check port-timing
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.1 \
     HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt) \
