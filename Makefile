@@ -292,6 +292,42 @@ ir-activity: $(IR_ACTIVITY)
 ir-split: $(BUILD)/trk_ant/final.def $(BUILD)/trk_ant/trk_ant.lef $(IR_TOP_DEF) $(IR_ACTIVITY)
 	IR_TOP_DEF=$(IR_TOP_DEF) IR_ACTIVITY=$(IR_ACTIVITY) FLOW_BUILD=$(BUILD) IR_SPLIT_OUT=$(BUILD)/ir_split $(OPENROAD) -threads 2 scripts/ir_split.tcl
 
+# POWER PER MODE
+# Power of the routed block, read flat, on the testbench's activity: the
+# workload in func_hr and the survey run in func_sv, simulated on the routed
+# netlists of both levels (scripts/power_activity.sh). The top's typical SPEF
+# is its nominal extraction, copied at the typical corner's scale of 1.0.
+POWER_ACTIVITY := $(BUILD)/power_activity
+POWER_CORNERS := typ slow
+.PHONY: power-activity power-report
+$(POWER_ACTIVITY)/activity.sum: FORCE $(BUILD)/trk_bank/final.gds $(BUILD)/trk_ant/final.gds
+	$(call stamp,$(BUILD)/trk_bank/final.v $(BUILD)/trk_ant/final.v scripts/power_activity.sh design.json $(sort $(wildcard tb/*.sv model/*.sv rtl/*_pkg.sv)) tools/tools.mk)
+
+$(POWER_ACTIVITY)/workload.saif $(POWER_ACTIVITY)/survey.saif &: $(POWER_ACTIVITY)/activity.sum
+	SIM_VERILATE="$(SIM_VERILATE)" POWER_ACTIVITY_OUT=$(POWER_ACTIVITY) bash scripts/power_activity.sh $(BUILD)/trk_bank/final.v $(BUILD)/trk_ant/final.v
+
+power-activity: $(POWER_ACTIVITY)/workload.saif
+
+$(BUILD)/power/trk_bank_final_typ.spef: $(BUILD)/trk_bank/final.spef
+	mkdir -p $(@D)
+	python3 flow/spef_scale.py $< $@ 1.0
+
+power-report: private PNR_THREADS := 4
+power-report: $(POWER_ACTIVITY)/workload.saif $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef $(BUILD)/trk_ant/trk_ant_typ.lib \
+    $(BUILD)/power/trk_bank_final_typ.spef
+	mkdir -p $(BUILD)/power
+	status=0; for corner in $(POWER_CORNERS); do for mode in func_hr func_sv; do \
+	  top_spef=$(BUILD)/trk_bank/final_$$corner.spef; [ $$corner != typ ] || top_spef=$(BUILD)/power/trk_bank_final_typ.spef; \
+	  SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_BUILD=$(BUILD) POWER_TOP_SPEF=$$top_spef \
+	    $(PNR) -log $(BUILD)/power/power_$${mode}_$$corner.log scripts/power_report.tcl > /dev/null || status=1; \
+	done; done; \
+	grep -h '^FAIL' $(BUILD)/power/power_*.log; \
+	awk 'BEGIN { printf "%-8s %-6s %8s %10s %8s %8s %8s %8s %9s\n", "mode", "corner", "clock", "registers", "logic", "macros", "leakage", "total", "SAIF nets" } \
+	  $$1 == "power" && $$16 == "mW" { printf "%-8s %-6s %8s %10s %8s %8s %8s %8s %9s\n", $$2, $$3, $$5, $$7, $$9, $$11, $$13, $$15, $$18 }' \
+	  $(foreach corner,$(POWER_CORNERS),$(BUILD)/power/power_func_hr_$(corner).log $(BUILD)/power/power_func_sv_$(corner).log) \
+	  > $(BUILD)/power/power.txt; \
+	echo "power in mW:"; cat $(BUILD)/power/power.txt; exit $$status
+
 # Each own check once on a bad input, where it must fail.
 bad-cases: $(IR_ACTIVITY)
 	PNR="$(PNR)" IR_TOP_DEF=$(IR_TOP_DEF) IR_ACTIVITY=$(IR_ACTIVITY) $(FLAT_ENV) bash tests/own_checks/run_bad_cases.sh

@@ -108,31 +108,49 @@ eco: eco-trk_ant eco-trk_bank
 # The sign-off command on the ECO partition, then on the ECO top, which reads
 # the partition's passing run, and beside it the project's own checks, run in
 # the patched copy on the ECO layouts: its build folder is a link to $(ECO).
+# The workload's and the survey run's activity on the ECO netlists are
+# simulated beside the sign-off runs, and the IR split and the power report
+# that read them come last.
 # The partition's models of release 1.1 come from flow/eco/handoff_models.tcl,
 # and the model check reads the reasons of release 1.1.
 # The hand-off of release 1.1 is built among them, for the model check and
 # the port timing against the chip's constraints, and its manifest marks the
 # views that equal release 1.0's.
-ECO_OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv \
+ECO_OWN_STEPS := flat-timing clock-tree switching switching-netlist hub-timing xprop scan-shift-final equiv \
     pin-order insertion-report switching-report handoff model-check port-timing
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.1 \
+ECO_ACTIVITY_STEPS := ir-split power-report
+# Reports in the copy name the project's own commit, and RUN names the run.
+RUN ?=
+ECO_MAKE = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
+    $(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.1 $(if $(RUN),INSERTION_RUN=$(RUN)) \
     HANDOFF_PREVIOUS=$(abspath $(HANDOFF)/MANIFEST.txt) \
     HANDOFF_MODEL_SCRIPT_trk_ant=flow/eco/handoff_models.tcl MODEL_CHECK_REASONS=signoff/model_reasons_1_1
+
 .PHONY: signoff-eco signoff-trk_ant_eco signoff-trk_bank_eco equiv-eco eco-own-checks
 signoff-eco: eco $(HANDOFF)/MANIFEST.txt
 	status=0; \
+	{ $(ECO_MAKE) ir-activity > $(ECO)/ir_activity.log 2>&1; echo $$? > $(ECO)/ir_activity.status; } & \
+	ir_activity=$$!; \
+	{ $(ECO_MAKE) power-activity > $(ECO)/power_activity.log 2>&1; echo $$? > $(ECO)/power_activity.status; } & \
+	power_activity=$$!; \
 	$(MAKE) --no-print-directory signoff-trk_ant_eco || { echo "signoff: signoff-trk_ant_eco failed"; status=1; }; \
 	{ $(MAKE) --no-print-directory signoff-trk_bank_eco > $(ECO)/signoff_trk_bank_eco.log 2>&1; echo $$? > $(ECO)/signoff_trk_bank_eco.status; } & \
 	for step in $(ECO_OWN_STEPS); do \
 	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
 	done; \
+	wait $$ir_activity $$power_activity; cat $(ECO)/ir_activity.log $(ECO)/power_activity.log; \
+	for step in $(ECO_ACTIVITY_STEPS); do \
+	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
+	done; \
 	wait; cat $(ECO)/signoff_trk_bank_eco.log; \
-	[ "$$(cat $(ECO)/signoff_trk_bank_eco.status)" = 0 ] || { echo "signoff: signoff-trk_bank_eco failed"; status=1; }; \
+	for job in ir_activity power_activity signoff_trk_bank_eco; do \
+	  [ "$$(cat $(ECO)/$$job.status)" = 0 ] || { echo "signoff: eco $$job failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # The own checks alone, for a run between layouts.
 eco-own-checks: eco $(HANDOFF)/MANIFEST.txt
-	status=0; for step in $(ECO_OWN_STEPS); do \
+	status=0; for step in $(ECO_OWN_STEPS) $(ECO_ACTIVITY_STEPS); do \
 	  $(ECO_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco $$step failed"; status=1; }; \
 	done; exit $$status
 
