@@ -25,9 +25,13 @@ step() {
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
 # These read only the RTL and the bench, so they run beside the flow, with six
 # jobs against the flow's eight threads.
+# The patched copy of release 1.1 is made first, before the flow reaches the
+# ECOs, which read it too.
 (
+    step eco_source make build/eco/src/patched
     step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 6
     step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
+    step function_trk_ant_eco signoff run signoff/trk_ant_eco.toml --only lock,design,bench --out "$out/function_trk_ant_eco" -j 6
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
 
@@ -62,7 +66,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant; do
+for name in function_trk_bank function_trk_ant eco_source function_trk_ant_eco; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)
