@@ -166,7 +166,10 @@ equiv-eco: $(ECO)/trk_ant/final.gds $(ECO)/trk_bank/final.gds
 	bash tools/equiv.sh --rtl $(ECO_SRC)/rtl trk_bank $(ECO)/trk_bank/final.v $(ECO)/equiv/trk_bank
 
 # HAND-OFF OF RELEASE 1.1
-# The hand-off rules of the patched copy on the ECO layouts.
+# The hand-off rules of the patched copy on the ECO layouts. make handoff
+# builds release 1.0's views in $(HANDOFF) and then release 1.1's in
+# $(ECO)/handoff.
 .PHONY: handoff-eco
+handoff: handoff-eco
 handoff-eco: eco $(HANDOFF)/MANIFEST.txt
 	$(ECO_MAKE) handoff
