@@ -8,7 +8,9 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell find . -path ./build -prune -o -path ./.git -prune -o -type f -print | sort)
+# The copy's stamp leaves out runs/, which the sign-off records and the
+# reports write during a run.
+ECO_SOURCES := $(shell find . -path ./build -prune -o -path ./.git -prune -o -path ./runs -prune -o -type f -print | sort)
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 # PATCHED COPY
