@@ -15,7 +15,10 @@ Every change to the RTL, the reference model, the bench or the specification
 is a patch in ``eco/``. Make applies the patches in name order to a copy of
 the project in ``build/eco/src``, whose ``build`` folder is a link to
 ``build/eco``. The ECOs' synthesis, their sign-off configurations and the
-project's own checks on the ECO layouts read that copy.
+project's own checks on the ECO layouts read that copy. Its documents are
+release 1.1's specification: the estimator in :doc:`loop` and the bench's
+``cn0`` run in :doc:`verification` are described there as patched, and these
+pages in the repository describe release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,7 @@ project's own checks on the ECO layouts read that copy.
      - change
    * - ``eco/cn0_bench.patch``
      - the bench's ``cn0`` run, which measures the estimate's mean error
-       at each C/N0 step (:doc:`verification`)
+       at each C/N0 step
    * - ``eco/cn0_estimate.patch``
      - the corrected estimate in :doc:`loop`, the reference model and
        ``trk_cn0``
@@ -108,6 +111,121 @@ three cells differ only in drive, and equivalence is proved on the netlist.
 The stage resizes the three cells in place with every other instance locked,
 puts each filler back under its own name, and routes the nine nets of the
 three cells again.
+
+Results
+-------
+
+Run r10 built both ECOs from a clean checkout (``runs/r10_release_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - cells
+     - nets routed again
+     - slack after the ECO (flow, func_hr)
+   * - partition
+     - 195 added, 105 removed, none of the 1.0 cells resized
+     - 231
+     - setup +0.101 ns (slow), hold +0.112 ns (fast), as before it
+   * - top
+     - 3 resized in the hub
+     - 9
+     - setup +0.105 ns (slow), hold +0.111 ns (fast), as before it
+
+The shortest phase at each mux output with the routed hub's delays, high or
+low, whichever is shorter (``make hub-timing``), in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - mux
+     - slow 1.0
+     - slow 1.1
+     - typ 1.0
+     - typ 1.1
+     - fast 1.0
+     - fast 1.1
+   * - ``u_mux_a0``
+     - 3.228
+     - 3.250
+     - 3.233
+     - 3.256
+     - 3.245
+     - 3.258
+   * - ``u_mux_a1``
+     - 3.244
+     - 3.243
+     - 3.245
+     - 3.245
+     - 3.251
+     - 3.251
+   * - ``u_mux_a2``
+     - 3.246
+     - 3.246
+     - 3.246
+     - 3.246
+     - 3.251
+     - 3.251
+   * - ``u_mux_a3``
+     - 3.225
+     - 3.248
+     - 3.235
+     - 3.253
+     - 3.246
+     - 3.255
+   * - ``u_mux_t``
+     - 3.210
+     - 3.240
+     - 3.223
+     - 3.243
+     - 3.241
+     - 3.251
+
+In ``u_mux_a0`` and ``u_mux_a3`` the low phase is now the shorter one.
+``u_mux_t`` ends 3 ps short of ``u_mux_a1``. The change leaves the rising
+edges within 6 ps and moves the falling edges of the three muxes 32 to 50 ps
+later, so the mean insertion of their trees' sinks rose by up to 8 ps. The
+flat insertion at the port registers is 5.110 ns in ``func_hr`` and
+5.102 ns in ``func_sv`` (5.106 and 5.097 ns in release 1.0), the skew
+across the block 0.285 ns, and no sink moves more than 0.020 ns between the
+modes.
+
+The bench's ``cn0`` run gives the mean error of the estimate per step, in dB.
+From 30 dB-Hz up both releases read the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - goal
+     - release 1.0
+     - release 1.1
+   * - largest mean error, 25 to 55 dB-Hz
+     - 1.0
+     - 2.48 to 2.50
+     - 0.479
+   * - largest mean error, 30 to 55 dB-Hz
+     - 0.3
+     - 0.43 to 0.50
+     - 0.479
+   * - smallest rise per step, 20 to 25 dB-Hz
+     - 0.05
+     - 0.22 to 0.25
+     - 0.586
+
+The release 1.0 figures are the run's on seeds 1 to 6, the release 1.1
+figures those of the sign-off bench. The 30 to 55 dB-Hz goal is missed and
+stands in ``signoff/pending``. It comes from Mitchell's logarithm, whose
+error of about 0.33 dB repeats every 6 dB, and from the loops' phase error,
+and the ECO keeps every estimate of 120 and above as in release 1.0 so that
+no consumer changes. A correction of both logarithms held inside the
+consumers' thresholds reached 0.16 to 0.34 dB on the bench, but its logic
+missed 6.5 ns by 3.9 to 5.9 ns where the ECO placed it (the patched
+specification, C/N0 estimator).
 
 Sign-off
 --------

@@ -8,13 +8,20 @@ ports and their behaviour are specified in :doc:`interface`, the targets in
 :doc:`spec` and the constraints in :doc:`constraints`. These notes give what
 the chip receives and what it must provide.
 
+These notes are those of release 1.1, the release 1.0 layouts with the two
+ECOs of :doc:`eco`. Every figure below names the run that gave it, and run
+r10 is the whole run that states release 1.1 (``runs/r10_release_1_1.rst``).
+
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final databases of both levels
-into ``build/handoff`` and ends with a manifest, ``MANIFEST.txt``, which
-gives the size and sha256 of every view and of the two databases they were
-written from. No view is kept in the repository.
+``make handoff-eco`` writes every view of release 1.1 from the ECO
+databases of both levels into ``build/eco/handoff``, and ``make handoff``
+writes release 1.0's into ``build/handoff``. Each ends with a manifest,
+``MANIFEST.txt``, which gives the size and sha256 of every view and of the
+two databases they were written from, and the release of every view. A view
+of release 1.1 that equals release 1.0's keeps release 1.0. No view is kept
+in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +126,32 @@ Note that the flow and the sign-off run time the top on the partition's
 ``func_hr`` models in every mode. The hand-off gives the shift models as well,
 in which ``scan_mode`` bypasses the reset synchronizers.
 
-The partition's models were checked against its netlist and parasitics in
-the top, in every mode and corner (``make model-check``, run record r7). Every
-port group differs by the same 48 to 66 ps, because the model lumps the
-0.39 pF of the partition's clock wire at its ``tclk`` pin, so the top's last
-clock cell ahead of each partition drives it without the wire's resistance
-and is that much slower. Beside that shift the groups agree within 20 ps,
-with three exceptions of 20 to 31 ps on the pessimistic side and one on
-``rst_n`` (see Open items). The top's models were not checked against a flat
-run.
+The partition's models of release 1.1 are written by
+``flow/eco/handoff_models.tcl``. It runs the timer's model writer as release
+1.0 did and then moves the arcs that the writer gets wrong, each by an amount
+measured in the same session:
+
+- ``rst_n``: the timer folds the partition's early clock insertion into the
+  reset's recovery arc, so a bound that ignores clock latency, as the bank's
+  and the chip's constraints have it, read that insertion as slack (0.74 to
+  1.78 ns in release 1.0). The arc gets the insertion back and then equals
+  the bound's own check.
+- Hold of every input: the model lumps the wire behind a pin at the pin, so
+  the chip's driver reads slower than on the wire. Each input's hold arcs are
+  raised by that wire's own early delay, 20 to 25 ps for ``tick``, 40 to
+  51 ps for ``scan_in[3]`` and under 3 ps for the others.
+- ``tclk``: its wire's delay of under 1 ps is added to the setup arcs and
+  taken off the early clock-to-output arcs.
+
+The models were checked against the partition's netlist and parasitics in
+the top, in every mode and corner (``make model-check`` among release 1.1's
+own checks). Every port group is within 20 ps of flat timing or on the
+pessimistic side. Three groups read 22 to 26 ps less slack than flat timing:
+``scan_in`` and ``tick`` setup, whose wires the model lumps, and
+``wr_valid`` hold, where the timer credits inputs that switch together
+differently alone and in the top (run r10, ``runs/model_check_1_1.txt``).
+The top's own models were not checked against a flat run, and their
+``rst_n`` arc has the same fault as the partition's had (see Open items).
 
 Power
 -----
@@ -150,6 +174,72 @@ the macros' array supply included, are joined to the straps. The static IR
 drop inside the block is limited to 3% per rail in total, shared out as given
 in :doc:`spec` (Power and IR drop), so the chip's own drop to the straps comes
 on top of that.
+
+Power per mode
+~~~~~~~~~~~~~~
+
+We read the routed block flat, with the partition's netlist and parasitics
+in its four places, on the bench's activity simulated on the routed netlists
+of both levels (``make power-report`` among release 1.1's own checks): the
+sustained workload in ``func_hr``, from its first tick to the end of the run,
+and the survey run in ``func_sv``, from its first tick on CLKS to the request
+that changes back. Clock network, registers, logic and macros are the
+internal and switching power of the timer's clock, sequential, combinational
+and macro groups, and leakage is that of every cell. Run r10, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 12 12 12 16
+
+   * - mode
+     - corner
+     - clock network
+     - registers
+     - logic
+     - macros
+     - leakage
+     - total
+   * - ``func_hr``
+     - typ
+     - 44.61
+     - 63.85
+     - 19.16
+     - 11.08
+     - 0.04
+     - 138.73
+   * - ``func_sv``
+     - typ
+     - 17.16
+     - 21.73
+     - 2.55
+     - 1.44
+     - 0.03
+     - 42.91
+   * - ``func_hr``
+     - slow
+     - 36.08
+     - 51.61
+     - 15.76
+     - 9.40
+     - 0.16
+     - 113.01
+   * - ``func_sv``
+     - slow
+     - 13.88
+     - 17.37
+     - 2.09
+     - 1.27
+     - 0.15
+     - 34.76
+
+Survey takes about 31% of the high-rate power. Of the survey figure, 91% is
+clock network and registers, whose power is mostly that of their clock pins.
+The bench's epochs
+are 1,000 cycles long against 1 ms in service, so the logic and macro figures
+stand well above a station's, while the clock figures do not. The slow corner
+reads below the typical one because its supply is 1.08 V. Signals driven by
+the block's input ports are not counted, and the CLKH tree ahead of the
+muxes runs in survey too (0.17 mW), as the bench runs it.
 
 Blockages
 ---------
@@ -213,9 +303,10 @@ What the chip must provide at the pins
 
 The duty cycle at the pins matters because no phase at a mux output may fall
 under 3.2 ns, and half of the CLKH period is only 3.258 ns. With exactly 50%
-at the pins, the routed hub leaves a shortest phase of 3.220 ns at the slow
-corner (run r6, ``runs/switching_report.txt``), so the chip's clock tree may
-distort the duty by 20 ps at most.
+at the pins, the routed hub of release 1.1 leaves a shortest phase of
+3.240 ns at the slow corner (``u_mux_t`` high; run r10,
+``runs/switching_report_1_1.txt``), so the chip's clock tree may distort the
+duty by 40 ps at most. Release 1.0's hub left 3.210 ns, or 10 ps.
 
 Port timing against the correlator's clock
 ------------------------------------------
@@ -249,7 +340,10 @@ registers at the link ports, and ``TCLK`` takes as source latency the part of
 the top's tree ahead of the partition's clock pin, so that the partition's
 registers sit at the same insertion.
 
-With the layouts of run r7 the latencies were:
+``make port-timing`` times the routed top on the partition's models once
+with the project's constraints and once with the hand-off constraints of each
+mode and corner (release 1.1's own checks, run r10,
+``runs/port_timing_1_1.txt``). The latencies of the hand-off files were:
 
 .. list-table::
    :header-rows: 1
@@ -263,33 +357,31 @@ With the layouts of run r7 the latencies were:
    * - ``func_hr``
      - ``CORRELATOR``
      - 5.100
-     - 3.270
+     - 3.183
      - 2.133
    * - ``func_sv``
      - ``CORRELATOR``
      - 5.100
-     - 3.252
-     - 2.118
+     - 3.177
+     - 2.129
    * - ``shift``
      - ``CORRELATOR``
      - 5.100
-     - 3.081
-     - 2.007
+     - 2.970
+     - 2.005
    * - ``func_hr``, ``func_sv``
      - ``FABRIC``
-     - 2.979
-     - 1.840
-     - 1.233
+     - 4.549
+     - 2.846
+     - 1.946
    * - ``shift``
      - ``FABRIC``
-     - 4.748
-     - 2.920
-     - 1.950
+     - 4.704
+     - 2.938
+     - 2.009
 
-The top's own tracking registers sit at 5.35 ns in ``func_hr`` at the slow
-corner, 0.25 ns after the correlator's registers. Against the project's
-constraints, the chip's constraints move the top's ports as follows in
-``func_hr`` (worst port group of each kind):
+Against the project's constraints, the chip's constraints move the worst
+slack of the top's port groups as follows in ``func_hr`` (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -301,46 +393,47 @@ constraints, the chip's constraints move the top's ports as follows in
      - setup, fast
      - hold, fast
    * - correlator inputs
-     - +0.278
-     - -0.189
-     - +0.043
-     - -0.002
+     - -0.022
+     - +0.020
+     - 0.000
+     - 0.000
    * - ``dump_ready``, ``nco_*``
-     - -0.222
-     - +0.244
-     - -0.017
-     - +0.028
+     - +0.020
+     - -0.022
+     - 0.000
+     - 0.000
    * - ``rec_valid``, ``rec_last``, ``rec_data``
-     - -0.623
-     - -0.156
-     - -0.180
-     - -0.134
+     - -0.356
+     - -0.397
+     - -0.154
+     - -0.154
    * - ``rate_req``, ``rate_sel``
-     - -0.668
-     - -0.202
-     - -0.219
-     - -0.173
+     - -0.356
+     - -0.397
+     - -0.154
+     - -0.154
    * - ``hreadyout``, ``hresp``, ``hrdata``
-     - -0.285
-     - -0.313
-     - -0.118
-     - -0.132
+     - -0.428
+     - -0.440
+     - -0.179
+     - -0.187
+   * - ``scan_out``
+     - +0.020
+     - -0.397
+     - 0.000
+     - -0.154
 
-Every figure is in ns. The outputs of the top's own registers lose the most,
-because their reference register shared the whole tree with them. With the
-chip's constraints ``rate_req`` (-0.012 ns), ``rate_sel`` (-0.022 ns) and
-``scan_out`` (-0.013 ns) miss hold at the fast corner, and ``scan_out`` misses
-setup by 0.645 ns at the slow one, where the project's constraints give
--0.422 ns (see Open items).
+The outputs of the top's own registers lose the most, because their reference
+register shared the whole tree with them. In ``func_hr`` and ``func_sv`` every
+group still meets its budget under the chip's constraints. In ``shift`` at the
+slow corner ``rate_sel`` misses hold by 0.060 ns and ``scan_out[16]`` by
+0.113 ns, because the hand-off file keeps ``CORRELATOR`` at 5.1 ns in shift,
+where the bank's own tracking registers sit at about 4.74 ns (see Open items).
 
-The partition's constraints, read on the partition alone, lose 0.27 to
-0.34 ns on its inputs and 0.38 to 0.54 ns on its outputs at the slow corner
-against its own reference register. They then miss setup on ``obs_ready``
-(-0.234 ns), ``wr_addr``, ``dump_valid``, ``wr_valid`` and ``obs_data``, and
-hold on ``nco_*`` (-0.139 ns). The partition's budgets had taken the OCV
-between the levels into account only where :doc:`constraints` says so.
-Inside the bank the top's constraints are the ones that count, and its flat
-timing joins both levels.
+The partition's hand-off constraints count its budgets from the same virtual
+clocks. They were not timed on the partition alone for release 1.1. Inside
+the bank the top's constraints are the ones that count, and its flat timing
+joins both levels.
 
 Clocks and insertion
 --------------------
@@ -357,9 +450,9 @@ from the pins at the slow corner, within the tolerance of 0.10 ns derived in
 :doc:`spec` (Clock tree and insertion), in both functional modes. The port
 budgets hold at chip level only while the correlator's port registers also
 see 5.1 ns. Insertion here is nominal, midway between the late and early
-arrival under the 5% derates. In run r8 the flat mean at the 879 port
-registers is 5.106 ns in ``func_hr`` and 5.097 ns in ``func_sv`` at the slow
-corner, and the registers of the whole block lie within 0.28 ns of each other
+arrival under the 5% derates. In run r10 the flat mean at the 879 port
+registers is 5.110 ns in ``func_hr`` and 5.102 ns in ``func_sv`` at the slow
+corner, and the registers of the whole block lie within 0.29 ns of each other
 in every mode, shift included (``make clock-tree``). Each model carries the
 insertion of its level in its clock tree path arcs, so that a chip tree can be
 balanced against it.
@@ -464,27 +557,33 @@ not in the chains, and their BIST ports are tied off.
 Open items
 ----------
 
-The partition is signed off, and the top's sign-off runs are recorded in
-``runs/signoff_trk_bank.rst``. The own checks that miss stand in
+Release 1.0 is signed off at both levels, and run r10 signed it off again
+(``runs/r10_release_1_1.rst``). The own checks that miss stand in
 ``signoff/pending`` with their figures, and so do the following points of the
 hand-off:
 
-- The top bounds ``rst_n`` by a maximum delay that ignores clock latency. The
-  partition's model folds its own clock insertion into its ``rst_n`` check,
-  so it reads 0.7 to 1.8 ns more slack than flat timing, which gives 5.2 ns
-  in ``func_hr`` at the slow corner (run r6). Four other port groups differ
-  by 22 to 44 ps, three of them with the model on the pessimistic side.
-- Against the correlator's clock with OCV on both trees, ``rate_req``,
-  ``rate_sel`` and ``scan_out`` missed hold at the fast corner by up to 22 ps,
-  and the stream and rate outputs lost about 0.6 ns of setup at the slow
-  corner, and the partition read alone missed setup on five port groups by up
-  to 0.23 ns and hold on ``nco_*`` by up to 0.14 ns (Port timing). These
-  figures were measured on the layouts of run r5 and not repeated on run r6.
+- Release 1.1's trk_ant-eco configuration is open on one goal: the mean
+  C/N0 error from 30 to 55 dB-Hz reads 0.479 dB against 0.3 dB, as in
+  release 1.0 (:doc:`eco`, run r10). The top's ECO configuration passes
+  every check of its own and is open through the partition's run.
+- Under the chip's constraints ``rate_sel`` and ``scan_out[16]`` miss hold
+  in ``shift`` at the slow corner by 0.060 and 0.113 ns (Port timing, run
+  r10), because the hand-off file keeps ``CORRELATOR`` at 5.1 ns in shift.
+  The chip should take the bank's own shift arrival there.
+- The top's own models fold the top's insertion into their ``rst_n`` arc, as
+  the partition's of release 1.0 did, so against ``clkh`` they read about
+  3 ns more slack than the top's bound sees in ``func_hr`` at the slow
+  corner (measured on the layouts of release 1.0). ``hresetn`` and the rate
+  acknowledges were not examined.
 - The correlator's insertion at the typical and fast corners is not given.
   The constraints take the bank's own, and the correlator must match it.
 - The abstract lists Metal1 rail ends as supply pin shapes on the west edge
   (Power).
 - The top's models were not checked against a flat run.
+- The partition's models of release 1.1 give ``rst_n`` as a recovery arc
+  without clock latency, for a bound that ignores latency as the bank's
+  constraints do. Timed against the clock with its latency, the arc reads
+  the partition's insertion pessimistic.
 - The kit gives the macros' fast timing at -55 C, against -40 C for the
   cells, so hold into and out of the macros at the fast corner rests on that
   view.

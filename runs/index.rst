@@ -151,6 +151,42 @@ routed.
      - 0
      - 0
      - 0.318
+   * - r10
+     - trk_ant
+     - the layout of r6 rebuilt, signed off (``make signoff``)
+     - +0.11
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.395
+   * - r10
+     - trk_bank
+     - the layout of r8 rebuilt, signed off (``make signoff``)
+     - +0.17
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
+   * - r10
+     - trk_ant-eco
+     - C/N0 ECO on the r6 layout, GDS, sign-off open on one goal
+     - +0.11
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.395
+   * - r10
+     - trk_bank-eco
+     - clock hub ECO on the r8 layout, GDS, sign-off open through the partition
+     - +0.17
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
 
 Records:
 
@@ -169,7 +205,12 @@ Records:
 - :doc:`release_1_0` gives the release runs at both levels.
 - :doc:`r9_whole_run` is ``make signoff`` in one piece from a clean checkout
   on a new machine: SIGNOFF PASS at both levels, every own check passing.
+- :doc:`r10_release_1_1` rebuilds release 1.0 and runs both ECOs of release
+  1.1 with their sign-off and own checks; :doc:`model_check_1_1` derives
+  release 1.1's partition models on the release 1.0 layouts, and
+  :doc:`release_1_1` gives the release runs of the ECOs.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
-(r3), ``trk_ant_routed.png`` (r6) and ``trk_bank_routed.png`` (r8) in this
+(r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
+``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10) in this
 folder, scaled down from the flow's pictures.

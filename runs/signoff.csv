@@ -14,6 +14,25 @@ trk_ant,setup_slack_ns,0.106666
 trk_ant,synth_cells,24580
 trk_ant,timed_endpoints,35114
 trk_ant,wire_length_um,1.8007e+06
+trk_ant-eco,bench_cn0_error_max_db_25_55,0.479
+trk_ant-eco,bench_cn0_error_max_db_30_55,0.479
+trk_ant-eco,bench_cn0_error_se_max_db,0.025
+trk_ant-eco,bench_cn0_rise_min_db_20_25,0.586
+trk_ant-eco,bench_nco_latency_cycles,13
+trk_ant-eco,bench_nco_return_cycles,523
+trk_ant-eco,cell_area_um2,510168
+trk_ant-eco,core_area_um2,1.32867e+06
+trk_ant-eco,die_area_um2,1.33292e+06
+trk_ant-eco,excepted_endpoints,5780
+trk_ant-eco,exceptions,4
+trk_ant-eco,hold_slack_ns,0.112108
+trk_ant-eco,max_delays_ns,62.8086
+trk_ant-eco,period_ns,6.5167
+trk_ant-eco,power_mw,28.8581
+trk_ant-eco,setup_slack_ns,0.106012
+trk_ant-eco,synth_cells,24610
+trk_ant-eco,timed_endpoints,35114
+trk_ant-eco,wire_length_um,1.8073e+06
 trk_bank,bench_nco_latency_cycles,13
 trk_bank,bench_nco_return_cycles,523
 trk_bank,cell_area_um2,430064
@@ -29,3 +48,18 @@ trk_bank,setup_slack_ns,0.165114
 trk_bank,synth_cells,22007
 trk_bank,timed_endpoints,24344
 trk_bank,wire_length_um,2.49349e+06
+trk_bank-eco,bench_nco_latency_cycles,13
+trk_bank-eco,bench_nco_return_cycles,523
+trk_bank-eco,cell_area_um2,430053
+trk_bank-eco,core_area_um2,6.96973e+06
+trk_bank-eco,die_area_um2,6.99744e+06
+trk_bank-eco,excepted_endpoints,2638
+trk_bank-eco,exceptions,8
+trk_bank-eco,hold_slack_ns,0.110978
+trk_bank-eco,max_delays_ns,79.1005
+trk_bank-eco,period_ns,6.5167
+trk_bank-eco,power_mw,143.317
+trk_bank-eco,setup_slack_ns,0.170236
+trk_bank-eco,synth_cells,22007
+trk_bank-eco,timed_endpoints,24344
+trk_bank-eco,wire_length_um,2.49349e+06
