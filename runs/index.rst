@@ -208,7 +208,8 @@ Records:
 - :doc:`r10_release_1_1` rebuilds release 1.0 and runs both ECOs of release
   1.1 with their sign-off and own checks; :doc:`model_check_1_1` derives
   release 1.1's partition models on the release 1.0 layouts, and
-  :doc:`release_1_1` gives the release runs of the ECOs.
+  :doc:`release_1_1` states release 1.1, not signed off, with the release
+  runs of the ECOs.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),

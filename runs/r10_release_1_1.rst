@@ -154,4 +154,5 @@ Not run
 
 - The top's own models against a flat run.
 - ``signoff run --release`` on both ECO configurations ran afterwards on
-  this build (``runs/release_1_1.rst``).
+  this build and failed on the open goal and the open levels check
+  (:doc:`release_1_1`).
