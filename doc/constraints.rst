@@ -231,3 +231,17 @@ the session. The repairs and reports after the levelling time the top as
 whose final report, in a fresh session, read -0.188 ns. Shift paths get their
 hold repair in the tree stage, which reads no other mode, and in the shift
 session after it (``flow/shift_hold.tcl``).
+
+The stages of releases 1.0 and 1.1 stay as released, so that make rebuilds
+their databases exactly. Sign-off still passes them, because it times every
+mode in a session of its own with that mode's case analysis alone, and reads
+what the layout is, not what the repairs saw. In run r10 the top's worst hold
+in shift is +0.111 ns at the fast corner and +0.331 ns at the slow one
+(sign-off's report of ``trk_bank``), so the repairs after the levelling, which
+could not see shift paths, left shift hold positive.
+
+Every stage of release 1.2 reads the constraints afresh for each mode. The
+ECO stages edit in one mode and then time and repair ``func_sv``, ``shift``
+and ``func_hr`` in turn, one session each (``flow/eco/mode_repair.tcl``), so
+no case analysis of another mode stays in force, and hold is repaired in
+every mode on the ECO's own cells.

@@ -472,6 +472,13 @@ The carrier aiding uses the frequency before the pass:
 C/N0 estimator
 ~~~~~~~~~~~~~~
 
+Release 1.0's estimate was specified to lie within 0.3 dB of the true C/N0
+from 30 to 55 dB-Hz, and that does not hold. With release 1.0's estimator
+the testbench's ``cn0`` run reads a largest mean error of 0.43 to 0.50 dB per
+1 dB step in that range, over seeds 1 to 6 of release 1.1's bench (run r10,
+``runs/r10_release_1_1.rst``). Releases 1.1 and 1.2 change the estimator
+(:doc:`eco`).
+
 M and Q average the prompt magnitudes over a time constant of 128 epochs:
 
 - M_new = M + \|pi\|' - (M >> 7), Q_new = Q + \|pq\|' - (Q >> 7), or M and Q
