@@ -147,3 +147,52 @@ port-timing:
 	grep -h '^FAIL' $(PORT_TIMING_OUT)/*.log; \
 	PORT_TIMING_STEP=compare $(PORT_TIMING_ENV) tclsh scripts/port_timing.tcl || status=1; \
 	exit $$status
+
+# MODEL CHECK AT BOTH LEVELS
+# Release 1.2 holds the top's own models to flat timing too. The partition's
+# sessions are those of make model-check; the top's time a wrapper with the
+# top's model in place of the block, with the hand-off constraints, against
+# the routed top with the partitions' netlists and parasitics. One compare
+# judges both levels, group by group and, at the top, port by port.
+MODEL_CHECK_LEVELS_OUT ?= $(BUILD)/model_check_levels
+MODEL_CHECK_LEVELS_REASONS ?= signoff/model_reasons_1_2
+MODEL_CHECK_LEVELS_ENV = FLOW_BUILD=$(BUILD) MODEL_CHECK_MODELS=$(HANDOFF) \
+    MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)"
+
+.PHONY: model-check-levels
+model-check-levels: $(call handoff_models,trk_ant) $(call handoff_models,trk_bank) $(call handoff_sdc,trk_bank) \
+    $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
+	mkdir -p $(MODEL_CHECK_LEVELS_OUT)/partition $(MODEL_CHECK_LEVELS_OUT)/top
+	rm -f $(MODEL_CHECK_LEVELS_OUT)/partition/*.slack $(MODEL_CHECK_LEVELS_OUT)/top/*.slack
+	status=0; for mode in $(MODEL_CHECK_MODES); do for corner in $(MODEL_CHECK_CORNERS); do for view in model flat; do \
+	  MODEL_CHECK_VIEW=$$view SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(MODEL_CHECK_LEVELS_ENV) MODEL_CHECK_OUT=$(MODEL_CHECK_LEVELS_OUT)/partition \
+	    $(PNR) -log $(MODEL_CHECK_LEVELS_OUT)/partition/$${view}_$${mode}_$$corner.log scripts/model_check.tcl > /dev/null || status=1; \
+	  MODEL_CHECK_VIEW=$$view SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(MODEL_CHECK_LEVELS_ENV) MODEL_CHECK_OUT=$(MODEL_CHECK_LEVELS_OUT) \
+	    $(PNR) -log $(MODEL_CHECK_LEVELS_OUT)/$${view}_$${mode}_$$corner.log scripts/model_check_levels.tcl > /dev/null || status=1; \
+	done; done; done; \
+	MODEL_CHECK_STEP=compare MODEL_CHECK_OUT=$(MODEL_CHECK_LEVELS_OUT) MODEL_CHECK_REASONS=$(MODEL_CHECK_LEVELS_REASONS) \
+	  MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)" \
+	  tclsh scripts/model_check_levels.tcl || status=1; exit $$status
+
+# The check at both levels seen to fail: the top's model of func_hr at the
+# slow corner with the setup arcs of a2_dump_valid 50 ps optimistic, timed
+# again alone and compared with the flat slack of the last run.
+MODEL_CHECK_LEVELS_BAD ?= $(BUILD)/model_check_levels_bad
+
+.PHONY: model-check-levels-bad
+model-check-levels-bad:
+	rm -rf $(MODEL_CHECK_LEVELS_BAD)
+	mkdir -p $(MODEL_CHECK_LEVELS_BAD)/partition $(MODEL_CHECK_LEVELS_BAD)/top
+	awk -f tests/cases/model_top_fast_setup.awk $(HANDOFF)/trk_bank_func_hr_slow.lib > $(MODEL_CHECK_LEVELS_BAD)/trk_bank_func_hr_slow.lib
+	cp $(MODEL_CHECK_LEVELS_OUT)/partition/model_func_hr_slow.slack $(MODEL_CHECK_LEVELS_OUT)/partition/flat_func_hr_slow.slack \
+	    $(MODEL_CHECK_LEVELS_BAD)/partition/
+	cp $(MODEL_CHECK_LEVELS_OUT)/top/flat_func_hr_slow.slack $(MODEL_CHECK_LEVELS_BAD)/top/
+	MODEL_CHECK_VIEW=model SIGNOFF_MODE=func_hr FLOW_CORNER=slow $(MODEL_CHECK_LEVELS_ENV) MODEL_CHECK_OUT=$(MODEL_CHECK_LEVELS_BAD) \
+	    MODEL_CHECK_TOP_LIB=$(MODEL_CHECK_LEVELS_BAD)/trk_bank_func_hr_slow.lib \
+	    $(PNR) -log $(MODEL_CHECK_LEVELS_BAD)/model_func_hr_slow.log scripts/model_check_levels.tcl > /dev/null
+	MODEL_CHECK_STEP=compare MODEL_CHECK_OUT=$(MODEL_CHECK_LEVELS_BAD) MODEL_CHECK_REASONS=$(MODEL_CHECK_LEVELS_REASONS) \
+	    MODEL_CHECK_MODES=func_hr MODEL_CHECK_CORNERS=slow tclsh scripts/model_check_levels.tcl > $(MODEL_CHECK_LEVELS_BAD)/compare.log 2>&1; \
+	code=$$?; cat $(MODEL_CHECK_LEVELS_BAD)/compare.log | grep '^FAIL'; \
+	if [ $$code -ne 1 ]; then echo "FAIL the check gave exit $$code on the optimistic model, not 1"; exit 1; fi; \
+	grep -q 'a2_dump_valid setup reads' $(MODEL_CHECK_LEVELS_BAD)/compare.log || { echo "FAIL the check did not name a2_dump_valid"; exit 1; }; \
+	echo "PASS the check at both levels failed on the top model with one arc 50 ps optimistic"
