@@ -151,6 +151,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 include eco.mk
+include eco2.mk
 endif
 
 # WHOLE FLOW
@@ -179,8 +180,10 @@ FORCE:
 # very GDS that it merges, and the project's own checks on the same layouts
 # beside the top's run. Every step runs, and the target fails if any of them
 # failed.
-# Release 1.1's ECOs follow on release 1.0's final databases, with their own
-# sign-off runs and own checks (eco.mk).
+# Release 1.1's ECO databases follow on release 1.0's final ones (eco.mk), and
+# release 1.2's ECOs on those, with the sign-off runs and own checks of
+# release 1.2 (eco2.mk). Release 1.1's own sign-off runs and checks are
+# repeated by make signoff-eco.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run. The top's
 # DRC runs the kit deck's extra rules in six parts, which take over an hour
 # each, so sign-off gets ten cores and the own checks beside it four threads.
@@ -202,7 +205,7 @@ signoff: final views
 	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step PNR_THREADS=4 || { echo "signoff: $$step failed"; status=1; }; done; \
 	wait; cat $(BUILD)/signoff_trk_bank.log; \
 	[ "$$(cat $(BUILD)/signoff_trk_bank.status)" = 0 ] || { echo "signoff: signoff-trk_bank failed"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: signoff-eco failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco2 || { echo "signoff: signoff-eco2 failed"; status=1; }; \
 	exit $$status
 
 signoff-trk_ant: $(BUILD)/trk_ant/final.gds

@@ -91,6 +91,14 @@ foreach level $levels {
             puts "ok   $level: router violations [expr {[file size $violations] > 0 ? "listed" : "none"}]"
         }
     }
+    # A release 1.2 ECO routes again in its repairs per mode too.
+    foreach violations [lsort [glob -nocomplain $build_dir/$level/mode_repair_*_drc.rpt]] {
+        if {[file size $violations] > 0 && ![dict exists $listed router_drc_$level]} {
+            miss "$level: the router left violations in $violations, not listed as router_drc_$level"
+        } else {
+            puts "ok   $level: router violations of [file tail $violations] [expr {[file size $violations] > 0 ? "listed" : "none"}]"
+        }
+    }
 }
 
 if {$misses > 0} {

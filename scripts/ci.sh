@@ -25,13 +25,15 @@ step() {
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
 # These read only the RTL and the bench, so they run beside the flow, with six
 # jobs against the flow's eight threads.
-# The patched copy of release 1.1 is made first, before the flow reaches the
-# ECOs, which read it too.
+# The patched copies of releases 1.1 and 1.2 are made first, before the flow
+# reaches the ECOs, which read them too.
 (
     step eco_source make build/eco/src/patched
+    step eco2_source make build/eco2/src/patched
     step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 6
     step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
     step function_trk_ant_eco signoff run signoff/trk_ant_eco.toml --only lock,design,bench --out "$out/function_trk_ant_eco" -j 6
+    step function_trk_ant_eco2 signoff run signoff/trk_ant_eco2.toml --only lock,design,bench --out "$out/function_trk_ant_eco2" -j 6
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
 
@@ -49,6 +51,11 @@ step top_layout make final-trk_bank report-trk_bank
 step eco make eco report-eco
 step eco_slack tclsh scripts/check_slack.tcl build/eco signoff/pending eco
 
+# ECOS OF RELEASE 1.2
+# Both on release 1.1's ECO databases, held to the pending list alike.
+step eco2 make eco2 report-eco2
+step eco2_slack tclsh scripts/check_slack.tcl build/eco2 signoff/pending eco
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
 
@@ -56,9 +63,10 @@ step floorplan make check
 step slack tclsh scripts/check_slack.tcl build signoff/pending
 
 # EQUIVALENCE OF THE LAST NETLISTS
-# The ECO partition's against the patched copy of the RTL.
+# The ECO partitions' against the patched copies of the RTL.
 step equiv make equiv
 step equiv_eco make equiv-eco
+step equiv_eco2 make equiv-eco2
 
 # CONSTRAINTS ON THE PLACED LAYOUTS
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
@@ -66,7 +74,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant eco_source function_trk_ant_eco; do
+for name in function_trk_bank function_trk_ant eco_source eco2_source function_trk_ant_eco function_trk_ant_eco2; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)
