@@ -226,6 +226,13 @@ hub-timing: $(BUILD)/trk_bank/final.gds
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
 
+# MUTANT PROOFS
+# The surviving mutant "C/N0 estimate bit 10 stuck at 0" proved equivalent on
+# this tree's estimator, with the same bit stuck at 1 required to fail.
+.PHONY: mutant-proofs
+mutant-proofs:
+	sby -f --prefix $(BUILD)/formal/cn0_bit10 tests/formal/cn0_bit10.sby
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
