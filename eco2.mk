@@ -180,6 +180,12 @@ equiv-eco2: $(ECO2)/trk_ant/final.gds $(ECO2)/trk_bank/final.gds
 	bash tools/equiv.sh --rtl $(ECO2_SRC)/rtl trk_ant $(ECO2)/trk_ant/final.v $(ECO2)/equiv/trk_ant
 	bash tools/equiv.sh --rtl $(ECO2_SRC)/rtl trk_bank $(ECO2)/trk_bank/final.v $(ECO2)/equiv/trk_bank
 
+# The C/N0 mutant's proof on release 1.1's estimator. Release 1.2's estimator
+# has no such adder.
+.PHONY: mutant-proofs-1.1
+mutant-proofs-1.1: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory -C $(ECO_SRC) ECO_LAYOUT=1 mutant-proofs
+
 # HAND-OFF OF RELEASE 1.2
 .PHONY: handoff-eco2
 handoff: handoff-eco2

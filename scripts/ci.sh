@@ -68,6 +68,11 @@ step equiv make equiv
 step equiv_eco make equiv-eco
 step equiv_eco2 make equiv-eco2
 
+# PROOF OF THE C/N0 MUTANT
+# On release 1.0's estimator and on release 1.1's.
+step mutant_proofs make mutant-proofs
+step mutant_proofs_1_1 make mutant-proofs-1.1
+
 # CONSTRAINTS ON THE PLACED LAYOUTS
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
 step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/placed.def --out "$out/early_trk_bank"
