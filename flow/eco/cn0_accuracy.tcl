@@ -331,10 +331,15 @@ report_corners eco2_cn0_routed
 # margins, while every other net and every cell of the start is held; those
 # keep their places and only new cells move. A round runs while setup keeps less than
 # half the setup margin, which sign-off's extraction has read up to 0.06 ns
-# apart from the flow's, or hold fails.
+# apart from the flow's, hold fails, or a pin breaks its fanout, slew or
+# capacitance limit: the new logic loads the log registers' outputs more
+# than release 1.1's did.
+proc electrical_violations {} {
+    return [expr {[sta::max_fanout_violation_count] + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 set resized {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {[worst_slack -max] >= $eco_setup_margin / 2.0 && [worst_slack -min] >= 0} break
+    if {[worst_slack -max] >= $eco_setup_margin / 2.0 && [worst_slack -min] >= 0 && [electrical_violations] == 0} break
     remove_fillers
     set before {}
     set held {}

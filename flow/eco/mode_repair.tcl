@@ -24,11 +24,13 @@ set channel [open $eco_dir/eco_nets.txt]
 foreach net_name [split [string trim [read $channel]] "\n"] { dict set touched $net_name 1 }
 close $channel
 
-# A round runs while setup keeps less than half the ECO's setup margin or hold
-# fails, as in the edit stage.
+# A round runs while setup keeps less than half the ECO's setup margin, hold
+# fails or a pin breaks its fanout, slew or capacitance limit, as in the
+# partition's edit stage.
 proc clean {} {
     global eco_setup_margin
-    return [expr {[worst_slack -max] >= $eco_setup_margin / 2.0 && [worst_slack -min] >= 0}]
+    set electrical [expr {[sta::max_fanout_violation_count] + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    return [expr {[worst_slack -max] >= $eco_setup_margin / 2.0 && [worst_slack -min] >= 0 && $electrical == 0}]
 }
 
 set rerouted 0
@@ -118,6 +120,7 @@ if {[llength $created] || [llength $resized]} {
     close $report
 }
 report_corners "mode_repair $mode"
-puts [format "mode_repair %s: setup wns %.3f, hold wns %.3f, %d cells added, %d resized, %d nets routed again" \
-    $mode [worst_slack -max] [worst_slack -min] [llength $created] [llength $resized] $rerouted]
-if {![clean]} { puts "mode_repair $mode: slack left below the margins after $eco_rounds rounds" }
+puts [format "mode_repair %s: setup wns %.3f, hold wns %.3f, %d fanout, %d slew and %d capacitance violations, %d cells added, %d resized, %d nets routed again" \
+    $mode [worst_slack -max] [worst_slack -min] [sta::max_fanout_violation_count] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [llength $created] [llength $resized] $rerouted]
+if {![clean]} { puts "mode_repair $mode: slack or electrical limits left unmet after $eco_rounds rounds" }
