@@ -135,6 +135,7 @@ eco2: eco2-trk_ant eco2-trk_bank
 ECO2_OWN_STEPS := flat-timing clock-tree switching switching-netlist hub-timing xprop scan-shift-final equiv \
     pin-order insertion-report switching-report handoff model-check-levels model-check-levels-bad port-timing
 ECO2_ACTIVITY_STEPS := ir-split power-report
+ECO2_BENCH_STEPS := cn0-load-check cn0-load-check-bad
 ECO2_MAKE = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
     $(MAKE) --no-print-directory -C $(ECO2_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.2 $(if $(RUN),INSERTION_RUN=$(RUN)) \
     HANDOFF_PREVIOUS=$(abspath $(ECO)/handoff/MANIFEST.txt) \
@@ -153,6 +154,9 @@ signoff-eco2: eco2 handoff-eco
 	for step in $(ECO2_OWN_STEPS); do \
 	  $(ECO2_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; \
+	for step in $(ECO2_BENCH_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: eco2 $$step failed"; status=1; }; \
+	done; \
 	wait $$ir_activity $$power_activity; cat $(ECO2)/ir_activity.log $(ECO2)/power_activity.log; \
 	for step in $(ECO2_ACTIVITY_STEPS); do \
 	  $(ECO2_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco2 $$step failed"; status=1; }; \
@@ -167,6 +171,9 @@ signoff-eco2: eco2 handoff-eco
 eco2-own-checks: eco2 handoff-eco
 	status=0; for step in $(ECO2_OWN_STEPS) $(ECO2_ACTIVITY_STEPS); do \
 	  $(ECO2_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco2 $$step failed"; status=1; }; \
+	done; \
+	for step in $(ECO2_BENCH_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; exit $$status
 
 signoff-trk_ant_eco2: $(ECO2)/trk_ant/final.gds
@@ -179,6 +186,18 @@ signoff-trk_bank_eco2: $(ECO2)/trk_bank/final.gds
 equiv-eco2: $(ECO2)/trk_ant/final.gds $(ECO2)/trk_bank/final.gds
 	bash tools/equiv.sh --rtl $(ECO2_SRC)/rtl trk_ant $(ECO2)/trk_ant/final.v $(ECO2)/equiv/trk_ant
 	bash tools/equiv.sh --rtl $(ECO2_SRC)/rtl trk_bank $(ECO2)/trk_bank/final.v $(ECO2)/equiv/trk_bank
+
+# C/N0 LOAD TIMING
+# The bench's run list on the twice-patched RTL with the checker of the
+# estimator's two-cycle path bound into every estimator, and again on a copy
+# whose logarithms load a cycle late, where every run must fail. The sign-off
+# bench may not reach inside the design, so the checker is the project's own.
+.PHONY: cn0-load-check cn0-load-check-bad
+cn0-load-check: $(ECO2_SRC)/patched
+	cd $(ECO2_SRC) && bash tests/cn0_load/run.sh
+
+cn0-load-check-bad: $(ECO2_SRC)/patched
+	cd $(ECO2_SRC) && bash tests/cn0_load/run.sh --bad
 
 # The C/N0 mutant's proof on release 1.1's estimator. Release 1.2's estimator
 # has no such adder.

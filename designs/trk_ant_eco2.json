@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 70,
     "instance": "dut.u_ant0",
     "plusargs": [
       "+test=workload",

@@ -34,6 +34,7 @@ step() {
     step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
     step function_trk_ant_eco signoff run signoff/trk_ant_eco.toml --only lock,design,bench --out "$out/function_trk_ant_eco" -j 6
     step function_trk_ant_eco2 signoff run signoff/trk_ant_eco2.toml --only lock,design,bench --out "$out/function_trk_ant_eco2" -j 6
+    step cn0_load make cn0-load-check
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
 
@@ -79,7 +80,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant eco_source eco2_source function_trk_ant_eco function_trk_ant_eco2; do
+for name in function_trk_bank function_trk_ant eco_source eco2_source function_trk_ant_eco function_trk_ant_eco2 cn0_load; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)

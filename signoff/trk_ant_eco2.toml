@@ -1,6 +1,9 @@
 include = ["signoff/trk_ant.limits.toml", "signoff/trk_ant.budgets.toml"]
 name = "trk_ant-eco2"
 design = "designs/trk_ant_eco2.json"
+# The cn0 run measures four seeds in one simulation, about a minute on the
+# RTL, so the bench runs take 70 s together against 8 s in release 1.1.
+patience = 2
 
 # Release 1.2: the C/N0 accuracy ECO on release 1.1's final database of the
 # partition, with the twice-patched RTL's netlist as the synthesized one. The
