@@ -113,8 +113,8 @@ $(ECO2)/trk_ant/trk_ant.lef $(ECO2)/trk_ant/trk_ant_slow.lib $(ECO2)/trk_ant/trk
 .PHONY: report-eco2
 report-eco2: eco2
 	for level in $(LEVELS); do for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
-	  $(ECO2_IN_COPY) FLOW_STAGE=final SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_LEVEL=$$level \
-	    $(PNR) -log build/$$level/report_final_$${mode}_$$corner.log flow/report.tcl > /dev/null || exit 1; \
+	  ($(ECO2_IN_COPY) FLOW_STAGE=final SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_LEVEL=$$level \
+	    $(PNR) -log build/$$level/report_final_$${mode}_$$corner.log flow/report.tcl > /dev/null) || exit 1; \
 	done; done; \
 	grep -h "^$$level final " $(ECO2)/$$level/report_final_*.log | sort > $(ECO2)/$$level/report.txt; \
 	cat $(ECO2)/$$level/report.txt; done

@@ -1,9 +1,7 @@
 Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each fraction's bin and a fine linear rule whose offset takes out the noise's share and the phase-error loss, on a two-cycle path from the log registers to cn0.
-diff --git a/doc/loop.rst b/doc/loop.rst
-index 5e2d24c..2e863bb 100644
 --- a/doc/loop.rst
 +++ b/doc/loop.rst
-@@ -495,10 +495,11 @@ converts M and Q from the state before the update with a logarithm:
+@@ -502,10 +502,11 @@
  - L(x) = 0 for x = 0, otherwise 32 k + (the five bits of x below its leading
    one at bit k, zero-filled below bit 0), a base-2 logarithm in 1/32 octave
  - d = L(M) - L(Q)
@@ -17,7 +15,7 @@ index 5e2d24c..2e863bb 100644
  C/N0 = (M / Q)^2 / (pi T). The factor 3/4 approximates
  20 log10(2) x 4 / 32 = 0.7526, and 100 is 10 log10(1000 / pi) x 4.
  
-@@ -629,23 +630,238 @@ first table, both in dB. ``eco/cn0_table.py`` computes C(d).
+@@ -636,23 +637,238 @@
       - 117
       - 118
  
@@ -269,7 +267,7 @@ index 5e2d24c..2e863bb 100644
  
  .. list-table::
     :header-rows: 1
-@@ -681,60 +897,281 @@ epochs averaged at each step and the same phase error, agreed with it within
+@@ -688,60 +904,285 @@
     * - 28
       - +0.77
       - -0.09
@@ -277,10 +275,13 @@ index 5e2d24c..2e863bb 100644
 -     - +0.42
 -     - -0.01
 +
-+From 30 dB-Hz up the table below compares release 1.1 with release 1.2. The
-+testbench's ``cn0`` run (:doc:`verification`) ran once for each of seeds 1
-+to 6 (``+test=cn0 +seed=N``, four segments of 60 sampled epochs), and its
-+columns give each step's mean error farthest from zero over those six runs.
++From 30 dB-Hz up the table below compares release 1.1 with release 1.2.
++The testbench columns come from the ``cn0`` run as release 1.1's bench had
++it, one seed a run, run once for each of seeds 1 to 6 (four segments of 60
++sampled epochs), and give each step's mean error farthest from zero over
++those six runs. The four-seed run that now stands (:doc:`verification`) is
++the one that sign-off takes; its figures for release 1.2 are in the records
++of the run that states the release.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -369,7 +370,7 @@ index 5e2d24c..2e863bb 100644
 +     - -0.19
 +     - +0.02
 +   * - 45
-      - +0.13
++     - +0.13
 +     - +0.01
 +     - +0.18
 +     - +0.04
@@ -401,7 +402,7 @@ index 5e2d24c..2e863bb 100644
 +   * - 51
 +     - +0.06
 +     - +0.01
-+     - +0.13
+      - +0.13
 +     - +0.07
 +   * - 52
 +     - -0.19
@@ -486,7 +487,8 @@ index 5e2d24c..2e863bb 100644
 +correction of this kind missed the partition's setup time by 5.9 ns after the
 +ECO's placement and routing. With two cycles the refined rule fits. Its cone
 +from the log registers to cn0 has 431 cells after synthesis of ``trk_cn0``
-+alone, against 176 for release 1.1's.
++alone, against 176 for release 1.1's, and 533 in the partition's synthesis,
++which aims it at one cycle.
 +
 +Gains, slip test and records
 +^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -589,7 +591,7 @@ index 5e2d24c..2e863bb 100644
  
  Phase-rate estimator
  ~~~~~~~~~~~~~~~~~~~~
-@@ -964,10 +1401,10 @@ multiplier.
+@@ -971,10 +1412,10 @@
         Q_new, sum_open, logarithms of M and Q
       -
     * - 4
@@ -602,11 +604,9 @@ index 5e2d24c..2e863bb 100644
       - g a, fh R
     * - 6
       - slip test
-diff --git a/model/trk_loop_model.sv b/model/trk_loop_model.sv
-index 072e111..b0b8a6c 100644
 --- a/model/trk_loop_model.sv
 +++ b/model/trk_loop_model.sv
-@@ -72,6 +72,84 @@ package trk_loop_model;
+@@ -72,6 +72,84 @@
      endcase
    endfunction
  
@@ -691,7 +691,7 @@ index 072e111..b0b8a6c 100644
    function automatic longint aiding_ratio(input longint band);
      case (band)
        0: return 2724;
-@@ -189,12 +267,22 @@ package trk_loop_model;
+@@ -189,12 +267,22 @@
    endfunction
  
    function automatic longint carrier_to_noise(input longint amp_i, input longint amp_q);
@@ -716,11 +716,9 @@ index 072e111..b0b8a6c 100644
      if (cn0 > 255)
        cn0 = 255;
      return cn0;
-diff --git a/rtl/trk_cn0.sv b/rtl/trk_cn0.sv
-index 83175c5..f3b4040 100644
 --- a/rtl/trk_cn0.sv
 +++ b/rtl/trk_cn0.sv
-@@ -11,9 +11,13 @@ module trk_cn0 (
+@@ -11,9 +11,13 @@
    logic [9:0]         log_i;
    logic [9:0]         log_q;
    logic signed [10:0] ratio;
@@ -736,7 +734,7 @@ index 83175c5..f3b4040 100644
  
    // Logarithm in 1/32 octave: leading one and the five bits below it
    function automatic logic [9:0] log2_mitchell(input logic [23:0] value);
-@@ -27,6 +31,45 @@ module trk_cn0 (
+@@ -27,6 +31,45 @@
      return {index, fraction[4:0]};
    endfunction
  
@@ -782,7 +780,7 @@ index 83175c5..f3b4040 100644
    // CYCLE 3: LOGARITHMS
    always_ff @(posedge clk)
      if (load_log) begin
-@@ -34,10 +77,8 @@ module trk_cn0 (
+@@ -34,10 +77,8 @@
        log_q <= log2_mitchell(amp_q);
      end
  
@@ -794,7 +792,7 @@ index 83175c5..f3b4040 100644
  
    // Below a ratio of 27 the noise raises the average of |I| and the linear
    // rule reads high, so the table inverts the folded normal mean instead. It
-@@ -76,14 +117,64 @@ module trk_cn0 (
+@@ -76,14 +117,64 @@
      endcase
    end
  
