@@ -76,19 +76,23 @@ foreach level $levels {
         close $channel
     }
     # The ECO stage routes again, so its violation file holds the last word.
+    # Release 1.2's top ECO routes in the session of the mode that needed
+    # delay cells and names its file after that mode.
     set violations ""
     if {[file exists $build_dir/$level/eco.odb]} {
         set violations $build_dir/$level/eco_drc.rpt
+        set port_hold [lsort [glob -nocomplain $build_dir/$level/port_hold_*_drc.rpt]]
+        if {![file exists $violations] && [llength $port_hold]} { set violations $port_hold }
     } elseif {[file exists $build_dir/$level/routed.odb]} {
         set violations $build_dir/$level/route_drc.rpt
     }
-    if {$violations ne ""} {
-        if {![file exists $violations]} {
-            miss "$level: routed, but no router violation file at $violations"
-        } elseif {[file size $violations] > 0 && ![dict exists $listed router_drc_$level]} {
-            miss "$level: the router left violations in $violations, not listed as router_drc_$level"
+    foreach file $violations {
+        if {![file exists $file]} {
+            miss "$level: routed, but no router violation file at $file"
+        } elseif {[file size $file] > 0 && ![dict exists $listed router_drc_$level]} {
+            miss "$level: the router left violations in $file, not listed as router_drc_$level"
         } else {
-            puts "ok   $level: router violations [expr {[file size $violations] > 0 ? "listed" : "none"}]"
+            puts "ok   $level: router violations of [file tail $file] [expr {[file size $file] > 0 ? "listed" : "none"}]"
         }
     }
     # A release 1.2 ECO routes again in its repairs per mode too.
