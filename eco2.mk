@@ -135,7 +135,7 @@ eco2: eco2-trk_ant eco2-trk_bank
 ECO2_OWN_STEPS := flat-timing clock-tree switching switching-netlist hub-timing xprop scan-shift-final equiv \
     pin-order insertion-report switching-report handoff model-check-levels model-check-levels-bad port-timing
 ECO2_ACTIVITY_STEPS := ir-split power-report
-ECO2_BENCH_STEPS := cn0-load-check cn0-load-check-bad
+ECO2_MAIN_STEPS := cn0-load-check cn0-load-check-bad cn0-hold-check
 ECO2_MAKE = GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) \
     $(MAKE) --no-print-directory -C $(ECO2_SRC) ECO_LAYOUT=1 HANDOFF_RELEASE=1.2 $(if $(RUN),INSERTION_RUN=$(RUN)) \
     HANDOFF_PREVIOUS=$(abspath $(ECO)/handoff/MANIFEST.txt) \
@@ -154,7 +154,7 @@ signoff-eco2: eco2 handoff-eco
 	for step in $(ECO2_OWN_STEPS); do \
 	  $(ECO2_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; \
-	for step in $(ECO2_BENCH_STEPS); do \
+	for step in $(ECO2_MAIN_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; \
 	wait $$ir_activity $$power_activity; cat $(ECO2)/ir_activity.log $(ECO2)/power_activity.log; \
@@ -172,7 +172,7 @@ eco2-own-checks: eco2 handoff-eco
 	status=0; for step in $(ECO2_OWN_STEPS) $(ECO2_ACTIVITY_STEPS); do \
 	  $(ECO2_MAKE) $$step PNR_THREADS=4 || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; \
-	for step in $(ECO2_BENCH_STEPS); do \
+	for step in $(ECO2_MAIN_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: eco2 $$step failed"; status=1; }; \
 	done; exit $$status
 
@@ -198,6 +198,23 @@ cn0-load-check: $(ECO2_SRC)/patched
 
 cn0-load-check-bad: $(ECO2_SRC)/patched
 	cd $(ECO2_SRC) && bash tests/cn0_load/run.sh --bad
+
+# C/N0 HOLD BETWEEN THE LOADS
+# The routed partition's netlist with the estimator's load held at 0: the
+# timer must find no path from the logarithm registers to cn0, so that cn0
+# keeps its value at the edge inside the two-cycle path. With load at 1 the
+# same check must fail.
+.PHONY: cn0-hold-check
+cn0-hold-check: $(ECO2)/trk_ant/final.gds
+	mkdir -p $(ECO2)/cn0_hold
+	($(ECO2_IN_COPY) SIGNOFF_MODE=func_hr FLOW_LEVEL=trk_ant CN0_HOLD_NETLIST=build/trk_ant/final.v \
+	    $(PNR) -log build/cn0_hold/check.log scripts/cn0_hold_check.tcl > /dev/null); \
+	status=$$?; grep -h '^PASS\|^FAIL\|^cn0_hold' $(ECO2)/cn0_hold/check.log; [ $$status -eq 0 ]
+	($(ECO2_IN_COPY) SIGNOFF_MODE=func_hr FLOW_LEVEL=trk_ant CN0_HOLD_NETLIST=build/trk_ant/final.v CN0_HOLD_LEVEL=1 \
+	    $(PNR) -log build/cn0_hold/bad.log scripts/cn0_hold_check.tcl > /dev/null); \
+	status=$$?; grep -q '^FAIL u_eng0: with load at 1 the logarithms reach' $(ECO2)/cn0_hold/bad.log && [ $$status -eq 1 ] \
+	  || { echo "FAIL the check passed with load held at 1"; exit 1; }; \
+	echo "PASS the check failed with load held at 1"
 
 # The C/N0 mutant's proof on release 1.1's estimator. Release 1.2's estimator
 # has no such adder.

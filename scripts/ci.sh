@@ -69,6 +69,9 @@ step equiv make equiv
 step equiv_eco make equiv-eco
 step equiv_eco2 make equiv-eco2
 
+# C/N0 HOLD BETWEEN THE LOADS OF RELEASE 1.2
+step cn0_hold make cn0-hold-check
+
 # PROOF OF THE C/N0 MUTANT
 # On release 1.0's estimator and on release 1.1's.
 step mutant_proofs make mutant-proofs

@@ -1,4 +1,3 @@
-Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each fraction's bin and a fine linear rule whose offset takes out the noise's share and the phase-error loss, on a two-cycle path from the log registers to cn0.
 --- a/doc/loop.rst
 +++ b/doc/loop.rst
 @@ -502,10 +502,11 @@
@@ -15,7 +14,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
  C/N0 = (M / Q)^2 / (pi T). The factor 3/4 approximates
  20 log10(2) x 4 / 32 = 0.7526, and 100 is 10 log10(1000 / pi) x 4.
  
-@@ -636,23 +637,238 @@
+@@ -636,23 +637,245 @@
       - 117
       - 118
  
@@ -240,14 +239,21 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
 +``log_i`` and ``log_q`` to the D pins of ``cn0`` two cycles for setup, with the
 +hold check on the launching edge.
 +
-+Two conditions keep this safe, and the testbench asserts the first:
++Two conditions keep this safe:
 +
 +- ``log_i`` and ``log_q`` must not change at the clock edge before any edge
 +  that loads cn0, that is, ``load_log`` is never high in the cycle before a
-+  cycle with ``load`` high.
++  cycle with ``load`` high. A checker that the project's own check binds into
++  every estimator asserts this over the bench's whole run list
++  (:doc:`verification`).
 +- At that earlier edge cn0 is not loaded and must keep its value, because the
 +  pass before reads it for its record in the same cycle 5. The logic at the D
-+  pins of ``cn0`` must block the logarithms while ``load`` is low.
++  pins of ``cn0`` must block the logarithms while ``load`` is low. The next
++  value, ``next_cn0``, is therefore a kept net, so that synthesis cannot fold
++  the enable into the estimate's logic. With ``load`` held at 0, the timer
++  then finds no path from ``log_i`` or ``log_q`` to a D pin of ``cn0`` in the
++  routed netlist (``make cn0-hold-check``). Without the kept net, one bit of
++  cn0 stayed reachable.
 +
 +The estimate holds for four cycles as before.
  
@@ -267,7 +273,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
  
  .. list-table::
     :header-rows: 1
-@@ -688,60 +904,285 @@
+@@ -688,60 +911,285 @@
     * - 28
       - +0.77
       - -0.09
@@ -487,7 +493,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
 +correction of this kind missed the partition's setup time by 5.9 ns after the
 +ECO's placement and routing. With two cycles the refined rule fits. Its cone
 +from the log registers to cn0 has 431 cells after synthesis of ``trk_cn0``
-+alone, against 176 for release 1.1's, and 533 in the partition's synthesis,
++alone, against 176 for release 1.1's, and 516 in the partition's synthesis,
 +which aims it at one cycle.
 +
 +Gains, slip test and records
@@ -591,7 +597,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
  
  Phase-rate estimator
  ~~~~~~~~~~~~~~~~~~~~
-@@ -971,10 +1412,10 @@
+@@ -971,10 +1419,10 @@
         Q_new, sum_open, logarithms of M and Q
       -
     * - 4
@@ -718,7 +724,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
      return cn0;
 --- a/rtl/trk_cn0.sv
 +++ b/rtl/trk_cn0.sv
-@@ -11,9 +11,13 @@
+@@ -11,9 +11,14 @@
    logic [9:0]         log_i;
    logic [9:0]         log_q;
    logic signed [10:0] ratio;
@@ -731,10 +737,11 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
 +  logic [4:0]         offset_index;
 +  logic [9:0]         offset;       // 1/32 dB-Hz
 +  logic [21:0]        fine_sum;     // 2^-12 of a quarter dB-Hz
++  (* keep *) logic [7:0] next_cn0;
  
    // Logarithm in 1/32 octave: leading one and the five bits below it
    function automatic logic [9:0] log2_mitchell(input logic [23:0] value);
-@@ -27,6 +31,45 @@
+@@ -27,6 +32,45 @@
      return {index, fraction[4:0]};
    endfunction
  
@@ -780,7 +787,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
    // CYCLE 3: LOGARITHMS
    always_ff @(posedge clk)
      if (load_log) begin
-@@ -34,10 +77,8 @@
+@@ -34,10 +78,8 @@
        log_q <= log2_mitchell(amp_q);
      end
  
@@ -792,7 +799,7 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
  
    // Below a ratio of 27 the noise raises the average of |I| and the linear
    // rule reads high, so the table inverts the folded normal mean instead. It
-@@ -76,14 +117,64 @@
+@@ -76,14 +118,68 @@
      endcase
    end
  
@@ -846,16 +853,26 @@ Refine the C/N0 estimate from d = 27 with a logarithm table at the mean of each 
 +
 +  // The log registers hold from cycle 3 to the next pass, so the logic from
 +  // them to cn0 has cycles 4 and 5 and is a two-cycle path in the constraints.
++  // The next value is kept apart, so that load alone selects it at the
++  // register and the two-cycle logic cannot reach cn0 while load is low.
++  always_comb
++    if (ratio < 11'sd27)
++      next_cn0 = corrected;
++    else if (fine_sum[21:20] != 2'd0)
++      next_cn0 = 8'd255;
++    else
++      next_cn0 = fine_sum[19:12];
++
    always_ff @(posedge clk)
-     if (load) begin
-       if (ratio < 11'sd27)
-         cn0 <= corrected;
+-    if (load) begin
+-      if (ratio < 11'sd27)
+-        cn0 <= corrected;
 -      else if (estimate > 255)
-+      else if (fine_sum[21:20] != 2'd0)
-         cn0 <= 8'd255;
-       else
+-        cn0 <= 8'd255;
+-      else
 -        cn0 <= estimate[7:0];
-+        cn0 <= fine_sum[19:12];
-     end
+-    end
++    if (load)
++      cn0 <= next_cn0;
  
  endmodule
