@@ -187,6 +187,42 @@ routed.
      - 0
      - 0
      - 0.318
+   * - r11
+     - trk_ant
+     - the layout of r6 rebuilt, signed off (``make signoff``)
+     - +0.11
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.395
+   * - r11
+     - trk_bank
+     - the layout of r8 rebuilt, signed off (``make signoff``)
+     - +0.17
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
+   * - r11
+     - trk_ant-eco2
+     - C/N0 accuracy ECO on release 1.1's layout, GDS, signed off
+     - +0.10
+     - 0.00
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 0.398
+   * - r11
+     - trk_bank-eco2
+     - output hold ECO on release 1.1's layout, GDS, signed off
+     - +0.18
+     - 0.00
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 0.318
 
 Records:
 
@@ -210,8 +246,12 @@ Records:
   release 1.1's partition models on the release 1.0 layouts, and
   :doc:`release_1_1` states release 1.1, not signed off, with the release
   runs of the ECOs.
+- :doc:`r11_release_1_2` rebuilds releases 1.0 and 1.1 and runs both ECOs of
+  release 1.2 with their sign-off and own checks, and :doc:`release_1_2`
+  states release 1.2 with the release runs of its configurations.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
-``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10) in this
+``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10),
+``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11) in this
 folder, scaled down from the flow's pictures.
