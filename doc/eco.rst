@@ -256,7 +256,7 @@ run's figures as goals: the largest mean error from 25 to 55 dB-Hz at most
 1.0 dB, from 30 to 55 dB-Hz at most 0.3 dB, and a rise of the mean estimate
 of at least 0.05 dB at each step from 20 to 25 dB-Hz. The top's
 configuration reads the ECO partition's LEF, Liberty and GDS and its passing
-run. ``make signoff`` runs both after release 1.0's, and the project's own
+run. ``make signoff-eco`` runs both after release 1.0's, and the project's own
 checks on the ECO layouts in the patched copy.
 
 Hand-off

@@ -15,4 +15,5 @@ Scintillation tracking bank
    verification
    integration
    eco
+   eco_1_2
    design_review

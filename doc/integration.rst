@@ -8,20 +8,21 @@ ports and their behaviour are specified in :doc:`interface`, the targets in
 :doc:`spec` and the constraints in :doc:`constraints`. These notes give what
 the chip receives and what it must provide.
 
-These notes are those of release 1.1, the release 1.0 layouts with the two
-ECOs of :doc:`eco`. Every figure below names the run that gave it, and run
-r10 is the whole run that states release 1.1 (``runs/r10_release_1_1.rst``).
+These notes are those of release 1.2, the release 1.1 layouts with the two
+ECOs of :doc:`eco_1_2`, which in turn are the release 1.0 layouts with those
+of :doc:`eco`. Every figure below names the run that gave it, and run r11 is
+the whole run that states release 1.2 (``runs/r11_release_1_2.rst``).
 
 Hand-off views
 --------------
 
-``make handoff-eco`` writes every view of release 1.1 from the ECO
-databases of both levels into ``build/eco/handoff``, and ``make handoff``
-writes release 1.0's into ``build/handoff``. Each ends with a manifest,
-``MANIFEST.txt``, which gives the size and sha256 of every view and of the
-two databases they were written from, and the release of every view. A view
-of release 1.1 that equals release 1.0's keeps release 1.0. No view is kept
-in the repository.
+``make handoff`` writes release 1.0's views into ``build/handoff``, release
+1.1's from its ECO databases into ``build/eco/handoff`` and release 1.2's
+into ``build/eco2/handoff``. Each ends with a manifest, ``MANIFEST.txt``,
+which gives the size and sha256 of every view and of the two databases they
+were written from, and the release of every view. A view that equals the
+previous release's keeps that release's number. No view is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -143,15 +144,31 @@ measured in the same session:
 - ``tclk``: its wire's delay of under 1 ps is added to the setup arcs and
   taken off the early clock-to-output arcs.
 
-The models were checked against the partition's netlist and parasitics in
-the top, in every mode and corner (``make model-check`` among release 1.1's
-own checks). Every port group is within 20 ps of flat timing or on the
-pessimistic side. Three groups read 22 to 26 ps less slack than flat timing:
-``scan_in`` and ``tick`` setup, whose wires the model lumps, and
-``wr_valid`` hold, where the timer credits inputs that switch together
-differently alone and in the top (run r10, ``runs/model_check_1_1.txt``).
-The top's own models were not checked against a flat run, and their
-``rst_n`` arc has the same fault as the partition's had (see Open items).
+The top's models of release 1.2 are written by
+``flow/eco/handoff_models_top.tcl`` in the same way. The timer folds the early
+insertion of the capturing registers into the arcs of every port that the
+constraints bound by one period without clock latency: ``rst_n``,
+``hresetn``, ``rate_ack_cor`` and ``rate_ack_fmt``. At the top the registers
+of one clock pin differ by up to 1.9 ns of insertion, so adding one
+register's insertion back would leave the arcs far from the bound. The script
+measures each of these arcs again at every point of its table, per clock pin,
+as the worst delay plus recovery or setup under the bound. At zero slews in
+``func_hr`` at the slow corner ``rst_n`` on ``clkh`` goes from 0.907 to
+3.889 ns and ``hresetn`` on ``hclk`` from -3.694 to 0.581 ns. Input hold
+arcs are padded by their own wire (up to 57 ps for ``scan_in[17]``) and the
+clock wires go into the setup and clock-to-output arcs.
+
+``make model-check-levels`` holds both levels' models to flat timing of the
+routed top with the partitions' netlists and parasitics, in every mode and
+corner, group by group, and at the top port by port too (release 1.2's own
+checks, run r11, ``runs/model_check_1_2.txt``). Every group is within 20 ps
+of flat timing or on the pessimistic side. Four read 22 to 30 ps less slack
+than flat timing, each with its reason in ``signoff/model_reasons_1_2``:
+``scan_in`` and ``tick`` setup and ``wr_valid`` hold of the partition's
+models, as in release 1.1, and ``correlator_out`` setup of the top's model,
+which launches its outputs 10 ps late and reads its clock-to-output 16 ps
+over the same path timed flat. The most optimistic port of the top's model is
+``a0_tick`` hold, 17 ps in ``shift`` at the slow corner.
 
 Power
 -----
@@ -180,12 +197,12 @@ Power per mode
 
 We read the routed block flat, with the partition's netlist and parasitics
 in its four places, on the bench's activity simulated on the routed netlists
-of both levels (``make power-report`` among release 1.1's own checks): the
+of both levels (``make power-report`` among release 1.2's own checks): the
 sustained workload in ``func_hr``, from its first tick to the end of the run,
 and the survey run in ``func_sv``, from its first tick on CLKS to the request
 that changes back. Clock network, registers, logic and macros are the
 internal and switching power of the timer's clock, sequential, combinational
-and macro groups, and leakage is that of every cell. Run r10, in mW:
+and macro groups, and leakage is that of every cell. Run r11, release 1.2, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -201,36 +218,36 @@ and macro groups, and leakage is that of every cell. Run r10, in mW:
      - total
    * - ``func_hr``
      - typ
-     - 44.61
-     - 63.85
-     - 19.16
+     - 44.67
+     - 63.87
+     - 19.42
      - 11.08
      - 0.04
-     - 138.73
+     - 139.07
    * - ``func_sv``
      - typ
-     - 17.16
+     - 17.18
      - 21.73
-     - 2.55
+     - 2.56
      - 1.44
      - 0.03
-     - 42.91
+     - 42.94
    * - ``func_hr``
      - slow
-     - 36.08
-     - 51.61
-     - 15.76
+     - 36.14
+     - 51.63
+     - 15.99
      - 9.40
      - 0.16
-     - 113.01
+     - 113.31
    * - ``func_sv``
      - slow
-     - 13.88
+     - 13.90
      - 17.37
-     - 2.09
+     - 2.10
      - 1.27
      - 0.15
-     - 34.76
+     - 34.79
 
 Survey takes about 31% of the high-rate power. Of the survey figure, 91% is
 clock network and registers, whose power is mostly that of their clock pins.
@@ -303,10 +320,10 @@ What the chip must provide at the pins
 
 The duty cycle at the pins matters because no phase at a mux output may fall
 under 3.2 ns, and half of the CLKH period is only 3.258 ns. With exactly 50%
-at the pins, the routed hub of release 1.1 leaves a shortest phase of
-3.240 ns at the slow corner (``u_mux_t`` high; run r10,
-``runs/switching_report_1_1.txt``), so the chip's clock tree may distort the
-duty by 40 ps at most. Release 1.0's hub left 3.210 ns, or 10 ps.
+at the pins, the routed hub of release 1.1, which release 1.2 keeps,
+leaves a shortest phase of 3.240 ns at the slow corner (``u_mux_t`` high; run
+r11, ``runs/switching_report_1_2.txt``), so the chip's clock tree may distort
+the duty by 40 ps at most. Release 1.0's hub left 3.210 ns, or 10 ps.
 
 Port timing against the correlator's clock
 ------------------------------------------
@@ -324,8 +341,9 @@ The chip's constraints count them from virtual clocks instead:
 - ``CORRELATOR`` stands for the correlator's and the formatter's port
   registers. Its latency is the correlator's insertion, 5.1 ns at the slow
   corner. At the typical and fast corners the requirements give none, and it
-  carries the bank's own mean arrival at its tracking registers, which the
-  correlator must match.
+  carries the bank's own mean arrival at its tracking registers in
+  ``func_hr``, which the correlator must match. It keeps these latencies in
+  ``shift`` (see Shift latency of the correlator's clock).
 - ``FABRIC`` stands for the AHB master's registers and carries the bank's own
   mean arrival at its AHB registers.
 - Each latency takes the same 5% early and late derates as the bank's trees,
@@ -342,8 +360,8 @@ registers sit at the same insertion.
 
 ``make port-timing`` times the routed top on the partition's models once
 with the project's constraints and once with the hand-off constraints of each
-mode and corner (release 1.1's own checks, run r10,
-``runs/port_timing_1_1.txt``). The latencies of the hand-off files were:
+mode and corner (release 1.2's own checks, run r11,
+``runs/port_timing_1_2.txt``). The latencies of the hand-off files were:
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +372,7 @@ mode and corner (release 1.1's own checks, run r10,
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - ``func_hr``
+   * - ``func_hr``, ``shift``
      - ``CORRELATOR``
      - 5.100
      - 3.183
@@ -364,11 +382,6 @@ mode and corner (release 1.1's own checks, run r10,
      - 5.100
      - 3.177
      - 2.129
-   * - ``shift``
-     - ``CORRELATOR``
-     - 5.100
-     - 2.970
-     - 2.005
    * - ``func_hr``, ``func_sv``
      - ``FABRIC``
      - 4.549
@@ -411,7 +424,7 @@ slack of the top's port groups as follows in ``func_hr`` (in ns):
      - -0.356
      - -0.397
      - -0.154
-     - -0.154
+     - -0.153
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - -0.428
      - -0.440
@@ -424,14 +437,75 @@ slack of the top's port groups as follows in ``func_hr`` (in ns):
      - -0.154
 
 The outputs of the top's own registers lose the most, because their reference
-register shared the whole tree with them. In ``func_hr`` and ``func_sv`` every
-group still meets its budget under the chip's constraints. In ``shift`` at the
-slow corner ``rate_sel`` misses hold by 0.060 ns and ``scan_out[16]`` by
-0.113 ns, because the hand-off file keeps ``CORRELATOR`` at 5.1 ns in shift,
-where the bank's own tracking registers sit at about 4.74 ns (see Open items).
+register shared the whole tree with them. Under the chip's constraints every
+port group meets setup and hold in every mode and corner, the hold
+uncertainty of 0.05 ns included. The smallest figures are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - group and check
+     - mode, corner
+     - slack (ns)
+     - port
+   * - stream outputs, setup
+     - ``func_hr``, slow
+     - +0.007
+     - ``rec_data[53]``
+   * - AHB outputs, hold
+     - ``shift``, fast
+     - +0.001
+     - ``hresp``
+   * - scan inputs, setup
+     - ``func_hr``, slow
+     - +0.143
+     - ``scan_in[10]``
+   * - scan outputs, hold
+     - ``shift``, fast
+     - +0.119
+     - ``scan_out[17]``
+   * - rate outputs, hold
+     - ``shift``, fast
+     - +0.186
+     - ``rate_sel``
+
+``hresp`` holds by 1 ps in shift and 7 ps in the functional modes at the fast
+corner against ``FABRIC``, as in release 1.1, whose ECOs left that path alone.
+``rec_data[53]`` is limited by its path, not by the ECO. The packer's flop is
+clocked through ``u_pack.u_beat_gate`` and sees its clock at 5.35 ns late,
+against 4.84 ns early for the chip's, so the 5% derates on the two trees
+cost about 0.5 ns. The data then drives the long wire to the north-east pin
+through ``rebuffer10952`` (``sg13g2_inv_2``, 1.36 ns) and the output buffer
+(0.51 ns). Release 1.2's ECO leaves that path as release 1.1 had it.
+
+Shift latency of the correlator's clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift the chip must give the correlator's and the formatter's port
+registers the same clock insertion as in the functional modes: 5.1 ns at the
+slow corner, and at the typical and fast corners the bank's own arrival in
+``func_hr`` (3.183 ns and 2.133 ns). The bank's own registers sit about
+0.36 ns earlier in shift at the slow corner (4.74 ns), because SCLK reaches
+them without the CLKH pin's path ahead of the muxes. We do not ask the chip
+for that arrival, because a chip drives its correlator from one tree in every
+mode and cannot give it an insertion that depends on the mode.
+
+The hand-off constraints of release 1.2 carry this latency for
+``CORRELATOR`` in ``trk_bank_shift.sdc``. ``FABRIC`` keeps the bank's own
+arrival at its AHB registers in every mode. Release 1.1's shift file gave
+``CORRELATOR`` the bank's own shift arrival (2.970 and 2.005 ns at the
+typical and fast corners), under which ``rate_sel`` and ``scan_out[16]``
+still missed hold at the slow corner. Release 1.2's top ECO adds a delay cell
+before each of ``rate_req``, ``rate_sel``, ``scan_out[16]`` and
+``scan_out[17]``, which missed hold against the functional latency by up to
+0.113 ns (:doc:`eco_1_2`). With the later ``CORRELATOR`` of shift, the
+hold of the other outputs in shift falls by the same amount against release
+1.1's file (``rec_data[54]`` to +0.099 ns at the fast corner, run r11), and
+their setup rises by it.
 
 The partition's hand-off constraints count its budgets from the same virtual
-clocks. They were not timed on the partition alone for release 1.1. Inside
+clocks. They were not timed on the partition alone for releases 1.1 and 1.2. Inside
 the bank the top's constraints are the ones that count, and its flat timing
 joins both levels.
 
@@ -450,10 +524,12 @@ from the pins at the slow corner, within the tolerance of 0.10 ns derived in
 :doc:`spec` (Clock tree and insertion), in both functional modes. The port
 budgets hold at chip level only while the correlator's port registers also
 see 5.1 ns. Insertion here is nominal, midway between the late and early
-arrival under the 5% derates. In run r10 the flat mean at the 879 port
-registers is 5.110 ns in ``func_hr`` and 5.102 ns in ``func_sv`` at the slow
-corner, and the registers of the whole block lie within 0.29 ns of each other
-in every mode, shift included (``make clock-tree``). Each model carries the
+arrival under the 5% derates. In run r11 (release 1.2) the flat mean at the
+879 port registers is 5.120 ns in ``func_hr`` and 5.112 ns in ``func_sv`` at
+the slow corner (5.110 and 5.102 ns in release 1.1, run r10), the registers
+of the whole block lie within 0.30 ns of each other in every mode, shift
+included (``make clock-tree``), and no sink moves more than 0.020 ns between
+the functional modes (``runs/insertion_report_1_2.txt``). Each model carries the
 insertion of its level in its clock tree path arcs, so that a chip tree can be
 balanced against it.
 
@@ -557,33 +633,34 @@ not in the chains, and their BIST ports are tied off.
 Open items
 ----------
 
-Release 1.0 is signed off at both levels, and run r10 signed it off again
-(``runs/r10_release_1_1.rst``). The own checks that miss stand in
+Release 1.0 is signed off at both levels, and run r11 signed it off again
+(``runs/r11_release_1_2.rst``). The own checks that miss stand in
 ``signoff/pending`` with their figures, and so do the following points of the
 hand-off:
 
-- Release 1.1's trk_ant-eco configuration is open on one goal: the mean
-  C/N0 error from 30 to 55 dB-Hz reads 0.479 dB against 0.3 dB, as in
-  release 1.0 (:doc:`eco`, run r10). The top's ECO configuration passes
-  every check of its own and is open through the partition's run.
-- Under the chip's constraints ``rate_sel`` and ``scan_out[16]`` miss hold
-  in ``shift`` at the slow corner by 0.060 and 0.113 ns (Port timing, run
-  r10), because the hand-off file keeps ``CORRELATOR`` at 5.1 ns in shift.
-  The chip should take the bank's own shift arrival there.
-- The top's own models fold the top's insertion into their ``rst_n`` arc, as
-  the partition's of release 1.0 did, so against ``clkh`` they read about
-  3 ns more slack than the top's bound sees in ``func_hr`` at the slow
-  corner (measured on the layouts of release 1.0). ``hresetn`` and the rate
-  acknowledges were not examined.
+- Release 1.1's trk_ant-eco configuration stays open on one goal, the mean
+  C/N0 error from 30 to 55 dB-Hz (0.479 dB against 0.3 dB, run r10).
+  Release 1.2 meets it (:doc:`eco_1_2`).
+- The top's model of ``func_hr`` reads ``rec_data[53]`` 0.011 ns short
+  of setup at the slow corner under the hand-off constraints, where the
+  routed top holds it by 0.007 ns (run r11). The model is 18 ps
+  pessimistic there, within the 20 ps of the model check, so a chip timed on
+  it sees a miss that the layout does not have. Upsizing the inverter that
+  drives the pin's long wire (``rebuffer10952``) would remove it.
+- ``hresp`` holds by 1 ps against ``FABRIC`` in shift at the fast corner
+  (Port timing), as in release 1.1.
+- The delay cells of release 1.2's top ECO stand 50 to 115 um from the
+  buffers of their ports, because the west edge has no free site nearer, so
+  the outputs hold by more than they need.
 - The correlator's insertion at the typical and fast corners is not given.
   The constraints take the bank's own, and the correlator must match it.
 - The abstract lists Metal1 rail ends as supply pin shapes on the west edge
   (Power).
-- The top's models were not checked against a flat run.
-- The partition's models of release 1.1 give ``rst_n`` as a recovery arc
-  without clock latency, for a bound that ignores latency as the bank's
-  constraints do. Timed against the clock with its latency, the arc reads
-  the partition's insertion pessimistic.
+- The partition's models give ``rst_n`` as a recovery arc without clock
+  latency, for a bound that ignores latency as the bank's constraints do.
+  Timed against the clock with its latency, the arc reads the partition's
+  insertion pessimistic. The top's reset and acknowledge arcs are measured
+  against the same kind of bound.
 - The kit gives the macros' fast timing at -55 C, against -40 C for the
   cells, so hold into and out of the macros at the fast corner rests on that
   view.
