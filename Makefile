@@ -134,11 +134,6 @@ FINAL_NEEDS_trk_bank := $(BUILD)/trk_ant/final.gds
 CLOCK_LEVELS_trk_bank := flow/clock_levels.tcl
 REPAIR_NEEDS_trk_bank := $(BUILD)/trk_ant/trk_ant_slow.insertion $(BUILD)/trk_ant/trk_ant_fast.insertion
 
-# ECO_LAYOUT=1 reads the layouts in $(BUILD) as they stand, with no rules to
-# build them: the ECOs' own checks run so, in the patched copy, on the
-# layouts that eco.mk made.
-ECO_LAYOUT ?=
-ifeq ($(ECO_LAYOUT),)
 $(BUILD)/trk_ant/abstract.sum: FORCE $(BUILD)/trk_ant/settings.digest $(BUILD)/trk_ant/final.odb
 	$(call stamp,$(BUILD)/trk_ant/final.odb $(BUILD)/trk_ant/final.spef $(BUILD)/trk_ant/settings.digest $(FLOW_FILES) constraints/trk_ant.sdc flow/abstract.tcl)
 
@@ -150,9 +145,6 @@ $(BUILD)/trk_ant/trk_ant.lef $(BUILD)/trk_ant/trk_ant_slow.lib $(BUILD)/trk_ant/
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
-include eco.mk
-include eco2.mk
-endif
 
 # WHOLE FLOW
 # Levels run one after the other, partition first, each with the thread counts
@@ -180,10 +172,6 @@ FORCE:
 # very GDS that it merges, and the project's own checks on the same layouts
 # beside the top's run. Every step runs, and the target fails if any of them
 # failed.
-# Release 1.1's ECO databases follow on release 1.0's final ones (eco.mk), and
-# release 1.2's ECOs on those, with the sign-off runs and own checks of
-# release 1.2 (eco2.mk). Release 1.1's own sign-off runs and checks are
-# repeated by make signoff-eco.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run. The top's
 # DRC runs the kit deck's extra rules in six parts, which take over an hour
 # each, so sign-off gets ten cores and the own checks beside it four threads.
@@ -192,7 +180,8 @@ FORCE:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
-    pin-order insertion-report switching-report reports-bad-cases model-check
+    pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
+    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \
@@ -205,7 +194,6 @@ signoff: final views
 	for step in $(OWN_STEPS); do $(MAKE) --no-print-directory $$step PNR_THREADS=4 || { echo "signoff: $$step failed"; status=1; }; done; \
 	wait; cat $(BUILD)/signoff_trk_bank.log; \
 	[ "$$(cat $(BUILD)/signoff_trk_bank.status)" = 0 ] || { echo "signoff: signoff-trk_bank failed"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco2 || { echo "signoff: signoff-eco2 failed"; status=1; }; \
 	exit $$status
 
 signoff-trk_ant: $(BUILD)/trk_ant/final.gds
@@ -226,12 +214,33 @@ hub-timing: $(BUILD)/trk_bank/final.gds
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
 
-# MUTANT PROOFS
-# The surviving mutant "C/N0 estimate bit 10 stuck at 0" proved equivalent on
-# this tree's estimator, with the same bit stuck at 1 required to fail.
-.PHONY: mutant-proofs
-mutant-proofs:
-	sby -f --prefix $(BUILD)/formal/cn0_bit10 tests/formal/cn0_bit10.sby
+# C/N0 LOAD TIMING
+# The bench's run list with the checker of the estimator's two-cycle path
+# bound into every estimator, and again on a copy whose logarithms load a
+# cycle late, where every run must fail. The sign-off bench may not reach
+# inside the design, so the checker is the project's own.
+.PHONY: cn0-load-check cn0-load-check-bad cn0-hold-check
+cn0-load-check:
+	bash tests/cn0_load/run.sh
+
+cn0-load-check-bad:
+	bash tests/cn0_load/run.sh --bad
+
+# C/N0 HOLD BETWEEN THE LOADS
+# The routed partition's netlist with the estimator's load held at 0: the
+# timer must find no path from the logarithm registers to cn0, so that cn0
+# keeps its value at the edge inside the two-cycle path. With load at 1 the
+# same check must fail.
+cn0-hold-check: $(BUILD)/trk_ant/final.gds
+	mkdir -p $(BUILD)/cn0_hold
+	(SIGNOFF_MODE=func_hr FLOW_LEVEL=trk_ant FLOW_BUILD=$(BUILD) CN0_HOLD_NETLIST=$(BUILD)/trk_ant/final.v \
+	    $(PNR) -log $(BUILD)/cn0_hold/check.log scripts/cn0_hold_check.tcl > /dev/null); \
+	status=$$?; grep -h '^PASS\|^FAIL\|^cn0_hold' $(BUILD)/cn0_hold/check.log; [ $$status -eq 0 ]
+	(SIGNOFF_MODE=func_hr FLOW_LEVEL=trk_ant FLOW_BUILD=$(BUILD) CN0_HOLD_NETLIST=$(BUILD)/trk_ant/final.v CN0_HOLD_LEVEL=1 \
+	    $(PNR) -log $(BUILD)/cn0_hold/bad.log scripts/cn0_hold_check.tcl > /dev/null); \
+	status=$$?; grep -q '^FAIL u_eng0: with load at 1 the logarithms reach' $(BUILD)/cn0_hold/bad.log && [ $$status -eq 1 ] \
+	  || { echo "FAIL the check passed with load held at 1"; exit 1; }; \
+	echo "PASS the check failed with load held at 1"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

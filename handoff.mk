@@ -21,12 +21,11 @@ HANDOFF_NEEDS_trk_bank := $(call handoff_models,trk_ant)
 HANDOFF_SDC_NEEDS_trk_ant := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/trk_bank_$(mode).correlator)
 HANDOFF_SDC_NEEDS_trk_bank := $(call handoff_models,trk_ant)
 
-# Release 1.1 writes the partition's models with flow/eco/handoff_models.tcl
-# (HANDOFF_MODEL_SCRIPT_trk_ant), which gives back the insertion that the
-# timer folds into the reset's recovery arc and pads the arcs that the lumped
-# pin wires make optimistic. Release 1.0 keeps its own script.
-HANDOFF_MODEL_SCRIPT_trk_ant ?= flow/handoff_views.tcl
-HANDOFF_MODEL_SCRIPT_trk_bank ?= flow/handoff_views.tcl
+# The models give back the insertion that the timer folds into the resets'
+# recovery arcs, and the partition's pad the arcs that its lumped pin wires
+# make optimistic.
+HANDOFF_MODEL_SCRIPT_trk_ant := flow/handoff_models.tcl
+HANDOFF_MODEL_SCRIPT_trk_bank := flow/handoff_models_top.tcl
 
 define handoff_rules
 $(HANDOFF_WORK)/$(1)_models.sum: FORCE $(BUILD)/$(1)/settings.digest $(BUILD)/$(1)/final.gds $(HANDOFF_NEEDS_$(1))
@@ -89,7 +88,7 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 
 # Each view names its release, and with HANDOFF_PREVIOUS, the manifest of the
 # release before, a view equal to that release's keeps its release.
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_PREVIOUS ?=
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
@@ -100,35 +99,16 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 handoff: $(HANDOFF)/MANIFEST.txt
 
 # MODEL CHECK
-# The top timed on the partition's models and again flat, on the partition's
-# netlist and parasitics, in every mode and corner. The check fails where the
-# worst slack of a partition port group differs by more than 20 ps between the
-# two, unless signoff/pending lists the reason.
+# Modes and corners of the model check at both levels below.
 MODEL_CHECK_MODES ?= $(HANDOFF_MODES)
 MODEL_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
-MODEL_CHECK_OUT ?= $(BUILD)/model_check
-MODEL_CHECK_REASONS ?= signoff/pending
-MODEL_CHECK_ENV = FLOW_BUILD=$(BUILD) MODEL_CHECK_MODELS=$(HANDOFF) MODEL_CHECK_OUT=$(MODEL_CHECK_OUT) \
-    MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)" \
-    MODEL_CHECK_REASONS=$(MODEL_CHECK_REASONS)
-
-.PHONY: model-check
-model-check: $(call handoff_models,trk_ant) $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
-	mkdir -p $(MODEL_CHECK_OUT)
-	rm -f $(MODEL_CHECK_OUT)/*.slack
-	status=0; for mode in $(MODEL_CHECK_MODES); do for corner in $(MODEL_CHECK_CORNERS); do for view in model flat; do \
-	  MODEL_CHECK_VIEW=$$view SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(MODEL_CHECK_ENV) \
-	    $(PNR) -log $(MODEL_CHECK_OUT)/$${view}_$${mode}_$$corner.log scripts/model_check.tcl > /dev/null || status=1; \
-	done; done; done; \
-	MODEL_CHECK_STEP=compare $(MODEL_CHECK_ENV) tclsh scripts/model_check.tcl || status=1; exit $$status
 
 # PORT TIMING AGAINST THE CHIP'S CONSTRAINTS
 # The routed top on the partition's models, timed once with its own
 # constraints and once with the hand-off constraints of the mode, in every mode
 # and corner, and the worst slack of each port group under both, with the
 # misses under the chip's constraints. The hand-off views must be written
-# first. Release 1.1's run is one of its own checks in the patched copy
-# (eco.mk), on its own layouts and hand-off.
+# first.
 PORT_TIMING_MODES ?= $(HANDOFF_MODES)
 PORT_TIMING_CORNERS ?= $(HANDOFF_CORNERS)
 PORT_TIMING_HANDOFF ?= $(HANDOFF)
@@ -149,13 +129,14 @@ port-timing:
 	exit $$status
 
 # MODEL CHECK AT BOTH LEVELS
-# Release 1.2 holds the top's own models to flat timing too. The partition's
-# sessions are those of make model-check; the top's time a wrapper with the
+# The partition's models against flat timing of the top, and the top's own
+# models against the routed top. The partition's sessions time the top on the
+# partition's models and flat; the top's time a wrapper with the
 # top's model in place of the block, with the hand-off constraints, against
 # the routed top with the partitions' netlists and parasitics. One compare
 # judges both levels, group by group and, at the top, port by port.
 MODEL_CHECK_LEVELS_OUT ?= $(BUILD)/model_check_levels
-MODEL_CHECK_LEVELS_REASONS ?= signoff/model_reasons_1_2
+MODEL_CHECK_LEVELS_REASONS ?= signoff/model_reasons
 MODEL_CHECK_LEVELS_ENV = FLOW_BUILD=$(BUILD) MODEL_CHECK_MODELS=$(HANDOFF) \
     MODEL_CHECK_MODES="$(MODEL_CHECK_MODES)" MODEL_CHECK_CORNERS="$(MODEL_CHECK_CORNERS)"
 

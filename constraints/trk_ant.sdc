@@ -106,3 +106,14 @@ set_input_delay {*}$outside -max $scan_ns [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_ns [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# C/N0 ESTIMATE
+# log_i and log_q load in cycle 3 of a pass and cn0 in cycle 5, and an engine
+# starts a pass at most every 4 cycles, so the log registers hold for at least
+# four cycles and nothing else loads cn0 from them in between. The logic from
+# them to cn0 therefore has two TCLK cycles in every mode. The hold check
+# stays on the launching edge.
+set cn0_logs [get_cells {u_eng*.u_cn0.log_*}]
+set cn0_inputs [get_pins {u_eng*.u_cn0.cn0*/D}]
+set_multicycle_path -setup 2 -from $cn0_logs -to $cn0_inputs
+set_multicycle_path -hold 1 -from $cn0_logs -to $cn0_inputs

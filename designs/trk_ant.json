@@ -65,10 +65,11 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 70,
     "instance": "dut.u_ant0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cn0"
     ],
     "timescale": "1ns/1ps"
   },

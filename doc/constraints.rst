@@ -240,8 +240,8 @@ in shift is +0.111 ns at the fast corner and +0.331 ns at the slow one
 (sign-off's report of ``trk_bank``), so the repairs after the levelling, which
 could not see shift paths, left shift hold positive.
 
-Every stage of release 1.2 reads the constraints afresh for each mode. The
-ECO stages edit in one mode and then time and repair ``func_sv``, ``shift``
-and ``func_hr`` in turn, one session each (``flow/eco/mode_repair.tcl``), so
-no case analysis of another mode stays in force, and hold is repaired in
-every mode on the ECO's own cells.
+Every ECO stage of release 1.2 read the constraints afresh for each mode. It
+edited in one mode and then timed and repaired ``func_sv``, ``shift`` and
+``func_hr`` in turn, one session each, so that no case analysis of another
+mode stayed in force, and hold was repaired in every mode on the ECO's own
+cells.

@@ -14,6 +14,4 @@ Scintillation tracking bank
    constraints
    verification
    integration
-   eco
-   eco_1_2
    design_review

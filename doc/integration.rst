@@ -8,20 +8,22 @@ ports and their behaviour are specified in :doc:`interface`, the targets in
 :doc:`spec` and the constraints in :doc:`constraints`. These notes give what
 the chip receives and what it must provide.
 
-These notes are those of release 1.2, the release 1.1 layouts with the two
-ECOs of :doc:`eco_1_2`, which in turn are the release 1.0 layouts with those
-of :doc:`eco`. Every figure below names the run that gave it, and run r11 is
-the whole run that states release 1.2 (``runs/r11_release_1_2.rst``).
+The figures below are those of release 1.2, the release 1.1 layouts with two
+ECOs, which in turn are the release 1.0 layouts with two more (the ECO notes
+of both are kept with their release records in ``runs/``). Every figure names
+the run that gave it, and run r11 is the whole run that states release 1.2
+(``runs/r11_release_1_2.rst``). The sources now hold release 1.2's function
+without patches, and release 2.0 is built from them.
 
 Hand-off views
 --------------
 
-``make handoff`` writes release 1.0's views into ``build/handoff``, release
-1.1's from its ECO databases into ``build/eco/handoff`` and release 1.2's
-into ``build/eco2/handoff``. Each ends with a manifest, ``MANIFEST.txt``,
-which gives the size and sha256 of every view and of the two databases they
-were written from, and the release of every view. A view that equals the
-previous release's keeps that release's number. No view is kept in the
+``make handoff`` writes the views of the layouts that the sources build into
+``build/handoff``. It ends with a manifest, ``MANIFEST.txt``, which gives the
+size and sha256 of every view and of the two databases they were written
+from, and the release of every view. A released view is built again from its
+release's commit by ``make rebuild-release RELEASE=1.2`` (or 1.0, 1.1), whose
+clone writes it under ``build/release-1.2/src/build``. No view is kept in the
 repository.
 
 .. list-table::
@@ -128,7 +130,7 @@ Note that the flow and the sign-off run time the top on the partition's
 in which ``scan_mode`` bypasses the reset synchronizers.
 
 The partition's models of release 1.1 are written by
-``flow/eco/handoff_models.tcl``. It runs the timer's model writer as release
+``flow/handoff_models.tcl``. It runs the timer's model writer as release
 1.0 did and then moves the arcs that the writer gets wrong, each by an amount
 measured in the same session:
 
@@ -145,7 +147,7 @@ measured in the same session:
   taken off the early clock-to-output arcs.
 
 The top's models of release 1.2 are written by
-``flow/eco/handoff_models_top.tcl`` in the same way. The timer folds the early
+``flow/handoff_models_top.tcl`` in the same way. The timer folds the early
 insertion of the capturing registers into the arcs of every port that the
 constraints bound by one period without clock latency: ``rst_n``,
 ``hresetn``, ``rate_ack_cor`` and ``rate_ack_fmt``. At the top the registers
@@ -499,7 +501,7 @@ typical and fast corners), under which ``rate_sel`` and ``scan_out[16]``
 still missed hold at the slow corner. Release 1.2's top ECO adds a delay cell
 before each of ``rate_req``, ``rate_sel``, ``scan_out[16]`` and
 ``scan_out[17]``, which missed hold against the functional latency by up to
-0.113 ns (:doc:`eco_1_2`). With the later ``CORRELATOR`` of shift, the
+0.113 ns (release 1.2's ECO notes). With the later ``CORRELATOR`` of shift, the
 hold of the other outputs in shift falls by the same amount against release
 1.1's file (``rec_data[54]`` to +0.099 ns at the fast corner, run r11), and
 their setup rises by it.
@@ -640,7 +642,7 @@ hand-off:
 
 - Release 1.1's trk_ant-eco configuration stays open on one goal, the mean
   C/N0 error from 30 to 55 dB-Hz (0.479 dB against 0.3 dB, run r10).
-  Release 1.2 meets it (:doc:`eco_1_2`).
+  Release 1.2 meets it (release 1.2's ECO notes).
 - The top's model of ``func_hr`` reads ``rec_data[53]`` 0.011 ns short
   of setup at the slow corner under the hand-off constraints, where the
   routed top holds it by 0.007 ns (run r11). The model is 18 ps

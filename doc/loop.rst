@@ -476,30 +476,720 @@ Release 1.0's estimate was specified to lie within 0.3 dB of the true C/N0
 from 30 to 55 dB-Hz, and that does not hold. With release 1.0's estimator
 the testbench's ``cn0`` run reads a largest mean error of 0.43 to 0.50 dB per
 1 dB step in that range, over seeds 1 to 6 of release 1.1's bench (run r10,
-``runs/r10_release_1_1.rst``). Releases 1.1 and 1.2 change the estimator
-(:doc:`eco`).
+``runs/r10_release_1_1.rst``). Releases 1.1 and 1.2 changed the estimator, and
+this section describes release 1.2's, which the sources now hold.
 
 M and Q average the prompt magnitudes over a time constant of 128 epochs:
 
 - M_new = M + \|pi\|' - (M >> 7), Q_new = Q + \|pq\|' - (Q >> 7), or M and Q
   in a lost pass
 
-Under carrier lock M / Q estimates A / E|n| for a signal amplitude A in Gaussian
-noise of standard deviation s, where E|n| = s sqrt(2 / pi), so
-C/N0 = (M / Q)^2 / (pi T). The pass converts M and Q from the state before the
-update with a logarithm:
+Under carrier lock the prompt I carries the signal amplitude A and the prompt
+Q carries noise alone, both with Gaussian noise of standard deviation s. Their
+mean magnitudes are those of the folded normal distribution:
+
+- E\|I\| = s sqrt(2 / pi) exp(-A^2 / (2 s^2)) + A erf(A / (s sqrt 2))
+- E\|n\| = s sqrt(2 / pi)
+
+M / Q therefore estimates
+
+   R(a) = E\|I\| / E\|n\| = exp(-a^2 / 2) + a sqrt(pi / 2) erf(a / sqrt 2)
+
+with a = A / s and C/N0 = a^2 / (2 T). R rises from 1 at a = 0, as
+1 + a^2 / 2 for a weak signal and as a sqrt(pi / 2) for a strong one. The pass
+converts M and Q from the state before the update with a logarithm:
 
 - L(x) = 0 for x = 0, otherwise 32 k + (the five bits of x below its leading
   one at bit k, zero-filled below bit 0), a base-2 logarithm in 1/32 octave
 - d = L(M) - L(Q)
-- cn0 = 100 + ((3 d) >>> 2), clamped to 0 to 255
+- cn0 = C(d) from the table below for 0 <= d <= 26, and C(0) for d < 0
+- cn0 by the refined rule below for d >= 27
 
-The factor 3/4 approximates 20 log10(2) x 4 / 32 = 0.7526, and 100 is
-10 log10(1000 / pi) x 4. From 30 to 55 dB-Hz the estimate is within 0.3 dB of
-the true C/N0 with noise of standard deviation 64 LSB in the dumps. Below 30 dB-Hz
-the magnitude average of I is raised by the noise, and the estimate reads
-high, about 26 dB-Hz for a true 20 dB-Hz. The bandwidth rule puts both in index
-0, so the bias does not change the gains.
+Release 1.0 took the linear rule cn0 = 100 + ((3 d) >>> 2) for every d, and
+release 1.1 for d >= 27. It is the strong-signal form of R,
+C/N0 = (M / Q)^2 / (pi T). The factor 3/4 approximates
+20 log10(2) x 4 / 32 = 0.7526, and 100 is 10 log10(1000 / pi) x 4.
+
+Below d = 27 the linear rule gives less than 120 (30 dB-Hz). It would read
+high there, because the noise's share exp(-a^2 / 2) of R counts as signal, and
+it could not read below 25 dB-Hz. C(d) inverts R instead. The folded column
+below is 4 x 10 log10(a^2 / (2 T)) for a = R^-1(2^(d / 32)), which holds for an
+exact L, noise-free averages and no phase error. With the testbench's noise of
+64 LSB the entries depart from it for four reasons:
+
+- L reads up to 0.12 octave low, from Mitchell's approximation and the
+  dropped bits. L(Q) reads 2.6 units low at Q = 6,536, while the error of L(M)
+  falls to about half a unit where M passes 8,192.
+- M and Q average to 128 E\|x\|' + 63.5, because the update truncates M / 128.
+- The carrier loop's phase error, of variance Bn / (C/N0) (1 + 1 / (2 T C/N0))
+  for the noise bandwidth Bn of the channel's gains, moves signal from I into
+  Q. At 20 dB-Hz with the narrowest gains (Bn = 5.04 Hz) the variance is
+  0.30 rad^2, which lowers the signal in I by 14% and raises Q by 3%.
+- d has a standard deviation of 3.2 to 3.8 units from 20 to 25 dB-Hz, and the
+  mean of a table over noisy d reads low where the table bends.
+
+At 20 dB-Hz a quarter of the readings have d <= 0, 15% at 21 dB-Hz and 6.5% at
+22 dB-Hz. Read as zero they would lower the mean estimate at 20 dB-Hz by about
+5 dB and make it the noisiest step of the range, so d <= 0 reads C(0) = 72
+(18 dB-Hz), a value set for the mean like every other entry.
+
+We computed the distribution of L(M) and L(Q) at each C/N0 from 20 to 32 dB-Hz
+in steps of 0.25 dB. M and Q were taken as normal, with the mean above and
+128^2 / 255 times the variance of \|x\|', both averaged over the phase error
+at 12 points, and L was applied to every integer value. A first table gave
+each d the C/N0 at which d is the mean, and d <= 0 that of d = 0. Its entries
+were then moved in whole steps, keeping the table monotonic, to lower the sum
+of the squared error of the mean estimate and the squared departure from the
+first table, both in dB. ``eco/cn0_table.py`` computes C(d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 11 11 11 11 11 11 12
+
+   * - d
+     - folded
+     - C(d)
+     - d
+     - folded
+     - C(d)
+     - d
+     - folded
+     - C(d)
+   * - 0 or less
+     -
+     - 72
+     - 9
+     - 94
+     - 93
+     - 18
+     - 109
+     - 108
+   * - 1
+     - 54
+     - 75
+     - 10
+     - 96
+     - 95
+     - 19
+     - 110
+     - 110
+   * - 2
+     - 66
+     - 77
+     - 11
+     - 98
+     - 96
+     - 20
+     - 111
+     - 111
+   * - 3
+     - 73
+     - 80
+     - 12
+     - 100
+     - 98
+     - 21
+     - 112
+     - 112
+   * - 4
+     - 79
+     - 83
+     - 13
+     - 101
+     - 100
+     - 22
+     - 113
+     - 114
+   * - 5
+     - 83
+     - 85
+     - 14
+     - 103
+     - 102
+     - 23
+     - 114
+     - 115
+   * - 6
+     - 86
+     - 88
+     - 15
+     - 105
+     - 103
+     - 24
+     - 115
+     - 116
+   * - 7
+     - 89
+     - 90
+     - 16
+     - 106
+     - 105
+     - 25
+     - 116
+     - 117
+   * - 8
+     - 92
+     - 91
+     - 17
+     - 107
+     - 107
+     - 26
+     - 117
+     - 118
+
+Every entry is below 120, so wherever C(d) applies the bandwidth rule gives
+base 0 and the slip test THR = 12,288.
+
+Refined estimate
+^^^^^^^^^^^^^^^^
+
+From d = 27 up each logarithm is refined before the ratio is scaled. The
+fraction f of L stands for the values of 1 + x from 1 + f / 32 to
+1 + (f + 1) / 32, over which Mitchell's approximation reads log2(1 + x) as x
+and so reads up to 0.086 octave low. The refined logarithm takes the mean of
+log2(1 + x) over the fraction's bin instead:
+
+- T(f) = 8192 times the integral of log2(1 + x) from f / 32 to (f + 1) / 32,
+  rounded
+- Lf(x) = 256 k + T(f) for L(x) = 32 k + f, a base-2 logarithm in 1/256 octave
+- d' = Lf(M) - Lf(Q)
+- n = d' >> 5, limited to 31
+- cn0 = (385 d' + 512 B(n)) >> 12, saturated to 255
+
+T(f) replaces the five fraction bits, so Lf takes no adder. Wherever d >= 27,
+d' lies between 203 and 6,135. The factor 385 / 4096 = 0.09399 stands for
+4 x 20 log10(2) / 256 = 0.09407. B is in 1/32 dB-Hz. It starts from
+4 x 10 log10(1000 / pi) = 100.12 LSB of cn0 and half an LSB for the rounding,
+which is 805, and its entries depart from that value for two reasons:
+
+- Below 805 they take out the noise's share of R, which counts as signal and
+  raises the linear rule by 0.43 dB at 30 dB-Hz and 0.03 dB at 34 dB-Hz.
+- Above 805 they make up for the carrier loop's phase error, which moves
+  signal from I into Q. For a strong signal it raises Q by about T Bn, which
+  lowers M / Q by 0.16 dB at the widest gains (Bn = 18.54 Hz).
+
+B(31) holds from d' = 992 (48.6 dB-Hz) up, where the gains no longer change,
+and there the factor's shortfall stays below 0.01 dB up to 55 dB-Hz. Entries 0
+to 5 lie below the least d' and only complete the table.
+
+We evaluated the mean estimate as for C(d), at each C/N0 from 29 to 56 dB-Hz in
+steps of 0.25 dB, with the phase error of the gains that the true C/N0
+selects. Every entry of B started at 805 and moved in steps of one, taking its
+neighbours along where the order required it, while that lowered the sum of
+the squared errors of the mean. B does not decrease, so cn0 never falls as d'
+rises, and for d >= 27 it never reads below C(26) = 118.
+``eco/cn0_table_1_2.py`` computes T and B and prints the evaluation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 12 13 12 13 12 13
+
+   * - f
+     - T(f)
+     - f
+     - T(f)
+     - f
+     - T(f)
+     - f
+     - T(f)
+   * - 0
+     - 6
+     - 8
+     - 87
+     - 16
+     - 154
+     - 24
+     - 210
+   * - 1
+     - 17
+     - 9
+     - 96
+     - 17
+     - 161
+     - 25
+     - 216
+   * - 2
+     - 28
+     - 10
+     - 105
+     - 18
+     - 168
+     - 26
+     - 223
+   * - 3
+     - 38
+     - 11
+     - 113
+     - 19
+     - 176
+     - 27
+     - 229
+   * - 4
+     - 49
+     - 12
+     - 122
+     - 20
+     - 183
+     - 28
+     - 235
+   * - 5
+     - 59
+     - 13
+     - 130
+     - 21
+     - 190
+     - 29
+     - 241
+   * - 6
+     - 68
+     - 14
+     - 138
+     - 22
+     - 197
+     - 30
+     - 247
+   * - 7
+     - 78
+     - 15
+     - 146
+     - 23
+     - 203
+     - 31
+     - 253
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 12 13 12 13 12 13
+
+   * - n
+     - B(n)
+     - n
+     - B(n)
+     - n
+     - B(n)
+     - n
+     - B(n)
+   * - 0
+     - 797
+     - 8
+     - 799
+     - 16
+     - 807
+     - 24
+     - 809
+   * - 1
+     - 797
+     - 9
+     - 803
+     - 17
+     - 808
+     - 25
+     - 809
+   * - 2
+     - 797
+     - 10
+     - 805
+     - 18
+     - 808
+     - 26
+     - 809
+   * - 3
+     - 797
+     - 11
+     - 805
+     - 19
+     - 808
+     - 27
+     - 810
+   * - 4
+     - 797
+     - 12
+     - 807
+     - 20
+     - 808
+     - 28
+     - 810
+   * - 5
+     - 797
+     - 13
+     - 807
+     - 21
+     - 808
+     - 29
+     - 810
+   * - 6
+     - 797
+     - 14
+     - 807
+     - 22
+     - 809
+     - 30
+     - 810
+   * - 7
+     - 797
+     - 15
+     - 807
+     - 23
+     - 809
+     - 31
+     - 811
+
+We simulated ``trk_cn0`` over the 409,600 pairs of its inputs that give every
+reachable value of L(M) and L(Q), zero and one counted apart, with cn0 loaded
+two cycles after the logarithms. Its cn0 equals the reference model's for
+every pair. The same simulation with T(19) raised by one failed on 345 pairs.
+
+Timing of the estimate
+^^^^^^^^^^^^^^^^^^^^^^
+
+The logarithms load at the end of cycle 3 (``load_log``) and cn0 at the end of
+cycle 5 (``load``), so the logic between them has cycles 4 and 5. An engine
+starts a pass at most every 4 cycles. ``log_i`` and ``log_q`` therefore hold
+from the end of cycle 3 until the end of cycle 3 of the next pass, and no
+other load of cn0 falls between. The constraints give the paths from
+``log_i`` and ``log_q`` to the D pins of ``cn0`` two cycles for setup, with the
+hold check on the launching edge.
+
+Two conditions keep this safe:
+
+- ``log_i`` and ``log_q`` must not change at the clock edge before any edge
+  that loads cn0, that is, ``load_log`` is never high in the cycle before a
+  cycle with ``load`` high. A checker that the project's own check binds into
+  every estimator asserts this over the bench's whole run list
+  (:doc:`verification`).
+- At that earlier edge cn0 is not loaded and must keep its value, because the
+  pass before reads it for its record in the same cycle 5. The logic at the D
+  pins of ``cn0`` must block the logarithms while ``load`` is low. The next
+  value, ``next_cn0``, is therefore a kept net, so that synthesis cannot fold
+  the enable into the estimate's logic. With ``load`` held at 0, the timer
+  then finds no path from ``log_i`` or ``log_q`` to a D pin of ``cn0`` in the
+  routed netlist (``make cn0-hold-check``). Without the kept net, one bit of
+  cn0 stayed reachable.
+
+The estimate holds for four cycles as before.
+
+Accuracy
+^^^^^^^^
+
+Below 29 dB-Hz the estimate is that of release 1.1. The table gives the error
+of the mean of cn0 in the evaluation of C(d), for the linear rule alone and for
+the estimate as specified. A bit-exact simulation of the estimator alone, with
+8,000 channels for 400 epochs to settle and 1,600 epochs averaged at each step
+and the same phase error, agreed with it within 0.03 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - C/N0 (dB-Hz)
+     - linear rule alone (dB)
+     - estimate (dB)
+   * - 20
+     - +5.45
+     - +0.12
+   * - 21
+     - +4.73
+     - -0.13
+   * - 22
+     - +4.08
+     - -0.18
+   * - 23
+     - +3.49
+     - -0.11
+   * - 24
+     - +2.94
+     - +0.00
+   * - 25
+     - +2.37
+     - +0.02
+   * - 26
+     - +1.78
+     - -0.06
+   * - 27
+     - +1.23
+     - -0.11
+   * - 28
+     - +0.77
+     - -0.09
+
+From 30 dB-Hz up the table below compares release 1.1 with release 1.2.
+The testbench columns come from the ``cn0`` run as release 1.1's bench had
+it, one seed a run, run once for each of seeds 1 to 6 (four segments of 60
+sampled epochs), and give each step's mean error farthest from zero over
+those six runs. The four-seed run that now stands (:doc:`verification`) is
+the one that sign-off takes; its figures for release 1.2 are in the records
+of the run that states the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - C/N0 (dB-Hz)
+     - evaluation, 1.1 (dB)
+     - evaluation, 1.2 (dB)
+     - testbench, 1.1 (dB)
+     - testbench, 1.2 (dB)
+   * - 30
+     - +0.04
+     - -0.02
+     - +0.08
+     - -0.03
+   * - 31
+     - +0.06
+     - -0.01
+     - +0.10
+     - -0.03
+   * - 32
+     - +0.13
+     - 0.00
+     - +0.14
+     - -0.05
+   * - 33
+     - +0.26
+     - +0.01
+     - +0.27
+     - -0.03
+   * - 34
+     - -0.01
+     - 0.00
+     - -0.02
+     - -0.04
+   * - 35
+     - -0.20
+     - 0.00
+     - -0.23
+     - -0.03
+   * - 36
+     - -0.28
+     - 0.00
+     - -0.32
+     - -0.06
+   * - 37
+     - -0.24
+     - +0.01
+     - -0.30
+     - -0.05
+   * - 38
+     - -0.11
+     - -0.02
+     - -0.13
+     - -0.03
+   * - 39
+     - +0.17
+     - +0.02
+     - +0.18
+     - +0.03
+   * - 40
+     - -0.07
+     - 0.00
+     - -0.08
+     - -0.03
+   * - 41
+     - -0.24
+     - 0.00
+     - -0.27
+     - -0.03
+   * - 42
+     - -0.36
+     - -0.02
+     - -0.34
+     - -0.02
+   * - 43
+     - -0.33
+     - -0.01
+     - -0.35
+     - -0.05
+   * - 44
+     - -0.17
+     - -0.01
+     - -0.19
+     - +0.02
+   * - 45
+     - +0.13
+     - +0.01
+     - +0.18
+     - +0.04
+   * - 46
+     - -0.17
+     - -0.05
+     - -0.17
+     - -0.05
+   * - 47
+     - -0.33
+     - 0.00
+     - -0.32
+     - +0.05
+   * - 48
+     - -0.42
+     - -0.01
+     - -0.43
+     - +0.04
+   * - 49
+     - -0.38
+     - 0.00
+     - -0.37
+     - +0.07
+   * - 50
+     - -0.24
+     - +0.01
+     - -0.22
+     - +0.06
+   * - 51
+     - +0.06
+     - +0.01
+     - +0.13
+     - +0.07
+   * - 52
+     - -0.19
+     - 0.00
+     - -0.15
+     - +0.05
+   * - 53
+     - -0.36
+     - +0.02
+     - -0.35
+     - +0.05
+   * - 54
+     - -0.48
+     - -0.02
+     - -0.49
+     - -0.03
+   * - 55
+     - -0.38
+     - +0.02
+     - -0.35
+     - +0.08
+
+Release 1.1's linear rule follows Mitchell's approximation, with a period of
+6 dB, and the phase error lowers it further at the wider gains, so its steps
+lay between -0.49 and +0.27 dB on these runs. The refined rule keeps every step
+within 0.08 dB on the same runs and in the evaluation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - seeds 1 to 6
+     - ``cn0_error_max_db_25_55``
+     - ``cn0_error_max_db_30_55``
+     - ``cn0_rise_min_db_20_25``
+   * - release 1.1
+     - 0.43 to 0.50
+     - 0.43 to 0.50
+     - 0.59 to 0.68
+   * - release 1.2
+     - 0.26 to 0.30
+     - 0.06 to 0.08
+     - 0.59 to 0.68
+
+The 25 dB-Hz step now sets ``cn0_error_max_db_25_55``. It and the rise from 20
+to 25 dB-Hz come from C(d), as in release 1.1.
+
+In release 1.1 the path from the logarithms to cn0 had one cycle, and a
+correction of this kind missed the partition's setup time by 5.9 ns after the
+ECO's placement and routing. With two cycles the refined rule fits. Its cone
+from the log registers to cn0 has 431 cells after synthesis of ``trk_cn0``
+alone, against 176 for release 1.1's, and 516 in the partition's synthesis,
+which aims it at one cycle.
+
+Gains, slip test and records
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bandwidth rule and the slip test are unchanged, and from 30 dB-Hz up they
+see the refined cn0. The table gives each of their thresholds with the true
+C/N0 at which half the estimates reach it in the evaluation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - cn0
+     - switches
+     - nominal (dB-Hz)
+     - 1.1 (dB-Hz)
+     - 1.2 (dB-Hz)
+     - move (dB)
+   * - 120
+     - base 1
+     - 30
+     - 29.62
+     - 29.63
+     - +0.01
+   * - 136
+     - base 2
+     - 34
+     - 33.72
+     - 33.90
+     - +0.18
+   * - 152
+     - base 3
+     - 38
+     - 38.04
+     - 37.86
+     - -0.18
+   * - 168
+     - base 4
+     - 42
+     - 42.23
+     - 41.82
+     - -0.41
+   * - 184
+     - base 5
+     - 46
+     - 45.88
+     - 45.88
+     - 0.00
+   * - 160
+     - THR bin 10
+     - 40
+     - 39.84
+     - 39.84
+     - 0.00
+   * - 176
+     - THR bin 11
+     - 44
+     - 44.08
+     - 43.93
+     - -0.15
+   * - 192
+     - THR bin 12
+     - 48
+     - 48.30
+     - 47.91
+     - -0.39
+   * - 208
+     - THR bin 13
+     - 52
+     - 52.00
+     - 51.85
+     - -0.15
+   * - 224
+     - THR bin 14
+     - 56
+     - 56.16
+     - 55.86
+     - -0.30
+   * - 240
+     - THR bin 15
+     - 60
+     - 60.40
+     - 59.87
+     - -0.53
+
+The refined rule rounds cn0 to the nearest quarter dB-Hz where the linear rule
+truncated, which alone moves a switching point 0.125 dB down. Every point of
+release 1.2 lies within 0.18 dB below its nominal C/N0, apart from 120, which
+stays where release 1.1 switched (29.6 dB-Hz).
+
+- Gains: a channel changes bandwidth index at most 0.41 dB earlier than in
+  release 1.1 (at 168), and closer to the thresholds that the bandwidth rule
+  states.
+- Slip test: THR is five times the phase noise at the low edge of its bin. At
+  a switching point 0.16 dB below that edge the phase noise is 2% larger, so
+  THR is still 4.9 times it. Release 1.1 switched up to 0.40 dB late, which
+  widened the test by its bias alone.
+- Records: beat 0 carries the refined cn0, which the top passes on unchanged.
+  The S4 unit does not use it.
 
 Phase-rate estimator
 ~~~~~~~~~~~~~~~~~~~~
@@ -729,10 +1419,10 @@ multiplier.
        Q_new, sum_open, logarithms of M and Q
      -
    * - 4
-     - CORDIC 8 and 9, e
+     - CORDIC 8 and 9, e; first cycle of cn0
      -
    * - 5
-     - cn0, recorded phase
+     - second cycle of cn0, recorded phase
      - g a, fh R
    * - 6
      - slip test

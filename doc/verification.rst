@@ -125,6 +125,25 @@ Checks
   the new source.
 - The loop package's gain table, default gains, idle state and ``MAX_GAP`` are
   held to the loop specification, because the models read them.
+- The path from the logarithm registers ``log_i`` and ``log_q`` of the C/N0
+  estimator to its ``cn0`` register may be timed as a two-cycle path, and
+  the bench holds the RTL to that. A checker (``trk_tb_cn0_timing``, in
+  ``tests/cn0_load/``) is bound into every instance of ``trk_cn0``, which in
+  the bench's design is
+  ``u_eng0.u_cn0`` of ``u_ant0`` to ``u_ant3`` (and
+  ``g_second.u_eng1.u_cn0`` when a partition has two engines). At every
+  rising edge of the estimator's clock at which ``load`` is high,
+  ``load_log`` must have been low at the edge before, and ``log_i`` and
+  ``log_q`` must hold the values they had there. The logarithms are then
+  loaded at least two cycles before the estimate. The sign-off bench may
+  not reach inside the design, so the checker is bound in by the project's
+  own check, ``tests/cn0_load/run.sh`` (``make cn0-load-check``), which builds
+  the bench with it and runs the whole run list. Each run prints how many
+  loads it checked in how many estimators, and the check passes only when
+  every run passes with loads checked in all four estimators and none too
+  early. A run in which dumps were taken and no load was checked fails. A
+  build without the checker, the sign-off bench's, prints that the load
+  timing was not checked.
 
 Runs
 ----
@@ -237,15 +256,266 @@ which the return figure reflects.
        Every S4 packet bit for bit.
      - R2, R3, S1 (bit-exact part)
      - 12.0
+   * - ``cn0``
+     - All 512 channels in 36 steps of 1 dB from 20 to 55 dB-Hz without
+       fades, measured for four seeds in one simulation as the C/N0 run
+       below states. Prints each seed's step means with their standard
+       errors, a table of the errors per step and seed, and the four C/N0
+       figures as the worst over the seeds.
+     - 
+     - 64.8
    * - all
      - 
      - 
      - 34.0
 
+C/N0 run
+~~~~~~~~
+
+The ``cn0`` run measures the mean C/N0 estimate at each step of the true
+C/N0. One channel's estimate moves slowly, because M and Q average over 128
+epochs, and below 26 dB-Hz it spreads over several dB, so a plain mean over
+a short run is noisy. We make each step's mean precise in four ways:
+
+- The weak steps get most of the channels.
+- Every channel is started again for each segment, with the replica on the
+  signal and M and Q at their settled means plus offsets drawn from their
+  settled spread. A segment gives one independent sample per channel while
+  the loop is still in lock. The offsets of a step form a Latin hypercube.
+- The settled means come from the first segment, which is not sampled. It
+  starts from means worked out from the loops' noise bandwidths and records
+  the mean magnitudes that the prompts without noise give. Below 23 dB-Hz
+  the worked-out means put M / Q up to 0.34 dB low, and with the first
+  correction of the estimate the run read 2.6 dB low at 20 dB-Hz with
+  them, because the start values still make up most of M and Q in the
+  sampled epochs.
+- For each channel the bench averages its prompt magnitudes less their
+  expected values for the prompts without noise, for I and for Q, starting
+  from the offsets. These deviations have a mean of exactly zero whatever
+  the loop does. A step's mean is the intercept of a least-squares fit of
+  its channels' mean estimates to their mean deviations. Each deviation
+  also carries the offset of the channel's start value from the step's
+  mean magnitudes over all segments, times the share of the start value
+  left in the sampled epochs, so that the error of the means from the
+  earlier segments stays out of the step's mean.
+
+Seeds and sizes
+^^^^^^^^^^^^^^^
+
+The seeds, channel counts and epochs of the run are fixed as follows. We
+set them from the standard error that a decision on the 0.3 dB goal needs
+and from the run time, before any change of the estimator after release
+1.1, and no result of the estimator was used to choose them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - seeds
+     - four, ``+seed`` to ``+seed`` + 3 (1 to 4 in sign-off, where ``+seed``
+       is not given), one after the other in one simulation
+   * - channels per step
+     - 72 from 20 to 22 dB-Hz, 36 from 23 to 25, 8 from 26 to 29 and 6 from
+       30 to 55 (all 512)
+   * - segments per seed
+     - one unsampled, which measures the settled means, and four sampled
+   * - epochs per segment
+     - 20 before sampling and 60 sampled, of 1,000 cycles each
+   * - channel means per step and seed
+     - 288, 144, 32 and 24 for the four channel counts
+
+The reasons are these:
+
+- Each seed starts every random source of the run again (the stimulus plan,
+  the correlator and the noise of each channel slot) and repeats the whole
+  measurement with its own first segment. Every channel is written again at
+  each segment start, so the seeds are independent samples of the step
+  means.
+- From 30 dB-Hz up one seed's step mean has a standard error of 0.016 to
+  0.029 dB (RMS over seeds 1 to 12 of release 1.1, at most 0.040 dB in one
+  seed). The 0.3 dB goal is then about ten standard errors away from a
+  correct estimator, and the worst of four seeds reads on average about one
+  standard error (0.016 to 0.03 dB) beyond a step's true error. That bias
+  errs on the side of failing the goal, and we accept it.
+- Below 26 dB-Hz a channel's estimate spreads by several dB, so those steps
+  get most of the channels. With these counts their standard error is
+  0.015 to 0.027 dB, far below the 1.0 dB goal from 25 dB-Hz and the rise
+  of about 1 dB per step from 20 to 25 dB-Hz.
+- Four sampled segments of 60 epochs keep every channel in lock below
+  26 dB-Hz. A longer window adds little, because M and Q hold each sample
+  for about 255 epochs.
+- A seed takes 16 to 21 s of the simulator on our build machine, so four
+  seeds keep the run between 65 and 85 s, inside two minutes. They give
+  three degrees of freedom per step, 108 over the steps, for the spread
+  between seeds, which the run compares with its standard error. Fewer
+  sampled segments per seed would allow more seeds in the same time, but
+  the first segment of every seed is not sampled, so the same time then
+  gives fewer channel means, and the worst of more seeds lies further from
+  the true error.
+
+The figures are the worst over the four seeds. ``cn0_error_max_db_25_55``
+and ``cn0_error_max_db_30_55`` are the largest absolute mean error of any
+seed at any step in the range, ``cn0_rise_min_db_20_25`` is the smallest
+rise from one step to the next of any seed from 20 to 25 dB-Hz, and
+``cn0_error_se_max_db`` is the largest standard error of any seed at any
+step.
+
+Standard error
+^^^^^^^^^^^^^^
+
+From 30 dB-Hz up the estimate is almost a fixed function of M and Q, and
+much of a step mean's error comes from the step's mean magnitudes over all
+segments, which every channel of the step shares through the offset of its
+start value. The fit's residuals do not see that part. With the standard
+error from the residuals, which the bench printed up to release 1.1, the
+step means of seeds 1 to 12 spread by 1.31 times the printed figure
+(median over the steps) and by up to 2.3 times at single steps.
+
+The run therefore takes the standard error as a delete-one jackknife of the
+whole calculation. Each entry of a step (one channel in one segment, those
+of the unsampled first segment included) is left out in turn, the step's
+mean magnitudes and the fit are worked out again, and for m entries with
+intercepts t\ :sub:`j` the standard error is the square root of
+(m - 1) / m times the sum of (t\ :sub:`j` - mean t)\ :sup:`2`. The run
+prints the spread of the four seeds' step means against the RMS standard
+error (median and range over the steps).
+
+We checked the method on seeds 1 to 12 of release 1.1 (two runs of six
+seeds, ``+seed=1 +cn0_seeds=6`` and ``+seed=7 +cn0_seeds=6``), taking per
+step the standard deviation of the twelve step means over the RMS of their
+twelve standard errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - steps (dB-Hz)
+     - from residuals
+     - jackknife of the fit alone
+     - jackknife of the whole calculation
+   * - 20 to 22
+     - 0.92
+     - 1.25
+     - 1.21
+   * - 23 to 25
+     - 1.05
+     - 1.06
+     - 1.01
+   * - 26 to 29
+     - 1.28
+     - 0.86
+     - 0.75
+   * - 30 to 55
+     - 1.52
+     - 1.32
+     - 1.01
+   * - all
+     - 1.31
+     - 1.28
+     - 1.02
+
+The values are medians over the steps. With the whole calculation the ratio
+per step lies between 0.54 and 1.59, somewhat wider than the 0.60 to 1.40
+that twelve seeds give by chance alone over 36 steps, since the standard
+errors scatter as well. A jackknife of the fit alone, with the step's mean
+magnitudes held, stays 1.32 times low from 30 dB-Hz up. The residual column
+comes from twelve single-seed runs of the release 1.1 bench.
+
+Results of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+The run took 64.8 s alone in Verilator on the RTL of release 1.1 (84 s
+beside other jobs) and 18 ms of simulated time, within its watchdog of
+5 ms per seed. Every
+channel got its estimate in every sampled segment, and the C/N0 load
+timing checker, bound in by hand for this run, saw 819,200 loads. Sign-off takes the run from the ECO
+configuration of the partition, with seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - goal
+     - worst of seeds 1 to 4
+     - where
+   * - ``cn0_error_max_db_25_55``
+     - at most 1.0
+     - 0.499
+     - 54 dB-Hz, seed 2
+   * - ``cn0_error_max_db_30_55``
+     - at most 0.3
+     - 0.499
+     - 54 dB-Hz, seed 2
+   * - ``cn0_rise_min_db_20_25``
+     - at least 0.05
+     - 0.586
+     - 20 to 21 dB-Hz, seed 1
+   * - ``cn0_error_se_max_db``
+     - 
+     - 0.034
+     - 26 dB-Hz
+
+From 30 dB-Hz up the steps' errors lie between -0.50 dB and +0.28 dB, and
+the four seeds agree within 0.08 dB at every step. Ten steps from
+30 dB-Hz up read more than 0.3 dB low in at least one seed, so the
+estimator of release 1.1 misses the 0.3 dB goal by a margin that the
+standard error does not explain. The four seeds' step means spread by 0.90
+times their standard error (median over the steps).
+
+Before this change the run measured one seed per simulation. The figures
+below are for seeds 1 to 6 in such runs on the RTL of release 1.0 and on
+the first correction of the estimate, each built as ``tests/bench_run.sh``
+builds the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - goal
+     - release 1.0
+     - first correction
+   * - ``cn0_error_max_db_25_55``
+     - at most 1.0
+     - 2.48 to 2.50
+     - 0.43 to 0.50
+   * - ``cn0_error_max_db_30_55``
+     - at most 0.3
+     - 0.43 to 0.50
+     - 0.43 to 0.50
+   * - ``cn0_rise_min_db_20_25``
+     - at least 0.05
+     - 0.22 to 0.25
+     - 0.88 to 0.98
+   * - ``cn0_error_se_max_db``
+     - 
+     - 0.017 to 0.020
+     - 0.162 to 0.182
+
+Release 1.0 reads 25.8 dB-Hz for a true 20 dB-Hz and 27.5 dB-Hz for
+25 dB-Hz. The first correction reads 17.9, 19.7 and 21.3 dB-Hz for 20,
+21 and 22 dB-Hz, and 24.9 dB-Hz for 25 dB-Hz. Both designs give the same
+estimates from 30 dB-Hz up, with errors between -0.46 dB (at 54 dB-Hz)
+and +0.24 dB (at 33 dB-Hz).
+
+The run fails when a channel gets no estimate in a segment
+(``+cn0_epochs=0``), when no segment is sampled (``+cn0_segments=0``) and
+when no seed is run (``+cn0_seeds=0``).
+
 Five faults seeded into a scratch copy of the RTL were each caught by several
 runs: a CORDIC angle constant, the 560-cycle busy window, the S4 window reset
 value, the slip and restart flags swapped in the packer, and the decimation
 count wrap.
+
+With ``load_log`` of the C/N0 estimator moved from pass cycle 3 to cycle 4
+in a scratch copy of the RTL (``.load_log (pass[4])`` in
+``trk_engine``), every run of the list fails on the load timing checker,
+for example ``workload`` with 12,800 of its 12,800 loads too early and
+``ahb`` with 2,816 of 2,816. ``tests/cn0_load/run.sh --bad`` (``make
+cn0-load-check-bad``) makes that copy and requires every run to fail so.
 
 Three more faults, each in a scratch copy of the RTL of commit b8d4b88 run
 with ``BENCH_RTL=build/bench3/NAME/rtl tests/bench_run.sh``, show the new
@@ -333,9 +603,14 @@ their reads in every cycle included.
      - A record's power is below 2\ :sup:`32`, so the scale stays below 21
        and the branch is never taken.
    * - C/N0 estimate bit 10 stuck at 0
-     - The estimate lies between -476 and 675 before saturation. The bit is
-       clear for every positive value, and clearing it leaves a negative
-       value negative, which saturates to zero either way.
+     - Bit 10 of the 12-bit adder that forms ``estimate``. The estimate lies
+       between -476 and 675. In release 1.0 the bit is clear for every
+       positive value, and clearing it leaves a negative value negative,
+       which saturates to zero either way. From release 1.1 on a ratio
+       below 27 takes the table, so the estimate is used only from 120 to
+       675, where the bit is clear. ``tests/formal/cn0_bit10.sby`` proves
+       the estimator with the mutant equal to the unchanged one on both
+       releases, and the same bit stuck at 1 fails that proof.
    * - S4 next level loaded in every cycle instead of step 3 (control)
      - Its inputs are loaded in step 2 only and it is read in step 14, so
        the value written is the same.
@@ -352,6 +627,14 @@ their reads in every cycle included.
        clock edge after it, which in a handover comes after the release. The
        sequencer and the loader are then still held by their own reset
        synchronizers, and the sweep holds the stamp scan.
+
+The proof of the C/N0 mutant on the estimators of releases 1.0 and 1.1
+(``tests/formal/cn0_bit10.sby`` at their commits) read the estimator twice,
+applied the mutation to the one adder cell of the second copy and proved by
+property directed reachability that both give the same ``cn0`` once each has
+loaded its logarithms and then its estimate. Release 1.2's estimator, which
+the sources now hold, has no such adder, so the proof is not part of the
+current checks.
 
 Known misses and weaknesses
 ---------------------------
@@ -410,9 +693,27 @@ Known misses and weaknesses
   ``tests/bench_run.sh``. The sign-off gate simulation on the netlists was
   not run with them.
 - ``scan_mode`` stays low; SCLK toggles but scan is not exercised.
+- The C/N0 load timing checker is bound into the RTL module ``trk_cn0`` by
+  the project's own check only. The sign-off bench and a gate-level
+  simulation of a netlist run without it, and their runs say so. The bench's design has one engine per
+  partition, so the checker has not run on a second engine.
 - Slips are an error only in the ``rate`` run. Elsewhere they are counted,
   because the C/N0 estimate reads high in the first epochs after a start and
   weak channels then flag occasional slips.
+- The ``cn0`` run measures the estimate in lock, from 20 to 80 epochs after
+  a start. Below about 27 dB-Hz the loops lose lock over several hundred
+  epochs, and a track of that length would read differently there.
+- The ``cn0`` run takes its settled means from the loops' behaviour in its
+  first segment, and it checks them only by the drift that it prints
+  between the two halves of the sampled epochs. Its start values assume
+  the C/N0 state of :doc:`loop` (M and Q in words 4 and 5), and a change
+  of that state needs new ones.
+- The k-th channel of every step carries the same noise in the ``cn0``
+  run, so the errors of neighbouring steps are correlated, and the rise
+  figure is more precise than the standard errors of two steps suggest.
+- The ``cn0`` run takes four times as long as before, since it measures
+  four seeds. Sign-off repeats it on the partition's netlists, where one
+  seed took 35 s in release 1.1, so such a run now takes about 140 s.
 
 Switching test
 --------------

@@ -39,6 +39,117 @@ package trk_loop_model;
     endcase
   endfunction
 
+  // C/N0 for d <= 26, written by eco/cn0_table.py
+  function automatic longint low_range_cn0(input longint d);
+    case (d)
+      1: return 75;
+      2: return 77;
+      3: return 80;
+      4: return 83;
+      5: return 85;
+      6: return 88;
+      7: return 90;
+      8: return 91;
+      9: return 93;
+      10: return 95;
+      11: return 96;
+      12: return 98;
+      13: return 100;
+      14: return 102;
+      15: return 103;
+      16: return 105;
+      17: return 107;
+      18: return 108;
+      19: return 110;
+      20: return 111;
+      21: return 112;
+      22: return 114;
+      23: return 115;
+      24: return 116;
+      25: return 117;
+      26: return 118;
+      default: return 72;
+    endcase
+  endfunction
+
+  // Logarithm of 1 + f in 1/256 octave for d >= 27, written by eco/cn0_table_1_2.py
+  function automatic longint fraction_log(input longint fraction);
+    case (fraction)
+      0: return 6;
+      1: return 17;
+      2: return 28;
+      3: return 38;
+      4: return 49;
+      5: return 59;
+      6: return 68;
+      7: return 78;
+      8: return 87;
+      9: return 96;
+      10: return 105;
+      11: return 113;
+      12: return 122;
+      13: return 130;
+      14: return 138;
+      15: return 146;
+      16: return 154;
+      17: return 161;
+      18: return 168;
+      19: return 176;
+      20: return 183;
+      21: return 190;
+      22: return 197;
+      23: return 203;
+      24: return 210;
+      25: return 216;
+      26: return 223;
+      27: return 229;
+      28: return 235;
+      29: return 241;
+      30: return 247;
+      31: return 253;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Offset of the refined estimate in 1/32 dB-Hz, written by eco/cn0_table_1_2.py
+  function automatic longint refined_offset(input longint index);
+    case (index)
+      0: return 797;
+      1: return 797;
+      2: return 797;
+      3: return 797;
+      4: return 797;
+      5: return 797;
+      6: return 797;
+      7: return 797;
+      8: return 799;
+      9: return 803;
+      10: return 805;
+      11: return 805;
+      12: return 807;
+      13: return 807;
+      14: return 807;
+      15: return 807;
+      16: return 807;
+      17: return 808;
+      18: return 808;
+      19: return 808;
+      20: return 808;
+      21: return 808;
+      22: return 809;
+      23: return 809;
+      24: return 809;
+      25: return 809;
+      26: return 809;
+      27: return 810;
+      28: return 810;
+      29: return 810;
+      30: return 810;
+      31: return 811;
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic longint aiding_ratio(input longint band);
     case (band)
       0: return 2724;
@@ -156,12 +267,22 @@ package trk_loop_model;
   endfunction
 
   function automatic longint carrier_to_noise(input longint amp_i, input longint amp_q);
+    longint log_i;
+    longint log_q;
     longint d;
+    longint fine;
+    longint index;
     longint cn0;
-    d = log2_mitchell(amp_i) - log2_mitchell(amp_q);
-    cn0 = 100 + ((3 * d) >>> 2);
-    if (cn0 < 0)
-      cn0 = 0;
+    log_i = log2_mitchell(amp_i);
+    log_q = log2_mitchell(amp_q);
+    d = log_i - log_q;
+    if (d < 27)
+      return low_range_cn0(d);
+    fine = (256 * (log_i >> 5) + fraction_log(log_i & 31)) - (256 * (log_q >> 5) + fraction_log(log_q & 31));
+    index = fine >> 5;
+    if (index > 31)
+      index = 31;
+    cn0 = (385 * fine + (refined_offset(index) << 9)) >>> 12;
     if (cn0 > 255)
       cn0 = 255;
     return cn0;

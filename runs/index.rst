@@ -249,6 +249,8 @@ Records:
 - :doc:`r11_release_1_2` rebuilds releases 1.0 and 1.1 and runs both ECOs of
   release 1.2 with their sign-off and own checks, and :doc:`release_1_2`
   states release 1.2 with the release runs of its configurations.
+- :doc:`release_1_1_ecos` and :doc:`release_1_2_ecos` are the ECO notes of
+  releases 1.1 and 1.2 as their release commits hold them.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),

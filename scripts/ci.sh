@@ -25,15 +25,9 @@ step() {
 # SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
 # These read only the RTL and the bench, so they run beside the flow, with six
 # jobs against the flow's eight threads.
-# The patched copies of releases 1.1 and 1.2 are made first, before the flow
-# reaches the ECOs, which read them too.
 (
-    step eco_source make build/eco/src/patched
-    step eco2_source make build/eco2/src/patched
     step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 6
     step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
-    step function_trk_ant_eco signoff run signoff/trk_ant_eco.toml --only lock,design,bench --out "$out/function_trk_ant_eco" -j 6
-    step function_trk_ant_eco2 signoff run signoff/trk_ant_eco2.toml --only lock,design,bench --out "$out/function_trk_ant_eco2" -j 6
     step cn0_load make cn0-load-check
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
@@ -46,17 +40,6 @@ step flow make place picture timing
 step partition_layout make final-trk_ant report-trk_ant
 step top_layout make final-trk_bank report-trk_bank
 
-# ECOS OF RELEASE 1.1
-# Both ECOs on the final databases above, with their final slack in every
-# mode and corner held to the pending list like the flow's.
-step eco make eco report-eco
-step eco_slack tclsh scripts/check_slack.tcl build/eco signoff/pending eco
-
-# ECOS OF RELEASE 1.2
-# Both on release 1.1's ECO databases, held to the pending list alike.
-step eco2 make eco2 report-eco2
-step eco2_slack tclsh scripts/check_slack.tcl build/eco2 signoff/pending eco
-
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
 
@@ -64,18 +47,10 @@ step floorplan make check
 step slack tclsh scripts/check_slack.tcl build signoff/pending
 
 # EQUIVALENCE OF THE LAST NETLISTS
-# The ECO partitions' against the patched copies of the RTL.
 step equiv make equiv
-step equiv_eco make equiv-eco
-step equiv_eco2 make equiv-eco2
 
-# C/N0 HOLD BETWEEN THE LOADS OF RELEASE 1.2
+# C/N0 HOLD BETWEEN THE LOADS
 step cn0_hold make cn0-hold-check
-
-# PROOF OF THE C/N0 MUTANT
-# On release 1.0's estimator and on release 1.1's.
-step mutant_proofs make mutant-proofs
-step mutant_proofs_1_1 make mutant-proofs-1.1
 
 # CONSTRAINTS ON THE PLACED LAYOUTS
 step early_trk_ant signoff run signoff/trk_ant.toml --early build/trk_ant/placed.def --out "$out/early_trk_ant"
@@ -83,7 +58,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant eco_source eco2_source function_trk_ant_eco function_trk_ant_eco2 cn0_load; do
+for name in function_trk_bank function_trk_ant cn0_load; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)

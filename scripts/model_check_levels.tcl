@@ -55,7 +55,7 @@ if {$step eq "compare"} {
     set modes [setting MODEL_CHECK_MODES "func_hr func_sv shift"]
     set corners [setting MODEL_CHECK_CORNERS "slow typ fast"]
     set levels [setting MODEL_CHECK_LEVELS "partition top"]
-    set reasons_file [setting MODEL_CHECK_REASONS signoff/model_reasons_1_2]
+    set reasons_file [setting MODEL_CHECK_REASONS signoff/model_reasons]
     foreach level $levels {
         if {$level ni {partition top}} { refuse "MODEL_CHECK_LEVELS names '$level', not partition or top" }
     }

@@ -1,5 +1,8 @@
 include = ["signoff/trk_ant.limits.toml", "signoff/trk_ant.budgets.toml"]
 design = "designs/trk_ant.json"
+# The cn0 run measures four seeds in one simulation, about a minute on the
+# RTL, so the bench runs take 70 s together.
+patience = 2
 
 [files]
 synth = "build/trk_ant/synth.v"
@@ -40,3 +43,17 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func_hr", "func_sv"]
 reason = "the raw reset is asserted asynchronously and released through the partition's own two-flop synchronizer"
+
+# C/N0 ERROR
+# The bench's cn0 run, mean estimate error per 1 dB step of the true C/N0.
+[[goal]]
+figure = "bench_cn0_error_max_db_25_55"
+max = 1.0
+
+[[goal]]
+figure = "bench_cn0_error_max_db_30_55"
+max = 0.3
+
+[[goal]]
+figure = "bench_cn0_rise_min_db_20_25"
+min = 0.05

@@ -139,6 +139,7 @@ module trk_bank_tb;
   // RUN CONTROL
   string test;
   int seed;
+  int cn0_seeds;
   real watchdog_us;
   int bench_errors;
   trk_tb_random plan;
@@ -169,6 +170,13 @@ module trk_bank_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     watchdog_us = 5000.0;
+
+    cn0_seeds = 4;
+    void'($value$plusargs("cn0_seeds=%d", cn0_seeds));
+
+    // The cn0 run measures several seeds, each about as long as another run.
+    if (test == "cn0" && cn0_seeds > 1)
+      watchdog_us *= real'(cn0_seeds);
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     plan = new(64'(seed) * 64'd7919 + 64'd17);
   end
@@ -280,6 +288,16 @@ module trk_bank_tb;
   task automatic finish_run();
     int total;
     u_cor.lock_report();
+    if (cn0_estimators == 0) begin
+      $display("note: no C/N0 estimator in this build, its load timing was not checked");
+    end else begin
+      $display("note: C/N0 register loads two cycles after the logarithms checked %0d times in %0d estimators, %0d too early",
+               cn0_loads_checked, cn0_estimators, cn0_load_errors);
+      if (cn0_load_errors > 5)
+        fail($sformatf("%0d more C/N0 register loads too early", cn0_load_errors - 5));
+      if (cn0_loads_checked == 0 && u_sb.dumps_accepted != 0)
+        fail("dumps were accepted but no C/N0 register load was checked");
+    end
     total = bench_errors + u_sb.errors + u_ahb.errors + u_fmt.errors + u_cor.late_ticks;
     $display("note: %0d dumps accepted, %0d dropped as repeats, %0d NCO words, %0d records and %0d S4 packets checked",
              u_sb.dumps_accepted, u_sb.dumps_dropped, u_sb.nco_words, u_sb.records_checked, u_sb.s4_checked);
@@ -1479,6 +1497,596 @@ module trk_bank_tb;
       fail($sformatf("only %0d S4 packets, expected one per channel", s4_seen));
   endtask
 
+  // C/N0 STEPS
+  localparam int CN0_LOW = 20;           // dB-Hz
+  localparam int CN0_STEPS = 36;
+  localparam int CN0_SLOTS = 72;         // channels of a step, at most
+
+  // Below 26 dB-Hz a channel's estimate varies by several dB, against 0.5 dB
+  // from 30 dB-Hz up, so the weak steps get most of the 512 channels.
+  function automatic int cn0_channels(int step);
+    if (CN0_LOW + step < 23)
+      return 72;
+    if (CN0_LOW + step < 26)
+      return 36;
+    if (CN0_LOW + step < 30)
+      return 8;
+    return 6;
+  endfunction
+
+  // Settled means of the prompt magnitudes as modelled. The loop's phase
+  // error phi, of variance Bn / (C/N0) (1 + 1 / (2 T C/N0)) for the noise
+  // bandwidth Bn of the solver's gains, moves signal from I into Q, so the
+  // means are averaged over phi by a midpoint rule across 5 standard
+  // deviations. Below 23 dB-Hz it puts M / Q up to 0.34 dB below what the
+  // loops give, so the run starts from it only in its first segment.
+  task automatic model_magnitudes(real dbhz, output real in_phase, output real quadrature);
+    real ratio;
+    real bandwidth;
+    real jitter;
+    real amplitude;
+    real weight_sum;
+    ratio = 10.0 ** (dbhz / 10.0);
+    bandwidth = SPEC_LOOP_BANDWIDTH[trk_s4_model::bandwidth_index(8'(int'(4.0 * dbhz)), 16'd0)];
+    jitter = $sqrt(bandwidth / ratio * (1.0 + 1.0 / (0.002 * ratio)));
+    amplitude = trk_tb_signal::amplitude_of(dbhz);
+    weight_sum = 0.0;
+    in_phase = 0.0;
+    quadrature = 0.0;
+    for (int k = -20; k <= 20; k++) begin
+      real phi;
+      real weight;
+      phi = 0.25 * real'(k) * jitter;
+      weight = $exp(-0.03125 * real'(k * k));
+      weight_sum += weight;
+      in_phase += weight * mean_magnitude(amplitude * $cos(phi), NOISE_SIGMA);
+      quadrature += weight * mean_magnitude(amplitude * $sin(phi), NOISE_SIGMA);
+    end
+    in_phase /= weight_sum;
+    quadrature /= weight_sum;
+  endtask
+
+  // Start values with M and Q at the given mean magnitudes (x128) plus the
+  // given numbers of standard deviations.
+  // M and Q add |x|', one less than |x| for a negative dump, and take off
+  // M >> 7, which truncates by 0.5 on average. Data bits make the dumps
+  // negative half of the time, so both settle at 128 E|x| within 0.5.
+  // An average over 128 epochs varies by 128 / sqrt(255) = 8.02 times one
+  // magnitude. The signal keeps the offsets as the first values of its
+  // deviations.
+  function automatic logic [191:0] settled_words(int a, int c, real deviations_i, real deviations_q, real in_phase,
+                                                 real quadrature);
+    logic [191:0] words;
+    real offset_i;
+    real offset_q;
+    offset_i = 8.02 * deviations_i * magnitude_deviation(in_phase, NOISE_SIGMA);
+    offset_q = 8.02 * deviations_q * magnitude_deviation(0.0, NOISE_SIGMA);
+    u_cor.signal[a][c].deviation_i = offset_i;
+    u_cor.signal[a][c].deviation_q = offset_q;
+    words = start_words(a, c);
+    words[151:128] = 24'(longint'(128.0 * in_phase + offset_i));
+    words[183:160] = 24'(longint'(128.0 * quadrature + offset_q));
+    return words;
+  endfunction
+
+  // Channels of one seed, one entry per channel and segment, with the sums of
+  // the magnitudes expected for the prompts without noise
+  int  cn0_entry_step [$];
+  real cn0_entry_i [$];
+  real cn0_entry_q [$];
+  real cn0_entry_count [$];
+
+  // Channel means of the sampled segments, each with its entry
+  int  cn0_point_entry [$];
+  real cn0_point_mean [$];
+  real cn0_point_i [$];          // mean deviations of M and Q
+  real cn0_point_q [$];
+  real cn0_point_weight [$];     // mean share of the start values
+  real cn0_point_start_i [$];
+  real cn0_point_start_q [$];
+
+  // Intercept of the least-squares fit of a step's channel means to their
+  // mean deviations of M and Q, leaving out one entry (skip below zero keeps
+  // them all). The start values of a segment came from the segments before
+  // it, so each deviation also takes the start value's offset from the
+  // step's mean magnitudes over all entries, times the share of it left in
+  // the window. It returns 0 when the deviations give no fit.
+  function automatic bit cn0_intercept(int s, int skip, output real intercept);
+    real reference_i;
+    real reference_q;
+    real reference_count;
+    real count;
+    real average_y;
+    real average_i;
+    real average_q;
+    real s_ii;
+    real s_iq;
+    real s_qq;
+    real s_iy;
+    real s_qy;
+    real determinant;
+    reference_i = 0.0;
+    reference_q = 0.0;
+    reference_count = 0.0;
+    foreach (cn0_entry_step[e])
+      if (cn0_entry_step[e] == s && e != skip) begin
+        reference_i += cn0_entry_i[e];
+        reference_q += cn0_entry_q[e];
+        reference_count += cn0_entry_count[e];
+      end
+    if (!(reference_count > 0.0))
+      return 0;
+    reference_i = 128.0 * reference_i / reference_count;
+    reference_q = 128.0 * reference_q / reference_count;
+
+    count = 0.0;
+    average_y = 0.0;
+    average_i = 0.0;
+    average_q = 0.0;
+    foreach (cn0_point_mean[n])
+      if (cn0_entry_step[cn0_point_entry[n]] == s && cn0_point_entry[n] != skip) begin
+        count += 1.0;
+        average_y += cn0_point_mean[n];
+        average_i += cn0_point_i[n] + cn0_point_weight[n] * (cn0_point_start_i[n] - reference_i);
+        average_q += cn0_point_q[n] + cn0_point_weight[n] * (cn0_point_start_q[n] - reference_q);
+      end
+    if (count < 4.0)
+      return 0;
+    average_y /= count;
+    average_i /= count;
+    average_q /= count;
+    s_ii = 0.0;
+    s_iq = 0.0;
+    s_qq = 0.0;
+    s_iy = 0.0;
+    s_qy = 0.0;
+    foreach (cn0_point_mean[n])
+      if (cn0_entry_step[cn0_point_entry[n]] == s && cn0_point_entry[n] != skip) begin
+        real y;
+        real i;
+        real q;
+        y = cn0_point_mean[n] - average_y;
+        i = cn0_point_i[n] + cn0_point_weight[n] * (cn0_point_start_i[n] - reference_i) - average_i;
+        q = cn0_point_q[n] + cn0_point_weight[n] * (cn0_point_start_q[n] - reference_q) - average_q;
+        s_ii += i * i;
+        s_iq += i * q;
+        s_qq += q * q;
+        s_iy += i * y;
+        s_qy += q * y;
+      end
+    determinant = s_ii * s_qq - s_iq * s_iq;
+    if (!(determinant > 0.0))
+      return 0;
+    intercept = average_y - (s_qq * s_iy - s_iq * s_qy) / determinant * average_i
+                - (s_ii * s_qy - s_iq * s_iy) / determinant * average_q;
+    return 1;
+  endfunction
+
+  // Every channel tracks one of 36 steps of 1 dB from 20 to 55 dB-Hz, with
+  // the normal noise and no fades, and the estimate is averaged per step
+  // from the records on the stream. The host starts the averages settled,
+  // and the first epochs after a start are not sampled, so that the loops
+  // pull in and the solver sets their gains.
+  // A channel's averages hold it for about 255 epochs, so a long window
+  // gives few independent samples, and below 26 dB-Hz the loops drift out
+  // of lock within a few hundred epochs. The run therefore starts every
+  // channel again for each of several short segments, with new start
+  // offsets, and each segment gives an independent sample in lock.
+  // A first segment, which is not sampled, measures each step's mean
+  // magnitudes for the prompts without noise, and the later segments start
+  // M and Q at those means, so that the window sees no decay of the start
+  // values.
+  // The whole measurement is repeated for cn0_seeds seeds from +seed on, each
+  // with its own first segment, and the figures are the worst over the seeds.
+  task automatic test_cn0();
+    int warmup;
+    int epochs;
+    int segments;
+    int settled;
+    int step_of [ANTENNAS][CHANNELS];
+    int slot_of [ANTENNAS][CHANNELS];
+    int channels [CN0_STEPS];
+    int credit [CN0_STEPS];
+    trk_tb_random slot_noise [CN0_SLOTS];
+    real deviations_i [CN0_STEPS][CN0_SLOTS];
+    real deviations_q [CN0_STEPS][CN0_SLOTS];
+    real expected_i [CN0_STEPS];
+    real expected_q [CN0_STEPS];
+    int expected_count [CN0_STEPS];
+    real model_ratio [CN0_STEPS];
+    real start_i [ANTENNAS][CHANNELS];
+    real start_q [ANTENNAS][CHANNELS];
+    real start_error;
+    int start_error_step;
+    longint sum [2][CN0_STEPS];
+    int samples [2][CN0_STEPS];
+    real seed_error [$];
+    real seed_se [$];
+    real drift;
+    real drift_sum;
+    real drift_worst;
+    int drift_step;
+    string drift_text;
+    string line;
+    real error_25;
+    real error_30;
+    real rise;
+    real se_worst;
+    real spread_ratio [$];
+    warmup = 20;
+    epochs = 60;
+    segments = 4;
+    settled = 1;
+    void'($value$plusargs("cn0_warmup=%d", warmup));
+    void'($value$plusargs("cn0_epochs=%d", epochs));
+    void'($value$plusargs("cn0_segments=%d", segments));
+    void'($value$plusargs("cn0_settled=%d", settled));
+    if (cn0_seeds < 1 || segments < 1) begin
+      fail($sformatf("%0d seeds of %0d C/N0 segments, at least one of each is needed", cn0_seeds, segments));
+      return;
+    end
+    bring_up(6000, 10);
+
+    // Channels go to the steps by smooth weighted round robin, antenna by
+    // antenna, with each antenna's channels turned by its number so that a
+    // step's channels fall in both band groups.
+    foreach (channels[s]) begin
+      channels[s] = 0;
+      credit[s] = 0;
+    end
+    for (int position = 0; position < ANTENNAS * CHANNELS; position++) begin
+      int a;
+      int c;
+      int pick;
+      a = position / CHANNELS;
+      c = (position + a) % CHANNELS;
+      pick = 0;
+      for (int s = 0; s < CN0_STEPS; s++) begin
+        credit[s] += cn0_channels(s);
+        if (credit[s] > credit[pick])
+          pick = s;
+      end
+      credit[pick] -= ANTENNAS * CHANNELS;
+      step_of[a][c] = pick;
+      slot_of[a][c] = channels[pick];
+      channels[pick]++;
+    end
+    for (int s = 0; s < CN0_STEPS; s++)
+      if (channels[s] != cn0_channels(s))
+        fail($sformatf("%0d channels at %0d dB-Hz, expected %0d", channels[s], CN0_LOW + s, cn0_channels(s)));
+    $display("note: C/N0 averages %s, seeds %0d to %0d, %0d segments after the first of %0d epochs before sampling and %0d sampled",
+             settled != 0 ? "started at their settled values" : "started at zero", seed, seed + cn0_seeds - 1, segments,
+             warmup, epochs);
+
+    for (int pass = 0; pass < cn0_seeds; pass++) begin
+      int pass_seed;
+
+      // SEED
+      // Every random source of the run starts again from the pass's seed.
+      pass_seed = seed + pass;
+      plan = new(64'(pass_seed) * 64'd7919 + 64'd17);
+      u_cor.seed(64'(pass_seed));
+      foreach (channels[s]) begin
+        expected_i[s] = 0.0;
+        expected_q[s] = 0.0;
+        expected_count[s] = 0;
+        for (int part = 0; part < 2; part++) begin
+          sum[part][s] = 0;
+          samples[part][s] = 0;
+        end
+      end
+      cn0_entry_step.delete();
+      cn0_entry_i.delete();
+      cn0_entry_q.delete();
+      cn0_entry_count.delete();
+      cn0_point_entry.delete();
+      cn0_point_mean.delete();
+      cn0_point_i.delete();
+      cn0_point_q.delete();
+      cn0_point_weight.delete();
+      cn0_point_start_i.delete();
+      cn0_point_start_q.delete();
+
+      // The k-th channel of every step gets the same noise and data bits, so
+      // that the steps differ by their C/N0 alone.
+      for (int k = 0; k < CN0_SLOTS; k++)
+        slot_noise[k] = new((64'(pass_seed) << 32) ^ (64'(k + 1) * 64'h9E37_79B9_7F4A_7C15));
+
+      for (int segment = 0; segment <= segments; segment++) begin
+
+        // The start offsets of a step form a Latin hypercube over the settled
+        // distributions of M and Q, each channel taking one quantile band of
+        // both in random pairs.
+        for (int s = 0; s < CN0_STEPS; s++) begin
+          int band_i [$];
+          int band_q [$];
+          for (int k = 0; k < channels[s]; k++) begin
+            band_i.push_back(k);
+            band_q.push_back(k);
+          end
+          for (int k = channels[s] - 1; k > 0; k--) begin
+            int j;
+            int swap;
+            j = plan.below(k + 1);
+            swap = band_i[k];
+            band_i[k] = band_i[j];
+            band_i[j] = swap;
+            j = plan.below(k + 1);
+            swap = band_q[k];
+            band_q[k] = band_q[j];
+            band_q[j] = swap;
+          end
+          for (int k = 0; k < channels[s]; k++) begin
+            deviations_i[s][k] = normal_quantile((real'(band_i[k]) + plan.uniform()) / real'(channels[s]));
+            deviations_q[s][k] = normal_quantile((real'(band_q[k]) + plan.uniform()) / real'(channels[s]));
+          end
+        end
+
+        // channel starts
+        for (int c = 0; c < CHANNELS; c++)
+          for (int a = 0; a < ANTENNAS; a++) begin
+            logic [191:0] words;
+            real hz;
+            real hz_per_s;
+            real in_phase;
+            real quadrature;
+            int s;
+            s = step_of[a][c];
+            hz = 8000.0 * (plan.uniform() - 0.5);
+            hz_per_s = 0.6 * (plan.uniform() - 0.5);
+            u_cor.signal[a][c].start(u_cor.rng, u_cor.band_of(c), real'(CN0_LOW + step_of[a][c]), hz, hz_per_s,
+                                     u_cor.epoch_number);
+            u_cor.signal[a][c].noise_source = slot_noise[slot_of[a][c]];
+            u_cor.signal[a][c].deviation_i = 0.0;
+            u_cor.signal[a][c].deviation_q = 0.0;
+            u_cor.signal[a][c].expected_sum_i = 0.0;
+            u_cor.signal[a][c].expected_sum_q = 0.0;
+            u_cor.signal[a][c].expected_count = 0;
+            u_cor.signal[a][c].start_weight = 1.0;
+
+            // The replica starts exactly on the signal. An acquisition error
+            // would leave a transient in the averages, and the code loop,
+            // about 1 Hz wide, would take longer than the run to remove it.
+            u_cor.signal[a][c].replica_phase = u_cor.signal[a][c].carrier_phase;
+            u_cor.signal[a][c].code_error = 0.0;
+            if (expected_count[s] != 0) begin
+              in_phase = expected_i[s] / real'(expected_count[s]);
+              quadrature = expected_q[s] / real'(expected_count[s]);
+            end else begin
+              model_magnitudes(real'(CN0_LOW + s), in_phase, quadrature);
+              model_ratio[s] = in_phase / quadrature;
+            end
+            start_i[a][c] = settled != 0 ? 128.0 * in_phase : 0.0;
+            start_q[a][c] = settled != 0 ? 128.0 * quadrature : 0.0;
+            words = settled != 0 ? settled_words(a, c, deviations_i[s][slot_of[a][c]], deviations_q[s][slot_of[a][c]],
+                                                 in_phase, quadrature)
+                                 : start_words(a, c);
+            host_write_state(a, c, words);
+            u_sb.start_channel(a, c, words);
+          end
+
+        // sampled epochs in two halves
+        u_cor.run_epochs(warmup);
+        for (int a = 0; a < ANTENNAS; a++)
+          for (int c = 0; c < CHANNELS; c++) begin
+            u_cor.signal[a][c].deviation_sum_i = 0.0;
+            u_cor.signal[a][c].deviation_sum_q = 0.0;
+            u_cor.signal[a][c].deviation_count = 0;
+            u_cor.signal[a][c].start_weight_sum = 0.0;
+            u_cor.signal[a][c].sampling = 1;
+            for (int part = 0; part < 2; part++) begin
+              u_sb.cn0_sum[part][a][c] = 0;
+              u_sb.cn0_samples[part][a][c] = 0;
+            end
+          end
+        u_sb.cn0_part = 0;
+        u_cor.run_epochs(epochs / 2);
+        u_sb.cn0_part = 1;
+        u_cor.run_epochs(epochs - epochs / 2);
+        for (int a = 0; a < ANTENNAS; a++)
+          for (int c = 0; c < CHANNELS; c++)
+            u_cor.signal[a][c].sampling = 0;
+        drain(200);
+        u_sb.cn0_part = -1;
+
+        // per channel
+        for (int a = 0; a < ANTENNAS; a++)
+          for (int c = 0; c < CHANNELS; c++) begin
+            expected_i[step_of[a][c]] += u_cor.signal[a][c].expected_sum_i;
+            expected_q[step_of[a][c]] += u_cor.signal[a][c].expected_sum_q;
+            expected_count[step_of[a][c]] += u_cor.signal[a][c].expected_count;
+            cn0_entry_step.push_back(step_of[a][c]);
+            cn0_entry_i.push_back(u_cor.signal[a][c].expected_sum_i);
+            cn0_entry_q.push_back(u_cor.signal[a][c].expected_sum_q);
+            cn0_entry_count.push_back(real'(u_cor.signal[a][c].expected_count));
+          end
+        if (segment == 0) begin
+          start_error = 0.0;
+          start_error_step = 0;
+          for (int s = 0; s < CN0_STEPS; s++) begin
+            real error;
+            if (expected_count[s] == 0) begin
+              fail($sformatf("no dumps at %0d dB-Hz in the first segment of seed %0d", CN0_LOW + s, pass_seed));
+              return;
+            end
+            error = 20.0 * $log10(model_ratio[s] * expected_q[s] / expected_i[s]);
+            if ((error < 0.0 ? -error : error) > (start_error < 0.0 ? -start_error : start_error)) begin
+              start_error = error;
+              start_error_step = CN0_LOW + s;
+            end
+          end
+          $display("note: seed %0d: the modelled start values put M / Q off the first segment's means by up to %0.3f dB, at %0d dB-Hz",
+                   pass_seed, start_error, start_error_step);
+          continue;
+        end
+        for (int a = 0; a < ANTENNAS; a++)
+          for (int c = 0; c < CHANNELS; c++) begin
+            trk_tb_signal signal;
+            int s;
+            signal = u_cor.signal[a][c];
+            s = step_of[a][c];
+            if (u_sb.cn0_samples[0][a][c] == 0 || u_sb.cn0_samples[1][a][c] == 0 || signal.deviation_count == 0) begin
+              fail($sformatf("no C/N0 estimate on the stream for antenna %0d channel %0d in one half of segment %0d of seed %0d",
+                             a, c, segment, pass_seed));
+              return;
+            end
+            cn0_point_entry.push_back(cn0_entry_step.size() - ANTENNAS * CHANNELS + a * CHANNELS + c);
+            cn0_point_mean.push_back(real'(u_sb.cn0_sum[0][a][c] + u_sb.cn0_sum[1][a][c])
+                                     / real'(u_sb.cn0_samples[0][a][c] + u_sb.cn0_samples[1][a][c]) / 4.0);
+            cn0_point_i.push_back(signal.deviation_sum_i / real'(signal.deviation_count));
+            cn0_point_q.push_back(signal.deviation_sum_q / real'(signal.deviation_count));
+            cn0_point_weight.push_back(signal.start_weight_sum / real'(signal.deviation_count));
+            cn0_point_start_i.push_back(start_i[a][c]);
+            cn0_point_start_q.push_back(start_q[a][c]);
+            for (int part = 0; part < 2; part++) begin
+              sum[part][s] += u_sb.cn0_sum[part][a][c];
+              samples[part][s] += u_sb.cn0_samples[part][a][c];
+            end
+          end
+      end
+
+      // STEP MEANS
+      // A step's mean is the intercept of a least-squares fit of its channels'
+      // mean estimates to their mean deviations of M and Q, whose expected
+      // values are zero. The fit removes the part of the noise that the dumps'
+      // own noise explains.
+      // From 30 dB-Hz up the estimate is almost a fixed function of M and Q,
+      // and much of the intercept's error comes from the step's mean
+      // magnitudes, which every channel shares through its start values. The
+      // fit's residuals do not see that part. The standard error is therefore
+      // a delete-one jackknife of the whole calculation over the step's
+      // entries, the unsampled first segment's included.
+      drift_sum = 0.0;
+      drift_worst = 0.0;
+      drift_step = 0;
+      $display("note: seed %0d: C/N0 estimate per step, from the records on the stream, fitted to the deviations of M and Q",
+               pass_seed);
+      $display("note:   true (dB-Hz)   estimate (dB-Hz)   error (dB)   standard error (dB)   plain mean   its standard error   channel means   samples");
+      for (int s = 0; s < CN0_STEPS; s++) begin
+        real mean;
+        real left_out [$];
+        real left_out_mean;
+        real jackknife;
+        real count;
+        real points;
+        real plain_sum;
+        real plain_squares;
+        if (!cn0_intercept(s, -1, mean)) begin
+          fail($sformatf("deviations of M and Q at %0d dB-Hz give no fit for seed %0d", CN0_LOW + s, pass_seed));
+          return;
+        end
+        foreach (cn0_entry_step[e])
+          if (cn0_entry_step[e] == s) begin
+            real value;
+            if (!cn0_intercept(s, e, value)) begin
+              fail($sformatf("deviations of M and Q at %0d dB-Hz give no fit without entry %0d for seed %0d",
+                             CN0_LOW + s, e, pass_seed));
+              return;
+            end
+            left_out.push_back(value - mean);
+          end
+        plain_sum = 0.0;
+        plain_squares = 0.0;
+        points = 0.0;
+        foreach (cn0_point_mean[n])
+          if (cn0_entry_step[cn0_point_entry[n]] == s) begin
+            points += 1.0;
+            plain_sum += cn0_point_mean[n];
+            plain_squares += cn0_point_mean[n] * cn0_point_mean[n];
+          end
+        count = real'(left_out.size());
+        left_out_mean = 0.0;
+        foreach (left_out[k])
+          left_out_mean += left_out[k] / count;
+        jackknife = 0.0;
+        foreach (left_out[k])
+          jackknife += (left_out[k] - left_out_mean) * (left_out[k] - left_out_mean);
+        jackknife = $sqrt(jackknife * (count - 1.0) / count);
+        seed_error.push_back(mean - real'(CN0_LOW + s));
+        seed_se.push_back(jackknife);
+
+        drift = (real'(sum[1][s]) / real'(samples[1][s]) - real'(sum[0][s]) / real'(samples[0][s])) / 4.0;
+        drift_sum += drift;
+        if ((drift < 0.0 ? -drift : drift) > (drift_worst < 0.0 ? -drift_worst : drift_worst)) begin
+          drift_worst = drift;
+          drift_step = CN0_LOW + s;
+        end
+        $display("note:   %14d   %16.2f   %10.2f   %19.3f   %10.2f   %18.3f   %13d   %7d", CN0_LOW + s, mean,
+                 mean - real'(CN0_LOW + s), jackknife, plain_sum / points,
+                 $sqrt((plain_squares - plain_sum * plain_sum / points) / (points - 1.0) / points), int'(points),
+                 samples[0][s] + samples[1][s]);
+      end
+      drift_text = $sformatf("%0.3f dB on average, at most %0.3f dB at %0d dB-Hz", drift_sum / real'(CN0_STEPS),
+                             drift_worst, drift_step);
+      $display("note: seed %0d: from the first half of the sampled epochs to the second the plain mean moved by %s",
+               pass_seed, drift_text);
+    end
+    expect_stream_complete();
+    check_drops();
+
+    // PER SEED AND STEP
+    $display("note: C/N0 error per step (dB) for each seed, with the worst and the largest standard error");
+    line = "note:   true (dB-Hz)";
+    for (int pass = 0; pass < cn0_seeds; pass++)
+      line = {line, $sformatf("   seed %2d", seed + pass)};
+    $display("%s   worst    standard error", line);
+    error_25 = 0.0;
+    error_30 = 0.0;
+    rise = 1.0e9;
+    se_worst = 0.0;
+    for (int s = 0; s < CN0_STEPS; s++) begin
+      real worst;
+      real step_se;
+      real average;
+      real spread;
+      real se_squares;
+      worst = 0.0;
+      step_se = 0.0;
+      average = 0.0;
+      se_squares = 0.0;
+      line = $sformatf("note:   %14d", CN0_LOW + s);
+      for (int pass = 0; pass < cn0_seeds; pass++) begin
+        real error;
+        error = seed_error[pass * CN0_STEPS + s];
+        line = {line, $sformatf("   %7.3f", error)};
+        average += error / real'(cn0_seeds);
+        se_squares += seed_se[pass * CN0_STEPS + s] * seed_se[pass * CN0_STEPS + s] / real'(cn0_seeds);
+        if ((error < 0.0 ? -error : error) > (worst < 0.0 ? -worst : worst))
+          worst = error;
+        if (seed_se[pass * CN0_STEPS + s] > step_se)
+          step_se = seed_se[pass * CN0_STEPS + s];
+        if (s < 5 && seed_error[pass * CN0_STEPS + s + 1] + 1.0 - error < rise)
+          rise = seed_error[pass * CN0_STEPS + s + 1] + 1.0 - error;
+      end
+      $display("%s   %6.3f   %14.3f", line, worst, step_se);
+      if (CN0_LOW + s >= 25 && (worst < 0.0 ? -worst : worst) > error_25)
+        error_25 = worst < 0.0 ? -worst : worst;
+      if (CN0_LOW + s >= 30 && (worst < 0.0 ? -worst : worst) > error_30)
+        error_30 = worst < 0.0 ? -worst : worst;
+      if (step_se > se_worst)
+        se_worst = step_se;
+      if (cn0_seeds > 1) begin
+        spread = 0.0;
+        for (int pass = 0; pass < cn0_seeds; pass++)
+          spread += (seed_error[pass * CN0_STEPS + s] - average) * (seed_error[pass * CN0_STEPS + s] - average);
+        spread_ratio.push_back($sqrt(spread / real'(cn0_seeds - 1) / se_squares));
+      end
+    end
+
+    // A ratio near one shows that the standard error describes the seeds.
+    if (cn0_seeds > 1) begin
+      spread_ratio.sort();
+      $display("note: the step means spread over the seeds by %0.2f times their standard error (median over the steps, %0.2f to %0.2f)",
+               spread_ratio[CN0_STEPS / 2], spread_ratio[0], spread_ratio[CN0_STEPS - 1]);
+    end
+
+    // figures, judged by sign-off
+    $display("FIGURE cn0_error_max_db_25_55 %0.3f", error_25);
+    $display("FIGURE cn0_error_max_db_30_55 %0.3f", error_30);
+    $display("FIGURE cn0_rise_min_db_20_25 %0.3f", rise);
+    $display("FIGURE cn0_error_se_max_db %0.3f", se_worst);
+  endtask
+
   // The reference models take their tables from the loop package, so the
   // package is held to the loop specification first.
   task automatic check_constants();
@@ -1509,6 +2117,7 @@ module trk_bank_tb;
       "stall": test_stall();
       "protocol": test_protocol();
       "decimation": test_decimation();
+      "cn0": test_cn0();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

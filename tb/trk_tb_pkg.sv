@@ -26,6 +26,9 @@ package trk_tb_pkg;
   localparam logic [1:0]  PACKET_OBS = 2'b01;
   localparam logic [1:0]  PACKET_S4 = 2'b10;
 
+  // NOISE BANDWIDTH OF THE DISCRETE CARRIER LOOP BY GAIN INDEX, HZ
+  localparam real SPEC_LOOP_BANDWIDTH [8] = '{5.04, 6.57, 8.62, 11.20, 14.32, 18.54, 23.89, 31.53};
+
   // GAIN TABLE OF THE LOOP SPECIFICATION, {word1, word0} by index
   localparam logic [63:0] SPEC_GAINS [8] = '{
     64'h0116_0831_1F54_05DB, 64'h0263_0831_28BA_09E6, 64'h0556_1062_3541_10ED, 64'h0B90_1062_44EB_1C59,
@@ -86,6 +89,56 @@ package trk_tb_pkg;
     endfunction
   endclass
 
+  // EXPECTED MAGNITUDES
+  // erf after Abramowitz and Stegun 7.1.26, within 1.5e-7.
+  function automatic real erf(real x);
+    real magnitude;
+    real t;
+    real tail;
+    magnitude = x < 0.0 ? -x : x;
+    t = 1.0 / (1.0 + 0.3275911 * magnitude);
+    tail = t * (0.254829592 + t * (-0.284496736 + t * (1.421413741 + t * (-1.453152027 + t * 1.061405429))));
+    tail = tail * $exp(-magnitude * magnitude);
+    return x < 0.0 ? tail - 1.0 : 1.0 - tail;
+  endfunction
+
+  // Mean of |mean + n| for Gaussian noise n of standard deviation sigma.
+  function automatic real mean_magnitude(real mean, real sigma);
+    real ratio;
+    ratio = mean / sigma;
+    return sigma * $sqrt(2.0 / PI) * $exp(-0.5 * ratio * ratio) + mean * erf(ratio / $sqrt(2.0));
+  endfunction
+
+  // Standard deviation of |mean + n|.
+  function automatic real magnitude_deviation(real mean, real sigma);
+    real average;
+    average = mean_magnitude(mean, sigma);
+    return $sqrt(mean * mean + sigma * sigma - average * average);
+  endfunction
+
+  // Quantile of the standard normal distribution, by bisection.
+  function automatic real normal_quantile(real p);
+    real low;
+    real high;
+    real middle;
+    low = -8.0;
+    high = 8.0;
+    for (int n = 0; n < 60; n++) begin
+      middle = 0.5 * (low + high);
+      if (0.5 * (1.0 + erf(middle / $sqrt(2.0))) < p)
+        low = middle;
+      else
+        high = middle;
+    end
+    return 0.5 * (low + high);
+  endfunction
+
+  // C/N0 LOAD TIMING
+  // Counted by the checkers bound into every C/N0 estimator of the design.
+  int cn0_estimators;
+  int cn0_loads_checked;
+  int cn0_load_errors;
+
   // SIMULATED SIGNAL OF ONE CHANNEL
   // Phases in cycles, frequencies in cycles per epoch, code in chips.
   class trk_tb_signal;
@@ -108,6 +161,18 @@ package trk_tb_pkg;
     real phase_scint_state;
     real amplitude_now;
     int start_epoch;      // NCO words of this epoch predate the start values
+    trk_tb_random noise_source;  // own source of noise and data, or null for the correlator's
+    real deviation_i;     // magnitude averages less their expected values, x128
+    real deviation_q;
+    bit sampling;         // deviations summed while set
+    real deviation_sum_i;
+    real deviation_sum_q;
+    int deviation_count;
+    real start_weight;    // share of the start values left in M and Q
+    real start_weight_sum;
+    real expected_sum_i;  // magnitudes expected for the prompts without noise
+    real expected_sum_q;
+    int expected_count;
 
     function new();
       cn0_dbhz = 0.0;
@@ -129,6 +194,18 @@ package trk_tb_pkg;
       phase_scint_state = 0.0;
       amplitude_now = 0.0;
       start_epoch = -1;
+      noise_source = null;
+      deviation_i = 0.0;
+      deviation_q = 0.0;
+      sampling = 0;
+      deviation_sum_i = 0.0;
+      deviation_sum_q = 0.0;
+      deviation_count = 0;
+      start_weight = 1.0;
+      start_weight_sum = 0.0;
+      expected_sum_i = 0.0;
+      expected_sum_q = 0.0;
+      expected_count = 0;
     endfunction
 
     // Start values as the acquisition would give them: the replica starts on
@@ -152,6 +229,11 @@ package trk_tb_pkg;
       replica_code = doppler * chips_per_cycle;
       bit_offset = rng.below(20);
       data_sign = 1;
+    endfunction
+
+    // Prompt amplitude of an epoch in LSB, without fade or losses.
+    static function real amplitude_of(real dbhz);
+      return NOISE_SIGMA * $sqrt(2.0 * (10.0 ** (dbhz / 10.0)) * 0.001);
     endfunction
 
     static function logic [31:0] carrier_word(real freq);
@@ -191,14 +273,20 @@ package trk_tb_pkg;
       real coherence;
       real angle;
       real fade;
-      if (data_on && ((epoch - bit_offset) % 20 == 0) && rng.below(2) == 1)
+      real prompt_i;
+      real prompt_q;
+      real noise_i;
+      real noise_q;
+      trk_tb_random source;
+      source = noise_source != null ? noise_source : rng;
+      if (data_on && ((epoch - bit_offset) % 20 == 0) && source.below(2) == 1)
         data_sign = -data_sign;
-      fade_state = 0.8 * fade_state + 0.6 * rng.gauss();
+      fade_state = 0.8 * fade_state + 0.6 * source.gauss();
       fade = 1.0 + fade_depth * fade_state;
       if (fade < 0.05)
         fade = 0.05;
-      phase_scint_state = 0.8 * phase_scint_state + 0.6 * phase_scint * rng.gauss();
-      amplitude = NOISE_SIGMA * $sqrt(2.0 * (10.0 ** (cn0_dbhz / 10.0)) * 0.001) * fade;
+      phase_scint_state = 0.8 * phase_scint_state + 0.6 * phase_scint * source.gauss();
+      amplitude = amplitude_of(cn0_dbhz) * fade;
       amplitude_now = amplitude;
       offset = doppler + 0.5 * doppler_rate - replica_freq;
       residual = carrier_phase + 0.5 * (doppler + 0.5 * doppler_rate) - (replica_phase + 0.5 * replica_freq)
@@ -206,12 +294,34 @@ package trk_tb_pkg;
       coherence = (offset > 1.0e-6 || offset < -1.0e-6) ? $sin(PI * offset) / (PI * offset) : 1.0;
       amplitude = amplitude * coherence * real'(data_sign);
       angle = 2.0 * PI * residual;
-      dump.pi = to_dump(amplitude * correlation(code_error) * $cos(angle) + NOISE_SIGMA * rng.gauss());
-      dump.pq = to_dump(amplitude * correlation(code_error) * $sin(angle) + NOISE_SIGMA * rng.gauss());
-      dump.ei = to_dump(amplitude * correlation(code_error - 0.5) * $cos(angle) + NOISE_SIGMA * rng.gauss());
-      dump.eq = to_dump(amplitude * correlation(code_error - 0.5) * $sin(angle) + NOISE_SIGMA * rng.gauss());
-      dump.li = to_dump(amplitude * correlation(code_error + 0.5) * $cos(angle) + NOISE_SIGMA * rng.gauss());
-      dump.lq = to_dump(amplitude * correlation(code_error + 0.5) * $sin(angle) + NOISE_SIGMA * rng.gauss());
+      prompt_i = amplitude * correlation(code_error) * $cos(angle);
+      prompt_q = amplitude * correlation(code_error) * $sin(angle);
+      noise_i = NOISE_SIGMA * source.gauss();
+      noise_q = NOISE_SIGMA * source.gauss();
+      dump.pi = to_dump(prompt_i + noise_i);
+      dump.pq = to_dump(prompt_q + noise_q);
+      dump.ei = to_dump(amplitude * correlation(code_error - 0.5) * $cos(angle) + NOISE_SIGMA * source.gauss());
+      dump.eq = to_dump(amplitude * correlation(code_error - 0.5) * $sin(angle) + NOISE_SIGMA * source.gauss());
+      dump.li = to_dump(amplitude * correlation(code_error + 0.5) * $cos(angle) + NOISE_SIGMA * source.gauss());
+      dump.lq = to_dump(amplitude * correlation(code_error + 0.5) * $sin(angle) + NOISE_SIGMA * source.gauss());
+
+      // Each magnitude less its mean for the prompt without noise has a mean
+      // of zero whatever the loop does, so the averages of these deviations
+      // make exact control variates for the C/N0 estimate.
+      expected_sum_i += mean_magnitude(prompt_i, NOISE_SIGMA);
+      expected_sum_q += mean_magnitude(prompt_q, NOISE_SIGMA);
+      expected_count++;
+      deviation_i += (prompt_i + noise_i < 0.0 ? -(prompt_i + noise_i) : prompt_i + noise_i)
+                     - mean_magnitude(prompt_i, NOISE_SIGMA) - deviation_i / 128.0;
+      deviation_q += (prompt_q + noise_q < 0.0 ? -(prompt_q + noise_q) : prompt_q + noise_q)
+                     - mean_magnitude(prompt_q, NOISE_SIGMA) - deviation_q / 128.0;
+      start_weight -= start_weight / 128.0;
+      if (sampling) begin
+        deviation_sum_i += deviation_i;
+        deviation_sum_q += deviation_q;
+        start_weight_sum += start_weight;
+        deviation_count++;
+      end
       advance();
       return dump;
     endfunction

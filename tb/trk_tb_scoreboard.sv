@@ -98,6 +98,13 @@ module trk_tb_scoreboard
   longint      last_nco_cycle [ANTENNAS];
   longint      cycle;
 
+  // C/N0 ESTIMATES FROM THE STREAM
+  // Summed per channel from the observation packets on the stream, while
+  // cn0_part names the half of the sampled epochs.
+  int          cn0_part;
+  longint      cn0_sum [2][ANTENNAS][CHANNELS];
+  int          cn0_samples [2][ANTENNAS][CHANNELS];
+
   function void error(string text);
     errors++;
     if (errors <= 20)
@@ -161,8 +168,15 @@ module trk_tb_scoreboard
     max_latency = 0;
     max_return = 0;
     cycle = 0;
-    for (int a = 0; a < ANTENNAS; a++)
+    cn0_part = -1;
+    for (int a = 0; a < ANTENNAS; a++) begin
       last_nco_cycle[a] = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int part = 0; part < 2; part++) begin
+          cn0_sum[part][a][c] = 0;
+          cn0_samples[part][a][c] = 0;
+        end
+    end
     reset_model();
   end
 
@@ -513,6 +527,10 @@ module trk_tb_scoreboard
     if (observation(a, record_queue[a][0].record) != {beat1, beat0})
       error($sformatf("observation packet antenna %0d channel %0d seq %0d: got %h_%h, expected %h",
                       a, beat0[59:53], beat0[52:45], beat1, beat0, observation(a, record_queue[a][0].record)));
+    if (cn0_part == 0 || cn0_part == 1) begin
+      cn0_sum[cn0_part][a][beat0[59:53]] += longint'(beat0[40:33]);
+      cn0_samples[cn0_part][a][beat0[59:53]]++;
+    end
     void'(record_queue[a].pop_front());
     records_checked++;
   endfunction

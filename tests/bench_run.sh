@@ -61,6 +61,13 @@ bench=(
   tb/trk_bank_tb.sv
 )
 
+# Further bench files, such as a checker that a project check binds into the
+# design, which the sign-off bench may not do.
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  read -r -a extra <<< "$BENCH_EXTRA"
+  bench+=("${extra[@]}")
+fi
+
 # RUN LIST
 # The plusargs entries of design.json, or the same list before it exists.
 if [ -f design.json ]; then

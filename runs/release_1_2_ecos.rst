@@ -1,6 +1,10 @@
 Release 1.2 ECOs
 ================
 
+These are the ECO notes as release 1.2's commit 2665da1 holds them. The ECO
+makefiles, patches, scripts and configurations that they name are in that
+commit, and ``make rebuild-release`` builds it again (see the README).
+
 Release 1.2 is release 1.1 with a second ECO at each level, on release 1.1's
 final ECO databases. In the partition a functional ECO makes the C/N0
 estimate accurate from 30 to 55 dB-Hz. At the top, delay cells before four
