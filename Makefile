@@ -242,6 +242,29 @@ cn0-hold-check: $(BUILD)/trk_ant/final.gds
 	  || { echo "FAIL the check passed with load held at 1"; exit 1; }; \
 	echo "PASS the check failed with load held at 1"
 
+# RELEASE REBUILD
+# A release rebuilt from its own commit (scripts/releases.txt) in a clean
+# clone under $(BUILD)/release-RELEASE, with that commit's make signoff. Its
+# figures are then held to the release's record (2%, and 2% of the period for
+# a slack) and its GDS to the recorded checksums (runs/release_gds.sha256).
+# The comparison is seen to fail on a record with one slack moved by 0.2 ns.
+RELEASE ?=
+.PHONY: rebuild-release rebuild-compare-bad
+rebuild-release:
+	@[ -n "$(RELEASE)" ] || { echo "rebuild-release: give RELEASE=1.0, 1.1 or 1.2"; exit 1; }
+	bash scripts/rebuild_release.sh $(RELEASE)
+
+rebuild-compare-bad:
+	mkdir -p $(BUILD)/rebuild_bad
+	git show 36ae938:runs/signoff.csv > $(BUILD)/rebuild_bad/record.csv
+	awk -f tests/cases/record_slack_moved.awk $(BUILD)/rebuild_bad/record.csv > $(BUILD)/rebuild_bad/rebuilt.csv
+	python3 scripts/compare_release.py $(BUILD)/rebuild_bad/rebuilt.csv $(BUILD)/rebuild_bad/record.csv \
+	    runs/release_gds.sha256 1.2 $(BUILD)/rebuild_bad trk_ant-eco2 trk_bank-eco2 > $(BUILD)/rebuild_bad/compare.txt; \
+	code=$$?; grep '^MISS' $(BUILD)/rebuild_bad/compare.txt; \
+	[ $$code -eq 1 ] && grep -q '^MISS trk_ant-eco2 setup_slack_ns' $(BUILD)/rebuild_bad/compare.txt \
+	  || { echo "FAIL the comparison did not fail on the moved slack"; exit 1; }; \
+	echo "PASS the comparison failed on a slack moved by 0.2 ns"
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
