@@ -370,6 +370,69 @@ power-report: $(POWER_ACTIVITY)/workload.saif $(BUILD)/trk_ant/final.spef $(BUIL
 	  > $(BUILD)/power/power.txt; \
 	echo "power in mW:"; cat $(BUILD)/power/power.txt; exit $$status
 
+# SERVICE POWER
+# Power of the routed block as a station runs it: 1 ms epochs at each mode's
+# clock, every channel in high rate and the L1 channels in survey, with the
+# gain solver every 100 epochs. The harness in tests/power/ simulates three
+# windows a mode on the routed netlists (an idle stretch, ten epochs with one
+# solver pass and ten without), each window is timed for power flat at the
+# typical and slow corners, and scripts/service_power.py weights them to the
+# 1 ms epoch and shares the power out by unit as the integration notes state.
+# SERVICE_LAYOUT names the folder that holds the two levels' final views
+# (another release's build, for example), SERVICE_RELEASE the release.
+SERVICE_LAYOUT ?= $(BUILD)
+SERVICE_RELEASE ?= 2.0
+SERVICE_ACTIVITY ?= $(BUILD)/service_activity/$(SERVICE_RELEASE)
+SERVICE_OUT ?= $(BUILD)/service_power/$(SERVICE_RELEASE)
+SERVICE_WINDOWS := hr_idle hr_epochs_g10 hr_epochs_g1000 sv_idle sv_epochs_g10 sv_epochs_g1000
+SERVICE_CORNERS := typ slow
+SERVICE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+.PHONY: service-activity service-power
+service-activity:
+	SIM_VERILATE="$(SIM_VERILATE)" bash tests/power/run.sh $(SERVICE_LAYOUT)/trk_bank/final.v $(SERVICE_LAYOUT)/trk_ant/final.v \
+	    $(SERVICE_ACTIVITY)
+
+service-power: private PNR_THREADS := 4
+service-power:
+	mkdir -p $(SERVICE_OUT)
+	[ -s $(SERVICE_ACTIVITY)/windows.txt ] || { echo "FAIL no windows at $(SERVICE_ACTIVITY)/windows.txt (make service-activity)"; exit 1; }
+	python3 flow/spef_scale.py $(SERVICE_LAYOUT)/trk_bank/final.spef $(SERVICE_OUT)/trk_bank_final_typ.spef 1.0
+	status=0; for corner in $(SERVICE_CORNERS); do for window in $(SERVICE_WINDOWS); do \
+	  line=$$(awk -v w=$$window '$$1 == w' $(SERVICE_ACTIVITY)/windows.txt); \
+	  [ -n "$$line" ] || { echo "FAIL window $$window not in $(SERVICE_ACTIVITY)/windows.txt"; status=1; continue; }; \
+	  mode=func_$$(echo $$line | cut -d' ' -f2); saif=$$(echo $$line | cut -d' ' -f6); \
+	  top_spef=$(SERVICE_LAYOUT)/trk_bank/final_$$corner.spef; [ $$corner != typ ] || top_spef=$(SERVICE_OUT)/trk_bank_final_typ.spef; \
+	  SERVICE_WINDOW=$$window SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_BUILD=$(SERVICE_LAYOUT) SERVICE_OUT=$(SERVICE_OUT) \
+	    SERVICE_TOP_SPEF=$$top_spef SERVICE_SAIF=$$saif \
+	    $(PNR) -log $(SERVICE_OUT)/$${window}_$$corner.log scripts/service_power.tcl > /dev/null || status=1; \
+	  grep -h '^service_power\|^FAIL' $(SERVICE_OUT)/$${window}_$$corner.log; \
+	done; done; \
+	for corner in $(SERVICE_CORNERS); do \
+	  python3 scripts/service_power.py --windows $(SERVICE_ACTIVITY)/windows.txt --power-dir $(SERVICE_OUT) --corner $$corner \
+	    --top $(SERVICE_LAYOUT)/trk_bank/final.v --partition $(SERVICE_LAYOUT)/trk_ant/final.v \
+	    $(addprefix --liberty ,$(SERVICE_LIBERTY)) --release $(SERVICE_RELEASE) --out $(SERVICE_OUT)/service_$$corner.txt || status=1; \
+	done; exit $$status
+
+# The service power against release 1.2's (runs/service_power_1_2.txt): survey
+# at most half, high rate no higher. It is seen to fail on a table whose
+# survey total is three times the figure.
+SERVICE_REFERENCE := runs/service_power_1_2.txt
+.PHONY: service-power-check service-power-check-bad
+service-power-check:
+	cat $(SERVICE_OUT)/service_typ.txt $(SERVICE_OUT)/service_slow.txt > $(SERVICE_OUT)/service.txt
+	python3 scripts/check_service_power.py $(SERVICE_OUT)/service.txt $(SERVICE_REFERENCE) signoff/pending
+
+service-power-check-bad:
+	mkdir -p $(BUILD)/service_power_bad
+	awk -f tests/cases/service_power_survey_high.awk $(SERVICE_REFERENCE) > $(BUILD)/service_power_bad/service.txt
+	python3 scripts/check_service_power.py $(BUILD)/service_power_bad/service.txt $(SERVICE_REFERENCE) signoff/pending \
+	    > $(BUILD)/service_power_bad/check.txt; code=$$?; cat $(BUILD)/service_power_bad/check.txt; \
+	[ $$code -eq 1 ] && grep -q '^FAIL func_sv' $(BUILD)/service_power_bad/check.txt \
+	  || { echo "FAIL the check passed a survey figure three times the reference"; exit 1; }; \
+	echo "PASS the check failed on a survey figure three times the reference"
+
 # Each own check once on a bad input, where it must fail.
 bad-cases: $(IR_ACTIVITY)
 	PNR="$(PNR)" IR_TOP_DEF=$(IR_TOP_DEF) IR_ACTIVITY=$(IR_ACTIVITY) $(FLAT_ENV) bash tests/own_checks/run_bad_cases.sh

@@ -260,6 +260,127 @@ reads below the typical one because its supply is 1.08 V. Signals driven by
 the block's input ports are not counted, and the CLKH tree ahead of the
 muxes runs in survey too (0.17 mW), as the bench runs it.
 
+Service power
+~~~~~~~~~~~~~
+
+The bench's epochs are 1,000 cycles, so its power says little about a
+station, where an epoch is 1 ms: 153,450 cycles of CLKH in high rate and
+61,380 of CLKS in survey, of which the engines' pass takes about 560. We
+therefore measure the block as a station runs it, the same way for every
+release (``make service-activity service-power``), and this is the figure
+that the survey power targets of release 2.0 are judged on.
+
+Activity comes from a harness of its own (``tests/power/``), which drives the
+routed netlists of both levels with the bench's correlator, formatter, AHB
+master and scoreboard unchanged, so that every output is still checked
+against the reference models. The harness starts all 512 channels between 40
+and 52 dB-Hz, with the S4 window at its service length of 6,000 records. In
+high rate every channel gets a dump in every epoch. For survey the bank is
+switched live to CLKS and the correlator sends dumps for the L1 channels
+only, 64 per antenna, as the specification assigns them. Three windows are
+simulated in each mode, each in a run of its own, because the simulator
+writes its activity file only when a run ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - window
+     - contents
+   * - idle
+     - 2,000 cycles of the tracking clock with no tick, no dump, no record
+       and no host access, after the stream has gone quiet
+   * - ten epochs, solver
+     - ten epochs with ticks 1,000 cycles apart, with the gain interval at 10
+       epochs; the harness ticks until the channels have closed their first
+       records and opens the window at a solver pass (tick 20), so that
+       exactly one pass falls inside, and counts its gain words (1,024 in
+       high rate, 512 in survey)
+   * - ten epochs, no solver
+     - ten epochs from tick 21 (high rate) or 22 (survey) with the gain
+       interval at 1,000 epochs, so that the solver does not run
+
+Each window is timed for power flat, with the partition's netlist and
+parasitics in its four places, at the typical and the slow corner, and every
+pin must take its activity from the window's file, at least 95% of all pins
+and of the registers' clock pins. A service epoch of N cycles of the mode's
+clock is then built from the windows as
+
+   P = ((1000 - s) P_plain + s P_solver + (N - 1000) P_idle) / N,
+
+where P_plain and P_solver are the power of the ten-epoch windows without
+and with the solver, P_idle that of the idle window, and s = 1000 x 10 / 100
+cycles, because the ten-epoch window holds one solver pass where a station
+runs one every 100 epochs. Each epoch thus carries its own pass, its records
+into the S4 unit (52 a bank in high rate, 26 in survey) and a hundredth of a
+solver pass, and the rest of the 1 ms is idle. The S4 unit's window end,
+once a minute for each channel, is left out, and so is the activity of the
+input ports' drivers. The simulator's activity files give every net that is
+high when the trace starts one toggle more than it had; we leave that in, as
+for the bench's power figures, and it counts alike in every release.
+
+Routed netlists lose most units' names in their logic, and a leaf buffer of
+the clock tree can serve several units, so the power of each cell is shared
+out by stated rules before anything is measured:
+
+- A register or latch belongs to the unit of its instance name
+  (the RTL instance below the level, and for an engine or the S4 unit the
+  instance below that), and a macro to its wrapper's unit.
+- A cell of the clock network (reached from a clock pin through buffers,
+  inverters, the muxes and the clock gates) whose registers all lie in one unit
+  goes to that unit, and so does a share of a leaf buffer's power in
+  proportion to the number of its registers in each unit. The other cells
+  of the tree, the trunks that serve several units, stand in a row of their
+  own for each level. The tree is also reported split into the cells above
+  the gates, the gates and the cells below them.
+- A logic or repair cell goes in equal shares to the units of the registers,
+  macros, clock gates and output ports that its output reaches through
+  logic.
+- Fill, tap and decap cells stand in a row of their own.
+- For the gating plan, register groups (the registers of one name in one
+  instance) are ranked by their clock-pin power, which is their power in
+  the idle window, plus their share of the tree, where every cell of the
+  clock network is spread evenly over all registers below it.
+
+Release 1.2, on the routed netlists of run r11 (a clean clone of its commit),
+gives (``runs/service_power_1_2.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 12 12 12 12
+
+   * - mode
+     - corner
+     - clock network
+     - registers
+     - logic
+     - macros
+     - leakage
+     - total
+   * - ``func_hr``
+     - typ
+     - 38.28
+     - 46.30
+     - 0.25
+     - 0.64
+     - 0.03
+     - 85.50
+   * - ``func_sv``
+     - typ
+     - 15.68
+     - 18.80
+     - 0.12
+     - 0.25
+     - 0.03
+     - 34.88
+
+A station's epoch is more than 99% idle cycles, so the service figure is
+nearly that of the idle window: clock network and registers are 99% of it.
+The record FIFO alone takes 39 of the 85.5 mW in high rate, with its
+registers' clock pins and its share of the tree, and 29 mW of the 38 mW of
+clock network is the partitions' trees, nearly all of it ahead of the
+engine's gate.
+
 Blockages
 ---------
 
