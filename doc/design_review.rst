@@ -188,3 +188,96 @@ the test or run that covers it. A test not yet written is marked planned.
        (:doc:`spec`).
      - ``make clock-tree`` and the mode-to-mode insertion report
        (``runs/insertion_report.txt``) on the routed levels
+
+Review of the clock-gating plan
+-------------------------------
+
+Release 2.0 adds the clock gates of :doc:`clock_gating`. Before its RTL, one
+reviewer who had no part in the plan and got only the requirements, the
+specification and the plan worked concrete cases through it: an enable that
+falls a cycle early, host writes into gated groups, a rate change inside a
+pass, a reset of one domain alone and the gates' enable timing at
+153.45 MHz. The plan was then fixed as below. The rows name the tests that
+are to cover them; the RTL that they test is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The S4 gate's enable covered a record's steps only. A window end
+       hands its result to the root engine, which runs about 60 cycles
+       after the sequencer has gone idle, so the gate closed mid-root and
+       the S4 packet left several thousand cycles late, or never after the
+       last record.
+     - high
+     - The S4 enable also holds while the root engine runs and while a
+       result waits for the packer (``result_busy | result_valid``).
+     - ``test=workload`` and ``test=survey`` (every S4 packet against the
+       model), planned on the gated RTL
+   * - G2
+     - The plan said every gated group loads on every edge that its gate
+       passes. The write loader's pair register would then load word 1
+       into word 0, the S4 datapath would lose the state it holds from step
+       0 to step 15, and the write bus could not choose its source.
+     - medium
+     - Each group states the terms that it keeps (per-step decodes,
+       per-bit decodes, source selects). The write loader and the write
+       bus are not gated (see G6 and G7).
+     - the tables of :doc:`clock_gating`; ``tests/unit/ant/run_ant.sh``
+       and the bench's gain runs, planned on the gated RTL
+   * - G3
+     - The packer FIFO's enable had no ``~full`` term, so a packet that
+       met a full FIFO overwrote the head entry and split or lost a packet
+       uncounted.
+     - medium
+     - The enable is ``push & (write_pointer == i)`` with ``push`` already
+       ``packet_valid & ~fifo_full``, as the plan now says.
+     - ``test=stall`` (``rec_ready`` held low, drops counted), planned on
+       the gated RTL
+   * - G4
+     - Reset tests start from a random state, in which a synchronizer's
+       output may be low before ``rst_n`` falls, and such a register clears
+       only at a clock edge inside the reset. With every gate closed in
+       reset, the NCO output registers and the seen map kept random values.
+     - medium
+     - Every enable is forced high while its unit's synchronized reset is
+       asserted.
+     - ``test=reset_track``, ``test=reset_both`` with seeds, and the
+       four-state run (``make xprop``), planned on the gated RTL
+   * - G5
+     - For several groups a gate held open loads the same value or keeps
+       the group's own terms, so an enable stuck high passes every
+       functional test and its mutant survives.
+     - low
+     - Those gates are named power-only, and a checker of our own asserts
+       on the RTL that each gated clock pulses only in the cycles that the
+       plan gives it.
+     - ``tests/gating/run.sh`` (every gate's pulses against the plan's
+       enable in every run of the bench's list; seen to fail with the read
+       registers' gate held open), and the sign-off command's mutant run on
+       the first gated RTL
+   * - G6
+     - The dispatch's input register took its enable from ``dump_valid``:
+       2.67 ns of setup at the partition, and at the fast corner the port's
+       minimum delay of -0.3 ns against the gate's earlier clock missed
+       hold by about 0.1 ns before repair.
+     - low
+     - No enable comes from a port. The input register's gate opens on
+       ``dump_ready``, a register, and the register keeps ``dump_valid``
+       as its load term. The write loader, whose loads follow the link's
+       ports, is not gated.
+     - the gates' setup and hold in every mode and corner (sign-off's
+       timing and the layout's reports), planned
+   * - G7
+     - The write bus's enable came from a flag that ``hresetn`` clears
+       asynchronously, so the gate's latch and the ungated beat valid could
+       resolve differently and send the previous write again.
+     - low
+     - The write bus is not gated.
+     - ``test=reset_host`` (``hresetn`` in mid-traffic), as in release 1.2

@@ -5,6 +5,7 @@ Scintillation tracking bank
    :maxdepth: 2
 
    spec
+   clock_gating
    interface
    partition
    loop

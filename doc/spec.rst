@@ -572,8 +572,8 @@ Scan
 The bank has full scan in 20 chains, four in each partition and four in the
 top, each within one clock tree. Scan flops are swapped after the floorplan and
 stitched by location. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
-with the test enable on ``scan_en``. The engines are gated off while idle, which
-is most of every epoch. In shift every mux output and ``HCLK_T`` carry SCLK.
+with the test enable on ``scan_en``. The engines and the groups of
+:doc:`clock_gating` are gated off while idle, which is most of every epoch. In shift every mux output and ``HCLK_T`` carry SCLK.
 
 RTL freeze
 ----------
