@@ -181,7 +181,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
-    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check
+    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad \
+    service-activity service-power service-power-check service-power-check-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \
@@ -213,6 +214,18 @@ hub-timing: $(BUILD)/trk_bank/final.gds
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+
+# CLOCK GATES ON THE RTL
+# The bench's run list with a checker bound to every clock gate, which
+# requires each gated clock to pulse exactly when the gating plan's
+# condition holds, and again with one gate held open, where every run must
+# fail.
+.PHONY: gating-check gating-check-bad
+gating-check:
+	bash tests/gating/run.sh
+
+gating-check-bad:
+	bash tests/gating/run.sh --bad
 
 # C/N0 LOAD TIMING
 # The bench's run list with the checker of the estimator's two-cycle path

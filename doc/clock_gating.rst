@@ -207,11 +207,12 @@ Each gated group, its enable and its first use:
      - enable
      - first use after the enable rises
    * - S4 datapath, ``u_s4`` but its sequencer, sweep counter and macros
-       (about 1,200), the result and root engine ``u_s4.u_result``
-       included
-     - 1, cloned in the layout for the two macro blocks' read registers and
-       the centre; power-only, since the datapath keeps its per-step
-       decodes
+       (about 1,130), the result and root engine ``u_s4.u_result``
+       included, and the read registers of each macro block (2 x 96)
+     - 3: the datapath's, cloned in the layout over the strip, and one for
+       each block's read registers beside them (``g_read[b].u_read_gate``),
+       all with the same enable; power-only, since the datapath keeps its
+       per-step decodes
      - ``accept | active | result_busy | result_valid``: a record taken or
        in its steps, the root engine running, or a result waiting for the
        packer
@@ -303,6 +304,6 @@ Live rate change
 Costs
 -----
 
-The gates add 22 cells to a partition and 8 to the top, besides the clones,
+The gates add 22 cells to a partition and 10 to the top, besides the clones,
 and each group a buffer level below its gate. Each group that gives up its enable saves its
 select at every register's input.

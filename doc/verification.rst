@@ -636,6 +636,50 @@ loaded its logarithms and then its estimate. Release 1.2's estimator, which
 the sources now hold, has no such adder, so the proof is not part of the
 current checks.
 
+Clock gates
+-----------
+
+The gates of :doc:`clock_gating` are checked on the RTL by a checker of our
+own, bound into the design in every run of the bench's list
+(``tests/gating/run.sh``, ``make gating-check``). At every edge of each
+gate's ungated clock, with ``scan_en`` low, it takes the condition that the
+plan gives the gate, computed from the signals that the plan names and not
+from the gate's enable, and requires the gated clock to pulse exactly then
+(or while the unit's synchronized reset is asserted). The check fails on a
+run that fails, a log without the gates' lines, or a gate that no run
+checked or pulsed. On the first gated RTL every one of the 103 gates was
+checked at 816,165 edges over the twelve runs, with no error. With the state
+store's read gate held open (``--bad``) every run fails on it. One-off
+copies with the read gate a cycle short, the input gate a cycle early, the
+seen gate without ``epoch_start``, the NCO gate stuck low, the pair gate
+stuck high, the packet gate a cycle late and a FIFO entry gate without its
+``~full`` term were each caught; the last one only in ``stall``. The bench
+ties ``scan_en`` low, so the gates in shift are covered by the scan shift
+simulation of the layouts, and the second engine's gate is not built.
+
+The S4 unit's own bench (``tests/unit/s4/run.sh``) failed on the gated RTL
+at first: it drove the unit's inputs in the time step of the clock edge,
+and the simulator evaluated the gated clock's edge after those changes.
+Its inputs now change 100 ps after the edge, as a register's would; every
+state word and packet then matches the model, and the ungated RTL passes
+the same bench.
+
+The sign-off command's mutant and coverage checks on the first gated RTL
+(``signoff run signoff/trk_bank.toml --only mutants,coverage``, run twice
+with the same result) catch 26 of the 30 mutants of the general draw and 15
+of the 20 of the control draw (26 and 14 needed), with line and branch
+coverage of 98.6% and 96.9%. The draw follows the RTL, so it differs from
+release 1.2's. None of the survivors is on a gate's enable: the S4 power
+level's saturation constant and the C/N0 estimate's saturation value (bit 0
+of 255), the partition's ``hold_link`` and ``busy`` and the store's
+``scan_wait`` without reset, a synchronizer stage of a status flag stuck at
+1, the S4 next level loaded in every cycle instead of step 3, the engine's
+``emit_7`` inverted and ``pass[9]`` inverted. The S4 next level mutant also
+passes the S4 unit's own bench, since its inputs are loaded in step 2 only
+and it is read in step 14, so the value written is the same. The command
+could not try the survivors for equivalence, because its prover cannot model
+the kit's latch cells of the gates and muxes.
+
 Known misses and weaknesses
 ---------------------------
 

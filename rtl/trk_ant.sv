@@ -75,6 +75,7 @@ module trk_ant #(
   logic [191:0]       wb_state;
   logic               nco_any;
   logic [70:0]        nco_word;
+  logic               nco_clk;
   logic               rec_push;
   logic [127:0]       rec_record;
 
@@ -128,6 +129,7 @@ module trk_ant #(
   ) u_dispatch (
     .clk(tclk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .dump_valid(dump_valid),
     .dump_ready(dump_ready),
     .dump_chan(dump_chan),
@@ -156,10 +158,10 @@ module trk_ant #(
   );
 
   // ENGINES
-  // Each engine's clock runs only while it holds a channel.
+  // Each engine's clock runs only while it holds a channel, and through a reset.
   trk_clock_gate u_cg0 (
     .clk(tclk),
-    .enable(engine_enable[0]),
+    .enable(engine_enable[0] | ~rst_sync_n),
     .test_enable(scan_en),
     .gclk(engine_clk[0])
   );
@@ -193,7 +195,7 @@ module trk_ant #(
   if (ENGINES == 2) begin : g_second
     trk_clock_gate u_cg1 (
       .clk(tclk),
-      .enable(engine_enable[1]),
+      .enable(engine_enable[1] | ~rst_sync_n),
       .test_enable(scan_en),
       .gclk(engine_clk[1])
     );
@@ -245,14 +247,29 @@ module trk_ant #(
   assign rec_push = |eng_rec_valid;
 
   // NCO OUTPUT REGISTER
+  // The words' clock runs with an engine's NCO valid and in the cycle after, so that they return to zero
+  // after each valid cycle as before.
   always_ff @(posedge tclk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       nco_valid <= 1'b0;
+    end else begin
+      nco_valid <= nco_any;
+    end
+  end
+
+  trk_clock_gate u_nco_cg (
+    .clk(tclk),
+    .enable(nco_any | nco_valid | ~rst_sync_n),
+    .test_enable(scan_en),
+    .gclk(nco_clk)
+  );
+
+  always_ff @(posedge nco_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
       nco_chan <= 7'd0;
       nco_carr <= 32'd0;
       nco_code <= 32'd0;
     end else begin
-      nco_valid <= nco_any;
       nco_chan <= nco_word[70:64];
       nco_carr <= nco_word[63:32];
       nco_code <= nco_word[31:0];
@@ -263,6 +280,7 @@ module trk_ant #(
   trk_state_store u_store (
     .clk(tclk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .epoch(epoch),
     .epoch_start(epoch_start),
     .busy(busy),
@@ -317,6 +335,7 @@ module trk_ant #(
   trk_record_fifo u_fifo (
     .clk(tclk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .push(rec_push),
     .push_record(rec_record),
     .hold(hold_link),

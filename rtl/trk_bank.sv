@@ -369,6 +369,7 @@ module trk_bank (
   trk_link_merge u_merge (
     .clk(tclk_t),
     .rst_n(rst_t_n),
+    .scan_en(scan_en),
     .hold(hold),
     .obs_valid(obs_valid),
     .obs_ready(obs_ready),
@@ -383,6 +384,7 @@ module trk_bank (
   trk_s4_unit u_s4 (
     .clk(tclk_t),
     .rst_n(rst_t_n),
+    .scan_en(scan_en),
     .epoch(epoch),
     .s4_window(s4_window),
     .obs_valid(record_valid[0]),
@@ -425,6 +427,7 @@ module trk_bank (
   trk_gain_solver u_gain (
     .clk(tclk_t),
     .rst_n(rst_t_n),
+    .scan_en(scan_en),
     .epoch(epoch),
     .gain_interval(gain_interval),
     .obs_valid(record_valid[1]),

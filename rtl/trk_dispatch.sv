@@ -6,6 +6,7 @@ module trk_dispatch
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               dump_valid,
   output logic               dump_ready,
   input  logic [6:0]         dump_chan,
@@ -53,6 +54,9 @@ module trk_dispatch
   logic [ENGINES-1:0]      next_engine;
   logic [ACTIVE_WIDTH-1:0] active_count [ENGINES];
   logic [ENGINES-1:0]      engine_counting;
+  logic                    in_clk;
+  logic                    start_clk;
+  logic                    seen_clk;
 
   // SLOT COUNTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,7 +97,16 @@ module trk_dispatch
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The input register's clock runs in the ready slots only. The enable comes from the ready register,
+  // not from dump_valid, so that no gate takes its enable from a port.
+  trk_clock_gate u_in_cg (
+    .clk(clk),
+    .enable(dump_ready | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_chan <= 7'd0;
       in_pi <= 18'd0;
@@ -117,7 +130,14 @@ module trk_dispatch
   // A dump taken in the tick cycle reaches this stage with epoch_start and belongs to the new epoch.
   assign duplicate = in_valid & seen[in_chan] & ~epoch_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_seen_cg (
+    .clk(clk),
+    .enable(in_valid | epoch_start | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(seen_clk)
+  );
+
+  always_ff @(posedge seen_clk or negedge rst_n) begin
     if (!rst_n) begin
       seen <= 128'd0;
     end else begin
@@ -145,7 +165,16 @@ module trk_dispatch
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The start register loads the input register at every edge after an accept, duplicates included;
+  // only a start with read_valid uses it.
+  trk_clock_gate u_start_cg (
+    .clk(clk),
+    .enable(in_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_chan <= 7'd0;
       start_pi <= 18'd0;
@@ -154,7 +183,7 @@ module trk_dispatch
       start_eq <= 18'd0;
       start_li <= 18'd0;
       start_lq <= 18'd0;
-    end else if (read_valid) begin
+    end else begin
       start_chan <= in_chan;
       start_pi <= in_pi;
       start_pq <= in_pq;

@@ -5,6 +5,7 @@ module trk_gain_solver
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         epoch,
   input  logic [15:0]  gain_interval,
   input  logic         obs_valid,
@@ -153,13 +154,24 @@ module trk_gain_solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (due_q && (!gain_valid || gain_ready)) begin
-      gain_antenna <= antenna_q;
-      gain_channel <= channel_q;
-      gain_word0 <= gains[31:0];
-      gain_word1 <= gains[63:32];
-    end
+  // The pair's clock runs only when a pair is loaded, which is its load enable.
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = due_q & (~gain_valid | gain_ready);
+
+  trk_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    gain_antenna <= antenna_q;
+    gain_channel <= channel_q;
+    gain_word0 <= gains[31:0];
+    gain_word1 <= gains[63:32];
   end
 
 endmodule

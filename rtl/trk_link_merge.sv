@@ -4,6 +4,7 @@ module trk_link_merge
 (
   input  logic                    clk,            // TCLK_T
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    hold,
   input  logic [3:0]              obs_valid,
   output logic [3:0]              obs_ready,
@@ -26,6 +27,7 @@ module trk_link_merge
   logic       transfer;
   logic       last_beat;
   logic [2:0] taken_next;
+  logic       record_clk;
 
   // ROUND ROBIN
   always_comb begin
@@ -68,8 +70,16 @@ module trk_link_merge
     end
   end
 
+  // The record register's clock runs while a record is collected; each beat keeps its own load term.
+  trk_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(collecting | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(record_clk)
+  );
+
   for (genvar b = 0; b < RECORD_BEATS; b++) begin : g_beat
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge record_clk or negedge rst_n) begin
       if (!rst_n) begin
         record_data[32*b+31:32*b] <= 32'd0;
       end else if (transfer & (beat == 2'(b))) begin

@@ -72,23 +72,35 @@ module trk_packer
   // PACKET REGISTER
   logic         packet_valid;
   logic [127:0] packet;
+  logic         packet_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
-      packet <= 128'd0;
     end else begin
       packet_valid <= take_record | take_result;
-      if (take_record) begin
-        packet <= {obs_word1, obs_word0};
-      end else if (take_result) begin
-        packet <= result_data;
-      end
+    end
+  end
+
+  trk_clock_gate u_packet_gate (
+    .clk(clk),
+    .enable(take_record | take_result | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet <= 128'd0;
+    end else if (take_record) begin
+      packet <= {obs_word1, obs_word0};
+    end else if (take_result) begin
+      packet <= result_data;
     end
   end
 
   // FIFO
-  logic [DEPTH-1:0][127:0] memory;
+  logic [127:0]            memory [DEPTH];
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
   logic [2:0]              count;
@@ -96,6 +108,7 @@ module trk_packer
   logic                    fifo_empty;
   logic                    push;
   logic                    pop;
+  logic [DEPTH-1:0]        entry_clk;
 
   assign fifo_full = count == 3'(DEPTH);
   assign fifo_empty = count == 3'd0;
@@ -109,9 +122,17 @@ module trk_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      memory[write_pointer] <= packet;
+  // Each entry loads through its own gate, which is its write enable.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    trk_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((push & (write_pointer == 2'(index))) | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      memory[index] <= packet;
     end
   end
 
@@ -167,7 +188,7 @@ module trk_packer
 
   trk_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load | ~rst_n),
     .test_enable(scan_en),
     .gclk(beat_clk)
   );

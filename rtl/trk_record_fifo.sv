@@ -5,6 +5,7 @@ module trk_record_fifo
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] push_record,     // {beat3, beat2, beat1, beat0}, sequence field ignored
@@ -31,6 +32,8 @@ module trk_record_fifo
   logic                   taken;
   logic                   load;
   logic                   record_done;
+  logic [DEPTH-1:0]       entry_enable;
+  logic [DEPTH-1:0]       entry_clk;
   logic [ENTRY_WIDTH-1:0] head;
   logic [31:0]            head_beat;
 
@@ -55,11 +58,22 @@ module trk_record_fifo
     end
   end
 
+  // Each entry loads through its own gate, which is its write enable. The gates are open in reset, so
+  // that the entries clear at a clock edge of the reset from any start state.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign entry_enable[index] = (write & (write_pointer == 4'(index))) | ~rst_n;
+
+    trk_clock_gate u_cg (
+      .clk(clk),
+      .enable(entry_enable[index]),
+      .test_enable(scan_en),
+      .gclk(entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index] or negedge rst_n) begin
       if (!rst_n) begin
         entry[index] <= '0;
-      end else if (write & (write_pointer == 4'(index))) begin
+      end else begin
         entry[index] <= push_entry;
       end
     end

@@ -5,6 +5,7 @@ module trk_s4_unit
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         epoch,          // unused, the window counts records
   input  logic [15:0]  s4_window,
   input  logic         obs_valid,
@@ -161,6 +162,22 @@ module trk_s4_unit
 
   assign busy = sweeping;
 
+  // DATAPATH CLOCK
+  // Every register but the sweep, the sequencer and the macros runs on a clock that stops when no record
+  // is taken or in its steps, no root is being worked out and no result waits for the packer. The
+  // registers keep their per-step load terms.
+  logic datapath_enable;
+  logic datapath_clk;
+
+  assign datapath_enable = accept | active | result_busy | result_valid | ~rst_n;
+
+  trk_clock_gate u_datapath_gate (
+    .clk(clk),
+    .enable(datapath_enable),
+    .test_enable(scan_en),
+    .gclk(datapath_clk)
+  );
+
   // SEQUENCER
   // A record is taken only while the sequencer is idle, so a record of one channel never meets
   // the write-back of the same channel.
@@ -186,7 +203,7 @@ module trk_s4_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (accept) begin
       antenna_q <= obs_antenna;
       channel_q <= obs_record[OBS_CHAN_MSB:OBS_CHAN_LSB];
@@ -247,9 +264,19 @@ module trk_s4_unit
   // The macros' output is late in the cycle. Each pair of facing macros in a block
   // (antennas 0 and 1 in one, 2 and 3 in the other) goes through one 2:1 select
   // into a register beside its pins, so that only 96 read wires leave a block.
+  // Each block's read registers have a gate of their own beside them, with the datapath's enable.
   for (genvar b = 0; b < 2; b++) begin : g_read
+    logic read_clk;
+
+    trk_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(datapath_enable),
+      .test_enable(scan_en),
+      .gclk(read_clk)
+    );
+
     for (genvar r = 0; r < 3; r++) begin : g_word
-      always_ff @(posedge clk) begin
+      always_ff @(posedge read_clk) begin
         read_q[b][r] <= antenna_q[0] ? macro_dout[6 * b + 3 + r] : macro_dout[6 * b + r];
       end
     end
@@ -267,7 +294,7 @@ module trk_s4_unit
   assign shifted_power = power_q >> half_read[SCALE_LSB +: SCALE_W];
   assign scaled = (shifted_power[31:15] != '0) ? 15'h7FFF : shifted_power[14:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (active & (step == 4'd2)) begin
       j_q <= half_read[J_LSB +: J_W];
       blocks_q <= half_read[BLOCKS_LSB +: BLOCKS_W];
@@ -287,7 +314,7 @@ module trk_s4_unit
   end
 
   trk_s4_divider u_divider (
-    .clk(clk),
+    .clk(datapath_clk),
     .start(active & (step == 4'd2)),
     .scaled(scaled),
     .divisor((half_read[LEVEL_LSB +: LEVEL_W] == '0) ? 17'd1 : half_read[LEVEL_LSB +: LEVEL_W]),
@@ -299,7 +326,7 @@ module trk_s4_unit
   assign level_sum = {1'b0, level_q} + 18'(($signed(high) + 22'sd128) >>> 8);
   assign window_count = 14'(blocks_q + 9'd1) * 14'(BLOCK);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (active & (step == 4'd3)) begin
       beta3_q <= half_read[BETA3_LSB +: BETA_W];
       beta4_q <= half_read[BETA4_LSB +: BETA_W];
@@ -332,7 +359,7 @@ module trk_s4_unit
 
   // MULTIPLIER SCHEDULE
   // Operands are loaded at the end of a step and their product is read three steps later.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     case (step)
       4'd2: begin
         mult1_a <= half_read[OMEGA_LSB +: OMEGA_W];
@@ -377,14 +404,14 @@ module trk_s4_unit
     endcase
   end
 
-  trk_s4_multiplier u_mult1 (.clk(clk), .a(mult1_a), .b(mult1_b), .product(product1));
-  trk_s4_multiplier u_mult2 (.clk(clk), .a(mult2_a), .b(mult2_b), .product(product2));
+  trk_s4_multiplier u_mult1 (.clk(datapath_clk), .a(mult1_a), .b(mult1_b), .product(product1));
+  trk_s4_multiplier u_mult2 (.clk(datapath_clk), .a(mult2_a), .b(mult2_b), .product(product2));
 
   // STEP 5, PHASE RESIDUAL
   assign trend = {theta_q, 3'd0} + 18'((product1[19:0] + 20'd2) >> 2)
                  + 18'(($signed(product2[27:0]) + 28'sd1024) >>> 11);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == 4'd5) begin
       residual_q <= phase_q - trend;
     end
@@ -407,7 +434,7 @@ module trk_s4_unit
 
   assign acc_new = capture_q ? acc_q : acc_q + 17'(signed'(coarse));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == 4'd6) begin
       acc_new_q <= acc_new;
     end
@@ -416,7 +443,7 @@ module trk_s4_unit
   // STEP 9, ENERGY SHARE
   assign partial = 20'(($signed(product1[29:0]) + 30'sd256) >>> 9);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == 4'd6) begin
       omega_n_q <= capture_q ? {residual_q, 2'd0} : omega_q;
     end else if ((step == 4'd10) && block_end_q) begin
@@ -439,7 +466,7 @@ module trk_s4_unit
   assign beta3_sum = 15'(signed'(beta3_q)) + 15'(($signed(14'(signed'(beta4_q))) + 14'sd4) >>> 3)
                      + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if ((step == 4'd10) && block_end_q) begin
       theta_n_q <= theta_q + 15'((omega_advance + 20'd16) >> 5)
                    + 15'(($signed(alpha_advance) + 31'sd8192) >>> 14)
@@ -455,7 +482,7 @@ module trk_s4_unit
                      + 19'(($signed(product1[35:0]) + 36'sd32768) >>> 16);
   assign beta5_sum = 15'(signed'(beta5_q)) + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if ((step == 4'd11) && block_end_q) begin
       if (alpha_sum > 19'sd65535) begin
         alpha_n_q <= 17'h0FFFF;
@@ -471,7 +498,7 @@ module trk_s4_unit
   end
 
   // STEP 12 TO 14, PHASE ENERGY
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == 4'd9) begin
       square_q <= product2[29:0];
     end
@@ -508,7 +535,7 @@ module trk_s4_unit
     .exponent_out(asum_e_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == 4'd13) begin
       psum_total_q <= psum_total;
       psum_shift_q <= psum_shift;
@@ -587,7 +614,7 @@ module trk_s4_unit
 
   // WINDOW RESULT
   trk_s4_result u_result (
-    .clk(clk),
+    .clk(datapath_clk),
     .rst_n(rst_n),
     .load((step == 4'd15) & active & report_q & ~result_busy),
     .antenna(antenna_q),

@@ -10,6 +10,7 @@ module trk_state_store
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [15:0]  epoch,
   input  logic         epoch_start,
   input  logic         busy,
@@ -51,6 +52,8 @@ module trk_state_store
   logic [31:0]       a_dout [4];
   logic [31:0]       read_data [4];     // pin-channel registers
   logic [31:0]       word0_data [4];
+  logic              read_taken;        // a port A read one cycle ago
+  logic              read_clk;
 
   logic [7:0]        sweep_addr;
   logic              scan_due;
@@ -64,6 +67,8 @@ module trk_state_store
   logic              scan_mark;
   logic              scan_keep;
 
+  logic              late_load;
+  logic              late_clk;
   logic              late_wen;
   logic [2:0]        late_macro;
   logic [7:0]        late_addr;
@@ -142,9 +147,25 @@ module trk_state_store
   );
 
   // READ REGISTERS
-  // The macro's clock-to-output leaves no room for logic in front of these registers.
+  // The macro's clock-to-output leaves no room for logic in front of these registers. Their clock runs
+  // in the cycle after a read, when they take the macro's output, and one cycle more for word 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= |a_ren;
+    end
+  end
+
+  trk_clock_gate u_read_cg (
+    .clk(clk),
+    .enable((|a_ren) | read_taken | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(read_clk)
+  );
+
   for (genvar m = 0; m < 4; m++) begin : g_read
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_data[m] <= 32'd0;
         word0_data[m] <= 32'd0;
@@ -209,33 +230,44 @@ module trk_state_store
   // PORT B, REGISTERED WRITES TO MACROS 0 TO 2
   // Word 1 of a write-back, a scan mark and a start value go through one register. The sources never meet:
   // write-backs come only during a pass, and the scan and the loader wait for idle cycles and for each other.
+  assign late_load = wb_valid | (scan_check & scan_keep & scan_mark) | load_go;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_wen <= 1'b0;
+    end else begin
+      late_wen <= late_load;
+    end
+  end
+
+  trk_clock_gate u_late_cg (
+    .clk(clk),
+    .enable(late_load | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
       late_macro <= 3'd0;
       late_addr <= 8'd0;
       late_din[0] <= 32'd0;
       late_din[1] <= 32'd0;
       late_din[2] <= 32'd0;
     end else if (wb_valid) begin
-      late_wen <= 1'b1;
       late_macro <= 3'b111;
       late_addr <= {wb_chan, 1'b1};
       late_din[0] <= wb_state[63:32];
       late_din[1] <= wb_state[127:96];
       late_din[2] <= wb_state[191:160];
     end else if (scan_check & scan_keep & scan_mark) begin
-      late_wen <= 1'b1;
       late_macro <= 3'(1 << STAMP_MACRO);
       late_addr <= {scan_chan, STAMP_ODD};
       late_din[STAMP_MACRO] <= stamp_word | (32'd1 << LOST_IN_WORD);
     end else if (load_go) begin
-      late_wen <= 1'b1;
       late_macro <= 3'(1 << load_macro);
       late_addr <= load_addr;
       late_din[load_macro] <= load_din;
-    end else begin
-      late_wen <= 1'b0;
     end
   end
 

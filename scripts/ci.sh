@@ -30,6 +30,8 @@ step() {
     step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
     step cn0_load make cn0-load-check
     step rebuild_compare_bad make rebuild-compare-bad
+    step gating make gating-check
+    step service_power_check_bad make service-power-check-bad
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
 
@@ -59,7 +61,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad; do
+for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad gating service_power_check_bad; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)

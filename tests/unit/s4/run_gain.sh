@@ -3,10 +3,15 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/s4/gain
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
+
+# The kit models route every input through timing-check delayed nets, which the simulator leaves undriven.
+sed 's/delayed_//g' "$cells/sg13g2_stdcell.v" > "$build/sg13g2_stdcell_functional.v"
 cd "$root"
-verilator --binary --timing -j 4 -Wno-fatal --top-module tb_gain_solver -Mdir "$build" \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --top-module tb_gain_solver -Mdir "$build" \
   rtl/trk_pkg.sv rtl/trk_loop_pkg.sv rtl/trk_s4_pkg.sv model/trk_s4_model.sv \
-  rtl/trk_gain_solver.sv tests/unit/s4/tb_gain_solver.sv \
+  rtl/trk_clock_gate.sv rtl/trk_gain_solver.sv tests/unit/s4/tb_gain_solver.sv \
+  "$build/sg13g2_stdcell_functional.v" "$cells/sg13g2_udp.v" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 "$build/Vtb_gain_solver" "$@"

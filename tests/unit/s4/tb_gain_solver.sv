@@ -24,6 +24,7 @@ module tb_gain_solver;
   trk_gain_solver u_gain (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .epoch(epoch),
     .gain_interval(16'(INTERVAL)),
     .obs_valid(obs_valid),

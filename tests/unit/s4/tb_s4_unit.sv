@@ -22,6 +22,7 @@ module tb_s4_unit;
   trk_s4_unit u_s4 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .epoch(1'b0),
     .s4_window(s4_window),
     .obs_valid(obs_valid),
@@ -163,9 +164,11 @@ module tb_s4_unit;
     int           slot;
     record = next_record(g);
     slot = {gen_antenna[g], gen_channel[g]};
-    obs_valid <= 1'b1;
-    obs_antenna <= gen_antenna[g];
-    obs_record <= record;
+    // Inputs change 100 ps after the edge, as a register's output would, so that a gated clock's edge
+    // in the same time step still takes the values from before it.
+    obs_valid <= #0.1 1'b1;
+    obs_antenna <= #0.1 gen_antenna[g];
+    obs_record <= #0.1 record;
     @(negedge clk);
     while (!obs_ready) begin
       @(negedge clk);
@@ -177,7 +180,7 @@ module tb_s4_unit;
       expected.push_back(packet);
     end
     records++;
-    obs_valid <= 1'b0;
+    obs_valid <= #0.1 1'b0;
   endtask
 
   // STATE AND RESULT CHECKS
@@ -222,7 +225,7 @@ module tb_s4_unit;
         void'(expected.pop_front());
       end
     end
-    result_ready <= ($urandom_range(3, 0) != 0);
+    result_ready <= #0.1 ($urandom_range(3, 0) != 0);
   end
 
   // STIMULUS
