@@ -181,7 +181,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
-    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad \
+    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report \
     service-activity service-power service-power-check service-power-check-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
@@ -214,6 +214,16 @@ hub-timing: $(BUILD)/trk_bank/final.gds
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+
+# CLOCK GATES IN THE LAYOUT
+# Each gate of the final layouts with its place, registers, tree buffers
+# below it, its distance from its registers' centre and their span.
+.PHONY: gate-report
+gate-report: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
+	for level in $(LEVELS); do \
+	  FLOW_LEVEL=$$level FLOW_BUILD=$(BUILD) $(PNR) -log $(BUILD)/$$level/gate_report.log scripts/gate_report.tcl > /dev/null || exit 1; \
+	  grep -h '^gate_report' $(BUILD)/$$level/gate_report.log; \
+	done
 
 # CLOCK GATES ON THE RTL
 # The bench's run list with a checker bound to every clock gate, which
@@ -316,7 +326,7 @@ flat-timing: $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
 	mkdir -p $(BUILD)/flat
 	status=0; for corner in $(REPORT_CORNERS); do for mode in $(REPORT_MODES); do \
 	  SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner $(FLAT_ENV) $(PNR) -log $(BUILD)/flat/flat_$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null || status=1; \
-	done; done; grep -h '^flat trk_bank \|^FAIL' $(BUILD)/flat/flat_*.log; exit $$status
+	done; done; grep -h '^flat trk_bank \|^gates \|^FAIL' $(BUILD)/flat/flat_*.log; exit $$status
 
 clock-tree: $(BUILD)/trk_ant/final.spef $(BUILD)/trk_bank/final.spef
 	mkdir -p $(BUILD)/flat

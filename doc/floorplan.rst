@@ -228,6 +228,22 @@ The tree is built on the registers alone:
   fanout limit, and the eastern group, 3.2 mm from the hub, is reached through
   repeaters 1 mm apart.
 * Leaves drive at most 8 sinks, the kit's fanout limit, within 60 um.
+* Every clock gate of :doc:`clock_gating` moves to the centre of the
+  registers that it clocks before the tree is built. In the partition a gate
+  whose registers span more than 400 um is cloned: its registers are halved
+  at the median of their longer extent until every part spans less, and each
+  part gets a copy of the gate with the same enable, test enable and clock.
+  The record FIFO's entries are spread along the memory column, so most of
+  them get three or four gates. At the top the S4 read registers of each
+  macro block have their own gates in the RTL and nothing is cloned.
+  ``make gate-report`` lists every gate with its place, its registers, the
+  tree buffers below it and their span.
+* The tree is then built below each gate and above them together. The tree
+  builder balances the gated branches against the rest, so the registers
+  behind gates take part in the levelling below like any other: the
+  partition's mean insertion and the top's 5.1 ns aim count every register,
+  gated or not, and the port registers behind gates (the dispatch's input
+  register, the NCO words) are balanced with them.
 * In the clock hub, each mux's two gates take CLKH and CLKS, and each scan mux
   and the HCLK test mux take SCLK, straight from the pin's net, beside which
   the hub stands, SCLK through one ``sg13g2_buf_8`` beside its pin. The tree

@@ -197,6 +197,49 @@ foreach side {max min} {
         [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
+# CLOCK GATES
+# Setup and hold of every clock gate's enable against its own clock, with the
+# worst path of each side written to the gates' report. A gate without a
+# timed enable is a miss.
+set gate_report $out/gates_${mode}_$corner.rpt
+set gate_pins [get_pins -quiet -hierarchical * -filter "lib_pin_name == GATE && is_hierarchical == false"]
+set gate_pins [lsearch -all -inline -regexp [lmap pin $gate_pins {
+    expr {[string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]] ? [get_full_name $pin] : ""}
+}] {.}]
+if {![llength $gate_pins]} { refuse "$key: no clock gate in the design" }
+set channel [open $gate_report w]
+set worst {setup {INF {}} hold {INF {}}}
+foreach name $gate_pins {
+    foreach {side delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -to [get_pins $name] -group_path_count 1]
+        if {![llength $paths]} {
+            miss "$key: clock gate enable $name has no timed $side path"
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        puts $channel [format "%-6s %8.3f %s" $side $slack $name]
+        if {[lindex [dict get $worst $side] 0] eq "INF" || $slack < [lindex [dict get $worst $side] 0]} {
+            dict set worst $side [list $slack $name]
+        }
+    }
+}
+foreach {side delay} {setup max hold min} {
+    lassign [dict get $worst $side] slack name
+    if {$name eq ""} continue
+    puts $channel "\nworst $side path to a clock gate's enable"
+    close $channel
+    report_checks -path_delay $delay -to [get_pins $name] -fields {capacitance slew} >> $gate_report
+    set channel [open $gate_report a]
+}
+close $channel
+lassign [dict get $worst setup] gate_setup gate_setup_pin
+lassign [dict get $worst hold] gate_hold gate_hold_pin
+puts [format "gates %s %s %s: %d enables, setup %.3f at %s, hold %.3f at %s" $flat_level $mode $corner \
+    [llength $gate_pins] $gate_setup $gate_setup_pin $gate_hold $gate_hold_pin]
+if {$gate_setup < 0 || $gate_hold < 0} {
+    miss "$key: a clock gate's enable misses, setup [format %.3f $gate_setup] ns, hold [format %.3f $gate_hold] ns"
+}
+
 # UNCONSTRAINED ENDPOINTS
 # An input port that drives nothing is no path. An endpoint that the timer
 # lists but that a set_max_delay still bounds is reported and passes.
