@@ -40,9 +40,11 @@ gate of its own.
 - Every enable is forced high while its unit's synchronized reset is
   asserted, so that every gated register takes clock edges in reset like
   any other (see Reset).
-- Every gate stands in the RTL at the root of its group. Where the group's
-  registers stand in more than one region of the floorplan, the gate is
-  cloned in the layout with the same enable, one clone a region.
+- Every gate stands in the RTL at the root of its group, and the layout
+  places it at the centre of the group's registers. Where a group spans
+  regions of the floorplan, the RTL gives each region a gate (the S4 read
+  registers of each macro block), and the tree builder copies a gate with
+  its enable where that pays.
 - No register that decides an enable sits behind its own gate, except where
   said below, so that a closed gate can always open again.
 
@@ -63,7 +65,7 @@ for its logic and wires. Most enables are a few levels of logic from
 registers (about 1.2 ns). The deepest are the FIFO entries' write decode
 (the engine's record valid, the count compare and the pointer decode,
 about 1.5 ns) and the S4 unit's accept (the link merge's record valid and
-the sequencer's state, about 1 ns plus a wire of up to 1.3 mm to the clones
+the sequencer's state, about 1 ns plus a wire of up to 1.3 mm to the read gates
 beside the macro blocks, about 3 ns in all). In survey the period is
 16.29 ns and the uncertainty 0.5 ns. No enable needs a register of its own
 for timing; the state store's read registers get one because their enable
@@ -209,8 +211,8 @@ Each gated group, its enable and its first use:
    * - S4 datapath, ``u_s4`` but its sequencer, sweep counter and macros
        (about 1,130), the result and root engine ``u_s4.u_result``
        included, and the read registers of each macro block (2 x 96)
-     - 3: the datapath's, cloned in the layout over the strip, and one for
-       each block's read registers beside them (``g_read[b].u_read_gate``),
+     - 3: the datapath's, which the tree builder may copy, and one for each
+       block's read registers beside them (``g_read[b].u_read_gate``),
        all with the same enable; power-only, since the datapath keeps its
        per-step decodes
      - ``accept | active | result_busy | result_valid``: a record taken or
@@ -304,6 +306,6 @@ Live rate change
 Costs
 -----
 
-The gates add 22 cells to a partition and 10 to the top, besides the clones,
+The gates add 22 cells to a partition and 10 to the top, besides the tree builder's copies,
 and each group a buffer level below its gate. Each group that gives up its enable saves its
 select at every register's input.

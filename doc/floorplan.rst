@@ -229,13 +229,12 @@ The tree is built on the registers alone:
   repeaters 1 mm apart.
 * Leaves drive at most 8 sinks, the kit's fanout limit, within 60 um.
 * Every clock gate of :doc:`clock_gating` moves to the centre of the
-  registers that it clocks before the tree is built. In the partition a gate
-  whose registers span more than 400 um is cloned: its registers are halved
-  at the median of their longer extent until every part spans less, and each
-  part gets a copy of the gate with the same enable, test enable and clock.
-  The record FIFO's entries are spread along the memory column, so most of
-  them get three or four gates. At the top the S4 read registers of each
-  macro block have their own gates in the RTL and nothing is cloned.
+  registers that it clocks before the tree is built, and the tree builder
+  copies a gate where the copies pay, in a form that the equivalence check
+  proves. Copies of our own, made by halving a gate's registers until each
+  part spanned less than 400 um, left the equivalence check of the partition
+  without a partner for them (run r12), and are not made. At the top the S4
+  read registers of each macro block have their own gates in the RTL.
   ``make gate-report`` lists every gate with its place, its registers, the
   tree buffers below it and their span.
 * The tree is then built below each gate and above them together. The tree

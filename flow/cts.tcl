@@ -71,72 +71,30 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATES
 # Each clock gate of the RTL moves to the centre of the registers that it
-# clocks. A gate whose registers span more than the level's limit is cloned:
-# its registers are halved at the median of their longer extent until every
-# part spans less, one part a gate, and each clone takes the gate's enable,
-# test enable and clock. The tree is then built below each gate from where it
-# stands.
-proc gate_parts {members xs ys span} {
-    set px [lmap index $members { lindex $xs $index }]
-    set py [lmap index $members { lindex $ys $index }]
-    set width [expr {[tcl::mathfunc::max {*}$px] - [tcl::mathfunc::min {*}$px]}]
-    set height [expr {[tcl::mathfunc::max {*}$py] - [tcl::mathfunc::min {*}$py]}]
-    if {max($width, $height) <= $span || [llength $members] < 16} { return [list $members] }
-    set coordinates [expr {$width >= $height ? $px : $py}]
-    set order [lsort -integer -indices $coordinates]
-    set half [expr {[llength $members] / 2}]
-    set low [lmap position [lrange $order 0 [expr {$half - 1}]] { lindex $members $position }]
-    set high [lmap position [lrange $order $half end] { lindex $members $position }]
-    return [concat [gate_parts $low $xs $ys $span] [gate_parts $high $xs $ys $span]]
-}
-
-set gate_span [expr {int([dict get $clock_gate_span $level] * $micron)}]
+# clocks, and the tree is built below it from there. The tree builder copies
+# a gate where that pays, in a form that the equivalence check proves; copies
+# of our own were left without a partner in that check.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gates_moved 0
-set gates_added 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $gate_master} continue
-    set gclk [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gclk getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} { lappend sinks $iterm }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
     }
-    if {![llength $sinks]} { error "cts: [$inst getName] clocks nothing" }
-    set points [lmap iterm $sinks { [$iterm getInst] getLocation }]
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set all {}
-    for {set index 0} {$index < [llength $sinks]} {incr index} { lappend all $index }
-    set part 0
-    foreach members [gate_parts $all $xs $ys $gate_span] {
-        if {$part == 0} {
-            set gate $inst
-        } else {
-            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_part$part"]
-            foreach pin {CLK GATE SCE} {
-                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$gclk getName]_part$part"]
-            $net setSigType CLOCK
-            [$gate findITerm GCLK] connect $net
-            foreach index $members {
-                set iterm [lindex $sinks $index]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr gates_added
-        }
-        set cx [expr {int([tcl::mathop::+ {*}[lmap index $members { lindex $xs $index }]] / double([llength $members]))}]
-        set cy [expr {int([tcl::mathop::+ {*}[lmap index $members { lindex $ys $index }]] / double([llength $members]))}]
-        $gate setLocation $cx $cy
-        $gate setPlacementStatus PLACED
-        incr gates_moved
-        incr part
-    }
+    if {![llength $xs]} { error "cts: [$inst getName] clocks nothing" }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
 }
 global_connect
 detailed_placement
-puts "cts: $gates_moved clock gates at the centre of their registers, $gates_added of them clones"
+puts "cts: $gates_moved clock gates at the centre of their registers"
 
 # TREE
 set tree_options {}
@@ -146,7 +104,7 @@ if {[llength [dict get $clock_tree_buffers $level]]} {
 clock_tree_synthesis \
     -sink_clustering_size [dict get $clock_tree cluster_size] \
     -sink_clustering_max_diameter [dict get $clock_tree cluster_diameter] \
-    -apply_ndr none {*}$tree_options
+    -apply_ndr none -clone_clock_gates {*}$tree_options
 
 # CLOCK HUB SOURCES
 # Each mux's two gates take their source straight from the clock pin's net,

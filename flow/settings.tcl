@@ -80,7 +80,11 @@ set partition_gap_north 24
 set fences {
     write_bus {cells {u_wrbus.*} box {1380 234 1800 330}}
 }
-set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel north east}}
+# The corridor above each macro block is kept clear too: with the gated
+# trees in it, the S4 multiplier and the packer spread their logic along the
+# corridor over the east block, which then congested and missed setup by up
+# to 0.47 ns (run r12).
+set sram_strip {blocks {110.4 2658.24} spacing 10.7 bottom 4 facing_channel 57 halo 10 halo_y 3 pin_strip 12 keepouts {channel corridor north east}}
 
 # Repeaters: at the top the scan, reset and test nets from the west pins run up
 # to 3.5 mm to the partitions' south pins. Each path from or to a partition
@@ -206,16 +210,6 @@ set clock_tree {cluster_size 8 cluster_diameter 60}
 # many cells again, scaled less from the slow to the fast corner than the
 # top's own tree, and left 136 ns of hold misses at the partitions' ports.
 set clock_tree_buffers {trk_ant {} trk_bank {}}
-
-# CLOCK GATES
-# A partition gate's registers may spread along the memory column. Where they
-# span more than this in x or y, the gate is cloned, so that the tree below
-# each clone is short and the gated share of the clock net is the bulk of the
-# group's. At the top the S4 read registers of each macro block have gates of
-# their own in the RTL. Clones of the S4 datapath's gate split its pipeline
-# between trees whose insertion differs, and did not help the routed top's
-# multiplier stages (run r12), so the top's limit clones none.
-set clock_gate_span {trk_ant 400.0 trk_bank 4000.0}
 set macro_clock_buffer sg13g2_buf_8
 set scan_clock_buffer sg13g2_buf_8           ;# at the top, between sclk and the hub's muxes
 set macro_group_buffer sg13g2_buf_16         ;# at the top, ahead of each group of six macro buffers

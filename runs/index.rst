@@ -223,6 +223,24 @@ routed.
      - 0
      - 0
      - 0.318
+   * - r12
+     - trk_ant
+     - release 2.0, gated RTL, routed (development)
+     - +0.05
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.358
+   * - r12
+     - trk_bank
+     - release 2.0, gated RTL, routed (development)
+     - -0.14
+     - -0.21
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 0.307
 
 Records:
 
@@ -251,6 +269,12 @@ Records:
   states release 1.2 with the release runs of its configurations.
 - :doc:`release_1_1_ecos` and :doc:`release_1_2_ecos` are the ECO notes of
   releases 1.1 and 1.2 as their release commits hold them.
+- :doc:`r12_release_2_0_layouts` takes the gated RTL of release 2.0 to
+  routed layouts at both levels, in several layouts of the clock gates, and
+  measures the service power of releases 1.2 and 2.0; the top misses setup
+  by 0.135 ns.
+- :doc:`r13_rebuild_1_2` rebuilds release 1.2 from its commit with ``make
+  rebuild-release`` and finds its figures and layouts equal to run r11's.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
