@@ -381,6 +381,12 @@ registers' clock pins and its share of the tree, and 29 mW of the 38 mW of
 clock network is the partitions' trees, nearly all of it ahead of the
 engine's gate.
 
+Release 2.0's development layout of run r12, which is not signed off,
+draws 7.64 mW in ``func_sv`` and 17.45 mW in ``func_hr`` at the typical
+corner, and 6.37 and 14.40 mW at the slow one (``runs/service_power_2_0_r12.txt``):
+21.9% and 20.4% of release 1.2's. The power per unit before and after is in
+the run record (``runs/r12_release_2_0_layouts.rst``).
+
 Blockages
 ---------
 

@@ -28,7 +28,109 @@ every output) in 24 minutes, every pin of the netlists but 161 took its
 activity from the windows (99.97%, register clock pins 99.80%), and the
 instances added up to the timer's total in every window.
 
-SERVICE_TABLE
+Release 2.0 was measured the same way on the routed netlists of the last
+layout below (commit 35c6eb7), with every window passing and the same
+annotation. At the typical corner, in mW (``runs/service_power_1_2.txt``,
+``runs/service_power_2_0_r12.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - mode
+     - release
+     - clock network
+     - registers
+     - logic
+     - macros
+     - leakage
+     - total
+   * - ``func_sv``
+     - 1.2
+     - 15.68
+     - 18.80
+     - 0.12
+     - 0.25
+     - 0.03
+     - 34.88
+   * - ``func_sv``
+     - 2.0
+     - 4.54
+     - 2.71
+     - 0.11
+     - 0.25
+     - 0.03
+     - 7.64
+   * - ``func_hr``
+     - 1.2
+     - 38.28
+     - 46.30
+     - 0.25
+     - 0.64
+     - 0.03
+     - 85.50
+   * - ``func_hr``
+     - 2.0
+     - 10.39
+     - 6.14
+     - 0.25
+     - 0.64
+     - 0.03
+     - 17.45
+
+Survey is 21.9% of release 1.2's (target at most 50%) and high rate 20.4%
+(target no higher), and ``scripts/check_service_power.py`` passes both. By
+unit, summed over the four partitions, in ``func_sv`` at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - unit
+     - release 1.2
+     - release 2.0
+   * - record FIFO
+     - 15.66
+     - 0.63
+   * - state store
+     - 3.56
+     - 0.32
+   * - dispatch
+     - 3.13
+     - 0.49
+   * - S4 unit
+     - 2.85
+     - 0.07
+   * - clock trunks shared by units, partitions
+     - 2.14
+     - 1.29
+   * - clock trunks shared by units, top
+     - 1.81
+     - 1.31
+   * - packer
+     - 1.39
+     - 0.04
+   * - write loader (not gated)
+     - 1.25
+     - 1.25
+   * - partition's own registers (NCO words)
+     - 0.59
+     - 0.03
+   * - AHB slave (not gated)
+     - 0.53
+     - 0.54
+   * - link merge
+     - 0.33
+     - 0.12
+   * - gain solver
+     - 0.27
+     - 0.13
+
+What stays is mostly the trunks of the trees, the write loader and the AHB
+slave, which the plan leaves ungated.
+
+The sign-off command's own power figure, on the bench's workload, was not
+run on release 2.0.
 
 Layouts
 -------
