@@ -118,9 +118,13 @@ proc scan_stitch {chains first_port} {
 # port unsynchronized.
 proc link_chain {flops index} {
     set block [ord::get_db_block]
-    if {[string match *stage1* [[lindex $flops end] getName]] && [llength $flops] > 1} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    # The last flop that is no first stage moves to the end, past any run of
+    # first stages that the order left there.
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        if {![string match *stage1* [[lindex $flops $last] getName]]} break
     }
+    if {$last < 0} { error "scan: chain $index holds only synchronizer first stages" }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port for chain $index" }

@@ -235,8 +235,8 @@ routed.
    * - r12
      - trk_bank
      - release 2.0, gated RTL, routed (development)
-     - -0.14
-     - -0.21
+     - -0.19
+     - -0.54
      - +0.101 (fast)
      - 0
      - 0
@@ -272,7 +272,7 @@ Records:
 - :doc:`r12_release_2_0_layouts` takes the gated RTL of release 2.0 to
   routed layouts at both levels, in several layouts of the clock gates, and
   measures the service power of releases 1.2 and 2.0; the top misses setup
-  by 0.135 ns.
+  by 0.193 ns.
 - :doc:`r13_rebuild_1_2` rebuilds release 1.2 from its commit with ``make
   rebuild-release`` and finds its figures and layouts equal to run r11's.
 

@@ -197,12 +197,18 @@ database in ``func_hr`` at the slow corner, and flat timing where it was run.
      - -0.517
      - both equivalence proofs pass; the builder copied no gate
    * - the same with the link corridor above each macro block kept clear
-       of logic (this commit's flow)
+       of logic (commit 35c6eb7)
      - +0.048
      - -0.135 (TNS -0.21)
      - two endpoints; the S4 multiplier stage meets; both equivalence
        proofs pass; insertion at the port registers 5.148 ns and 5.129 ns,
        mode difference 0.056 ns
+   * - the same with the top's scan chains reordered so that no chain ends
+       on a synchronizer's first stage (this commit's flow)
+     - +0.048
+     - -0.193 (TNS -0.54)
+     - six endpoints, all on the S4 unit's phase exponent; CI's floorplan
+       check had found chain 16 ending on ``u_seq.u_sync_cor.stage1``
 
 A scratch copy with the corridor kept clear and the copies of our own read
 -0.134 ns at the top, which first showed the corridor as the cause. Side runs
@@ -219,17 +225,21 @@ Every failing path at the top in ``func_hr`` at the slow corner is the S4
 multiplier's first stage, from the operand registers ``u_s4.mult2_a`` and
 ``u_s4.mult2_b`` to ``u_s4.u_mult2.low_q`` and ``high_q``: about 5.6 ns of
 logic against 6.1 ns, with single cells of 0.7 to 1.2 ns on long wires. In
-the last layout its cells spread over about 300 um around (2,720, 330) um,
+the layout of commit 798d2bd its cells spread over about 300 um around (2,720, 330) um,
 where global routing finds the horizontal congestion of the top (usage 32 to
 36 on 21 to 26 tracks), in the corridor above the upper row of S4 macros,
 which the packer's gated trees and the partitions' link also cross. The
 partition's flow was within its stage figures in every layout.
 
-In the last layout the two missing endpoints are the S4 unit's intensity
+The sign-off command's slack check alone (``--only slack``) on the layout
+of commit 35c6eb7 reads the partition at +0.066 ns setup and +0.114 ns hold, and the
+top at -0.077 ns setup and +0.102 ns hold.
+
+In the layout of commit 35c6eb7 the two missing endpoints are the S4 unit's intensity
 exponent (``u_s4.asum_e_q`` to ``u_s4.asum_e_n_q``, -0.135 ns, about 5.7 ns
 of small cells) and the link merge's gap count (-0.07 ns).
 
-``make gate-report`` on the last layout lists the 23 gates of the RTL in the
+``make gate-report`` on that layout lists the 23 gates of the RTL in the
 partition and 11 at the top; the tree builder copied none. The state store's
 read gate serves 250 registers beside four macros 1,680 um apart, whose
 centre falls inside the macro column, so the legalizer left the gate 686 um
@@ -243,8 +253,10 @@ timing reads -0.135 ns setup and +0.102 ns hold (shift, fast corner).
 Left open
 ---------
 
-- The top misses setup by 0.135 ns on two endpoints, listed in
-  ``signoff/pending``; an ECO on the routed top is the next step.
+- The top misses setup by 0.193 ns on six endpoints of the S4 unit's
+  exponent logic, listed in ``signoff/pending``; the miss moves between the
+  phase and intensity exponents from layout to layout, so the next step is
+  that logic's own timing, then an ECO on the routed top.
 - The state store's read registers would take a gate for each macro.
 - The sign-off command, the whole ``make signoff`` and the hand-off were not
   run on release 2.0's layouts.
