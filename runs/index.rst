@@ -279,5 +279,6 @@ Records:
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
 ``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10),
-``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11) in this
-folder, scaled down from the flow's pictures.
+``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
+``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r12, commit
+5f0ec59's flow) in this folder, scaled down from the flow's pictures.
