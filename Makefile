@@ -181,7 +181,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
-    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report \
+    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check \
     service-activity service-power service-power-check service-power-check-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
@@ -236,6 +236,28 @@ gating-check:
 
 gating-check-bad:
 	bash tests/gating/run.sh --bad
+
+# S4 NORMALIZATION
+# The S4 unit normalizes each energy total a step after its sum. A SAT proof
+# holds the split form equal to the single-step form, and fails on a copy that
+# takes each exponent one position off.
+.PHONY: s4-normalize-proof s4-normalize-proof-bad
+s4-normalize-proof:
+	sh tests/formal/s4_normalize/run.sh
+
+s4-normalize-proof-bad:
+	mkdir -p $(BUILD)/s4_normalize
+	sed -f tests/cases/s4_normalize_bad.sed rtl/trk_s4_normalize.sv > $(BUILD)/s4_normalize/bad.sv
+	cmp -s rtl/trk_s4_normalize.sv $(BUILD)/s4_normalize/bad.sv && { echo "s4 normalize: the bad case changed nothing"; exit 1; } || true
+	if NORMALIZE=$(BUILD)/s4_normalize/bad.sv sh tests/formal/s4_normalize/run.sh; then \
+	  echo "s4 normalize: the proof passed on the bad copy"; exit 1; \
+	else echo "s4 normalize: the proof fails on the bad copy, as it must"; fi
+
+# The survivor of the general mutant draw in the S4 normalization, which the
+# S4 unit's own bench must catch.
+.PHONY: s4-survivor-check
+s4-survivor-check:
+	sh tests/unit/s4/survivor.sh
 
 # C/N0 LOAD TIMING
 # The bench's run list with the checker of the estimator's two-cycle path

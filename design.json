@@ -29,6 +29,7 @@
     "rtl/trk_rate_seq.sv",
     "rtl/trk_s4_divider.sv",
     "rtl/trk_s4_energy.sv",
+    "rtl/trk_s4_normalize.sv",
     "rtl/trk_s4_multiplier.sv",
     "rtl/trk_s4_result.sv",
     "rtl/trk_s4_root.sv",

@@ -317,11 +317,11 @@ channel never overlap. A record occupies 16 cycles:
    * - 11
      - intensity ratio ready, its square
    * - 13
-     - phase energy add and exponent
+     - phase energy add
    * - 14
-     - phase mantissa shift, intensity energy add and exponent, word 0 written
+     - phase normalization, intensity energy add, word 0 written
    * - 15
-     - intensity mantissa shift, word 1 written, window result handed to the
+     - intensity normalization, word 1 written, window result handed to the
        root engine
 
 Every product comes from one of two 20 x 18 multipliers, each two stages deep.
@@ -411,10 +411,19 @@ Synthesized alone at the slow corner (1.08 V, 125 C) against 6.52 ns with
 0.2 ns uncertainty, the S4 unit comes to 14,585 cells (1,511 registers) and
 the gain solver to 553, 15,138 in all. The longest logic path without wires
 is then 4.9 ns, in the second multiplier stage and the energy exponent. The
-energy add is split over two steps for that reason: alignment, add and
-exponent in one, the mantissa shift in the next. Synthesized against a 5 ns
-clock the unit reaches the 4.5 ns aim of logic per stage (4.52 ns, the energy
-exponent) at 15,620 cells.
+energy update is split over two steps for that reason: alignment and add in
+one, and in the next the normalization (the leading one of the total, the
+mantissa shift and the new exponent). Synthesized against a 5 ns clock the
+unit reaches the 4.5 ns aim of logic per stage (4.52 ns, the energy exponent)
+at 15,620 cells. These figures are those of the first split, which still
+found the exponent in the add's step. On the routed top of release 2.0 that
+step missed the clock by 0.19 ns (run r14), so the leading-one search moved
+into the next step, and the new exponent is chosen among values made from the
+held exponent alone, which does not change between step 2 and the next pass.
+Both normalizations read the registered total, the phase one for word 0 in
+step 14 and the intensity one for word 1 and the root engine in step 15. A SAT
+proof holds this form equal to the single-step one for every mantissa,
+exponent and term (``make s4-normalize-proof``).
 
 The macros of antennas 0 and 1 form one block of two facing rows and those of
 antennas 2 and 3 the other, with word r of one antenna straight across the pin

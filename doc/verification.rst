@@ -680,6 +680,17 @@ and it is read in step 14, so the value written is the same. The command
 could not try the survivors for equivalence, because its prover cannot model
 the kit's latch cells of the gates and muxes.
 
+Moving the S4 normalization a step later (:doc:`s4`, Synthesis and timing)
+moved the draw: its slot 19 now falls in the new normalization and holds bit
+3 of the held phase exponent at 0 where the exponent choices are formed. The
+locked bench closes no S4 window, so no run sees it, and the general draw
+stands at 25 of 30 (26 needed), listed in ``signoff/pending``. The draw's last
+slot, ``epoch`` stuck at 1 at the top, which the bench caught, fell out of the
+30. The S4 unit's own bench catches the new survivor (``make
+s4-survivor-check``, which runs it on a copy with only the phase
+normalization mutated and requires it to fail). The control draw is unchanged
+at 15 of 20.
+
 Known misses and weaknesses
 ---------------------------
 

@@ -116,23 +116,14 @@ module trk_s4_unit
   logic [33:0] phase_term;
   logic [33:0] ratio_term;
   logic [33:0] psum_total;
-  logic [4:0]  psum_shift;
-  logic        psum_saturated;
-  logic [4:0]  psum_e_sum;
   logic [33:0] asum_total;
-  logic [4:0]  asum_shift;
-  logic        asum_saturated;
-  logic [4:0]  asum_e_sum;
   logic [33:0] psum_total_q;
-  logic [4:0]  psum_shift_q;
-  logic        psum_saturated_q;
+  logic [16:0] psum_m_n;
   logic [16:0] psum_m_n_q;
-  logic [4:0]  psum_e_n_q;
+  logic [4:0]  psum_e_n;
   logic [33:0] asum_total_q;
-  logic [4:0]  asum_shift_q;
-  logic        asum_saturated_q;
   logic [16:0] asum_m_n;
-  logic [4:0]  asum_e_n_q;
+  logic [4:0]  asum_e_n;
 
   // MULTIPLIERS
   logic [19:0] mult1_a;
@@ -513,10 +504,7 @@ module trk_s4_unit
     .mantissa(psum_m_q),
     .exponent(psum_e_q),
     .term(phase_term),
-    .total(psum_total),
-    .shift(psum_shift),
-    .saturated(psum_saturated),
-    .exponent_out(psum_e_sum)
+    .total(psum_total)
   );
 
   // STEP 13 TO 15, BETA4 AND INTENSITY ENERGY
@@ -529,30 +517,21 @@ module trk_s4_unit
     .mantissa(asum_m_q),
     .exponent(asum_e_q),
     .term(ratio_term),
-    .total(asum_total),
-    .shift(asum_shift),
-    .saturated(asum_saturated),
-    .exponent_out(asum_e_sum)
+    .total(asum_total)
   );
 
   always_ff @(posedge datapath_clk) begin
     if (step == 4'd13) begin
       psum_total_q <= psum_total;
-      psum_shift_q <= psum_shift;
-      psum_saturated_q <= psum_saturated;
-      psum_e_n_q <= psum_e_sum;
     end
     if (step == 4'd14) begin
-      psum_m_n_q <= psum_saturated_q ? 17'h1FFFF : 17'(psum_total_q >> psum_shift_q);
+      psum_m_n_q <= psum_m_n;
     end
     if ((step == 4'd13) && block_end_q) begin
       beta4_n_q <= saturate13(beta4_sum);
     end
     if (step == 4'd14) begin
       asum_total_q <= asum_total;
-      asum_shift_q <= asum_shift;
-      asum_saturated_q <= asum_saturated;
-      asum_e_n_q <= asum_e_sum;
     end
   end
 
@@ -566,8 +545,23 @@ module trk_s4_unit
     return value[12:0];
   endfunction
 
-  // The intensity mantissa takes its final shift in step 15, on its way to the macros and the root engine.
-  assign asum_m_n = asum_saturated_q ? 17'h1FFFF : 17'(asum_total_q >> asum_shift_q);
+  // NORMALIZATION
+  // Each total is normalized in the step after its sum, from the register,
+  // because the sum and the leading-one search together miss the clock. The
+  // held exponents stay put until step 2 of the next pass.
+  trk_s4_normalize u_phase_normalize (
+    .total(psum_total_q),
+    .exponent(psum_e_q),
+    .mantissa(psum_m_n),
+    .exponent_out(psum_e_n)
+  );
+
+  trk_s4_normalize u_ratio_normalize (
+    .total(asum_total_q),
+    .exponent(asum_e_q),
+    .mantissa(asum_m_n),
+    .exponent_out(asum_e_n)
+  );
 
   // WRITE-BACK
   always_comb begin
@@ -589,14 +583,14 @@ module trk_s4_unit
       early_out[ALPHA_LSB +: ALPHA_W] = block_end_q ? alpha_n_q : alpha_q;
       early_out[LEVEL_LSB +: LEVEL_W] = level_n_q;
       early_out[SCALE_LSB +: SCALE_W] = scale_n_q;
-      early_out[PSUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : psum_e_n_q;
+      early_out[PSUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : psum_e_n;
       late_out[BETA3_LSB +: BETA_W] = block_end_q ? beta3_n_q : beta3_q;
       late_out[BETA4_LSB +: BETA_W] = block_end_q ? beta4_n_q : beta4_q;
       late_out[BETA5_LSB +: BETA_W] = block_end_q ? beta5_n_q : beta5_q;
       late_out[ACC_LSB +: ACC_W] = block_end_q ? 17'd0 : acc_new_q;
       late_out[PSUM_M_LSB +: SUM_M_W] = window_end_q ? 17'd0 : psum_m_n_q;
       late_out[ASUM_M_LSB +: SUM_M_W] = window_end_q ? 17'd0 : asum_m_n;
-      late_out[ASUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : asum_e_n_q;
+      late_out[ASUM_E_LSB +: SUM_E_W] = window_end_q ? 5'd0 : asum_e_n;
     end
   end
 
@@ -621,9 +615,9 @@ module trk_s4_unit
     .channel(channel_q),
     .count(count_q),
     .phase_mantissa(psum_m_n_q),
-    .phase_exponent(psum_e_n_q),
+    .phase_exponent(psum_e_n),
     .ratio_mantissa(asum_m_n),
-    .ratio_exponent(asum_e_n_q),
+    .ratio_exponent(asum_e_n),
     .busy(result_busy),
     .result_valid(result_valid),
     .result_ready(result_ready),

@@ -31,6 +31,7 @@ step() {
     step cn0_load make cn0-load-check
     step rebuild_compare_bad make rebuild-compare-bad
     step gating make gating-check
+    step s4_normalize make s4-normalize-proof s4-normalize-proof-bad s4-survivor-check
     step service_power_check_bad make service-power-check-bad
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!

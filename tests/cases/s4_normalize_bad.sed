@@ -1,0 +1,1 @@
+s/exponent_at\[k - 16\]/exponent_at[k - 15]/
