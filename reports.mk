@@ -54,7 +54,8 @@ switching-report:
 # the fault and name it: two north pins swapped in a copy of the top's DEF,
 # a macro clock pin dropped from one arrival file, one sink 0.3 ns late in
 # func_sv, a missing corner, a missing hub log, a test log without its state
-# comparison and one with a line the report does not know. The insertion
+# comparison, one with a slip flag after the first rate change and one
+# with a line the report does not know. The insertion
 # cases read the arrival files that insertion-arrivals wrote, and a later
 # --rtl or --netlist replaces the one in SWITCHING_ARGUMENTS.
 REPORTS_BAD ?= $(BUILD)/reports_bad_cases
@@ -82,5 +83,8 @@ reports-bad-cases:
 	@$(call must_fail,2,python3 tests/switching/report.py $(SWITCHING_ARGUMENTS) --hub typ=$(REPORTS_BAD)/run_typ.log --out $(REPORTS_BAD)/switching.txt,no log of the hub at the typ corner)
 	sed -f tests/cases/switching_log_no_state.sed $(SWITCHING_LOGS)/rtl/run.log > $(REPORTS_BAD)/no_state.log
 	@$(call must_fail,2,python3 tests/switching/report.py $(SWITCHING_ARGUMENTS) --rtl $(REPORTS_BAD)/no_state.log --out $(REPORTS_BAD)/switching.txt,no_state.log: no state line)
+	sed -f tests/cases/switching_late_slip.sed $(SWITCHING_LOGS)/rtl/run.log > $(REPORTS_BAD)/late_slip.log
+	grep -q 'channel 22 in the record .*after change 1' $(REPORTS_BAD)/late_slip.log || { echo "FAIL the late slip case changed no line"; exit 1; }
+	@$(call must_fail,1,python3 tests/switching/report.py $(SWITCHING_ARGUMENTS) --rtl $(REPORTS_BAD)/late_slip.log --out $(REPORTS_BAD)/switching.txt,channel 22.*after change 1. a miss)
 	sed -f tests/cases/switching_log_stray.sed $(SWITCHING_LOGS)/netlist/run.log > $(REPORTS_BAD)/stray.log
 	@$(call must_fail,2,python3 tests/switching/report.py $(SWITCHING_ARGUMENTS) --netlist $(REPORTS_BAD)/stray.log --out $(REPORTS_BAD)/switching.txt,unparsed line .*stray.log:[0-9]*: note: antenna 1 channel 7 lost lock)

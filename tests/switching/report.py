@@ -21,6 +21,8 @@ BENCH_LINES = {
     "started": rf"note: (\d+) channels started at ({NUMBER}) us",
     "slip": r"note: slip flagged by antenna (\d+) channel (\d+), C/N0 estimate (\d+) \(0\.25 dB-Hz\)",
     "settled": r"note: (\d+) slips flagged while the channels settled, (\d+) records missing",
+    "slip_flag": r"note: slip flag of antenna (\d+) channel (\d+) in the record of epoch index (\d+), "
+                 r"correlator epoch (\d+), after change (\d+)",
     "request": r"note:\s+(survey|high rate) requested at epoch (\d+) cycle (\d+)",
     "change": r"change (\d+) to (CLKH|CLKS)( \(rate in use\))? in epoch (\d+): rate_req rose at cycle (\d+), "
               r"high for (\d+) TCLK_T cycles, fell at cycle (\d+)",
@@ -167,6 +169,14 @@ def bench_section(label, log):
         lines.append(f"  {match.group(1)} slips flagged while the channels settled, {match.group(2)} records missing")
     for number, match in found["slip"]:
         lines.append(f"    slip at antenna {match.group(1)} channel {match.group(2)}, C/N0 estimate {match.group(3)}")
+    flags = found["slip_flag"]
+    late = [match for number, match in flags if int(match.group(5)) >= 1]
+    lines.append(f"  {len(flags)} slip flags in the observation stream, {len(late)} after the first rate change (misses)")
+    for number, match in flags:
+        after = int(match.group(5))
+        when = "before the first change" if after == 0 else f"after change {after}, a miss"
+        lines.append(f"    slip flag at antenna {match.group(1)} channel {match.group(2)}, epoch index {match.group(3)} "
+                     f"(correlator epoch {match.group(4)}), {when}")
     for number, match in found["checked"]:
         lines.append(f"  {match.group(1)} dumps, {match.group(2)} NCO words, {match.group(3)} records and {match.group(4)} "
                      f"S4 packets checked, {match.group(5)} slips in all, {match.group(6)} restarts")
@@ -278,6 +288,8 @@ def main():
         verdict = verdicts[-1][1].group(1) if verdicts else "none"
         errors = (verdicts[-1][1].group(2) or "0") if verdicts else "-"
         if verdict != "PASS" or log["found"].get("error") or any(log["found"].get(name) for name in ("short", "unknown", "period")):
+            failed = True
+        if any(int(match.group(5)) >= 1 for number, match in log["found"].get("slip_flag", [])):
             failed = True
         lines.append(f"{label:<12} {verdict:<8} {errors:>6}  {log['time']:<20} {log['path']}")
         if log["tool"]:

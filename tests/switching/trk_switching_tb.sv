@@ -375,6 +375,17 @@ module trk_switching_tb;
     lost = beat0[42];
     index = beat0[16:11];
     stream_packets++;
+
+    // Every slip flag is listed with the rate change that it follows. The
+    // first records after a start may flag one; after the first rate change
+    // none may.
+    if (slip) begin
+      $display("note: slip flag of antenna %0d channel %0d in the record of epoch index %0d, correlator epoch %0d, after change %0d",
+               a, c, index, u_cor.epoch_number, changes);
+      if (changes >= 1)
+        fail($sformatf("antenna %0d channel %0d flagged a slip in epoch index %0d after rate change %0d",
+                       a, c, index, changes));
+    end
     if (!check_flags)
       return;
     if (lost)
