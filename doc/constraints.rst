@@ -151,9 +151,29 @@ corner and 0.60 ns at the fast one.
 Flow and repairs
 ----------------
 
-The router reads the file without ``SIGNOFF_MODE`` at the slow and fast corners
-together, and reads it again once the clock tree exists, so that the budgets
-count from the mean clock arrival.
+Placement and the tree read the file without ``SIGNOFF_MODE`` at the slow and
+fast corners together. From the repair after the tree on, every stage reads it
+once for each mode and corner (``flow/modes.tcl``): six timing modes of one
+scene each, ``func_hr``, ``func_sv`` and ``shift`` at the slow and fast
+corners, each with its own case analysis, all timed together. Setup and hold
+are repaired in every mode at once, with a hold margin of 0.1 ns. Each stage
+reads the modes again after the tree has changed, so that the budgets count
+from the mean clock arrival of the moment. The clock levels at the top are
+still measured in the flow's own mode, before the modes are read, because a
+pin's arrival in that timer is not the arrival of one mode.
+
+At the top each output port also gets a hold check against the chip's
+reference (``integration``, Port timing): a virtual ``CORRELATOR`` clock at
+5.1 ns at the slow corner and at the bank's own high-rate arrival at the fast
+corner, in shift too, and a virtual ``FABRIC`` clock at the arrival of the AHB
+registers, each under the early and late derates with no common path. The
+chip's hold at the outputs is then met inside the flow, by the same repairs,
+and no delay cell is placed by hand. In release 1.2 the flow repaired hold in
+its own mode only, against the register nearest the mean arrival, whose
+common path with the launching register takes the derates back, so
+``rate_sel``, ``rate_req`` and ``scan_out[16]`` and ``[17]`` missed hold under
+the chip's constraints and took delay cells in an ECO. Inputs keep the
+project's budgets alone.
 
 At the top, a partition's clock (``TCLK_A<n>``) reaches no register of the
 top's own, only the partition's clock pin, and the sign-off helper takes no

@@ -381,8 +381,8 @@ if {$port_buffer ne ""} {
 
 # REPAIR
 # Port budgets count from the mean clock arrival once the tree exists, so the
-# constraints are read again.
-read_sdc constraints/$level.sdc
+# constraints are read again, now in every mode.
+read_modes
 estimate_parasitics -placement
 report_corners tree
 repair_timing -setup -skip_pin_swap

@@ -97,7 +97,11 @@ proc eco_round {name repairs} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round "round $round" {
         if {$level eq "trk_bank" && $round == 1} { level_clocks {} }
-        if {$round == 1} { buffer_bare_ports }
+        if {$round == 1} {
+            buffer_bare_ports
+            read_modes
+            read_mode_spef $build_dir/routed.spef
+        }
         repair_design
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin

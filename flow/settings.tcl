@@ -246,6 +246,10 @@ set repair_corners {slow fast}
 set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
 
 proc read_corner_spef {spef corners} {
+    if {[info exists ::mode_scenes_made]} {
+        read_mode_spef $spef
+        return
+    }
     global corner_cap_scale
     foreach corner $corners {
         set scaled [file rootname $spef]_$corner.spef
@@ -290,15 +294,7 @@ proc apply_routing_layers {} {
     }
 }
 
-# Slack of each corner, as one line for the run table.
-proc report_corners {stage} {
-    global level repair_corners
-    foreach corner $repair_corners {
-        puts [format "%s %s %s: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $level $stage $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-    }
-}
 
 # PARASITICS OF THE ROUTED LEVELS
 source flow/extraction.tcl
+source flow/modes.tcl
