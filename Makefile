@@ -181,7 +181,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
-    port-timing power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check \
+    port-timing partition-handoff-timing partition-handoff-timing-bad power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check \
     service-activity service-power service-power-check service-power-check-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views

@@ -128,6 +128,38 @@ port-timing:
 	PORT_TIMING_STEP=compare $(PORT_TIMING_ENV) tclsh scripts/port_timing.tcl || status=1; \
 	exit $$status
 
+# PARTITION ALONE UNDER ITS HAND-OFF CONSTRAINTS
+# The routed partition with its own parasitics, timed under the constraints
+# that the chip receives for it, in every mode and corner, with the worst
+# setup and hold slack of each port. A miss no worse than the pending row
+# partition_handoff_timing is reported as listed.
+PARTITION_HANDOFF_OUT ?= $(BUILD)/partition_handoff
+PARTITION_HANDOFF_PENDING ?= signoff/pending
+
+.PHONY: partition-handoff-timing
+partition-handoff-timing: $(call handoff_sdc,trk_ant) $(BUILD)/trk_ant/final.spef
+	mkdir -p $(PARTITION_HANDOFF_OUT)
+	rm -f $(PARTITION_HANDOFF_OUT)/*.txt
+	status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_BUILD=$(BUILD) PARTITION_HANDOFF_DIR=$(HANDOFF) \
+	    PARTITION_HANDOFF_OUT=$(PARTITION_HANDOFF_OUT) PARTITION_HANDOFF_PENDING=$(PARTITION_HANDOFF_PENDING) \
+	    $(PNR) -log $(PARTITION_HANDOFF_OUT)/$${mode}_$$corner.log scripts/partition_handoff_timing.tcl > /dev/null || status=1; \
+	  grep -h '^FAIL\|^LISTED\|^partition_handoff' $(PARTITION_HANDOFF_OUT)/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# The same check seen to fail: func_hr at the slow corner with an empty
+# pending list.
+.PHONY: partition-handoff-timing-bad
+partition-handoff-timing-bad: $(call handoff_sdc,trk_ant) $(BUILD)/trk_ant/final.spef
+	mkdir -p $(PARTITION_HANDOFF_OUT)_bad
+	: > $(PARTITION_HANDOFF_OUT)_bad/pending
+	if SIGNOFF_MODE=func_hr FLOW_CORNER=slow FLOW_BUILD=$(BUILD) PARTITION_HANDOFF_DIR=$(HANDOFF) \
+	    PARTITION_HANDOFF_OUT=$(PARTITION_HANDOFF_OUT)_bad PARTITION_HANDOFF_PENDING=$(PARTITION_HANDOFF_OUT)_bad/pending \
+	    $(PNR) -log $(PARTITION_HANDOFF_OUT)_bad/func_hr_slow.log scripts/partition_handoff_timing.tcl > /dev/null; then \
+	  echo "partition_handoff: passed with an empty pending list"; exit 1; fi
+	grep -q '^FAIL func_hr slow: .* misses setup' $(PARTITION_HANDOFF_OUT)_bad/func_hr_slow.log || { echo "partition_handoff: no miss named"; exit 1; }
+	echo "partition_handoff: fails with an empty pending list, as it must"
+
 # MODEL CHECK AT BOTH LEVELS
 # The partition's models against flat timing of the top, and the top's own
 # models against the routed top. The partition's sessions time the top on the

@@ -634,8 +634,16 @@ hold of the other outputs in shift falls by the same amount against release
 their setup rises by it.
 
 The partition's hand-off constraints count its budgets from the same virtual
-clocks. They were not timed on the partition alone for releases 1.1 and 1.2. Inside
-the bank the top's constraints are the ones that count, and its flat timing
+clocks. They were not timed on the partition alone for releases 1.1 and 1.2.
+From release 2.0 on ``make partition-handoff-timing`` times the routed
+partition alone under them, in every mode and corner. It misses setup by up to
+0.195 ns in ``func_hr`` at the slow corner on ``dump_valid``, ``wr_valid``,
+``obs_ready`` and ``wr_addr``, and hold by up to 4 ps at the fast corner on
+``dump_valid`` and ``dump_pi[7]``. Those constraints put each side's whole
+insertion under the 5% derates with no common path, about 0.5 ns at the slow
+corner, where the partition's own constraints count from a register that
+shares its tree. The misses stand in the pending list. Inside the bank the
+top's constraints are the ones that count, and its flat timing, which meets,
 joins both levels.
 
 Clocks and insertion
