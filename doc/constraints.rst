@@ -243,7 +243,7 @@ reference about 0.04 ns later than with that corner alone (``rec_ready`` into
 ``u_pack.count``, +2.203 ns against +2.240 ns).
 
 Note that ``read_sdc`` adds to the constraints that a session holds and takes
-none away. At the top the clock levelling in the route and ECO stages reads
+none away. In releases 1.0 to 1.2 the clock levelling in the route and ECO stages read
 the file in survey mode and then again without ``SIGNOFF_MODE``, so the survey
 read's case analysis keeps ``scan_mode`` and ``scan_en`` at 0 for the rest of
 the session. The repairs and reports after the levelling time the top as
@@ -264,4 +264,6 @@ Every ECO stage of release 1.2 read the constraints afresh for each mode. It
 edited in one mode and then timed and repaired ``func_sv``, ``shift`` and
 ``func_hr`` in turn, one session each, so that no case analysis of another
 mode stayed in force, and hold was repaired in every mode on the ECO's own
-cells.
+cells. From release 2.0 the stages read the modes as above. The first of them
+drops what the session held before, the levelling's case analysis included,
+and every mode then keeps its own.

@@ -289,7 +289,13 @@ Routing follows:
   stage, the final reports, the partition's views and the flat timing read
   copies of the SPEF scaled the same way (``flow/spef_scale.py``). Read at the
   nominal capacitance, the top showed +0.144 ns where sign-off found -0.075 ns,
-  on a write-data bus into the S4 macros.
+  on a write-data bus into the S4 macros. Its first round also sizes up each
+  clock buffer whose sinks see more than 0.22 ns of slew at the slow corner,
+  which stands for the limit of 150 ps at the typical one (a leaf buffer of
+  release 2.0's top drove one S4 read register 186 um away at 172 ps). After
+  the partition's area recovery, rounds of design repair follow while a pin
+  is over its capacitance limit, because a driver sized down there drove a
+  rerouted scan wire of 303.9 fF against 300 fF.
 * The final stage checks placement, antennas, the grid and that every net of
   two pins or more has a wire, writes the netlist,
   the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into

@@ -43,6 +43,32 @@ proc buffer_bare_ports {} {
     return $added
 }
 
+# CLOCK SLEW
+# A leaf buffer of the tree can stand far from a lone sink: at release 2.0's
+# top a sg13g2_buf_1 drove one S4 read register 186 um away, 294 ps of slew
+# at the slow corner and 172 ps at the typical one, where the clock slew limit
+# is 150 ps. Each clock buffer whose sinks see more than the limit at the slow
+# corner takes the next larger cell.
+proc repair_clock_slew {limit} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq "" || $slew <= $limit} continue
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        set inst [get_property $driver instance]
+        set master [get_name [get_property $inst liberty_cell]]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        dict set drivers [get_full_name $inst] [lindex $sizes [expr {$index + 1}]]
+        puts [format "eco: %s sees %.3f ns of clock slew, its driver %s goes from %s to %s" \
+            [get_full_name $pin] $slew [get_full_name $inst] $master [lindex $sizes [expr {$index + 1}]]]
+    }
+    dict for {inst master} $drivers { replace_cell $inst $master }
+    return [dict size $drivers]
+}
+
 # ROUNDS
 # Each round repairs on the parasitics extracted after the one before. Every
 # instance's master and place are taken before the repairs, so that the nets of
@@ -97,12 +123,13 @@ proc eco_round {name repairs} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round "round $round" {
         if {$level eq "trk_bank" && $round == 1} { level_clocks {} }
+        if {$round == 1} { repair_clock_slew $clock_slew_limit }
         if {$round == 1} {
             buffer_bare_ports
             read_modes
             read_mode_spef $build_dir/routed.spef
         }
-        repair_design
+        repair_design -cap_margin [dict get $eco_cap_margin $level]
         repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
@@ -111,8 +138,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # AREA RECOVERY
 # Where the level asks for it, cells off the critical paths are sized down in
-# one more round, for the area that the tree and the repairs added. The round
-# is kept only if setup and hold stay met at both corners.
+# one more round, for the area that the tree and the repairs added. A net
+# whose driver was sized down can route longer than before and break its
+# capacitance limit on the new extraction, so up to two more rounds repair
+# the design on it. The result is kept only if setup and hold stay met at
+# both corners.
+proc capacitance_violations {} {
+    with_output_to_variable text { report_check_types -max_capacitance -violators }
+    regexp -all {VIOLATED} $text
+}
 if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     write_db $build_dir/eco_repaired.odb
     file copy -force $build_dir/eco.def $build_dir/eco_repaired.def
@@ -121,8 +155,14 @@ if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slac
     eco_round recovery {
         repair_timing -recover_power [dict get $eco_recover $level] -setup_margin $eco_setup_margin
     }
-    if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-        puts "eco: recovery broke timing, the repaired database stands"
+    for {set round 1} {$round <= 2 && [capacitance_violations] > 0} {incr round} {
+        puts "eco: [capacitance_violations] pins over their capacitance limit after recovery"
+        eco_round "electrical $round" {
+            repair_design -cap_margin [dict get $eco_cap_margin $level]
+        }
+    }
+    if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [capacitance_violations] > 0} {
+        puts "eco: recovery broke timing or a capacitance limit, the repaired database stands"
         file copy -force $build_dir/eco_repaired.odb $build_dir/eco.odb
         file copy -force $build_dir/eco_repaired.def $build_dir/eco.def
         file copy -force $build_dir/eco_repaired.spef $build_dir/eco.spef

@@ -269,6 +269,17 @@ proc read_corner_spef {spef corners} {
 # parasitics.
 set route_setup_gate -0.4
 set eco_setup_margin 0.1
+
+# The partition's ECO repairs keep a tenth of each capacitance limit in hand.
+# Its area recovery sized a scan wire's buffer of release 2.0 down to a
+# sg13g2_buf_1, which drove 303.9 fF against 300 fF at the slow corner once
+# the net was routed again.
+set eco_cap_margin {trk_ant 10 trk_bank 0}
+
+# Clock slew at the slow corner above which the ECO stage sizes up a clock
+# buffer: the limit of 150 ps at the typical corner read about 1.5 times
+# slower there on the top's leaves.
+set clock_slew_limit 0.22
 set eco_rounds 3
 # Percent of paths with slack that the partition's recovery round sizes down.
 set eco_recover {trk_ant 100 trk_bank 0}
