@@ -238,18 +238,18 @@ gating-check-bad:
 	bash tests/gating/run.sh --bad
 
 # S4 NORMALIZATION
-# The S4 unit normalizes each energy total a step after its sum. A SAT proof
-# holds the split form equal to the single-step form, and fails on a copy that
-# takes each exponent one position off.
+# The S4 unit normalizes each energy total a step after its sum. An
+# equivalence proof holds the split form equal to the single-step form, and
+# fails on a copy that takes each exponent one position off.
 .PHONY: s4-normalize-proof s4-normalize-proof-bad
 s4-normalize-proof:
-	sh tests/formal/s4_normalize/run.sh
+	bash tools/equiv_s4_normalize.sh
 
 s4-normalize-proof-bad:
 	mkdir -p $(BUILD)/s4_normalize
 	sed -f tests/cases/s4_normalize_bad.sed rtl/trk_s4_normalize.sv > $(BUILD)/s4_normalize/bad.sv
 	cmp -s rtl/trk_s4_normalize.sv $(BUILD)/s4_normalize/bad.sv && { echo "s4 normalize: the bad case changed nothing"; exit 1; } || true
-	if NORMALIZE=$(BUILD)/s4_normalize/bad.sv sh tests/formal/s4_normalize/run.sh; then \
+	if bash tools/equiv_s4_normalize.sh $(BUILD)/s4_normalize/bad.sv; then \
 	  echo "s4 normalize: the proof passed on the bad copy"; exit 1; \
 	else echo "s4 normalize: the proof fails on the bad copy, as it must"; fi
 

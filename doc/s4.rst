@@ -421,9 +421,9 @@ step missed the clock by 0.19 ns (run r14), so the leading-one search moved
 into the next step, and the new exponent is chosen among values made from the
 held exponent alone, which does not change between step 2 and the next pass.
 Both normalizations read the registered total, the phase one for word 0 in
-step 14 and the intensity one for word 1 and the root engine in step 15. A SAT
-proof holds this form equal to the single-step one for every mantissa,
-exponent and term (``make s4-normalize-proof``).
+step 14 and the intensity one for word 1 and the root engine in step 15. An
+equivalence proof holds this form equal to the single-step one for every
+mantissa, exponent and term (``make s4-normalize-proof``).
 
 The macros of antennas 0 and 1 form one block of two facing rows and those of
 antennas 2 and 3 the other, with word r of one antenna straight across the pin

@@ -51,10 +51,12 @@ and back to -0.193 ns. Two attempts followed:
 
 The last form reads the registered total and the held exponents, which do not
 change between step 2 and the next pass. The phase normalization feeds word 0
-in step 14, the intensity one word 1 and the root engine in step 15. A SAT
-proof holds the split form equal to the single-step form for every mantissa,
-exponent and term, and fails on a copy with the exponent taken one position
-off (``make s4-normalize-proof``, ``s4-normalize-proof-bad``). The S4 unit's
+in step 14, the intensity one word 1 and the root engine in step 15. An
+equivalence proof holds the split form equal to the single-step form for
+every mantissa, exponent and term, and fails on a copy with the exponent taken
+one position off (``make s4-normalize-proof``, ``s4-normalize-proof-bad``).
+It was first run as a SAT proof in an open tool and then moved to the
+equivalence checker, which proves it in under a second. The S4 unit's
 bench passes (20,255 checks), and a bounded check of the old and new unit
 from a start of zeros was stopped after 30 minutes in its fourteenth step
 without an answer, so it is not counted.
