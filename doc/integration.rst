@@ -489,7 +489,18 @@ registers sit at the same insertion.
 
 ``make port-timing`` times the routed top on the partition's models once
 with the project's constraints and once with the hand-off constraints of each
-mode and corner (release 1.2's own checks, run r11,
+mode and corner. On the layouts of the release 2.0 sources (run r16) every
+port group meets under the chip's constraints but one: ``scan_out[16]``
+misses setup by 0.126 ns in ``func_hr`` at the slow corner, where the
+project's constraints give +0.129 ns. ``hresp`` holds by 0.047 ns in shift and
+0.052 ns in the functional modes at the fast corner. Its register sits at the
+fabric's mean arrival and its path to the pin is short, while the chip's
+reference puts the late derate on the whole insertion of ``FABRIC`` and the
+early one on the launch, about a tenth of the 1.9 ns insertion, with the hold
+uncertainty of 0.05 ns on top. The flow repairs the outputs' hold against
+these references with a margin of 0.1 ns, but measures them before its last
+changes, so the final margin came out 3 ps short of the hold uncertainty.
+Both stand in the pending list. The release 1.2 figures follow (run r11,
 ``runs/port_timing_1_2.txt``). The latencies of the hand-off files were:
 
 .. list-table::

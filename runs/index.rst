@@ -241,6 +241,42 @@ routed.
      - 0
      - 0
      - 0.307
+   * - r14
+     - trk_ant
+     - release 2.0 sources, repairs in every mode, routed
+     - +0.07
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.359
+   * - r14
+     - trk_bank
+     - release 2.0 sources, S4 normalization split, routed
+     - +0.11
+     - 0.00
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 0.299
+   * - r16
+     - trk_ant
+     - whole run, SIGNOFF PASS
+     - +0.07
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.359
+   * - r16
+     - trk_bank
+     - whole run, SIGNOFF FAIL (rtl check; open items)
+     - +0.07
+     - 0.00
+     - +0.110 (fast)
+     - 0
+     - 0
+     - 0.299
 
 Records:
 
@@ -275,10 +311,17 @@ Records:
   by 0.193 ns.
 - :doc:`r13_rebuild_1_2` rebuilds release 1.2 from its commit with ``make
   rebuild-release`` and finds its figures and layouts equal to run r11's.
+- :doc:`r14_timing_closure_2_0` closes the top's setup by normalizing the S4
+  energy a step later and repairs every mode at once, with the chip's port
+  references for hold; every port group then meets under the hand-off
+  constraints.
+- :doc:`r15_r16_whole_runs_2_0` are the whole runs of the release 2.0
+  sources: the partition passes, the top does not, and the misses stand in
+  the pending list.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
 ``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10),
 ``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
-``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r12, commit
-5f0ec59's flow) in this folder, scaled down from the flow's pictures.
+``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r16, commit
+b202063) in this folder, scaled down from the flow's pictures.
