@@ -385,7 +385,10 @@ Release 2.0's development layout of run r12, which is not signed off,
 draws 7.64 mW in ``func_sv`` and 17.45 mW in ``func_hr`` at the typical
 corner, and 6.37 and 14.40 mW at the slow one (``runs/service_power_2_0_r12.txt``):
 21.9% and 20.4% of release 1.2's. The power per unit before and after is in
-the run record (``runs/r12_release_2_0_layouts.rst``).
+the run record (``runs/r12_release_2_0_layouts.rst``). The layouts of the whole run r16, also not
+signed off, draw 7.79 mW in ``func_sv`` and 17.67 mW in ``func_hr`` at the
+typical corner, and 6.49 and 14.58 mW at the slow one, 22.3% and 20.7% of
+release 1.2's (``runs/service_power_2_0_r16.txt``).
 
 Blockages
 ---------

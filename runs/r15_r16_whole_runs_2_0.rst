@@ -152,7 +152,16 @@ Own checks of r16:
    * - partition alone under its hand-off constraints
      - listed misses
      - setup -0.195 ns (``dump_valid``), hold -0.004 ns
-@OWNREST@
+   * - service power (typical corner)
+     - pass
+     - 7.790 mW in func_sv (22.3% of release 1.2's 34.881 mW, at most 50%),
+       17.673 mW in func_hr (20.7% of 85.502 mW); slow corner 6.489 and
+       14.582 mW (``runs/service_power_2_0_r16.txt``)
+   * - IR split, xprop, scan shift through every chain, equivalence, pin
+       order, the model check's bad case, power report, C/N0 checks, gates'
+       checker and report, S4 proof and survivor check, every bad case
+     - pass
+     - no step of these reported a failure in the run's log
 
 Every figure of the sign-off runs went into ``runs/signoff.csv`` under
 ``trk_ant`` and ``trk_bank``, in place of release 1.0's rows, which stay in
