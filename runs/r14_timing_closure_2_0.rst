@@ -4,8 +4,8 @@ r14: release 2.0, timing closure of the top and the port hold
 Run r14 is the development build on 2026-12-24, from 19:40 to 21:05 UTC, in a
 build folder of its own with the flow's eight threads and the own checks at
 four and eight. It decided the S4 normalization (commit a651144) and the
-repairs in every mode (commit f4b60b8). It signs nothing off; run r15 is the
-whole ``make signoff`` of release 2.0.
+repairs in every mode (commit f4b60b8). It signs nothing off; runs r15 and r16
+are the whole ``make signoff`` of the sources after it.
 
 S4 exponent
 -----------
@@ -155,4 +155,5 @@ about 0.5 ns at the slow corner. They were not timed before this release;
 the misses are listed.
 
 Not run here: the sign-off command's layout checks, DRC, LVS, the power and
-IR checks, the gate-level benches and the service power. Run r15 runs them.
+IR checks, the gate-level benches and the service power. Runs r15 and r16
+run them.
