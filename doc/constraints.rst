@@ -162,13 +162,22 @@ from the mean clock arrival of the moment. The clock levels at the top are
 still measured in the flow's own mode, before the modes are read, because a
 pin's arrival in that timer is not the arrival of one mode.
 
-At the top each output port also gets a hold check against the chip's
-reference (``integration``, Port timing): a virtual ``CORRELATOR`` clock at
-5.1 ns at the slow corner and at the bank's own high-rate arrival at the fast
-corner, in shift too, and a virtual ``FABRIC`` clock at the arrival of the AHB
-registers, each under the early and late derates with no common path. The
-chip's hold at the outputs is then met inside the flow, by the same repairs,
-and no delay cell is placed by hand. In release 1.2 the flow repaired hold in
+At the top each output port also gets setup and hold checks against the
+chip's reference (``integration``, Port timing): a virtual ``CORRELATOR`` clock
+at 5.1 ns at the slow corner and at the bank's own high-rate arrival at the
+fast corner, in shift too, and a virtual ``FABRIC`` clock at the arrival of
+the AHB registers, each under the early and late derates with no common path,
+with the constraints' output budgets of each mode. The chip's setup and hold
+at the outputs are then met inside the flow, by the same repairs, and no delay
+cell is placed by hand. The references' latencies are measured again each
+time the scenes get parasitics, estimated or extracted. Measured when the
+modes are read, before any parasitics, they stood 0.3 to 0.6 ns early at the
+fast corner and at FABRIC in run r16 (1.73 ns against the 2.02 ns that the
+port timing report measures on the routed top for FABRIC in shift at the fast
+corner), so the flow's hold checks at the outputs were easier than the chip's,
+and ``hresp`` ended with 0.047 ns of hold slack; in that run the outputs also
+had no setup check against the references, and ``scan_out[16]`` missed setup by
+0.126 ns under the chip's constraints. In release 1.2 the flow repaired hold in
 its own mode only, against the register nearest the mean arrival, whose
 common path with the launching register takes the derates back, so
 ``rate_sel``, ``rate_req`` and ``scan_out[16]`` and ``[17]`` missed hold under

@@ -253,7 +253,14 @@ The tree is built on the registers alone:
   level with the top's. Buffers go ahead of each partition's clock pin until
   its registers, at the pin's late arrival plus the partition's own mean
   insertion, meet the mean late arrival of the registers on ``TCLK_T`` within
-  0.05 ns.
+  0.05 ns. The route and ECO stages level the chains again on their
+  parasitics: cells come out of a chain's middle, where each drives the next
+  over a short wire (the last cell drives the tree or the pin, and taken out it
+  left its load to the cell before it: the top's registers came out 0.10 ns
+  later than counted in run r16), and the chain's first cell then takes the
+  buffer size, timed in place, that brings the arrival nearest the aim, since
+  whole cells come in steps of about 0.14 ns (run r16 left ``u_ant3`` 0.06 ns
+  late, and its port registers at 5.202 ns).
 * At the top, buffers right after the ``TCLK_T`` mux bring the tracking
   registers' mean insertion to the specification's 5.1 ns at the slow corner,
   before the partitions are levelled to them. The flow compares late

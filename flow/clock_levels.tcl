@@ -41,7 +41,16 @@ proc change_chain {stem chain count load_pins location} {
     global root_delay_cell
     set block [ord::get_db_block]
     if {$count > 0} {
-        set names [lrange $chain end-[expr {$count - 1}] end]
+        # Cells come out of the chain's middle, where each drives the next
+        # over a short wire, so that each takes the delay out that the chain's
+        # mean counts. The last cell drives the tree or the pin: taken out, it
+        # left its load to the cell before it, and the top's registers came
+        # out 0.10 ns later than counted in run r16.
+        if {$count <= [llength $chain] - 3} {
+            set names [lrange $chain 2 [expr {$count + 1}]]
+        } else {
+            set names [lrange $chain end-[expr {$count - 1}] end]
+        }
         if {[llength $names] != $count} { error "clock levels: $stem has [llength $chain] cells, $count to remove" }
 
         # The nets on both sides of a removed cell are joined, and the joined
@@ -63,6 +72,37 @@ proc change_chain {stem chain count load_pins location} {
                 -buffer_name ${stem}_level -net_name ${stem}_level
         }
     }
+}
+
+# The chain's cells come in steps of about 0.14 ns, so that a tree could stay
+# up to 0.07 ns off its aim (run r16 left u_ant3 0.06 ns late). The chain's
+# first cell, whose input and output wires no change touches, then takes the
+# size among the buffers that brings the arrival nearest the aim, each size
+# timed in place on the wires of the moment. The arrival is taken where the
+# level is judged (the registers' mean, or the partition's clock pin), since
+# a size's output slew also changes the next cell's delay: timed at the next
+# cell's input, a sg13g2_buf_1 read 0.03 ns faster than the sg13g2_buf_4.
+proc trim_chain {label first measure residual} {
+    global chain_trim_cells
+    set inst [get_cells $first]
+    set original [get_name [get_property $inst liberty_cell]]
+    set base [uplevel #0 $measure]
+    set best $original
+    set best_error [expr {abs($residual)}]
+    set best_after $residual
+    foreach cell $chain_trim_cells {
+        if {$cell eq $original} continue
+        replace_cell $inst $cell
+        set after [expr {$residual + [uplevel #0 $measure] - $base}]
+        if {abs($after) < $best_error} {
+            set best $cell
+            set best_error [expr {abs($after)}]
+            set best_after $after
+        }
+    }
+    replace_cell $inst $best
+    puts [format "clock levels: %s %.3f ns off its aim before the trim, %.3f ns after, first cell %s as %s" \
+        $label $residual $best_after $first $best]
 }
 
 # Late arrivals of the top's registers and at each partition's clock pin in
@@ -110,6 +150,10 @@ proc level_clocks {refresh} {
     puts [format "clock levels: %s registers at %.3f ns against %.3f ns, %d cells of %.3f ns out of %d at the root" \
         $top_tracking_clock $mean $aim $count $cell_delay [llength $chain]]
     set location [lmap value [[$block findInst [lindex $chain 0]] getLocation] { expr {$value / double($micron)} }]
+    if {$count >= 0 && $count <= [llength $chain] - 3} {
+        trim_chain $top_tracking_clock [lindex $chain 0] [list clock_register_mean $top_tracking_clock] \
+            [expr {$mean - $count * $cell_delay - $aim}]
+    }
     change_chain $stem $chain $count [get_pins [lindex $chain end]/A] $location
 
     # In shift the fabric's registers run on the same clock as the tracking
@@ -139,6 +183,10 @@ proc level_clocks {refresh} {
             $partition $arrival $target $pcount $pdelay [llength $pchain]]
         set box [[[$block findInst $partition] findITerm tclk] getBBox]
         set location [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron) - 8.0}]]
+        if {$pcount >= 0 && $pcount <= [llength $pchain] - 3} {
+            trim_chain $partition [lindex $pchain 0] [list get_property [get_pins $partition/tclk] arrival_max_rise] \
+                [expr {$arrival - $pcount * $pdelay - $target}]
+        }
         change_chain $pstem $pchain $pcount $pin $location
     }
 

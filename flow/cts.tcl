@@ -384,6 +384,7 @@ if {$port_buffer ne ""} {
 # constraints are read again, now in every mode.
 read_modes
 estimate_parasitics -placement
+refresh_port_references
 report_corners tree
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

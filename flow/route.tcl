@@ -73,6 +73,7 @@ if {$level eq "trk_bank"} {
 # The clock levels are set in the flow's own mode; the repairs time every mode.
 read_modes
 estimate_parasitics -global_routing
+refresh_port_references
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

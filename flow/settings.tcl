@@ -100,7 +100,7 @@ set top_settings {
     partition_x partition_gap_north fences sram_strip repeater_cell
     top_tracking_clock top_root_pin fabric_root_pin insertion_target clock_late_derate insertion_late_target
     root_delay_cell root_delay_cells partition_clock_delay_cell partition_clock_delay_cells
-    partition_clock_tolerance macro_clock_delay_cells stream_ports west_ports west_vdd_strap
+    partition_clock_tolerance chain_trim_cells macro_clock_delay_cells stream_ports west_ports west_vdd_strap
     scan_clock_buffer macro_group_buffer
 }
 
@@ -237,6 +237,8 @@ set root_delay_cells 40
 set partition_clock_delay_cell sg13g2_buf_4
 set partition_clock_delay_cells 32
 set partition_clock_tolerance 0.05
+# Sizes that the first cell of a delay chain may take to trim its tree.
+set chain_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set repair_corners {slow fast}
 
 # PARASITICS
