@@ -82,7 +82,7 @@ cell            kit cell        at the slow corner, at the loads of the hub
 =============== =============== ===================================================
 ``u_gate_*``    sg13g2_lgcp_1   falls about 15 ps sooner than it rises
 ``u_or``        sg13g2_nor2_2   inverting, rises about 30 ps slower than it falls
-``u_func_nor``  sg13g2_nor2_1   inverting, rises about 35 ps slower than it falls
+``u_func_nor``  sg13g2_nor2_2   inverting, drives the wire to the scan mux
 ``u_scan_mux``  sg13g2_mux2_1   falls about 30 ps later than it rises
 =============== =============== ===================================================
 
@@ -114,6 +114,22 @@ The balance holds only if the layout keeps it:
   sg13g2_buf_8 or sg13g2_buf_16 stage falls about 6 ps later than it rises, while a sg13g2_buf_4 stage falls about
   25 ps sooner and a sg13g2_buf_1 stage up to 26 ps sooner. Two sg13g2_buf_4 stages ahead of the gates take the
   high phase to 3.166 ns at the slow corner, and two sg13g2_buf_8 stages leave it at 3.237 ns.
+
+In release 2.0's first layouts ``u_func_nor`` was a sg13g2_nor2_1, and its rise on the wire to the scan mux left
+every output's rising edge 45 to 70 ps behind its falling edge at the slow corner: the routed hub of run r16 gave
+high phases of 3.187 to 3.213 ns (``tests/switching/hub_timing.sh``). Timed in place on that hub's extracted wires,
+with cells swapped one size at a time, the high phases at the slow corner were:
+
+=============================== ==========================
+``u_or`` / ``u_func_nor``        high phase, five muxes
+=============================== ==========================
+nor2_2 / nor2_1 (run r16)        3.183 to 3.211 ns
+nor2_1 / nor2_1                  3.211 to 3.272 ns
+nor2_2 / nor2_2                  3.234 to 3.261 ns
+nor2_1 / nor2_2                  3.273 to 3.331 ns (low phase short)
+=============================== ==========================
+
+so ``u_func_nor`` is a sg13g2_nor2_2 from then on, the pair nearest the half period of 3.258 ns.
 
 ``tests/switching/hub_timing.sh`` checks the routed hub with its delays at the slow, typical and fast corners, with
 the capacitance of each corner as sign-off reads it, and fails on a phase under 3.2 ns.

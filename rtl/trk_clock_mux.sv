@@ -122,15 +122,18 @@ module trk_clock_mux (
   // OUTPUT
   // Two NOR cells in series join the gated clocks instead of an OR cell, so that each output edge passes one NOR rise
   // and one NOR fall. The OR cell falls about 50 ps later than it rises at the slow corner, which took the low phase
-  // under 3.2 ns. The sizes are those that balance the pair together with the gate and the mux. The second NOR also
-  // holds the functional clock low in scan shift.
+  // under 3.2 ns. The sizes are those that balance the pair together with the gate and the mux: the second NOR drives
+  // the wire to the scan mux, and as a nor2_1 its slow rise left each output's rising edge 45 to 70 ps behind its
+  // falling edge at the slow corner in the routed hub of run r16 (high phases 3.18 to 3.21 ns). A nor2_2 there, timed
+  // in place on that hub's extracted wires, gives 3.23 to 3.26 ns. The second NOR also holds the functional clock low
+  // in scan shift.
   sg13g2_nor2_2 u_or (
     .A(gated_h),
     .B(gated_s),
     .Y(clk_func_n)
   );
 
-  sg13g2_nor2_1 u_func_nor (
+  sg13g2_nor2_2 u_func_nor (
     .A(clk_func_n),
     .B(scan_mode),
     .Y(clk_func)
