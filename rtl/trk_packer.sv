@@ -100,7 +100,8 @@ module trk_packer
   end
 
   // FIFO
-  logic [127:0]            memory [DEPTH];
+  // Packed, so that readers take the entries, which load on a gated clock each, for registers and not for a memory.
+  logic [DEPTH-1:0][127:0] memory;
   logic [1:0]              write_pointer;
   logic [1:0]              read_pointer;
   logic [2:0]              count;

@@ -42,7 +42,9 @@ module trk_s4_unit
   logic [7:0]  macro_addr;
   logic [31:0] macro_din [3];
   logic [31:0] macro_dout [12];
-  logic [31:0] read_q [2][3];
+  // Packed, so that readers take the read registers, which load on two gated clocks, for registers and not for
+  // a memory.
+  logic [1:0][2:0][31:0] read_q;
   logic [95:0] half_read;
   logic [1:0]  access_antenna;
 
