@@ -1,19 +1,24 @@
 name,figure,value
+trk_ant,bench_cn0_error_max_db_25_55,0.329
+trk_ant,bench_cn0_error_max_db_30_55,0.076
+trk_ant,bench_cn0_error_se_max_db,0.034
+trk_ant,bench_cn0_rise_min_db_20_25,0.586
 trk_ant,bench_nco_latency_cycles,13
 trk_ant,bench_nco_return_cycles,523
-trk_ant,cell_area_um2,509340
+trk_ant,cell_area_um2,471348
 trk_ant,core_area_um2,1.32867e+06
 trk_ant,die_area_um2,1.33292e+06
-trk_ant,excepted_endpoints,5780
-trk_ant,exceptions,4
-trk_ant,hold_slack_ns,0.112108
+trk_ant,excepted_endpoints,5876
+trk_ant,exceptions,6
+trk_ant,hold_slack_ns,0.114015
 trk_ant,max_delays_ns,62.8086
+trk_ant,multicycles,3
 trk_ant,period_ns,6.5167
-trk_ant,power_mw,28.8511
-trk_ant,setup_slack_ns,0.106666
-trk_ant,synth_cells,24580
-trk_ant,timed_endpoints,35114
-trk_ant,wire_length_um,1.8007e+06
+trk_ant,power_mw,8.33355
+trk_ant,setup_slack_ns,0.145496
+trk_ant,synth_cells,20215
+trk_ant,timed_endpoints,35093
+trk_ant,wire_length_um,1.56297e+06
 trk_ant-eco,bench_cn0_error_max_db_25_55,0.479
 trk_ant-eco,bench_cn0_error_max_db_30_55,0.479
 trk_ant-eco,bench_cn0_error_se_max_db,0.025
@@ -55,19 +60,19 @@ trk_ant-eco2,timed_endpoints,35114
 trk_ant-eco2,wire_length_um,1.83969e+06
 trk_bank,bench_nco_latency_cycles,13
 trk_bank,bench_nco_return_cycles,523
-trk_bank,cell_area_um2,430064
+trk_bank,cell_area_um2,417682
 trk_bank,core_area_um2,6.96973e+06
 trk_bank,die_area_um2,6.99744e+06
-trk_bank,excepted_endpoints,2638
+trk_bank,excepted_endpoints,2660
 trk_bank,exceptions,8
-trk_bank,hold_slack_ns,0.110978
+trk_bank,hold_slack_ns,0.106503
 trk_bank,max_delays_ns,79.1005
 trk_bank,period_ns,6.5167
-trk_bank,power_mw,143.294
-trk_bank,setup_slack_ns,0.165114
-trk_bank,synth_cells,22007
-trk_bank,timed_endpoints,24344
-trk_bank,wire_length_um,2.49349e+06
+trk_bank,power_mw,44.224
+trk_bank,setup_slack_ns,0.112832
+trk_bank,synth_cells,20076
+trk_bank,timed_endpoints,24221
+trk_bank,wire_length_um,2.42673e+06
 trk_bank-eco,bench_nco_latency_cycles,13
 trk_bank-eco,bench_nco_return_cycles,523
 trk_bank-eco,cell_area_um2,430053
