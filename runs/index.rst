@@ -277,6 +277,24 @@ routed.
      - 0
      - 0
      - 0.299
+   * - r17
+     - trk_ant
+     - release 2.0 whole run, SIGNOFF PASS
+     - +0.07
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.359
+   * - r17
+     - trk_bank
+     - release 2.0 whole run, SIGNOFF OPEN (mutants)
+     - +0.07
+     - 0.00
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 0.299
 
 Records:
 
@@ -318,10 +336,15 @@ Records:
 - :doc:`r15_r16_whole_runs_2_0` are the whole runs of the release 2.0
   sources: the partition passes, the top does not, and the misses stand in
   the pending list.
+- :doc:`r17_release_2_0` is the whole run of release 2.0 with the outputs
+  timed against the chip's references, the hub's NOR sized for balance and
+  the command's RTL check reading every register, and
+  :doc:`release_2_0` states release 2.0 at commit d002c5a: the partition
+  signed off, the top open on one mutant that the locked bench cannot reach.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
 ``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10),
 ``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
-``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r16, commit
-b202063) in this folder, scaled down from the flow's pictures.
+``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r17, commit
+aa0562c) in this folder, scaled down from the flow's pictures.
