@@ -22,12 +22,12 @@ step() {
     grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF|^check_|^timing ' "$out/$name.log" | head -n 40
 }
 
-# SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
+# SIGN-OFF: LOCK, DESIGN, BENCH, MUTANTS AND COVERAGE
 # These read only the RTL and the bench, so they run beside the flow, with six
 # jobs against the flow's eight threads.
 (
     step function_trk_bank signoff run signoff/trk_bank.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_bank" -j 6
-    step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench --out "$out/function_trk_ant" -j 6
+    step function_trk_ant signoff run signoff/trk_ant.toml --only lock,design,bench,mutants,coverage --out "$out/function_trk_ant" -j 6
     step cn0_load make cn0-load-check
     step rebuild_compare_bad make rebuild-compare-bad
     step gating make gating-check
@@ -62,7 +62,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad gating service_power_check_bad; do
+for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad gating s4_normalize service_power_check_bad; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)
