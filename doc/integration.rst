@@ -758,9 +758,9 @@ a reset is asserted. The figures are those of :doc:`interface` (Resets):
      - asserted together for at least 16.3 ns, which also clears the clock
        source and moves the tracking clock to CLKH
    * - ``rst_n`` released
-     - ticks are ignored and ``dump_ready`` is low for 258 tracking clock
-       cycles (one more when a synchronizer resolves late), and ``busy``
-       falls 259 cycles after the release
+     - ticks are ignored for 258 cycles of the tracking clock, ``dump_ready``
+       rises 260 cycles after the release and ``busy`` 259 (each one cycle
+       later when a synchronizer resolves late)
    * - ``hresetn`` released
      - an AHB access is accepted 2 HCLK cycles later, and the crossings work
        2 ``TCLK_T`` cycles after that

@@ -517,7 +517,8 @@ partition. At most one ``wr_valid`` is high at a time.
   a pair register and writes the pair on two adjacent port B cycles in which
   port A is not reading that channel. ``wr_ready`` is low while the pair
   register is full. A word 1 that does not follow a word 0 of the same channel
-  is discarded.
+  is discarded. One of another channel also empties the pair register, so the
+  open channel's later word 1 is discarded too.
 - Macros 0 to 2 (channel start values). The word is held in the loader, with
   ``wr_ready`` low, until no pass is in flight, ``busy`` is low and no stamp
   scan visit is open, and is written in the next cycle. A write of the
@@ -631,7 +632,11 @@ edge late. In and just after the resets ``RATE_STATUS`` reads as follows:
   edge after the release, completes with OKAY, has no effect and reads zero.
   A read whose data phase ends in that time reads zero as well.
 - The first read taken after ``hresetn`` shows bits 0, 1 and 3 as zero,
-  because their synchronizers start cleared. The next one shows them.
+  because their synchronizers start cleared. The next one shows bits 0 and
+  1. Bit 3 passes a ``TCLK_T`` register that ``hresetn`` also clears, so it
+  reads zero until the third ``TCLK_T`` edge after the release has passed its
+  two ``HCLK_T`` flops, which on CLKS, or while a handover stops ``TCLK_T``,
+  is one or two reads later.
   ``hresetn`` clears bit 2.
 - ``rst_n`` alone leaves every bit as it is, except that a change which it
   cuts short ends bit 3 at the next ``TCLK_T`` edge, which in a handover is
@@ -838,10 +843,10 @@ period (:doc:`partition`). The survey period is the longer of the two.
      - asserted together for at least 16.3 ns, which also clears the clock
        source
    * - ``rst_n`` released
-     - ticks are ignored and ``dump_ready`` is low for 258 cycles of the
-       tracking clock (one more when a synchronizer resolves late). A tick in
-       the next cycle is taken, ``dump_ready`` rises in the next accept slot
-       and ``busy`` falls 259 cycles after the release.
+     - ticks are ignored for 258 cycles of the tracking clock, ``dump_ready``
+       rises 260 cycles after the release and ``busy`` 259 (each one cycle
+       later when a synchronizer resolves late). A tick in the next cycle is
+       taken.
    * - both released
      - the tracking clock already runs on CLKH, so the ``rst_n`` figure
        follows in CLKH cycles, 258 in all

@@ -361,7 +361,8 @@ the stated width with wrap-around unless saturation is stated. We use:
 
 - ``>>>`` an arithmetic right shift (the floor of the quotient), ``>>`` a
   logical one;
-- rnd(x, s) = (x + 2^(s-1)) >>> s, rounding half up;
+- rnd(x, s) = (x + 2^(s-1)) >>> s, rounding half up, taken on the exact sum
+  with no wrap-around before the shift;
 - \|x\|' = x for x >= 0 and -x - 1 (the bitwise inverse) for x < 0, which maps an
   18-bit dump to 17 bits without a carry chain.
 

@@ -164,8 +164,9 @@ falls in the cycle after ``hold`` rises. The flop is low during the sweep, while
 register is full and while a start value waits.
 
 - Macro 3. Word 0 opens the pair register for its channel, and word 1 of the
-  same channel fills it. A word 1 of another channel, or with no word 0 before
-  it, is discarded. A full pair is written in two adjacent cycles that begin in
+  same channel fills it. A word 1 with no word 0 before it is discarded. A
+  word 1 of another channel is discarded and empties the pair register, so the
+  open channel's later word 1 is discarded too. A full pair is written in two adjacent cycles that begin in
   slot 0 or 2. Those cycles can meet only the pass that starts in the first of
   them, whose channel is known one cycle ahead from the input register. If it
   is the pair's channel, the write waits two cycles for the next slot pair.

@@ -43,7 +43,7 @@ the 25 residuals, the state advances by one block and is corrected:
 The block transition has six eigenvalues at 1, so the transfer from the block
 means of x to the block means of y has six zeros at DC. The gains place the
 six closed-loop poles on the bilinear, prewarped sixth-order Butterworth
-high-pass at 0.1 Hz for a 4 Hz block rate (pole radii 0.968, 0.915 and 0.885).
+high-pass at 0.1 Hz for a 4 Hz block rate (pole radii 0.960, 0.895 and 0.859).
 A polynomial phase of degree two or less, which covers constant Doppler and
 Doppler rate, leaves y at zero once the loop has settled.
 

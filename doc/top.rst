@@ -178,7 +178,8 @@ cycle        event
 ============ ======================================================================================
 0            window, the pending request is taken
 1            ``hold`` high to the four partitions, the merge, the packer and the write bus
-5            ``rate_req`` high, ``rate_sel`` gives the target (1 survey)
+2            ``rate_sel`` gives the target (1 survey)
+5            ``rate_req`` high
 A            both ``rate_ack_cor`` and ``rate_ack_fmt`` are high at the pins
 A + 3        ``select_s`` changes (two-flop synchronizers and one register), TCLK_T stops
 S            all five muxes show only the new source, as seen through the synchronizers on TCLK_T
@@ -321,9 +322,9 @@ reset released   first use                                                      
 hresetn          AHB access accepted                                                 2 HCLK cycles (40 ns), and
                                                                                      the crossings 2 TCLK_T
                                                                                      cycles later
-rst_n            ``dump_ready`` high after 2 synchronizer cycles and the 256-cycle   258 TCLK cycles: 1.68 us
-                 sweep                                                               at CLKH, 4.20 us at CLKS
-both             as ``rst_n`` on CLKH, which already runs through the reset          258 CLKH cycles, 1.68 us
+rst_n            ``dump_ready`` high after 2 synchronizer cycles, the 256-cycle      260 TCLK cycles: 1.69 us
+                 sweep and the first accept slot after it                            at CLKH, 4.24 us at CLKS
+both             as ``rst_n`` on CLKH, which already runs through the reset          260 CLKH cycles, 1.69 us
 ================ =================================================================== ===========================
 
 The first rate change after ``rst_n`` can start at the window of the first epoch whose tick follows the sweep.
