@@ -154,31 +154,34 @@ module trk_packer
   end
 
   // STREAM
-  // A beat offered when hold rises stays offered, as the stream requires, and no new beat is loaded
-  // until hold falls.
+  // hold withdraws a beat that waits: rec_valid falls in the cycle after hold rises, and the same beat,
+  // still held, is offered again in the cycle after hold falls. No new beat is loaded until then.
   logic        second;
+  logic        held;
+  logic        held_next;
   logic        transfer;
   logic        load;
   logic [63:0] head_beat;
 
   assign transfer = rec_valid & rec_ready;
-  assign load = (~rec_valid | transfer) & ~hold & ~fifo_empty;
+  assign load = (~held | transfer) & ~hold & ~fifo_empty;
   assign pop = load & second;
   assign head_beat = second ? memory[read_pointer][127:64] : memory[read_pointer][63:0];
+  assign held_next = load | (held & ~transfer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
+      held <= 1'b0;
       rec_valid <= 1'b0;
       rec_last <= 1'b0;
     end else begin
       if (load) begin
         second <= ~second;
         rec_last <= second;
-        rec_valid <= 1'b1;
-      end else if (transfer) begin
-        rec_valid <= 1'b0;
       end
+      held <= held_next;
+      rec_valid <= held_next & ~hold;
     end
   end
 

@@ -57,19 +57,57 @@ module trk_tb_formatter (
 
   // READY AND OFFER RULE
   // On the falling edge. A beat once offered stays offered with steady data
-  // until taken; a reset of the tracking logic withdraws it.
+  // until taken. A reset of the tracking logic withdraws it, and so does hold
+  // at the start of a rate change, a few cycles before rate_req rises; that
+  // beat must be the first one offered after rate_req falls.
+  localparam int WITHDRAW_CYCLES = 6;    // hold leads rate_req by 4 cycles
   logic        valid_seen;
   logic [63:0] data_seen;
   logic        last_seen;
+  bit          withdrawn;
+  int          withdrawn_age;
+  bit          reoffer_due;
+  logic [63:0] withdrawn_data;
+  logic        withdrawn_last;
+
+  task automatic offer_error(string what);
+    errors++;
+    if (errors <= 10)
+      $display("BENCH ERROR stream beat %s at cycle %0d", what, cycle);
+  endtask
 
   always @(negedge fmt_clk) begin
     cycle++;
-    if (valid_seen === 1'b1 && rec_ready !== 1'b1 && rst_n === 1'b1)
-      if (rec_valid !== 1'b1 || rec_data !== data_seen || rec_last !== last_seen) begin
-        errors++;
-        if (errors <= 10)
-          $display("BENCH ERROR stream beat withdrawn or changed before it was taken at cycle %0d", cycle);
+    if (rst_n !== 1'b1) begin
+      withdrawn = 0;
+      reoffer_due = 0;
+    end
+    if (valid_seen === 1'b1 && rec_ready !== 1'b1 && rst_n === 1'b1) begin
+      if (rec_valid !== 1'b1 && rate_req !== 1'b1 && !withdrawn && !reoffer_due) begin
+        withdrawn = 1;
+        withdrawn_age = 0;
+        withdrawn_data = data_seen;
+        withdrawn_last = last_seen;
+      end else if (rec_valid !== 1'b1 || rec_data !== data_seen || rec_last !== last_seen) begin
+        offer_error("withdrawn or changed before it was taken");
       end
+    end
+    if (withdrawn) begin
+      if (rate_req === 1'b1) begin
+        withdrawn = 0;
+        reoffer_due = 1;
+      end else if (withdrawn_age >= WITHDRAW_CYCLES) begin
+        withdrawn = 0;
+        offer_error("withdrawn with no rate change following");
+      end else begin
+        withdrawn_age++;
+      end
+    end
+    if (reoffer_due && rate_req !== 1'b1 && rec_valid === 1'b1) begin
+      reoffer_due = 0;
+      if (rec_data !== withdrawn_data || rec_last !== withdrawn_last)
+        offer_error("withdrawn by hold and not offered again first after the change");
+    end
     if (rate_req === 1'b1 && rec_valid === 1'b1)
       held_cycles++;
     valid_seen = rec_valid;
