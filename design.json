@@ -24,6 +24,7 @@
     "rtl/trk_clock_test_mux.sv",
     "rtl/trk_gain_solver.sv",
     "rtl/trk_handshake.sv",
+    "rtl/trk_level_handshake.sv",
     "rtl/trk_link_merge.sv",
     "rtl/trk_packer.sv",
     "rtl/trk_rate_seq.sv",

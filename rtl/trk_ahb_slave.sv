@@ -21,6 +21,7 @@ module trk_ahb_slave
   // TRACKING SIDE, TCLK_T
   input  logic        tclk,
   input  logic        trst_n,              // hresetn on TCLK_T
+  input  logic        crst_t_n,            // clock-source clear on TCLK_T, low only while both resets are
   output logic [15:0] s4_window,
   output logic [15:0] gain_interval,
   output logic        rate_pending,
@@ -97,6 +98,7 @@ module trk_ahb_slave
 
   // A state write waits in its data phase while the previous one is still crossing.
   logic write_channel_ready;
+  logic write_busy;
 
   assign write_stall = write_data & ~write_channel_ready;
   assign write_done = write_data & write_channel_ready;
@@ -223,7 +225,7 @@ module trk_ahb_slave
         4'(REG_S4_WINDOW[5:2]): hrdata = {16'd0, window_reg};
         4'(REG_GAIN_INTERVAL[5:2]): hrdata = {16'd0, interval_reg};
         4'(REG_WR_ADDR[5:2]): hrdata = {20'd0, address_reg};
-        4'(REG_WR_STATUS[5:2]): hrdata = {31'd0, ~write_channel_ready};
+        4'(REG_WR_STATUS[5:2]): hrdata = {31'd0, write_busy};
         4'(REG_DROPS[5:2]): hrdata = {16'd0, drops_reg};
         4'(REG_SEQ_GAPS[5:2]): hrdata = {16'd0, gaps_reg};
         default: hrdata = 32'd0;
@@ -237,16 +239,20 @@ module trk_ahb_slave
   logic        rate_valid;
   logic        rate_data;
 
-  trk_handshake #(
+  // The crossings that feed the tracking logic are four-phase, and their destination sides are cleared only with
+  // both resets. hresetn alone then withdraws a request through its synchronizer and never changes what the
+  // tracking logic sees between two TCLK_T edges.
+  trk_level_handshake #(
     .WIDTH(32)
   ) u_config (
     .src_clk(hclk),
     .src_rst_n(hrst_n),
     .src_valid(config_dirty),
     .src_ready(config_ready),
+    .src_busy(),
     .src_data({window_reg, interval_reg}),
     .dst_clk(tclk),
-    .dst_rst_n(trst_n),
+    .dst_rst_n(crst_t_n),
     .dst_valid(config_valid),
     .dst_ready(1'b1),
     .dst_data(config_data)
@@ -267,26 +273,44 @@ module trk_ahb_slave
     .dst_data(rate_data)
   );
 
-  trk_handshake #(
+  trk_level_handshake #(
     .WIDTH(WRITE_WIDTH)
   ) u_write (
     .src_clk(hclk),
     .src_rst_n(hrst_n),
     .src_valid(write_done),
     .src_ready(write_channel_ready),
+    .src_busy(write_busy),
     .src_data({address_reg, hwdata}),
     .dst_clk(tclk),
-    .dst_rst_n(trst_n),
+    .dst_rst_n(crst_t_n),
     .dst_valid(wr_valid),
     .dst_ready(wr_ready),
     .dst_data({wr_antenna, wr_addr, wr_data})
   );
 
   // TRACKING SIDE REGISTERS
+  // hresetn returns the tracking copies to their reset values through two more flops, so that they change only
+  // at TCLK_T edges: the S4 unit and the gain solver, which hresetn does not clear, compare them every cycle.
   logic rate_clear;
+  logic trst_q1_n;
+  logic trst_q2_n;
 
-  always_ff @(posedge tclk or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tclk or negedge crst_t_n) begin
+    if (!crst_t_n) begin
+      trst_q1_n <= 1'b0;
+      trst_q2_n <= 1'b0;
+    end else begin
+      trst_q1_n <= trst_n;
+      trst_q2_n <= trst_q1_n;
+    end
+  end
+
+  always_ff @(posedge tclk or negedge crst_t_n) begin
+    if (!crst_t_n) begin
+      s4_window <= S4_WINDOW_RESET;
+      gain_interval <= GAIN_INTERVAL_RESET;
+    end else if (!trst_q2_n) begin
       s4_window <= S4_WINDOW_RESET;
       gain_interval <= GAIN_INTERVAL_RESET;
     end else if (config_valid) begin

@@ -104,6 +104,7 @@ module trk_bank (
   logic       rst_t_n;
   logic       hrst_n;
   logic       hrst_t_n;
+  logic       crst_t_n;
   logic [4:0] tclk_active_h;
   logic [4:0] tclk_active_s;
   logic [4:0] hclk_active_h;
@@ -126,6 +127,7 @@ module trk_bank (
     .rst_t_n(rst_t_n),
     .hrst_n(hrst_n),
     .hrst_t_n(hrst_t_n),
+    .crst_t_n(crst_t_n),
     .tclk_active_h(tclk_active_h),
     .tclk_active_s(tclk_active_s),
     .hclk_active_h(hclk_active_h),
@@ -142,6 +144,7 @@ module trk_bank (
   logic [31:0]      wr_data;
   logic [3:0]       busy;
   logic             hold;
+  logic             bus_open;
 
   trk_ant u_ant0 (
     .tclk(tclk_a[0]),
@@ -318,6 +321,7 @@ module trk_bank (
     .active_s(hclk_active_s),
     .tclk(tclk_t),
     .trst_n(hrst_t_n),
+    .crst_t_n(crst_t_n),
     .s4_window(s4_window),
     .gain_interval(gain_interval),
     .rate_pending(rate_pending),
@@ -351,6 +355,7 @@ module trk_bank (
     .active_h(tclk_active_h),
     .active_s(tclk_active_s),
     .hold(hold),
+    .bus_open(bus_open),
     .rate_req(rate_req),
     .rate_sel(rate_sel),
     .select_s(select_s),
@@ -445,7 +450,7 @@ module trk_bank (
   trk_write_bus u_wrbus (
     .clk(tclk_t),
     .rst_n(rst_t_n),
-    .hold(hold),
+    .bus_open(bus_open),
     .host_valid(host_valid),
     .host_ready(host_ready),
     .host_antenna(host_antenna),

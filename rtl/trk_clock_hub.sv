@@ -15,6 +15,7 @@ module trk_clock_hub (
   output logic       rst_t_n,         // rst_n on TCLK_T
   output logic       hrst_n,          // hresetn on HCLK_T
   output logic       hrst_t_n,        // hresetn on TCLK_T
+  output logic       crst_t_n,        // clock-source clear on TCLK_T
   output logic [4:0] tclk_active_h,   // mux enables on TCLK_T, index 4 is the top's mux
   output logic [4:0] tclk_active_s,
   output logic [4:0] hclk_active_h,   // the same on HCLK_T
@@ -128,6 +129,13 @@ module trk_clock_hub (
     .rst_n_in(hresetn),
     .scan_mode(scan_mode),
     .rst_n_out(hrst_t_n)
+  );
+
+  trk_reset_sync u_clear_t (
+    .clk(tclk_t),
+    .rst_n_in(clear_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(crst_t_n)
   );
 
   // MUX STATUS

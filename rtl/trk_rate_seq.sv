@@ -16,6 +16,7 @@ module trk_rate_seq
   input  logic [4:0] active_h,       // mux enables on TCLK_T
   input  logic [4:0] active_s,
   output logic       hold,
+  output logic       bus_open,       // not hold, low in reset
   output logic       rate_req,
   output logic       rate_sel,
   output logic       select_s,
@@ -36,8 +37,11 @@ module trk_rate_seq
   logic       target;
   logic [3:0] busy_q;
   logic       s4_busy_q;
+  logic       pending_s;
   logic       pending_q;
+  logic       target_s;
   logic       target_q;
+  logic       idle;
   logic [3:0] busy_seen;
   logic       armed;
   logic       window;
@@ -62,17 +66,22 @@ module trk_rate_seq
   );
 
   // INPUT REGISTERS
+  // The request passes two flops, because hresetn clears it at any moment and the sequencer is not in that reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 4'hF;
       s4_busy_q <= 1'b1;
+      pending_s <= 1'b0;
       pending_q <= 1'b0;
+      target_s <= 1'b0;
       target_q <= 1'b0;
     end else begin
       busy_q <= busy_ant;
       s4_busy_q <= s4_busy;
-      pending_q <= rate_pending;
-      target_q <= rate_target;
+      pending_s <= rate_pending;
+      pending_q <= pending_s;
+      target_s <= rate_target;
+      target_q <= target_s;
     end
   end
 
@@ -98,18 +107,24 @@ module trk_rate_seq
   // SEQUENCE
   assign on_target = target ? ((&active_s) & ~(|active_h)) : ((&active_h) & ~(|active_s));
   assign count_done = count == 3'd0;
-  assign rate_take = (state == IDLE) & window & pending_q;
+  // Every term of the take and of bus_open is a register that rst_n clears to 0, so that its assertion can only
+  // lower them: the take reaches the register slave and bus_open the host's acknowledge, which rst_n does not clear.
+  assign rate_take = idle & window & pending_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      idle <= 1'b0;
       count <= 3'd0;
       target <= 1'b0;
       hold <= 1'b0;
+      bus_open <= 1'b0;
       rate_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          idle <= ~rate_take;
+          bus_open <= ~rate_take;
           if (rate_take) begin
             state <= LEAD;
             count <= 3'(HOLD_LEAD_CYCLES - 1);
@@ -140,6 +155,7 @@ module trk_rate_seq
           if (count_done) begin
             state <= RELEASE;
             hold <= 1'b0;
+            bus_open <= 1'b1;
             rate_req <= 1'b0;
           end else begin
             count <= count - 3'd1;
@@ -148,6 +164,7 @@ module trk_rate_seq
         default: begin
           if (~ack_cor & ~ack_fmt) begin
             state <= IDLE;
+            idle <= 1'b1;
           end
         end
       endcase

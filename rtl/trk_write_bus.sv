@@ -4,7 +4,7 @@ module trk_write_bus
 (
   input  logic        clk,            // TCLK_T
   input  logic        rst_n,
-  input  logic        hold,
+  input  logic        bus_open,       // not hold, low in reset
 
   // HOST STATE WRITES
   input  logic        host_valid,
@@ -29,6 +29,8 @@ module trk_write_bus
 );
 
   logic        beat_valid;
+  logic        beat_empty;      // not beat_valid, low in reset
+  logic        beat_valid_next;
   logic [1:0]  beat_antenna;
   logic        beat_done;
   logic        pair_second;     // word 1 of a gain pair is still to go
@@ -39,7 +41,7 @@ module trk_write_bus
   logic        host_is_gain;
   logic        running;         // out of reset, so a write taken is never lost
 
-  assign beat_done = beat_valid & wr_ready[beat_antenna];
+  assign beat_done = beat_valid & bus_open & wr_ready[beat_antenna];
 
   // RUNNING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,8 +56,10 @@ module trk_write_bus
   // A new write is taken only into an empty beat register, which keeps the partitions' wr_ready off the
   // sources' ready paths. The host goes first, but only between pairs. After the host writes gain word 0 no solver pair is sent
   // until the host's word 1, so that the partition's pair register never mixes two sources.
-  assign take_host = host_valid & running & ~hold & ~beat_valid;
-  assign take_gain = gain_valid & running & ~hold & ~beat_valid & ~host_valid & ~host_gain_open;
+  // host_ready is the host crossing's acknowledge, which rst_n does not clear, so each term of the takes is a
+  // register that rst_n clears to 0 and its assertion can only lower them.
+  assign take_host = host_valid & running & bus_open & beat_empty;
+  assign take_gain = gain_valid & running & bus_open & beat_empty & ~host_valid & ~host_gain_open;
   assign host_ready = take_host;
   assign gain_ready = take_gain;
   assign host_is_gain = host_addr[WR_MACRO_MSB:WR_MACRO_LSB] == GAIN_MACRO;
@@ -69,6 +73,16 @@ module trk_write_bus
   end
 
   // BEAT REGISTER
+  assign beat_valid_next = take_host | take_gain | (beat_valid & ~(beat_done & ~pair_second));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_empty <= 1'b0;
+    end else begin
+      beat_empty <= ~beat_valid_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -98,8 +112,9 @@ module trk_write_bus
     end
   end
 
+  // hold withdraws the beat, as the partitions' wr_ready falls a cycle later
   for (genvar a = 0; a < 4; a++) begin : g_valid
-    assign wr_valid[a] = beat_valid & (beat_antenna == 2'(a));
+    assign wr_valid[a] = beat_valid & bus_open & (beat_antenna == 2'(a));
   end
 
 endmodule

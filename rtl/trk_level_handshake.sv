@@ -1,0 +1,81 @@
+// Four-phase request/acknowledge crossing whose source side alone is cleared by the source reset.
+module trk_level_handshake #(
+  parameter int WIDTH = 1
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_valid,
+  output logic             src_ready,   // the last transfer has completed both phases
+  output logic             src_busy,    // a request waits for its acknowledge
+  input  logic [WIDTH-1:0] src_data,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,   // cleared only with the source
+  output logic             dst_valid,
+  input  logic             dst_ready,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             request;
+  logic             request_seen;
+  logic             acknowledge;
+  logic             acknowledge_s1;
+  logic             acknowledge_seen;
+  logic [WIDTH-1:0] data;
+
+  // SOURCE SIDE
+  // A cleared request means no request, so the source reset reaches the destination only as a withdrawn request
+  // through its synchronizer. The acknowledge synchronizer starts set, so that after the reset no request is raised
+  // until the destination is seen to have dropped its acknowledge.
+  assign src_ready = ~request & ~acknowledge_seen;
+  assign src_busy = request;
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+    end else if (src_valid & src_ready) begin
+      request <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  // The data has no reset, so that a request that passes in the cycle of a source reset carries its own data.
+  always_ff @(posedge src_clk) begin
+    if (src_valid & src_ready) begin
+      data <= src_data;
+    end
+  end
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      acknowledge_s1 <= 1'b1;
+      acknowledge_seen <= 1'b1;
+    end else begin
+      acknowledge_s1 <= acknowledge;
+      acknowledge_seen <= acknowledge_s1;
+    end
+  end
+
+  // DESTINATION SIDE
+  trk_sync u_sync_req (
+    .clk(dst_clk),
+    .rst_n(dst_rst_n),
+    .d(request),
+    .q(request_seen)
+  );
+
+  assign dst_valid = request_seen & ~acknowledge;
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (dst_valid & dst_ready) begin
+      acknowledge <= 1'b1;
+    end else if (~request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  assign dst_data = data;
+
+endmodule
