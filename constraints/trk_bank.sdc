@@ -59,7 +59,7 @@ if {$rate ne "shift"} {
 
 # CLOCK CROSSINGS
 # Clocks of different sources are asynchronous. Every path between them ends in
-# a two-flop synchronizer or carries data held behind a toggle handshake, so
+# a two-flop synchronizer or carries data held behind a request handshake, so
 # it is bounded to the shorter period of the two, from launch to capture
 # without the trees, and has no hold check.
 set families [dict get {

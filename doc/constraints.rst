@@ -62,7 +62,7 @@ Each line gives the reason that stands beside the exception in the file.
   flop's scan input and opens the clock gates.
 * Clock crossings (top): CLKH, CLKS and HCLK are asynchronous. Every path from
   one source's clocks to another's ends in a two-flop synchronizer or carries
-  data held behind a toggle handshake, so it is bounded by
+  data held behind a request handshake, so it is bounded by
   ``set_max_delay -ignore_clock_latency`` to the shorter period of the two and
   has no hold check.
 * ``rst_n`` (both levels) and ``hresetn`` (top): asserted asynchronously and

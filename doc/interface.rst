@@ -645,14 +645,14 @@ edge late. In and just after the resets ``RATE_STATUS`` reads as follows:
   from the second read taken after the release ``RATE_STATUS`` reads 0x1.
 
 A write to ``S4_WINDOW``, ``GAIN_INTERVAL`` or ``RATE_CMD`` never stalls. It
-reaches ``TCLK_T`` through a toggle handshake with held data a few cycles
-later, and a second write that comes before the first has crossed replaces
+reaches ``TCLK_T`` through a handshake with held data a few cycles later, and a second write that comes before the first has crossed replaces
 it. ``DROPS`` and ``SEQ_GAPS`` are counted on ``TCLK_T`` and added into the
 registers on ``HCLK_T``.
 
 A write to ``WR_DATA`` sends the state write through its own handshake to the
 write bus. ``WR_STATUS`` bit 0 is high until the write bus has taken it, and a
-further write to ``WR_DATA`` in that time is held with ``hreadyout`` low.
+further write to ``WR_DATA`` in that time, or in the few cycles after it in
+which the handshake's acknowledge falls, is held with ``hreadyout`` low.
 Because the partitions take start values only while ``busy`` is low, such a
 wait can last a whole epoch pass or a rate change, so software should poll
 ``WR_STATUS`` first.
@@ -815,13 +815,22 @@ Where requests meet
      - That one event may be miscounted in ``DROPS`` or ``SEQ_GAPS``.
    * - ``hresetn`` asserted in the cycle a state write is handed to the
        write bus
-     - That write may pass or be lost.
+     - That write may pass or be lost, and when the assertion meets the
+       ``HCLK`` edge that takes it, part of its address or data may keep the
+       previous write's bits.
+   * - ``rst_n`` asserted in the cycle the write bus takes a state write
+     - That write may be lost.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously in every flop that they
-clear and released through two flops of each domain clock. The tracking clock
+clear and released through two flops of each domain clock. The tracking copies
+of ``S4_WINDOW`` and ``GAIN_INTERVAL`` are the exception: ``hresetn`` returns
+them to their reset values at tracking clock edges, within four cycles of the
+assertion. ``hresetn`` alone changes nothing that the tracking logic reads
+between two tracking clock edges, and ``rst_n`` alone can only lower the takes
+that reach the AHB slave (:doc:`top`, Crossings). The tracking clock
 runs through every reset. While both resets are asserted it runs on CLKH, from
 the first CLKH rising edge after the second reset falls, whichever rate was in
 use. The minimum length is set by the reset pins of the flops (10 ns, derived
@@ -851,8 +860,10 @@ period (:doc:`partition`). The survey period is the longer of the two.
      - the tracking clock already runs on CLKH, so the ``rst_n`` figure
        follows in CLKH cycles, 258 in all
    * - ``hresetn`` released
-     - an AHB access is accepted 2 HCLK cycles later, and the crossings work
-       2 ``TCLK_T`` cycles after that
+     - an AHB access is accepted 2 HCLK cycles later. A state write or a
+       ``S4_WINDOW`` or ``GAIN_INTERVAL`` write crosses once the tracking
+       side's acknowledge is seen low, 2 HCLK cycles later when it was low at
+       the assertion, and a rate request 2 ``TCLK_T`` cycles after the access
 
 While a reset is asserted, and during the sweep that follows ``rst_n``, the
 ports behind it accept nothing:
@@ -885,8 +896,8 @@ ports behind it accept nothing:
    * - ``hresetn``
      - The AHB registers and the tracking copies of ``S4_WINDOW`` and
        ``GAIN_INTERVAL`` return to their reset values, a pending rate request
-       is cleared and a state write that has not crossed is lost. The clock
-       source, tracking and the record stream continue.
+       is cleared and a state write that the write bus has not taken is lost.
+       The clock source, tracking and the record stream continue.
    * - both
      - The clock source is cleared as well. The tracking clock moves to CLKH
        at the next CLKH rising edge and keeps running through the reset, and the

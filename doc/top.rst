@@ -201,7 +201,9 @@ Where requests meet:
 * ``rst_n`` alone during a change returns the sequencer to idle and drops ``hold`` and ``rate_req``. The select keeps
   its value, so the muxes finish a handover that has started. The host reads RATE_STATUS and repeats the command if
   needed.
-* ``hresetn`` alone clears a pending request, but not a change that has started.
+* ``hresetn`` alone clears a pending request, but not a change that has started. The sequencer takes the pending
+  flag and the target through two flops, so a request whose window comes in the first two cycles of the assertion
+  can still start.
 
 Registers
 ---------
@@ -241,8 +243,9 @@ Where requests meet:
   faster than that are sent together, and the last value wins. The S4 unit applies a new window length at each
   channel's next window start.
 * A RATE_CMD write never waits. One written while an earlier one is still crossing replaces its target.
-* A WR_DATA write while WR_STATUS bit 0 is set is held in its data phase (``hreadyout`` low) until the previous write
-  has been taken by the write bus. A state write waits while the target partition is busy, sweeping, in reset or on
+* A WR_DATA write is held in its data phase (``hreadyout`` low) until the previous write has been taken by the write
+  bus and its acknowledge has fallen again. WR_STATUS bit 0 reads one until the take has crossed back, and the
+  acknowledge falls within 3 TCLK_T and 3 HCLK cycles after that. A state write waits while the target partition is busy, sweeping, in reset or on
   hold, which can be up to one epoch pass.
 * From a RATE_CMD write until its change ends, bit 2 or bit 3 of RATE_STATUS reads one, so polling for both zero
   is safe. The tracking side clears its pending flag one TCLK_T cycle after the sequencer has shown the change, and
@@ -252,9 +255,11 @@ Where requests meet:
 Crossings
 ---------
 
-Every crossing between HCLK_T and TCLK_T uses ``trk_handshake``, a toggle request and acknowledge pair through
-``trk_sync`` with the data held in a source register until the acknowledge returns, or ``trk_sync`` on a single stable
-flag.
+The two crossings that feed the tracking logic, ``u_config`` and ``u_write``, use ``trk_level_handshake``, a
+four-phase request and acknowledge pair through two-flop synchronizers, with the data held in a source register from
+the request until the acknowledge has fallen. ``u_rate`` and ``u_counts`` use ``trk_handshake``, a toggle request
+and acknowledge pair through ``trk_sync`` with the data held in the same way. The status flags pass ``trk_sync``
+alone.
 
 ================== =========== =========================================== =============================
 crossing           direction   contents                                    destination takes it
@@ -268,12 +273,32 @@ u_sync_pending     into HCLK_T pending flag                                two-f
 u_sync_changing    into HCLK_T change in progress                          two-flop synchronizer
 ================== =========== =========================================== =============================
 
-Both ends of each crossing are cleared by ``hresetn``, through ``u_hrst`` on HCLK_T and ``u_hrst_t`` on TCLK_T.
 The held data paths of the handshakes need a maximum delay of one destination period in the constraints and the
-synchronizer inputs are asynchronous. Two reset-domain crossings remain by design. The tracking side of the slave
-counts events from units in the ``rst_n`` domain, so an ``rst_n`` assertion in the cycle of an event can miscount
-that one event. ``hresetn`` asserted in the cycle a state write is handed to the write bus can pass or lose that
-write.
+synchronizer inputs are asynchronous.
+
+An asynchronous clear changes its flops at slightly different times, so a valid formed from two of them can pulse
+when a reset is asserted, and logic of the other reset domain could take that pulse. We keep every signal that leaves
+one reset domain for the other free of such pulses:
+
+* The source side of ``u_config`` and ``u_write`` is cleared by ``hresetn`` through ``u_hrst``. A cleared request
+  means no request, so the destination sees the reset only as a request withdrawn through its synchronizer, at a
+  TCLK_T edge. The destination side is cleared by the clock-source clear through ``u_hub.u_clear_t``, only while both
+  resets are asserted, and the acknowledge synchronizer of the source starts set, so that no new request is raised
+  until the destination's acknowledge is seen low. The held data has no reset.
+* The tracking copies of S4_WINDOW and GAIN_INTERVAL return to their reset values through two more TCLK_T flops
+  after ``u_hrst_t`` (``trst_q1_n``, ``trst_q2_n``), so they change only at TCLK_T edges, within four cycles of the
+  assertion.
+* ``u_rate`` and ``u_counts`` have both ends cleared by ``hresetn`` and feed registers of the slave that ``hresetn``
+  clears too. The sequencer takes ``rate_pending`` and ``rate_target`` through two flops.
+* Towards the slave, the write bus's take (the acknowledge of ``u_write``) and the sequencer's rate take are ANDs of
+  registers that ``rst_n`` clears to zero, and of the crossing's valid, so an ``rst_n`` assertion can only lower
+  them.
+
+Three reset-domain crossings remain by design. The tracking side of the slave counts events from units in the
+``rst_n`` domain, so an ``rst_n`` assertion in the cycle of an event can miscount that one event. ``hresetn``
+asserted in the cycle a state write is handed to the write bus can pass or lose that write, and when the assertion
+meets the HCLK_T edge that takes the write, part of the held data can keep the previous write's bits. ``rst_n``
+asserted in the cycle the write bus takes a state write can lose that write.
 
 Resets
 ------
@@ -284,18 +309,23 @@ reset            synchronizer            clears
 rst_n            u_rst_t on TCLK_T       sequencer state, merge, packer, write bus, S4 unit, gain solver, and
                  (each partition has     the partitions, which then sweep their macros. The rate stays.
                  its own)
-hresetn          u_hrst on HCLK_T,       AHB registers to reset values, a pending rate request, both ends of
-                 u_hrst_t on TCLK_T      every crossing, the tracking copies of S4_WINDOW and GAIN_INTERVAL
-both together    clear_n, asynchronous   the five muxes and the select, so the tracking clocks run on CLKH
+hresetn          u_hrst on HCLK_T,       AHB registers to reset values, a pending rate request, the source
+                 u_hrst_t on TCLK_T      sides of ``u_config`` and ``u_write``, both ends of ``u_rate`` and
+                                         ``u_counts``, and through two more flops the tracking copies of
+                                         S4_WINDOW and GAIN_INTERVAL
+both together    clear_n, asynchronous,  the five muxes and the select, so the tracking clocks run on CLKH, and
+                 and u_clear_t on TCLK_T the destination sides of ``u_config`` and ``u_write``
 ================ ======================= ===================================================================
 
 Each reset is asserted asynchronously in every flop that it clears and released through two flops of the domain
-clock. ``scan_mode`` bypasses the synchronizers and holds ``clear_n`` high.
+clock, except the tracking copies above, which ``hresetn`` clears at TCLK_T edges. ``scan_mode`` bypasses the
+synchronizers and holds ``clear_n`` high.
 
 ``rst_n`` alone leaves the registers, the pending request and the rate as they are. During the reset and the sweep
 ``dump_ready``, ``wr_ready`` and ``obs_valid`` are low in the partitions, ``rec_valid`` is low, the merge takes no
 record, and the write bus takes no write, so a state write waits in WR_DATA. ``hresetn`` alone leaves tracking and
-the rate running. A record stream in progress continues, and a state write that has not crossed yet is lost.
+the rate running. A record stream in progress continues, and a state write that the write bus has not taken yet is
+lost.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -320,8 +350,8 @@ Reset to ready
 reset released   first use                                                           time
 ================ =================================================================== ===========================
 hresetn          AHB access accepted                                                 2 HCLK cycles (40 ns), and
-                                                                                     the crossings 2 TCLK_T
-                                                                                     cycles later
+                                                                                     the crossings once the
+                                                                                     acknowledges are seen low
 rst_n            ``dump_ready`` high after 2 synchronizer cycles, the 256-cycle      260 TCLK cycles: 1.69 us
                  sweep and the first accept slot after it                            at CLKH, 4.24 us at CLKS
 both             as ``rst_n`` on CLKH, which already runs through the reset          260 CLKH cycles, 1.69 us
@@ -348,7 +378,9 @@ The write bus holds one beat at a time for the partition that it addresses. A ne
 beat register. Host state writes go first, but only between gain pairs. A gain pair is sent as word 0 and then word
 1 of macro 3, and no other write comes between them. After the host writes gain word 0 the bus sends no gain pair of
 the solver until the host writes word 1, so that a partition's pair register never mixes the two sources. While
-``hold`` is high no new write is taken, and the partitions hold ``wr_ready`` low.
+``hold`` is high no new write is taken and a waiting beat is withdrawn (``wr_valid`` low), and the partitions hold
+``wr_ready`` low from the next cycle. The bus reads ``bus_open``, a register of the sequencer that equals not
+``hold`` and is low in reset.
 
 Packer
 ------
@@ -364,8 +396,9 @@ Drop rules:
 * A record is never refused. An S4 packet waits when a record arrives in the same cycle, one cycle at most.
 * A packet that finds the FIFO full is dropped whole, and DROPS counts it. Packets are never split.
 * A formatter stall of up to about 24 cycles, four packets at the merge's fastest rate, passes without a drop.
-* While ``hold`` is high no new beat is loaded. A beat that was offered when ``hold`` rose stays offered, as the
-  stream rules require, and the formatter must not take it between its acknowledge and the fall of ``rate_req``.
+* While ``hold`` is high no new beat is loaded. A beat that waits when ``hold`` rises is withdrawn: ``rec_valid``
+  falls in the cycle after ``hold`` rises, and the same beat, kept in the packer, is offered again in the cycle after
+  ``hold`` falls.
 
 Stream packets
 ~~~~~~~~~~~~~~

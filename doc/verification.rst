@@ -108,7 +108,9 @@ Checks
 - ``rate_req`` rises only after the epoch pass (cycle 561 or later) and after
   the correlator's last dump. ``dump_ready`` is low and no stream beat is newly
   offered while it is high. A stream beat once offered stays offered with its
-  data until taken.
+  data until taken, except that ``hold`` may withdraw it in the cycles before
+  ``rate_req`` rises, and then the same beat must be the first one offered
+  after ``rate_req`` falls.
 - ``dump_ready``, ``nco_valid``, ``rec_valid`` and ``rate_req`` are low and
   the NCO words zero 50 ps after every assertion of ``rst_n``, at the end of
   the reset and in every cycle of the 258-cycle sweep that follows, counted

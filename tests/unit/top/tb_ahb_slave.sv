@@ -8,6 +8,8 @@ module tb_ahb_slave;
   logic        hresetn = 1'b0;
   logic        hrst_n;
   logic        trst_n;
+  logic        clear_n = 1'b0;   // both resets, at power-up only
+  logic        crst_t_n;
   logic        hsel = 1'b0;
   logic [11:0] haddr = 12'd0;
   logic        htrans_active = 1'b0;
@@ -53,6 +55,13 @@ module tb_ahb_slave;
     .rst_n_out(trst_n)
   );
 
+  trk_reset_sync u_clear_t (
+    .clk(tclk),
+    .rst_n_in(clear_n),
+    .scan_mode(1'b0),
+    .rst_n_out(crst_t_n)
+  );
+
   trk_ahb_slave u_dut (
     .hclk(hclk),
     .hrst_n(hrst_n),
@@ -70,6 +79,7 @@ module tb_ahb_slave;
     .active_s(active_s),
     .tclk(tclk),
     .trst_n(trst_n),
+    .crst_t_n(crst_t_n),
     .s4_window(s4_window),
     .gain_interval(gain_interval),
     .rate_pending(rate_pending),
@@ -223,6 +233,7 @@ module tb_ahb_slave;
   initial begin
     #(95ns);
     hresetn = 1'b1;
+    clear_n = 1'b1;
 
     // first access right after reset ends
     wait (hrst_n === 1'b1);
