@@ -9,6 +9,8 @@ import numpy as np
 
 BLOCK = 25
 MAX_BLOCKS = 2047
+CAPTURE_BLOCKS = 6
+CAPTURE_POINTS = (1, 2, 4, 8, 16, 32, 64, 128)
 RECORD_RATE = 100.0
 CUTOFF = 0.1
 LEVEL_GAIN = 2.0 ** -8
@@ -77,8 +79,11 @@ def channel_results(records, window):
         s = state["s"]
         j = state["j"]
         residual = phase[n] - (s[0] + s[1] * j + s[2] * j * (j - 1) / 2)
-        if not state["settled"] and state["blocks"] == 0 and j == 1:
-            s[1] = residual
+        if not state["settled"] and state["blocks"] < CAPTURE_BLOCKS:
+            record = state["blocks"] * BLOCK + j
+            if record in CAPTURE_POINTS:
+                s[1] += residual / record
+                s[0] += residual * (record - j) / record
             residual = 0.0
         state["acc"] += residual
         state["psum"] += residual ** 2

@@ -89,6 +89,35 @@ package trk_s4_model;
     return root;
   endfunction
 
+  // log2 of the baseline at a capture point, or -1 for any other record
+  function automatic int capture_shift(input longint blocks, input longint j);
+    if ((blocks == 0) && (j == 1)) begin
+      return 0;
+    end
+    if ((blocks == 0) && (j == 2)) begin
+      return 1;
+    end
+    if ((blocks == 0) && (j == 4)) begin
+      return 2;
+    end
+    if ((blocks == 0) && (j == 8)) begin
+      return 3;
+    end
+    if ((blocks == 0) && (j == 16)) begin
+      return 4;
+    end
+    if ((blocks == 1) && (j == 7)) begin
+      return 5;
+    end
+    if ((blocks == 2) && (j == 14)) begin
+      return 6;
+    end
+    if ((blocks == 5) && (j == 3)) begin
+      return 7;
+    end
+    return -1;
+  endfunction
+
   function automatic int leading_one(input longint value);
     int position;
     position = -1;
@@ -149,6 +178,7 @@ package trk_s4_model;
     logic gap;
     logic start;
     logic capture;
+    int shift;
     logic block_end;
     logic window_end;
     longint trend;
@@ -206,7 +236,7 @@ package trk_s4_model;
     empty = (j == 0) && (blocks == 0) && (settled == 0);
     gap = !empty && (epoch_now != ((epoch_last + 1) & 3));
     start = beat0[OBS_RESTART] | beat0[OBS_LOST] | empty | gap;
-    capture = !start && (settled == 0) && (blocks == 0) && (j == 1);
+    capture = !start && (settled == 0) && (blocks < longint'(CAPTURE_BLOCKS));
 
     if (start) begin
       scale = longint'(leading_one(longint'(power))) - 11;
@@ -234,7 +264,16 @@ package trk_s4_model;
     fine = round_shift(residual, 4);
     coarse = saturate(round_shift(residual, 5), CLIP_W);
     if (capture) begin
-      omega = (residual <<< 2) & 64'hFFFFF;
+      shift = capture_shift(blocks, j);
+      if (shift >= 0) begin
+        omega = (omega + round_shift(residual <<< 2, shift)) & 64'hFFFFF;
+      end
+      if ((shift == 5) || (shift == 6)) begin
+        theta = (theta + round_shift(residual * 25, 8)) & 64'h7FFF;
+      end
+      if (shift == 7) begin
+        theta = (theta + round_shift(residual * 125, 10)) & 64'h7FFF;
+      end
       fine = 0;
       coarse = 0;
     end

@@ -7,6 +7,7 @@ package trk_s4_pkg;
   // DETRENDING BLOCK
   localparam int BLOCK = 25;           // records per block
   localparam int MAX_BLOCKS = 511;     // longest window in blocks
+  localparam int CAPTURE_BLOCKS = 6;   // blocks after a start that add nothing to the sums
 
   // STATE, EARLY HALF {word4, word2, word0}
   localparam int J_LSB = 0;            // record index in the block

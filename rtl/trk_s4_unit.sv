@@ -74,6 +74,10 @@ module trk_s4_unit
   logic        start;
   logic        start_q;
   logic        capture_q;
+  logic        capture_point;
+  logic        capture_point_q;
+  logic [2:0]  capture_shift;
+  logic [2:0]  capture_shift_q;
   logic        block_end_q;
   logic        window_end_q;
   logic        report_q;
@@ -105,6 +109,11 @@ module trk_s4_unit
   logic [16:0] acc_new_q;
   logic [33:0] term_q;
   logic [19:0] partial;
+  logic [20:0] residual_slope;
+  logic [19:0] omega_step;
+  logic [22:0] residual_25;
+  logic [24:0] residual_125;
+  logic [14:0] theta_step;
 
   // OBSERVER RESULTS
   logic [14:0] theta_n_q;
@@ -300,8 +309,6 @@ module trk_s4_unit
       psum_e_q <= half_read[PSUM_E_LSB +: SUM_E_W];
       scaled_q <= scaled;
       start_q <= start;
-      capture_q <= ~start & ~half_read[SETTLED_BIT] & (half_read[BLOCKS_LSB +: BLOCKS_W] == '0)
-                   & (half_read[J_LSB +: J_W] == 5'd1);
       block_end_q <= ~start & (half_read[J_LSB +: J_W] == 5'(BLOCK - 1));
     end
   end
@@ -319,6 +326,35 @@ module trk_s4_unit
   assign level_sum = {1'b0, level_q} + 18'(($signed(high) + 22'sd128) >>> 8);
   assign window_count = 14'(blocks_q + 9'd1) * 14'(BLOCK);
 
+  // CAPTURE POINTS
+  // Records 1, 2, 4, ..., 128 after a start, as block and record in the block, with log2 of the baseline.
+  always_comb begin
+    capture_point = 1'b0;
+    capture_shift = 3'd0;
+    case (blocks_q)
+      9'd0: begin
+        capture_point = (j_q == 5'd1) | (j_q == 5'd2) | (j_q == 5'd4) | (j_q == 5'd8) | (j_q == 5'd16);
+        capture_shift[0] = j_q[1] | j_q[3];
+        capture_shift[1] = j_q[2] | j_q[3];
+        capture_shift[2] = j_q[4];
+      end
+      9'd1: begin
+        capture_point = (j_q == 5'd7);
+        capture_shift = 3'd5;
+      end
+      9'd2: begin
+        capture_point = (j_q == 5'd14);
+        capture_shift = 3'd6;
+      end
+      9'd5: begin
+        capture_point = (j_q == 5'd3);
+        capture_shift = 3'd7;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (active & (step == 4'd3)) begin
       beta3_q <= half_read[BETA3_LSB +: BETA_W];
@@ -329,6 +365,9 @@ module trk_s4_unit
       asum_m_q <= half_read[ASUM_M_LSB +: SUM_M_W];
       asum_e_q <= half_read[ASUM_E_LSB +: SUM_E_W];
       count_q <= window_count;
+      capture_q <= ~start_q & ~settled_q & (blocks_q < 9'(CAPTURE_BLOCKS));
+      capture_point_q <= ~start_q & ~settled_q & capture_point;
+      capture_shift_q <= capture_shift;
       window_end_q <= block_end_q & ((16'(window_count) >= window_q) | (blocks_q == 9'(MAX_BLOCKS - 1)));
       report_q <= block_end_q & settled_q
                   & ((16'(window_count) >= window_q) | (blocks_q == 9'(MAX_BLOCKS - 1)));
@@ -436,9 +475,27 @@ module trk_s4_unit
   // STEP 9, ENERGY SHARE
   assign partial = 20'(($signed(product1[29:0]) + 30'sd256) >>> 9);
 
+  // STEP 6, CAPTURE
+  // A capture point moves the line through the start record onto the record: the slope takes the residual
+  // over the baseline 2^shift, and from block 1 on theta takes the share of the blocks already passed.
+  assign residual_slope = $signed({residual_q[17], residual_q, 2'd0} + ((21'd1 << capture_shift_q) >> 1))
+                          >>> capture_shift_q;
+  assign omega_step = residual_slope[19:0];
+  assign residual_25 = {residual_q[17], residual_q, 4'd0} + {{2{residual_q[17]}}, residual_q, 3'd0}
+                       + 23'(signed'(residual_q));
+  assign residual_125 = {residual_q, 7'd0} - {{6{residual_q[17]}}, residual_q, 1'd0} - 25'(signed'(residual_q));
+
+  always_comb begin
+    case (capture_shift_q)
+      3'd5, 3'd6: theta_step = 15'(($signed(residual_25) + 23'sd128) >>> 8);
+      3'd7: theta_step = 15'(($signed(residual_125) + 25'sd512) >>> 10);
+      default: theta_step = 15'd0;
+    endcase
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (step == 4'd6) begin
-      omega_n_q <= capture_q ? {residual_q, 2'd0} : omega_q;
+      omega_n_q <= omega_q + omega_step;
     end else if ((step == 4'd10) && block_end_q) begin
       omega_n_q <= omega_q + 20'(($signed(23'(signed'(alpha_q)) * 23'sd25) + 23'sd256) >>> 9)
                    + 20'(($signed(product2[33:0]) + 34'sd32768) >>> 16);
@@ -460,7 +517,9 @@ module trk_s4_unit
                      + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
 
   always_ff @(posedge datapath_clk) begin
-    if ((step == 4'd10) && block_end_q) begin
+    if (step == 4'd6) begin
+      theta_n_q <= theta_q + theta_step;
+    end else if ((step == 4'd10) && block_end_q) begin
       theta_n_q <= theta_q + 15'((omega_advance + 20'd16) >> 5)
                    + 15'(($signed(alpha_advance) + 31'sd8192) >>> 14)
                    + 15'(($signed(product1[33:0]) + 34'sd32768) >>> 16);
@@ -580,8 +639,8 @@ module trk_s4_unit
       early_out[BLOCKS_LSB +: BLOCKS_W] = (!block_end_q) ? blocks_q : (window_end_q ? 9'd0 : blocks_q + 9'd1);
       early_out[SETTLED_BIT] = settled_q | window_end_q;
       early_out[EPOCH_LSB +: EPOCH_W] = epoch_q;
-      early_out[THETA_LSB +: THETA_W] = block_end_q ? theta_n_q : theta_q;
-      early_out[OMEGA_LSB +: OMEGA_W] = (block_end_q | capture_q) ? omega_n_q : omega_q;
+      early_out[THETA_LSB +: THETA_W] = (block_end_q | capture_point_q) ? theta_n_q : theta_q;
+      early_out[OMEGA_LSB +: OMEGA_W] = (block_end_q | capture_point_q) ? omega_n_q : omega_q;
       early_out[ALPHA_LSB +: ALPHA_W] = block_end_q ? alpha_n_q : alpha_q;
       early_out[LEVEL_LSB +: LEVEL_W] = level_n_q;
       early_out[SCALE_LSB +: SCALE_W] = scale_n_q;

@@ -6,6 +6,9 @@ module tb_s4_unit;
   import trk_s4_model::*;
 
   localparam int CHANNELS = 12;
+  localparam int QUIET_MAX = 18;
+  localparam int QUIET_WINDOW = 6000;
+  localparam real TOLERANCE = 0.1;        // sigma-phi against the record noise, relative
 
   logic         clk;
   logic         rst_n;
@@ -49,6 +52,20 @@ module tb_s4_unit;
   longint       gen_level [CHANNELS];
   int           gen_epoch [CHANNELS];
   int           gen_count [CHANNELS];
+
+  // QUIET CHANNELS
+  // Record noise of 0.13 rad at 45 dB-Hz, growing as 1/sqrt(C/N0) towards 30 dB-Hz.
+  int           quiet_count;
+  real          quiet_cn0 [QUIET_MAX];
+  real          quiet_noise [QUIET_MAX];     // rad rms per record
+  real          quiet_rate [QUIET_MAX];      // Hz/s
+  real          quiet_doppler [QUIET_MAX];   // Hz
+  longint       quiet_phase [QUIET_MAX];     // 2^-32 cycle
+  longint       quiet_frequency [QUIET_MAX]; // 2^-32 cycle per record
+  longint       quiet_step [QUIET_MAX];      // 2^-32 cycle per record^2
+  int           quiet_epoch [QUIET_MAX];
+  int           quiet_packets [QUIET_MAX];
+  real          quiet_worst;
 
   // MODEL
   logic [191:0] model_state [512];
@@ -155,26 +172,57 @@ module tb_s4_unit;
     return record;
   endfunction
 
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'($urandom) + 1.0) / 4294967296.0;
+    u2 = real'($urandom) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
+  function automatic logic [6:0] quiet_channel(input int q);
+    return 7'((q * 11 + 1) % 128);
+  endfunction
+
+  // Next record of quiet channel q: constant Doppler, a constant Doppler rate and Gaussian record noise
+  function automatic logic [127:0] next_quiet(input int q, input logic first);
+    logic [127:0] record;
+    longint       noisy;
+    record = '0;
+    quiet_frequency[q] += quiet_step[q];
+    quiet_phase[q] += quiet_frequency[q];
+    noisy = quiet_phase[q] + longint'(gaussian() * quiet_noise[q] / 6.283185307179586 * 4294967296.0);
+    quiet_epoch[q] = (quiet_epoch[q] + 10) % 64;
+    record[31:25] = quiet_channel(q);
+    record[7] = first;
+    record[5:0] = 6'(quiet_epoch[q]);
+    record[63:32] = 32'(64'sd1048576 + longint'($urandom_range(2048, 0)) - 64'sd1024);
+    record[95:64] = 32'(noisy >>> 16);
+    return record;
+  endfunction
+
   // DRIVER
   task automatic send(input int g);
-    logic [127:0] record;
+    send_record(gen_antenna[g], next_record(g));
+  endtask
+
+  task automatic send_record(input logic [1:0] antenna, input logic [127:0] record);
     logic [191:0] next_state;
     logic         valid;
     logic [127:0] packet;
     int           slot;
-    record = next_record(g);
-    slot = {gen_antenna[g], gen_channel[g]};
+    slot = {antenna, record[31:25]};
     // Inputs change 100 ps after the edge, as a register's output would, so that a gated clock's edge
     // in the same time step still takes the values from before it.
     obs_valid <= #0.1 1'b1;
-    obs_antenna <= #0.1 gen_antenna[g];
+    obs_antenna <= #0.1 antenna;
     obs_record <= #0.1 record;
     @(negedge clk);
     while (!obs_ready) begin
       @(negedge clk);
     end
     @(posedge clk);
-    s4_step(model_state[slot], gen_antenna[g], record, s4_window, next_state, valid, packet);
+    s4_step(model_state[slot], antenna, record, s4_window, next_state, valid, packet);
     model_state[slot] = next_state;
     if (valid) begin
       expected.push_back(packet);
@@ -224,15 +272,44 @@ module tb_s4_unit;
         end
         void'(expected.pop_front());
       end
+      check_quiet(result_data);
     end
     result_ready <= #0.1 ($urandom_range(3, 0) != 0);
   end
+
+  function automatic real distance(input real ratio);
+    return (ratio > 1.0) ? ratio - 1.0 : 1.0 - ratio;
+  endfunction
+
+  // A quiet channel's packet must read its record noise
+  function automatic void check_quiet(input logic [127:0] packet);
+    real sigma;
+    real ratio;
+    for (int q = 0; q < quiet_count; q++) begin
+      if ((packet[61:60] == 2'(q % 4)) && (packet[59:53] == quiet_channel(q))) begin
+        quiet_packets[q]++;
+        sigma = real'(packet[111:96]) / 4096.0;
+        ratio = sigma / quiet_noise[q];
+        if (distance(ratio) > distance(quiet_worst)) begin
+          quiet_worst = ratio;
+        end
+        $display("QUIET %0.0f dB-Hz, %0.1f Hz/s, %0.0f Hz: sigma-phi %0.4f rad, record noise %0.4f rad", quiet_cn0[q],
+                 quiet_rate[q], quiet_doppler[q], sigma, quiet_noise[q]);
+        if ((ratio > 1.0 + TOLERANCE) || (ratio < 1.0 - TOLERANCE)) begin
+          errors++;
+          $display("MISMATCH quiet channel %0d of antenna %0d reads sigma-phi %0.4f rad against %0.4f rad",
+                   quiet_channel(q), q % 4, sigma, quiet_noise[q]);
+        end
+      end
+    end
+  endfunction
 
   // STIMULUS
   initial begin
     int seed;
     int total;
     int g;
+    int quiet_records;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -302,6 +379,44 @@ module tb_s4_unit;
       end
     end
     repeat (80) @(posedge clk);
+
+    // quiet channels, started together and sent in turn over two windows
+    // The default runs one channel for each C/N0 with rates 0, +1 and -1 Hz/s in turn, +quiet_all every pair.
+    quiet_count = $test$plusargs("quiet_all") ? 18 : 6;
+    if (!$value$plusargs("quiet_records=%d", quiet_records)) begin
+      quiet_records = 2 * QUIET_WINDOW;
+    end
+    quiet_worst = 1.0;
+    for (int q = 0; q < quiet_count; q++) begin
+      quiet_cn0[q] = 30.0 + 5.0 * real'(q % 6);
+      quiet_noise[q] = 0.13 * $pow(10.0, (45.0 - quiet_cn0[q]) / 20.0);
+      case (((q % 6) + (q / 6)) % 3)
+        0: quiet_rate[q] = 0.0;
+        1: quiet_rate[q] = 1.0;
+        default: quiet_rate[q] = -1.0;
+      endcase
+      quiet_doppler[q] = real'($urandom_range(6000, 0)) - 3000.0;
+      quiet_phase[q] = longint'($urandom) <<< 16;
+      quiet_frequency[q] = longint'(quiet_doppler[q] * 0.01 * 4294967296.0);
+      quiet_step[q] = longint'(quiet_rate[q] * 1.0e-4 * 4294967296.0);
+      quiet_epoch[q] = $urandom_range(63, 0);
+      quiet_packets[q] = 0;
+    end
+    s4_window = 16'(QUIET_WINDOW);
+    for (int n = 0; n < quiet_records; n++) begin
+      for (int q = 0; q < quiet_count; q++) begin
+        send_record(2'(q % 4), next_quiet(q, n == 0));
+      end
+    end
+    repeat (400) @(posedge clk);
+    for (int q = 0; q < quiet_count; q++) begin
+      if (quiet_packets[q] != quiet_records / QUIET_WINDOW - 1) begin
+        errors++;
+        $display("MISMATCH quiet channel %0d of antenna %0d sent %0d packets", quiet_channel(q), q % 4,
+                 quiet_packets[q]);
+      end
+    end
+    $display("FIGURE s4_quiet_sigma_phi_of_noise_worst %0.3f", quiet_worst);
 
     if (expected.size() != 0) begin
       errors++;
