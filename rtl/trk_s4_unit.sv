@@ -103,7 +103,7 @@ module trk_s4_unit
   logic [18:0] residual_wide;
   logic [29:0] square_q;
   logic [14:0] fine;
-  logic [12:0] coarse_round;
+  logic [13:0] coarse_round;
   logic [11:0] coarse;
   logic [16:0] acc_new;
   logic [16:0] acc_new_q;
@@ -452,12 +452,12 @@ module trk_s4_unit
   // STEP 6, BLOCK SUM
   assign residual_wide = {residual_q[17], residual_q};
   assign fine = 15'(($signed(residual_wide) + 19'sd8) >>> 4);
-  assign coarse_round = 13'(($signed(residual_wide) + 19'sd16) >>> 5);
+  assign coarse_round = 14'(($signed(residual_wide) + 19'sd16) >>> 5);
 
   always_comb begin
-    if ($signed(coarse_round) > 13'sd2047) begin
+    if ($signed(coarse_round) > 14'sd2047) begin
       coarse = 12'h7FF;
-    end else if ($signed(coarse_round) < -13'sd2048) begin
+    end else if ($signed(coarse_round) < -14'sd2048) begin
       coarse = 12'h800;
     end else begin
       coarse = coarse_round[11:0];

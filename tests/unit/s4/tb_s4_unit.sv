@@ -380,6 +380,21 @@ module tb_s4_unit;
     end
     repeat (80) @(posedge clk);
 
+    // residual at the top of the clip
+    // A noiseless channel at constant phase holds its trend exactly, so one record 2 cycles less 8 LSB above it
+    // gives the largest positive residual, which the block sum must clip at +1 cycle.
+    for (int n = 0; n < 300; n++) begin
+      logic [127:0] record;
+      record = '0;
+      record[31:25] = 7'd127;
+      record[7] = (n == 0);
+      record[5:0] = 6'((n * 10) % 64);
+      record[63:32] = 32'd1048576;
+      record[95:64] = (n == 200) ? 32'h0002_1FF8 : 32'h0000_2000;
+      send_record(2'd3, record);
+    end
+    repeat (80) @(posedge clk);
+
     // quiet channels, started together and sent in turn over two windows
     // The default runs one channel for each C/N0 with rates 0, +1 and -1 Hz/s in turn, +quiet_all every pair.
     quiet_count = $test$plusargs("quiet_all") ? 18 : 6;
