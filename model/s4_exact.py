@@ -59,11 +59,12 @@ def unwrap_phase(raw):
     return np.concatenate([[0.0], np.cumsum(steps) / 65536.0])
 
 
-def channel_results(records, window):
+def channel_results(records, window, trace=None):
     """Window results of one channel.
 
     records: sequence of (power, phase, restart, epoch) as in the record beats.
     Returns a list of (record index of the window end, count, s4, sigma_phi in rad).
+    trace, if a list, receives every record's phase residual in cycles (zero during capture).
     """
     power = np.array([r[0] for r in records], dtype=float)
     phase = unwrap_phase([r[1] for r in records])
@@ -85,6 +86,8 @@ def channel_results(records, window):
                 s[1] += residual / record
                 s[0] += residual * (record - j) / record
             residual = 0.0
+        if trace is not None:
+            trace.append(residual)
         state["acc"] += residual
         state["psum"] += residual ** 2
         high = power[n] - state["level"]
@@ -172,8 +175,28 @@ def synthetic(count, seed, doppler=2000.0, doppler_rate=1.0, thermal=0.03, sigma
             enumerate(zip(power.astype(np.int64), phase, epochs))]
 
 
+def capture_transient(doppler_rate=0.0, frequency_error=0.0, seconds=60):
+    """Noiseless residual after a start, in cycles, for a Doppler rate (Hz/s) or a frequency error (Hz)
+    that the capture leaves at its last point."""
+    count = int(seconds * RECORD_RATE)
+    t = np.arange(count) / RECORD_RATE
+    last = CAPTURE_POINTS[-1] / RECORD_RATE
+    cycles = 0.5 * doppler_rate * t * t + frequency_error * np.maximum(t - last, 0.0)
+    phase = np.round(cycles * 65536).astype(np.int64) & 0xFFFFFFFF
+    records = [(2 ** 20, int(x), 1 if n == 0 else 0, (n * 10) % 64) for n, x in enumerate(phase)]
+    trace = []
+    channel_results(records, count + BLOCK, trace)
+    return np.concatenate([[0.0], np.array(trace)])
+
+
 if __name__ == "__main__":
     gains, block_energy = fixed_point_constants()
     print("observer gains", GAIN)
     print("numerator gain G", NUMERATOR_GAIN)
     print("integer gains", gains, "block energy", block_energy)
+    for name, options in (("1 Hz/s", dict(doppler_rate=1.0)), ("1 Hz", dict(frequency_error=1.0))):
+        residual = capture_transient(**options)
+        spans = residual.reshape(-1, 1000)
+        print("capture transient at %s: peak %.3f cycle at %.2f s; rms per 10 s (rad)" % (
+            name, np.abs(residual).max(), np.argmax(np.abs(residual)) / RECORD_RATE),
+            " ".join("%.4f" % (2 * np.pi * np.sqrt(np.mean(span ** 2))) for span in spans))

@@ -19,6 +19,14 @@ WINDOW = 6000
 RELATIVE_BOUND = 0.02
 ABSOLUTE_BOUND = (0.002, 0.006)
 
+# Record noise against C/N0: 0.13 rad at 45 dB-Hz, growing as 1/sqrt(C/N0)
+def record_noise(cn0):
+    return 0.13 * 10 ** ((45.0 - cn0) / 20.0)
+
+
+# A quiet case reads its record noise within this share
+NOISE_BOUND = 0.05
+
 CASES = [
     ("noiseless, +1 Hz/s", dict(doppler=2000.0, doppler_rate=1.0, thermal=0.0, power_noise=0.0)),
     ("noiseless, -1 Hz/s", dict(doppler=-4000.0, doppler_rate=-1.0, thermal=0.0, power_noise=0.0)),
@@ -29,6 +37,14 @@ CASES = [
     ("moderate scintillation", dict(doppler_rate=0.5, sigma_phi=0.3, s4=0.3)),
     ("strong scintillation", dict(doppler_rate=1.0, sigma_phi=1.0, s4=0.8)),
     ("severe scintillation", dict(doppler=-1500.0, doppler_rate=-0.5, sigma_phi=2.0, s4=1.0)),
+    ("30 dB-Hz, +1 Hz/s", dict(doppler=2900.0, doppler_rate=1.0, thermal=record_noise(30))),
+    ("30 dB-Hz, 0 Hz/s", dict(doppler=-700.0, doppler_rate=0.0, thermal=record_noise(30))),
+    ("35 dB-Hz, -1 Hz/s", dict(doppler=-2500.0, doppler_rate=-1.0, thermal=record_noise(35))),
+    ("40 dB-Hz, 0 Hz/s", dict(doppler=3000.0, doppler_rate=0.0, thermal=record_noise(40))),
+    ("45 dB-Hz, +1 Hz/s", dict(doppler=-1200.0, doppler_rate=1.0, thermal=record_noise(45))),
+    ("45 dB-Hz, 0 Hz/s", dict(doppler=1800.0, doppler_rate=0.0, thermal=record_noise(45))),
+    ("50 dB-Hz, -1 Hz/s", dict(doppler=-3000.0, doppler_rate=-1.0, thermal=record_noise(50))),
+    ("55 dB-Hz, 0 Hz/s", dict(doppler=2400.0, doppler_rate=0.0, thermal=record_noise(55))),
 ]
 
 
@@ -65,6 +81,7 @@ def main():
     print("%-24s %3s %8s %8s %8s %8s %8s %8s" % ("case", "win", "S4", "S4 ref", "S4 100Hz",
                                                    "sphi", "sphi ref", "sphi 100Hz"))
     for channel, (name, records) in enumerate(channels):
+        options = CASES[channel][1]
         exact = s4_exact.channel_results(records, WINDOW)
         model = fixed.get(channel, [])
         if len(model) != len(exact) or not exact:
@@ -83,6 +100,12 @@ def main():
                     print("FAIL %s window %d: %s %.5f against %.5f" % (name, window, ("S4", "sigma-phi")[k],
                                                                      value, reference))
                     failures += 1
+            quiet = options.get("sigma_phi", 0.0) == 0.0 and options.get("thermal", 0.03) > 0.0
+            noise = options.get("thermal", 0.03)
+            if quiet and abs(sigma - noise) > NOISE_BOUND * noise:
+                print("FAIL %s window %d: sigma-phi %.4f against the record noise %.4f" % (name, window, sigma,
+                                                                                         noise))
+                failures += 1
     motion = max(max(r[2] for r in fixed.get(k, [(0, 0, 0)])) for k in (0, 1))
     print("FIGURE sigma_phi_noiseless_doppler_rate_rad %.4f" % motion)
     if motion > 0.01:
