@@ -101,11 +101,64 @@ state is empty (the reset sweep leaves j, blocks and the settled flag at zero),
 or when bits [2:1] of the record's epoch index are not one more than the
 stored ones, which shows that one to three records were missed.
 
+We start the observer in three steps:
+
 * The start record sets theta to its phase and clears everything else.
-* The next record sets omega to the phase step between the two and adds
-  nothing to the sums.
-* The rest of the first window only settles the observer and gives no packet.
-  The 0.1 Hz loop settles in about 50 s, so the default 60 s window is enough.
+* The next six blocks (150 records) capture the trend and add nothing to the
+  block sum or the phase energy. The trend is a line through the start
+  record, set again at the capture points N = 1, 2, 4, ..., 128 records
+  after the start.
+* From the seventh block on the observer runs, with alpha and the betas at
+  zero. The rest of the first window only settles it and gives no packet.
+
+At a capture point with residual r, in record j of its block,
+
+    omega' = omega + r / N,    theta' = theta + r (N - j) / N
+
+so that the line passes through the start record and record N. The factor
+(N - j) / N is 0 in the first block, 25/32 at N = 32 and 64, and 125/128 at
+N = 128, so both updates are shifts and adds of r. A first window shorter
+than six blocks ends the capture with it.
+
+Capture range
+~~~~~~~~~~~~~
+
+Let sigma be the record phase noise and a the Doppler rate (1 Hz/s is 10^-4
+cycle per record^2). The capture holds while no residual leaves the +-2 cycles
+in which it is taken, and the observer holds while its transient stays clear
+of them. A residual above 1 cycle is clipped in the block sum, which only
+slows the loop.
+
+* The first capture point takes the Doppler over one record, modulo 4 cycles
+  like omega itself, so any constant Doppler is captured.
+* At each later point N the residual is the noise e(N) + e(0) - 2 e(N/2),
+  with a standard deviation of sqrt(6) sigma, plus a N^2 / 4 from the Doppler
+  rate, which is largest at N = 128 (0.41 cycle at 1 Hz/s).
+* The observer starts with the frequency error (e(128) - e(0)) / 128, a
+  standard deviation of 1.1 Hz per cycle of sigma.
+* The observer's transient peaks at 0.79 cycle per Hz/s of Doppler rate
+  (at 5.5 s) and at 0.55 cycle per Hz of frequency error (at 4.2 s). Both
+  figures and the settling below are printed by ``model/s4_exact.py`` from
+  the exact structure.
+
+At 30 dB-Hz, where sigma is 0.73 rad (0.116 cycle), the capture residuals
+have a standard deviation of 0.29 cycle, which leaves 5.6 standard deviations
+at N = 128 and 1 Hz/s. With four standard deviations of frequency error
+(0.51 Hz) and of record noise, the observer's residual peaks at
+0.79 + 0.28 + 0.46 = 1.53 cycles at 1 Hz/s. We therefore give the capture
+range as:
+
+* record noise up to 0.73 rad rms, which covers 30 to 55 dB-Hz,
+* Doppler rates up to +-1 Hz/s,
+* any constant Doppler.
+
+The transient of a 1 Hz/s Doppler rate falls to 0.071 rad rms from 30 s to
+40 s after the start, 0.014 rad from 40 s to 50 s and 0.003 rad from 50 s to
+60 s. That of a 1 Hz frequency error falls to 0.007 rad from 40 s to 50 s.
+With the default window of 6,000 records the first packet covers 60 s to
+120 s, so a quiet channel reads its record noise from its first packet on.
+A first window below 5,000 records can leave part of the Doppler rate's
+transient in the first packet.
 
 Intensity detrending
 --------------------
@@ -261,6 +314,10 @@ each synthetic case, after the settling window. The specification bound is
 * S4: 0.002 or 2% of the exact value, whichever is larger,
 * sigma-phi: 0.006 rad or 2% of the exact value, whichever is larger.
 
+A case without scintillation must also read its record noise within 5% in
+every window. The table gives the script's default run (four windows) on the
+sources of commit e0bf51f.
+
 .. list-table:: Largest error of the model in the first four windows
    :header-rows: 1
 
@@ -269,25 +326,32 @@ each synthetic case, after the settling window. The specification bound is
      - sigma-phi (rad)
    * - no noise, +1 Hz/s and -1 Hz/s Doppler rate
      - 0.0000
-     - 0.0053
+     - 0.0061
    * - quiet (0.03 rad thermal phase noise), 0 and +-1 Hz/s
      - 0.0002
-     - 0.0008
+     - 0.0004
+   * - record noise of 30 to 55 dB-Hz (0.73 to 0.041 rad), 0 and +-1 Hz/s,
+       Doppler up to 3 kHz
+     - 0.0001
+     - 0.0003
    * - weak power (about 2^11.5 before scaling)
      - 0.0001
-     - 0.0002
+     - 0.0004
    * - moderate scintillation (S4 0.3, sigma-phi 0.1 rad)
      - 0.0002
-     - 0.0010
+     - 0.0008
    * - strong and severe scintillation (S4 0.8 to 1, sigma-phi 0.3 to 0.8 rad)
      - 0.0003
      - 0.0014
 
 The largest error is in the noiseless case, where the quantized loop has no
-noise to dither its rounding and takes longer than the first window to settle;
-from the second reported window on it reads 0.0010 rad. The phase error caused
-by a 1 Hz/s Doppler rate is therefore 0.0053 rad at most, a tenth of a quiet
-channel's 0.05 rad, and the exact structure itself gives 0.0001 rad.
+noise to dither its rounding and takes longer than the first window to settle.
+At -1 Hz/s the model reads 0.0063 rad in the first reported window against
+0.0002 rad from the exact structure, which misses the sigma-phi bound by
+0.0002 rad, and then 0.0024 rad and 0.0010 rad. The case stays in the script
+as a listed miss. With record noise at any of the levels above the model
+stays within 0.0004 rad of the exact structure, and a 1 Hz/s Doppler rate
+adds at most 0.0063 rad to a quiet channel's sigma-phi.
 
 Pipeline
 --------
@@ -307,11 +371,11 @@ channel never overlap. A record occupies 16 cycles:
    * - 2
      - early half, start decision, scaled power, divider start, trend products
    * - 3
-     - late half, level update, window decision
+     - late half, level update, window and capture decisions
    * - 5
      - residual
    * - 6
-     - block sum, squared residual and block-energy products
+     - block sum, capture update, squared residual and block-energy products
    * - 7 to 12
      - observer gains on two shared multipliers
    * - 11
@@ -399,6 +463,13 @@ Verification
   spikes and zero power, a window change in mid-run, random result stalls). It
   checks the 192-bit state in the macros after every record, every S4 packet,
   the reset sweep from random macro contents and the 16-cycle record spacing.
+* The same bench then sends one record whose residual is 8 LSB below +2
+  cycles, which the block sum must clip at +1 cycle, and runs six quiet
+  channels with S4_WINDOW at 6,000 over two windows. They have record noise
+  at 30, 35, 40, 45, 50 and 55 dB-Hz (0.73 to 0.041 rad), Doppler up to
+  3 kHz and Doppler rates of 0, +1 and -1 Hz/s in turn. Each packet must read
+  the record noise within 10%. ``+quiet_all`` runs every rate at every level
+  (18 channels), and ``+quiet_records=N`` sets the records per channel.
 * ``tests/unit/s4/run_gain.sh`` checks the gain solver's pairs against
   ``trk_s4_model::gain_pair`` and that every channel gets exactly one pair per
   pass while the write bus takes pairs at once.
