@@ -66,6 +66,7 @@ module tb_s4_unit;
   int           quiet_epoch [QUIET_MAX];
   int           quiet_packets [QUIET_MAX];
   real          quiet_worst;
+  logic [63:0]  quiet_random;
 
   // MODEL
   logic [191:0] model_state [512];
@@ -172,11 +173,20 @@ module tb_s4_unit;
     return record;
   endfunction
 
+  // The quiet channels draw from a generator of their own (xorshift64), so that their records do not depend on
+  // how many draws the result stalls took before them.
+  function automatic int unsigned quiet_draw();
+    quiet_random ^= quiet_random << 13;
+    quiet_random ^= quiet_random >> 7;
+    quiet_random ^= quiet_random << 17;
+    return quiet_random[63:32];
+  endfunction
+
   function automatic real gaussian();
     real u1;
     real u2;
-    u1 = (real'($urandom) + 1.0) / 4294967296.0;
-    u2 = real'($urandom) / 4294967296.0;
+    u1 = (real'(quiet_draw()) + 1.0) / 4294967296.0;
+    u2 = real'(quiet_draw()) / 4294967296.0;
     return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
   endfunction
 
@@ -196,7 +206,7 @@ module tb_s4_unit;
     record[31:25] = quiet_channel(q);
     record[7] = first;
     record[5:0] = 6'(quiet_epoch[q]);
-    record[63:32] = 32'(64'sd1048576 + longint'($urandom_range(2048, 0)) - 64'sd1024);
+    record[63:32] = 32'(64'sd1048576 + longint'(quiet_draw() % 2049) - 64'sd1024);
     record[95:64] = 32'(noisy >>> 16);
     return record;
   endfunction
@@ -402,6 +412,7 @@ module tb_s4_unit;
       quiet_records = 2 * QUIET_WINDOW;
     end
     quiet_worst = 1.0;
+    quiet_random = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     for (int q = 0; q < quiet_count; q++) begin
       quiet_cn0[q] = 30.0 + 5.0 * real'(q % 6);
       quiet_noise[q] = 0.13 * $pow(10.0, (45.0 - quiet_cn0[q]) / 20.0);
@@ -410,11 +421,11 @@ module tb_s4_unit;
         1: quiet_rate[q] = 1.0;
         default: quiet_rate[q] = -1.0;
       endcase
-      quiet_doppler[q] = real'($urandom_range(6000, 0)) - 3000.0;
-      quiet_phase[q] = longint'($urandom) <<< 16;
+      quiet_doppler[q] = real'(quiet_draw() % 6001) - 3000.0;
+      quiet_phase[q] = longint'(quiet_draw()) <<< 16;
       quiet_frequency[q] = longint'(quiet_doppler[q] * 0.01 * 4294967296.0);
       quiet_step[q] = longint'(quiet_rate[q] * 1.0e-4 * 4294967296.0);
-      quiet_epoch[q] = $urandom_range(63, 0);
+      quiet_epoch[q] = int'(quiet_draw() % 64);
       quiet_packets[q] = 0;
     end
     s4_window = 16'(QUIET_WINDOW);
