@@ -829,8 +829,9 @@ clear and released through two flops of each domain clock. The tracking copies
 of ``S4_WINDOW`` and ``GAIN_INTERVAL`` are the exception: ``hresetn`` returns
 them to their reset values at tracking clock edges, within four cycles of the
 assertion. ``hresetn`` alone changes nothing that the tracking logic reads
-between two tracking clock edges, and ``rst_n`` alone can only lower the takes
-that reach the AHB slave (:doc:`top`, Crossings). The tracking clock
+between two tracking clock edges, and ``rst_n`` alone changes no take that
+the AHB slave samples at a tracking clock edge (:doc:`top`, Crossings). The
+tracking clock
 runs through every reset. While both resets are asserted it runs on CLKH, from
 the first CLKH rising edge after the second reset falls, whichever rate was in
 use. The minimum length is set by the reset pins of the flops (10 ns, derived

@@ -291,8 +291,10 @@ one reset domain for the other free of such pulses:
 * ``u_rate`` and ``u_counts`` have both ends cleared by ``hresetn`` and feed registers of the slave that ``hresetn``
   clears too. The sequencer takes ``rate_pending`` and ``rate_target`` through two flops.
 * Towards the slave, the write bus's take (the acknowledge of ``u_write``) and the sequencer's rate take are ANDs of
-  registers that ``rst_n`` clears to zero, and of the crossing's valid, so an ``rst_n`` assertion can only lower
-  them.
+  registers that ``rst_n`` clears to zero, and of the crossing's valid. An ``rst_n`` assertion can raise a take
+  only when a clock edge falls between the clears of two of its registers, and then only until the later clear.
+  Such a pulse starts at the edge and ends within the reset tree's skew, so the slave, which samples the take at
+  the next edge, never sees it.
 
 Three reset-domain crossings remain by design. The tracking side of the slave counts events from units in the
 ``rst_n`` domain, so an ``rst_n`` assertion in the cycle of an event can miscount that one event. ``hresetn``

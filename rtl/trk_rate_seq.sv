@@ -107,8 +107,9 @@ module trk_rate_seq
   // SEQUENCE
   assign on_target = target ? ((&active_s) & ~(|active_h)) : ((&active_h) & ~(|active_s));
   assign count_done = count == 3'd0;
-  // Every term of the take and of bus_open is a register that rst_n clears to 0, so that its assertion can only
-  // lower them: the take reaches the register slave and bus_open the host's acknowledge, which rst_n does not clear.
+  // Every term of the take and of bus_open is a register that rst_n clears to 0, because the take reaches the
+  // register slave and bus_open the host's acknowledge, which rst_n does not clear. Its assertion can raise one
+  // only from a clock edge between two of the clears until the later one, never at the next edge.
   assign rate_take = idle & window & pending_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

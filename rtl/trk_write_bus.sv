@@ -57,7 +57,8 @@ module trk_write_bus
   // sources' ready paths. The host goes first, but only between pairs. After the host writes gain word 0 no solver pair is sent
   // until the host's word 1, so that the partition's pair register never mixes two sources.
   // host_ready is the host crossing's acknowledge, which rst_n does not clear, so each term of the takes is a
-  // register that rst_n clears to 0 and its assertion can only lower them.
+  // register that rst_n clears to 0. Its assertion can then raise a take only from a clock edge that falls between
+  // two of the clears until the later one, within the reset tree's skew, and never at the next edge.
   assign take_host = host_valid & running & bus_open & beat_empty;
   assign take_gain = gain_valid & running & bus_open & beat_empty & ~host_valid & ~host_gain_open;
   assign host_ready = take_host;

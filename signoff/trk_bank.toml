@@ -50,19 +50,19 @@ reason = "the neighbours' rate acknowledges are asynchronous levels into two-flo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.changing_q", "u_ahb.rate_pending", "u_ahb.u_config.acknowledge", "u_ahb.u_config.request", "u_ahb.u_counts.acknowledge", "u_ahb.u_counts.request", "u_ahb.u_rate.acknowledge", "u_ahb.u_rate.request", "u_ahb.u_write.acknowledge", "u_ahb.u_write.request", "u_seq.select_s"]
-reason = "toggle handshakes between HCLK_T and TCLK_T, the rate status levels, and the clock select into each mux's CLKH and CLKS synchronizers"
+reason = "the request and acknowledge flops of the handshakes between HCLK_T and TCLK_T (four-phase for the configuration and the state writes, toggle for the rate and the counters), the rate status levels, and the clock select, each a single flop into a two-flop synchronizer, so that a reset's assertion, like any change, reaches the other clock only through the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_write.data"]
 to = ["u_wrbus.beat_antenna", "u_wrbus.host_gain_open", "u_wrbus.wr_addr", "u_wrbus.wr_data"]
-reason = "a host write is held in the AHB slave while its request toggle crosses, and the write bus takes it only on the synchronized toggle"
+reason = "a host write is held, with no reset, in the AHB slave from its request until its acknowledge falls, and the write bus takes it only on the synchronized request; hresetn withdraws the request through the synchronizer and leaves the data as it is, so the data is steady whenever the write bus can take it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_rate.data", "u_ahb.u_config.data", "u_ahb.u_counts.data"]
 to = ["u_ahb.rate_target", "u_ahb.gain_interval", "u_ahb.s4_window", "u_ahb.drops_reg", "u_ahb.gaps_reg"]
-reason = "configuration and counter words are held while their request toggle crosses, and are taken only on the synchronized toggle"
+reason = "configuration and counter words are held while their request crosses, and are taken only on the synchronized request; the configuration word has no reset and hresetn withdraws its request, and the rate and counter words are cleared only together with both ends of their handshake and the registers that take them"
 
 [[crossing]]
 scheme = "other"
@@ -80,7 +80,7 @@ reason = "the clock-source clear, low only while both resets are, clears the mux
 scheme = "reset"
 from = ["hresetn", "rst_n"]
 modes = ["func_hr", "func_sv"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear"
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear; at the assertion, what one reset clears reaches logic of the other only through a synchronizer or as registers that change at clock edges: the crossings' destinations into TCLK_T are cleared only with both resets, hresetn returns the tracking copies through two more flops, and the takes towards the slave are ANDs of registers that rst_n clears to zero, so that its assertion can raise one only from a clock edge that falls between two of their clears until the later clear, inside the reset tree's skew and before the next edge, at which the slave samples it"
 
 # STRUCTURE
 [[allow]]
