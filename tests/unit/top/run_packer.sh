@@ -1,0 +1,32 @@
+#!/bin/sh
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=$(cd "${1:-$root/rtl}" && pwd)
+build=$root/build/top/packer/$(basename "$rtl")
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$build"
+
+# kit models with the timing-check delayed nets replaced by the plain inputs
+sed 's/delayed_//g' "$cells/sg13g2_stdcell.v" > "$build/sg13g2_stdcell_functional.v"
+
+if ! verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --top-module tb_packer --Mdir "$build/obj" -o tb_packer \
+  "$rtl/trk_pkg.sv" "$rtl/trk_clock_gate.sv" "$rtl/trk_packer.sv" "$root/tests/unit/top/tb_packer.sv" \
+  "$build/sg13g2_stdcell_functional.v" "$cells/sg13g2_udp.v" > "$build/build.log" 2>&1; then
+  echo "FAIL packer: the bench did not build ($build/build.log)"
+  exit 1
+fi
+
+status=0
+for seed in 1 2 3; do
+  timeout 300 "$build/obj/tb_packer" +seed=$seed > "$build/seed$seed.log" 2>&1 || true
+  grep -E "^(FIGURE|ERROR|RESULT)" "$build/seed$seed.log" | sed "s/^/seed $seed: /" | head -16
+  grep -q "^RESULT pass" "$build/seed$seed.log" || status=1
+done
+
+if [ $status -eq 0 ]; then
+  echo "PASS packer"
+else
+  echo "FAIL packer: see $build"
+fi
+exit $status
