@@ -19,9 +19,10 @@ fi
 
 status=0
 for seed in 1 2 3; do
-  timeout 300 "$build/obj/tb_packer" +seed=$seed > "$build/seed$seed.log" 2>&1 || true
-  grep -E "^(FIGURE|ERROR|RESULT)" "$build/seed$seed.log" | sed "s/^/seed $seed: /" | head -16
-  grep -q "^RESULT pass" "$build/seed$seed.log" || status=1
+  log=$build/seed$seed.log
+  timeout 300 "$build/obj/tb_packer" +seed=$seed > "$log" 2>&1 || true
+  { grep "^ERROR" "$log" | head -4; grep -E "^(FIGURE|RESULT)" "$log"; } | cut -c 1-320 | sed "s/^/seed $seed: /"
+  grep -q "^RESULT pass" "$log" || status=1
 done
 
 if [ $status -eq 0 ]; then

@@ -45,7 +45,7 @@ module tb_packer;
   task automatic fail(input string what);
     errors++;
     if (errors <= 12) begin
-      $display("ERROR %s at %0t", what, $time);
+      $display("ERROR %s at %0.3f ns", what, $realtime);
     end
   endtask
 
