@@ -37,6 +37,22 @@ for period in 6.5167 16.2920; do
   done
 done
 
+# Self test: a write crossing whose destination hresetn clears must fail.
+if [ "$2" != "bench-only" ]; then
+  bad=$root/build/top/host_reset/cases/write_crossing_on_hresetn
+  mkdir -p "$bad"
+  cp "$rtl"/*.sv "$bad/"
+  sed -f "$root/tests/cases/write_crossing_on_hresetn.sed" "$rtl/trk_ahb_slave.sv" > "$bad/trk_ahb_slave.sv"
+  if cmp -s "$rtl/trk_ahb_slave.sv" "$bad/trk_ahb_slave.sv"; then
+    echo "self test: tests/cases/write_crossing_on_hresetn.sed does not apply to this RTL"
+    status=1
+  elif "$0" "$bad" bench-only > "$build/self_test.log" 2>&1; then
+    echo "self test: a write crossing whose destination hresetn clears passed"
+    status=1
+  else
+    echo "self test: a write crossing whose destination hresetn clears fails as expected"
+  fi
+fi
 if [ $status -eq 0 ]; then
   echo "PASS host_reset"
 else

@@ -25,6 +25,22 @@ for seed in 1 2 3; do
   grep -q "^RESULT pass" "$log" || status=1
 done
 
+# Self test: a packer that loses the withdrawn beat must fail.
+if [ "$2" != "bench-only" ]; then
+  bad=$root/build/top/packer/cases/packer_loses_withdrawn_beat
+  mkdir -p "$bad"
+  cp "$rtl"/*.sv "$bad/"
+  sed -f "$root/tests/cases/packer_loses_withdrawn_beat.sed" "$rtl/trk_packer.sv" > "$bad/trk_packer.sv"
+  if cmp -s "$rtl/trk_packer.sv" "$bad/trk_packer.sv"; then
+    echo "self test: tests/cases/packer_loses_withdrawn_beat.sed does not apply to this RTL"
+    status=1
+  elif "$0" "$bad" bench-only > "$build/self_test.log" 2>&1; then
+    echo "self test: a packer that loses the withdrawn beat passed"
+    status=1
+  else
+    echo "self test: a packer that loses the withdrawn beat fails as expected"
+  fi
+fi
 if [ $status -eq 0 ]; then
   echo "PASS packer"
 else
