@@ -369,6 +369,10 @@ module tb_write_bus;
   end
 
   always @(posedge clk) begin
+    if (!rst_n && (wr_valid != 4'd0 || host_ready || gain_ready)) begin
+      fail($sformatf("wr_valid %04b, host_ready %0b, gain_ready %0b with the write bus in reset", wr_valid, host_ready,
+                     gain_ready));
+    end
     if (skew_window) begin
       if ((host_rose_clear || host_rose_edge) && host_valid && host_ready) begin
         host_taken = 1;
