@@ -62,9 +62,20 @@ module tb_write_bus;
 
   int errors = 0;
 
+  // The traffic checks and the reset skew checks print their first errors apart, so that neither hides the other.
+  int skew_errors = 0;
+
   task automatic fail(input string what);
     errors++;
-    if (errors <= 16) begin
+    if (errors - skew_errors <= 12) begin
+      $display("ERROR %s at %0.3f ns", what, $realtime);
+    end
+  endtask
+
+  task automatic fail_skew(input string what);
+    errors++;
+    skew_errors++;
+    if (skew_errors <= 12) begin
       $display("ERROR %s at %0.3f ns", what, $realtime);
     end
   endtask
@@ -383,6 +394,13 @@ module tb_write_bus;
     end
   end
 
+  function automatic string edge_words(input real phase);
+    if (phase >= 0.0) begin
+      return $sformatf("edge %0.3f ns before the reset", phase);
+    end
+    return $sformatf("edge %0.3f ns after the reset", -phase);
+  endfunction
+
   function automatic string rise_words(input bit clear, input bit at_edge, input bit taken);
     string words;
     words = clear ? "at a clear" : "";
@@ -484,7 +502,7 @@ module tb_write_bus;
     gain_rose_edge = 0;
     gain_taken = 0;
 
-    // expected writes are lost with the beat register
+    // clears spread over the window, then the bus's own reset
     #(reset_time - WINDOW - $realtime);
     skew_window = 1;
     checking = 0;
@@ -512,16 +530,16 @@ module tb_write_bus;
       host_rises[scenario]++;
       host_edge_rises[scenario] += int'(host_rose_edge && !host_rose_clear);
       host_takes[scenario] += int'(host_taken);
-      fail($sformatf("host_ready rose in the rst_n window %s (%s, edge %0.3f ns before the reset):%s",
-                     rise_words(host_rose_clear, host_rose_edge, host_taken), scenario_names[scenario], phase,
+      fail_skew($sformatf("host_ready rose in the rst_n window %s (%s, %s):%s",
+                     rise_words(host_rose_clear, host_rose_edge, host_taken), scenario_names[scenario], edge_words(phase),
                      order));
     end
     if (gain_rose_clear || gain_rose_edge) begin
       gain_rises[scenario]++;
       gain_edge_rises[scenario] += int'(gain_rose_edge && !gain_rose_clear);
       gain_takes[scenario] += int'(gain_taken);
-      fail($sformatf("gain_ready rose in the rst_n window %s (%s, edge %0.3f ns before the reset):%s",
-                     rise_words(gain_rose_clear, gain_rose_edge, gain_taken), scenario_names[scenario], phase,
+      fail_skew($sformatf("gain_ready rose in the rst_n window %s (%s, %s):%s",
+                     rise_words(gain_rose_clear, gain_rose_edge, gain_taken), scenario_names[scenario], edge_words(phase),
                      order));
     end
     expected.delete();
