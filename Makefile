@@ -181,7 +181,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
-    port-timing partition-handoff-timing partition-handoff-timing-bad power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check \
+    port-timing partition-handoff-timing partition-handoff-timing-bad power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check unit-benches \
     service-activity service-power service-power-check service-power-check-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
@@ -258,6 +258,16 @@ s4-normalize-proof-bad:
 .PHONY: s4-survivor-check
 s4-survivor-check:
 	sh tests/unit/s4/survivor.sh
+
+# UNIT BENCHES
+# The S4 unit's bench and those of the AHB slave, the rate sequencer, the
+# packer, the write bus and hresetn across the crossings into TCLK_T.
+.PHONY: unit-benches
+unit-benches:
+	sh tests/unit/s4/run.sh
+	sh tests/unit/top/run_ahb_slave.sh
+	sh tests/unit/top/run_rate_seq.sh
+	sh tests/unit/top/run_repairs.sh
 
 # C/N0 LOAD TIMING
 # The bench's run list with the checker of the estimator's two-cycle path

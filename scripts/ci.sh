@@ -32,6 +32,7 @@ step() {
     step rebuild_compare_bad make rebuild-compare-bad
     step gating make gating-check
     step s4_normalize make s4-normalize-proof s4-normalize-proof-bad s4-survivor-check
+    step unit_benches make unit-benches
     step service_power_check_bad make service-power-check-bad
 ) > "$out/function.txt" 2>&1 &
 function_checks=$!
@@ -62,7 +63,7 @@ step early_trk_bank signoff run signoff/trk_bank.toml --early build/trk_bank/pla
 
 wait "$function_checks"
 cat "$out/function.txt"
-for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad gating s4_normalize service_power_check_bad; do
+for name in function_trk_bank function_trk_ant cn0_load rebuild_compare_bad gating s4_normalize unit_benches service_power_check_bad; do
     [ -f "$out/$name.result" ] || { echo "FAIL $name: no verdict"; echo fail > "$out/$name.result"; }
 done
 passed=$(grep -l '^pass$' "$out"/*.result | wc -l)
