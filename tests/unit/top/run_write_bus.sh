@@ -23,7 +23,11 @@ status=0
 for seed in 1 2; do
   log=$build/seed$seed.log
   timeout 300 "$build/obj/tb_write_bus" +seed=$seed > "$log" 2>&1 || true
-  { grep "^ERROR" "$log" | grep -v "rst_n window" | head -3; grep -m 3 "rst_n window" "$log"; grep -E "^(FIGURE|RESULT)" "$log"; } | cut -c 1-320 | sed "s/^/seed $seed: /"
+  # grep finds nothing on a clean run, which set -e would take as a failure
+  { grep "^ERROR" "$log" | grep -v "rst_n window" | head -3
+    grep -m 3 "rst_n window" "$log" || true
+    grep -E "^(FIGURE|NOTE (host|gain)_ready rises|RESULT)" "$log" || true
+  } | cut -c 1-320 | sed "s/^/seed $seed: /"
   grep -q "^RESULT pass" "$log" || status=1
 done
 

@@ -269,8 +269,8 @@ module tb_write_bus;
   // RESET SKEW
   // Each register of the write bus and of its rst_n-domain neighbours is forced to its reset value at its own
   // moment in the window before the bus's own rst_n falls, which models a reset tree that reaches the flops at
-  // different times. Both readies are watched for a rise inside the window. The forces give only the order of the
-  // clears at the register outputs, so glitches inside the logic, gate delays and metastability are not modelled.
+  // different times. The forces give only the order of the clears at the register outputs, so glitches inside the
+  // logic, gate delays and metastability are not modelled.
 `ifdef LEGACY_PORTS
   localparam int REGISTERS = 11;
   string names[REGISTERS] = '{"running", "beat_valid", "host_gain_open", "pair_second", "beat_antenna", "wr_addr",
@@ -340,43 +340,97 @@ module tb_write_bus;
                                         "solver under hold", "solver behind the host's gain word 0",
                                         "host and solver behind a busy beat", "free traffic"};
 
-  // A rise is told apart by its moment: at a clear, from the clears alone, or at a clock edge, from a register
-  // that the edge loaded from neighbours already cleared. A ready that rose and is then high at an edge is taken.
-  bit    skew_window = 0;
-  bit    host_rose_clear = 0;
-  bit    host_rose_edge = 0;
-  bit    host_taken = 0;
-  bit    gain_rose_clear = 0;
-  bit    gain_rose_edge = 0;
-  bit    gain_taken = 0;
-  int    runs[SCENARIOS];
-  int    edge_inside[SCENARIOS];
-  int    host_rises[SCENARIOS];
-  int    host_edge_rises[SCENARIOS];
-  int    host_takes[SCENARIOS];
-  int    gain_rises[SCENARIOS];
-  int    gain_edge_rises[SCENARIOS];
-  int    gain_takes[SCENARIOS];
-  string order;
+  // host_ready goes to the slave, which rst_n does not clear and which samples it at every edge. A rise is allowed
+  // only at an edge inside the window, loaded from a neighbour already cleared, and host_ready must then be low at
+  // every edge from the first clear until rst_n. A take already offered when the clears begin is only counted,
+  // because that write is the one an rst_n assertion can lose. gain_ready stays inside the rst_n domain, so the bus
+  // is checked instead for its reset values once rst_n has arrived and for no beat offered after the first clear.
+  bit      skew_window = 0;
+  int      clears_done = 0;
+  realtime reset_time = 0.0;
+  string   scenario_name;
+  logic [3:0] valid_seen = 4'd0;
+  logic [3:0] valid_late = 4'd0;   // offered a beat after the first clear
+  logic [3:0] valid_moved = 4'd0;  // offered a waiting beat by the beat_antenna clear
+  bit      host_raised = 0;
+  realtime antenna_clear_time = -1.0;
+  int      runs[SCENARIOS];
+  int      edge_inside[SCENARIOS];
+  int      host_rises[SCENARIOS];
+  int      host_edge_rises[SCENARIOS];
+  int      host_high_edges[SCENARIOS];
+  int      host_held_edges[SCENARIOS];
+  int      gain_rises[SCENARIOS];
+  int      gain_edge_rises[SCENARIOS];
+  int      gain_high_edges[SCENARIOS];
+  int      offers[SCENARIOS];
+  int      moves[SCENARIOS];
+  int      moved_edges[SCENARIOS];
+  int      scenario_index = 0;
+  int      host_by_edge[string];  // rises at an edge, by ns before the reset
+  int      gain_by_edge[string];
+  int      host_between = 0;
+  int      gain_between = 0;
+  string   order;
+
+  function automatic string moment_words(input realtime moment);
+    if (moment <= reset_time) begin
+      return $sformatf("%0.3f ns before the reset", reset_time - moment);
+    end
+    return $sformatf("%0.3f ns after the reset", moment - reset_time);
+  endfunction
+
+  function automatic string rise_words(input string ready);
+    if ($realtime == rise_time) begin
+      return $sformatf("%s rose at the edge %s, %0d clears in (%s)", ready, moment_words($realtime), clears_done,
+                       scenario_name);
+    end
+    return $sformatf("%s rose between edges %s, the last edge %0.3f ns earlier, %0d clears in (%s)", ready,
+                     moment_words($realtime), $realtime - rise_time, clears_done, scenario_name);
+  endfunction
 
   always @(posedge host_ready) begin
     if (skew_window) begin
-      if ($realtime == rise_time) begin
-        host_rose_edge = 1;
+      host_rises[scenario_index]++;
+      host_raised = 1;
+      $display("NOTE rise %s", rise_words("host_ready"));
+      if ($realtime == rise_time && rst_n) begin
+        host_edge_rises[scenario_index]++;
+        host_by_edge[$sformatf("%0.3f", reset_time - $realtime)]++;
       end else begin
-        host_rose_clear = 1;
+        host_between++;
+        fail_skew($sformatf("rst_n window: %s:%s", rise_words("host_ready"), order));
       end
     end
   end
 
   always @(posedge gain_ready) begin
     if (skew_window) begin
+      gain_rises[scenario_index]++;
       if ($realtime == rise_time) begin
-        gain_rose_edge = 1;
+        gain_edge_rises[scenario_index]++;
+        gain_by_edge[$sformatf("%0.3f", reset_time - $realtime)]++;
       end else begin
-        gain_rose_clear = 1;
+        gain_between++;
+      end
+      $display("NOTE rise %s", rise_words("gain_ready"));
+    end
+  end
+
+  // offers after the first clear
+  // A waiting beat that the beat_antenna clear moves to partition 0 is only counted. Any other beat offered after
+  // the first clear must be gone by the next edge.
+  always @(wr_valid) begin
+    if (skew_window && clears_done > 0 && (wr_valid & ~valid_seen) != 4'd0) begin
+      if ($realtime == antenna_clear_time && $realtime != rise_time) begin
+        moves[scenario_index]++;
+        valid_moved |= wr_valid & ~valid_seen;
+      end else begin
+        offers[scenario_index]++;
+        valid_late |= wr_valid & ~valid_seen;
       end
     end
+    valid_seen = wr_valid;
   end
 
   always @(posedge clk) begin
@@ -384,31 +438,54 @@ module tb_write_bus;
       fail($sformatf("wr_valid %04b, host_ready %0b, gain_ready %0b with the write bus in reset", wr_valid, host_ready,
                      gain_ready));
     end
-    if (skew_window) begin
-      if ((host_rose_clear || host_rose_edge) && host_valid && host_ready) begin
-        host_taken = 1;
+    if (skew_window && clears_done > 0 && rst_n) begin
+      if (host_ready && host_raised) begin
+        host_high_edges[scenario_index]++;
+        fail_skew($sformatf("rst_n window: host_ready high at the edge %s, %0d clears in (%s):%s",
+                            moment_words($realtime), clears_done, scenario_name, order));
+      end else if (host_ready) begin
+        host_held_edges[scenario_index]++;
       end
-      if ((gain_rose_clear || gain_rose_edge) && gain_valid && gain_ready) begin
-        gain_taken = 1;
+      if (gain_ready) begin
+        gain_high_edges[scenario_index]++;
+      end
+      if ((wr_valid & valid_moved) != 4'd0) begin
+        moved_edges[scenario_index]++;
+        $display("NOTE waiting beat moved to wr_valid %04b at the edge %s, %0d clears in (%s)", wr_valid,
+                 moment_words($realtime), clears_done, scenario_name);
+      end
+      if ((wr_valid & valid_late) != 4'd0) begin
+        fail_skew($sformatf("rst_n window: wr_valid %04b at the edge %s, offered after %0d clears (%s):%s", wr_valid,
+                            moment_words($realtime), clears_done, scenario_name, order));
       end
     end
   end
 
-  function automatic string edge_words(input real phase);
-    if (phase >= 0.0) begin
-      return $sformatf("edge %0.3f ns before the reset", phase);
-    end
-    return $sformatf("edge %0.3f ns after the reset", -phase);
+  // reset values of the write bus
+  function automatic string registers_off_reset();
+    string words;
+    words = "";
+    words = {words, u_dut.running !== 1'b0 ? " running" : ""};
+    words = {words, u_dut.beat_valid !== 1'b0 ? " beat_valid" : ""};
+`ifndef LEGACY_PORTS
+    words = {words, u_dut.beat_empty !== 1'b0 ? " beat_empty" : ""};
+`endif
+    words = {words, u_dut.host_gain_open !== 1'b0 ? " host_gain_open" : ""};
+    words = {words, u_dut.pair_second !== 1'b0 ? " pair_second" : ""};
+    words = {words, u_dut.beat_antenna !== 2'd0 ? " beat_antenna" : ""};
+    words = {words, u_dut.wr_addr !== 10'd0 ? " wr_addr" : ""};
+    words = {words, u_dut.wr_data !== 32'd0 ? " wr_data" : ""};
+    words = {words, u_dut.pair_word1 !== 32'd0 ? " pair_word1" : ""};
+    return words;
   endfunction
 
-  function automatic string rise_words(input bit clear, input bit at_edge, input bit taken);
+  task automatic check_reset_values(input string when);
     string words;
-    words = clear ? "at a clear" : "";
-    if (at_edge) begin
-      words = {words, clear ? " and " : "", "after an edge"};
+    words = registers_off_reset();
+    if (words != "") begin
+      fail_skew($sformatf("rst_n window: not at the reset value %s:%s (%s):%s", when, words, scenario_name, order));
     end
-    return {words, taken ? ", high at an edge" : ", low at every edge"};
-  endfunction
+  endtask
 
   // SEQUENCE HELPERS
   // The sequence changes its controls 0.1 ns after an edge, so that the models and the edge never race.
@@ -483,27 +560,27 @@ module tb_write_bus;
 
   task automatic skewed_reset(input int scenario, input real phase);
     realtime edge_time;
-    realtime reset_time;
     real     moments[REGISTERS];
 
     set_up(scenario);
     @(posedge clk);
     edge_time = $realtime + period;
     reset_time = edge_time + phase;
+    scenario_index = scenario;
+    scenario_name = scenario_names[scenario];
     order = "";
     for (int index = 0; index < REGISTERS; index++) begin
       moments[index] = WINDOW * real'($urandom_range(1000)) / 1000.0;
       order = {order, $sformatf(" %s@-%0.3f", names[index], moments[index])};
     end
-    host_rose_clear = 0;
-    host_rose_edge = 0;
-    host_taken = 0;
-    gain_rose_clear = 0;
-    gain_rose_edge = 0;
-    gain_taken = 0;
 
     // clears spread over the window, then the bus's own reset
     #(reset_time - WINDOW - $realtime);
+    clears_done = 0;
+    host_raised = 0;
+    valid_seen = wr_valid;
+    valid_late = 4'd0;
+    valid_moved = 4'd0;
     skew_window = 1;
     checking = 0;
     for (int index = 0; index < REGISTERS; index++) begin
@@ -511,7 +588,11 @@ module tb_write_bus;
       fork
         begin
           #(WINDOW - moments[which]);
+          if (names[which] == "beat_antenna") begin
+            antenna_clear_time = $realtime;
+          end
           clear_register(which);
+          clears_done++;
         end
       join_none
     end
@@ -519,34 +600,35 @@ module tb_write_bus;
     rst_n = 1'b0;
     #0.5;
     release_registers();
-    step(3);
+    check_reset_values("after the forces");
+    repeat (3) begin
+      @(posedge clk);
+      #0.1;
+      check_reset_values("at an edge in reset");
+    end
     skew_window = 0;
 
     runs[scenario]++;
     if (phase >= 0.0 && phase <= WINDOW) begin
       edge_inside[scenario]++;
     end
-    if (host_rose_clear || host_rose_edge) begin
-      host_rises[scenario]++;
-      host_edge_rises[scenario] += int'(host_rose_edge && !host_rose_clear);
-      host_takes[scenario] += int'(host_taken);
-      fail_skew($sformatf("host_ready rose in the rst_n window %s (%s, %s):%s",
-                     rise_words(host_rose_clear, host_rose_edge, host_taken), scenario_names[scenario], edge_words(phase),
-                     order));
-    end
-    if (gain_rose_clear || gain_rose_edge) begin
-      gain_rises[scenario]++;
-      gain_edge_rises[scenario] += int'(gain_rose_edge && !gain_rose_clear);
-      gain_takes[scenario] += int'(gain_taken);
-      fail_skew($sformatf("gain_ready rose in the rst_n window %s (%s, %s):%s",
-                     rise_words(gain_rose_clear, gain_rose_edge, gain_taken), scenario_names[scenario], edge_words(phase),
-                     order));
-    end
     expected.delete();
     reoffer_due = 0;
     start_after_reset();
     checking = 1;
   endtask
+
+  function automatic string edge_counts(input int counts[string]);
+    string words;
+    words = "";
+    foreach (counts[place]) begin
+      words = {words, $sformatf(" %s: %0d,", place, counts[place])};
+    end
+    if (words == "") begin
+      return " none";
+    end
+    return words.substr(0, words.len() - 2);
+  endfunction
 
   int seed = 1;
   int traffic_cycles = 20000;
@@ -594,11 +676,18 @@ module tb_write_bus;
     for (int scenario = 0; scenario < SCENARIOS; scenario++) begin
       $display("FIGURE rst_n skew, %s: %0d resets, %0d with an edge in the window",
                scenario_names[scenario], runs[scenario], edge_inside[scenario]);
-      $display("FIGURE     host_ready rose in %0d (%0d only after an edge, %0d then high at an edge)",
-               host_rises[scenario], host_edge_rises[scenario], host_takes[scenario]);
-      $display("FIGURE     gain_ready rose in %0d (%0d only after an edge, %0d then high at an edge)",
-               gain_rises[scenario], gain_edge_rises[scenario], gain_takes[scenario]);
+      $display("NOTE rst_n skew, %s: host_ready rose %0d times (%0d at an edge), high at %0d edges after a rise %s",
+               scenario_names[scenario], host_rises[scenario], host_edge_rises[scenario], host_high_edges[scenario],
+               $sformatf("and at %0d with a take already offered", host_held_edges[scenario]));
+      $display("NOTE rst_n skew, %s: gain_ready rose %0d times (%0d at an edge), high at %0d edges, wr_valid %s",
+               scenario_names[scenario], gain_rises[scenario], gain_edge_rises[scenario], gain_high_edges[scenario],
+               $sformatf("rose %0d times, %0d of them moved by the beat_antenna clear and then high at %0d edges",
+                         offers[scenario] + moves[scenario], moves[scenario], moved_edges[scenario]));
     end
+    $display("NOTE host_ready rises: %0d between edges, at edges (ns before the reset: rises)%s", host_between,
+             edge_counts(host_by_edge));
+    $display("NOTE gain_ready rises: %0d between edges, at edges (ns before the reset: rises)%s", gain_between,
+             edge_counts(gain_by_edge));
 
     if (errors == 0) begin
       $display("RESULT pass");
