@@ -31,6 +31,34 @@ for seed in 1 2; do
   grep -q "^RESULT pass" "$log" || status=1
 done
 
+# Self tests: each bad copy must fail the check named beside it.
+if [ "$2" != "bench-only" ] && [ -n "$ports" ]; then
+  echo "self tests skipped: the cases apply to the write bus with bus_open"
+elif [ "$2" != "bench-only" ]; then
+  while read -r name check; do
+    bad=$root/build/top/write_bus/cases/$name
+    mkdir -p "$bad"
+    cp "$rtl"/*.sv "$bad/"
+    sed -f "$root/tests/cases/$name.sed" "$rtl/trk_write_bus.sv" > "$bad/trk_write_bus.sv"
+    if cmp -s "$rtl/trk_write_bus.sv" "$bad/trk_write_bus.sv"; then
+      echo "self test: tests/cases/$name.sed does not apply to this RTL"
+      status=1
+      continue
+    fi
+    rm -f "$root/build/top/write_bus/$name"/seed*.log
+    "$0" "$bad" bench-only > "$build/self_test_$name.log" 2>&1 || true
+    if grep -q "rst_n window: $check" "$root/build/top/write_bus/$name"/seed*.log; then
+      echo "self test: $name fails on \"$check\" as expected"
+    else
+      echo "self test: $name does not fail on \"$check\""
+      status=1
+    fi
+  done <<EOF
+write_bus_take_from_beat_valid host_ready rose between edges
+write_bus_offer_from_take wr_valid
+write_bus_running_set_in_reset not at the reset value
+EOF
+fi
 if [ $status -eq 0 ]; then
   echo "PASS write_bus"
 else

@@ -1,0 +1,1 @@
+/assign wr_valid\[a\]/s/= beat_valid/= (beat_valid | take_gain)/

@@ -1,0 +1,1 @@
+/assign take_/s/beat_empty/~beat_valid/
