@@ -693,6 +693,65 @@ s4-survivor-check``, which runs it on a copy with only the phase
 normalization mutated and requires it to fail). The control draw is unchanged
 at 15 of 20.
 
+Unit benches of the crossings and the stream
+--------------------------------------------
+
+Three benches of our own, written from :doc:`interface`, test the stream
+under ``hold``, the write bus under ``hold`` and ``rst_n``, and ``hresetn``
+across the crossings into TCLK_T (``make unit-benches``, in CI). Each fails
+on the sources of commit b8adb08 and passes on the present ones, and each
+has a bad copy of its unit that must fail it.
+
+- ``tests/unit/top/run_packer.sh``: ``rec_valid`` must be low from the cycle
+  after ``hold`` rises until ``hold`` falls, the beat withdrawn must be the
+  first one offered afterwards with the same data and ``rec_last``, and no
+  packet may be lost or sent twice beyond the dropped ones. About 1,500
+  holds at random offsets over three seeds, with beats taken in the first
+  cycle of ``hold`` and holds of one and two cycles. A packer that loses the
+  withdrawn beat fails it.
+- ``tests/unit/top/run_write_bus.sh``: ``wr_valid`` is withdrawn while
+  ``hold`` is high and each write reaches its partition once and in order;
+  then 728 ``rst_n`` assertions a seed in seven states of the bus, in which
+  each register of the bus and its neighbours is forced to its reset value
+  at its own moment in the 0.3 ns before the reset, with that window swept
+  against the clock edge in 20 ps steps. ``host_ready`` must not rise
+  between edges and must not be high at an edge after it rose in the window;
+  no register may leave its reset value once the reset is in, and no beat
+  offered after the first clear may be high at an edge. Every rise is
+  counted and printed. Three bad copies of the bus (the take reading
+  ``~beat_valid``, ``wr_valid`` driven from the gain take, ``running``
+  resetting to one) each fail their check.
+- ``tests/unit/top/run_host_reset.sh``: the AHB slave and the write bus with
+  HCLK_T at 50 MHz and TCLK_T at both rates, built with a synchronizer of
+  the bench whose second stage clears 0.15 ns after the other flops. After
+  one state write (WR_ADDR 0x00B, WR_DATA 0x12345678, antenna 0),
+  ``hresetn`` alone is swept in 5 ps steps against the TCLK_T edge: no write
+  that the host never made may reach a partition, the crossing's valid,
+  ``host_ready``, ``gain_ready`` and the tracking copies of S4_WINDOW and
+  GAIN_INTERVAL may change only at TCLK_T edges, and the copies must end at
+  their reset values. A write pending at the assertion must pass with its
+  own address and data or be lost, at 108 moments, and a write after the
+  release must pass. A copy whose state-write crossing has its destination
+  side on ``hresetn`` again fails it.
+
+On the sources of b8adb08 the packer bench finds ``rec_valid`` high through
+every hold (7,479 cycles), the write bus bench finds ``wr_valid`` offered
+through ``hold`` and ``host_ready`` rising between edges in 174 resets of
+seed 1, and the hresetn bench sends the write that the host never made
+(``wr_valid 0001 wr_addr 0x00b wr_data 0x12345678`` with the HCLK_T side
+cleared 0.3 ns late, a zeroed write otherwise).
+
+These benches force register outputs at chosen moments. They do not model
+glitches inside the logic, gate delays, metastable values or the real skew of
+the reset trees, and they run on RTL only.
+
+The S4 unit's own bench (``tests/unit/s4/run.sh``) adds six quiet channels
+from 30 to 55 dB-Hz of record noise, with Doppler up to 3 kHz and 0, +1 and
+-1 Hz/s, over two 6,000-record windows. Each must read its record noise
+within 10% after the first window. On the capture of b8adb08 the 30, 35 and
+40 dB-Hz channels read 7.17 to 7.27 rad; with the capture of :doc:`s4`
+(Start and settling) all six read within 1% of it.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -746,6 +805,18 @@ Known misses and weaknesses
   ``WR_DATA`` until the sweep ends. The bench checks only that ``WR_STATUS``
   clears by the end of the first epoch after the reset. Its writes carry the
   value that the sweep leaves, so a write lost in a reset goes unseen.
+- An ``rst_n`` assertion can raise the write bus's ``host_ready`` from a
+  clock edge that falls between the clears of two of its registers until
+  the later clear (the write bus bench counts 14 such rises on seed 1, none
+  high at the next edge), and ``gain_ready`` in the same way. A clear of
+  ``beat_antenna`` before ``beat_valid`` can also show a waiting beat to
+  partition 0 inside the reset tree's skew (once a seed in the bench), which
+  a partition could take at an edge in that window. Every such register and
+  the partitions are in the same reset, which sweeps the state store after
+  it.
+- The noiseless -1 Hz/s case of the S4 error script misses the sigma-phi
+  bound in the first reported window by 0.0002 rad (:doc:`s4`, Error
+  against the exact result).
 - The new reset tests ran on RTL only, in the sign-off build and in
   ``tests/bench_run.sh``. The sign-off gate simulation on the netlists was
   not run with them.
