@@ -496,6 +496,11 @@ step 14 and the intensity one for word 1 and the root engine in step 15. An
 equivalence proof holds this form equal to the single-step one for every
 mantissa, exponent and term (``make s4-normalize-proof``).
 
+The capture of the observer (Start and settling) adds four registers and
+shifts and adds on the residual in step 6, with its decisions taken in step 3
+from the registered fields. With the crossing repairs of the same commits the
+top's synthesis grew from 20,076 cells (run r17) to 20,931 (run r18).
+
 The macros of antennas 0 and 1 form one block of two facing rows and those of
 antennas 2 and 3 the other, with word r of one antenna straight across the pin
 channel from word r of the other. Each block has three read registers in its
