@@ -303,6 +303,16 @@ Routing follows:
   the partition's area recovery, rounds of design repair follow while a pin
   is over its capacitance limit, because a driver sized down there drove a
   rerouted scan wire of 303.9 fF against 300 fF.
+* The ECO rounds stop at the first one that loses setup slack, and the best
+  round's database stands: a round's reroute can detour round the S4 strip's
+  congestion, and in run r18 the top's third round put a 1.15 ns slew on a
+  multiplier operand (-0.212 ns after -0.029 ns in the first). After the
+  first round a register that still misses setup by less than 0.06 ns, whose
+  launched paths keep twice 0.12 ns to spare and whose input keeps the hold
+  margin and 0.12 ns, gets its clock delayed by one sg13g2_buf_1 before its
+  clock pin, in place of a further repair_timing, whose trial moves ripped
+  the wires of about a thousand nets without a gain. In r18 this took the
+  S4 multiplier's low sum bits 28 and 29 from -0.029 ns to +0.065 ns.
 * The final stage checks placement, antennas, the grid and that every net of
   two pins or more has a wire, writes the netlist,
   the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into

@@ -120,7 +120,68 @@ proc eco_round {name repairs} {
 # At the top the first round also levels the clock chains again, on the
 # extracted parasitics: the top's own tree read 0.22 ns later extracted than on
 # the global routes.
+# A round's routes can detour round congestion and lose more than its repairs
+# gained (the top's third round in r18 gave a 1.15 ns slew on one multiplier
+# operand, -0.21 ns after -0.03 ns). The rounds therefore stop at the first one
+# that loses setup slack, and the best round's database stands.
+proc eco_files {} {
+    global build_dir
+    return [glob -nocomplain $build_dir/eco.odb $build_dir/eco.def $build_dir/eco*.spef]
+}
+
+# USEFUL SKEW
+# After the first round the repairs can leave a few registers that miss setup
+# by tens of picoseconds on long logic (the S4 multiplier's low sum in r18, by
+# 0.03 ns), while every path that they launch has nanoseconds to spare. A
+# later round's repair_timing then gains nothing and its trial moves reroute
+# about a thousand nets, which loses slack elsewhere. Such a register's clock
+# is delayed instead: one buffer before its clock pin, shared by the
+# registers of the same clock net, where the paths that they launch keep
+# twice the delay spare at the slow corner and hold at their inputs keeps its
+# margin and the delay at the fast one.
+proc late_captures {} {
+    global skew_buffer skew_delay hold_margin
+    set captures {}
+    foreach path [find_timing_paths -path_delay max -to [all_registers -data_pins] -slack_max 0 \
+            -group_path_count 50 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set cell [get_cells -of_objects $pin]
+        if {[string match RM_* [get_name [get_property $cell liberty_cell]]]} { return {} }
+        set missing [expr {-[get_property $path slack]}]
+        if {$missing > $skew_delay / 2} { return {} }
+        set launched [lindex [find_timing_paths -path_delay max -from $cell -group_path_count 1 -sort_by_slack] 0]
+        if {$launched ne "" && [get_property $launched slack] < 2 * $skew_delay} { return {} }
+        set held [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -sort_by_slack] 0]
+        if {$held ne "" && [get_property $held slack] < $hold_margin + $skew_delay} { return {} }
+        foreach cell_pin [get_pins -of_objects $cell] {
+            if {[get_property $cell_pin is_clock]} { dict set captures [get_full_name $cell_pin] $cell_pin }
+        }
+    }
+    return $captures
+}
+
+proc delay_late_captures {captures} {
+    global skew_buffer
+    set by_net {}
+    dict for {name pin} $captures {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set index 0
+    dict for {net pins} $by_net {
+        puts "eco: clock of [llength $pins] registers on $net delayed by one $skew_buffer:\
+            [join [lmap pin $pins {get_full_name $pin}] { }]"
+        insert_buffer -buffer_cell $skew_buffer -load_pins $pins -buffer_name eco_skew_$index -net_name eco_skew_$index
+        incr index
+    }
+}
+
+set skew_buffer sg13g2_buf_1
+set skew_delay 0.12
+set late_captures {}
+set best_setup ""
+set best_round 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} { set late_captures [late_captures] }
     eco_round "round $round" {
         if {$level eq "trk_bank" && $round == 1} { level_clocks {} }
         if {$round == 1} { repair_clock_slew $clock_slew_limit }
@@ -129,12 +190,32 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             read_modes
             read_mode_spef $build_dir/routed.spef
         }
-        repair_design -cap_margin [dict get $eco_cap_margin $level]
-        repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+        if {[dict size $late_captures]} {
+            delay_late_captures $late_captures
+        } else {
+            repair_design -cap_margin [dict get $eco_cap_margin $level]
+            repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+        }
         repair_timing -hold -hold_margin $hold_margin
     }
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+    report_checks -path_delay max -group_path_count 3 -format end
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    if {$best_round > 0 && ($hold < 0 || $setup < $best_setup)} {
+        puts "eco: round $round lost slack ([format %.3f $setup] ns against [format %.3f $best_setup] ns), round $best_round stands"
+        foreach file [glob -nocomplain $build_dir/eco_best/*] {
+            file copy -force $file $build_dir/[file tail $file]
+        }
+        break
+    }
+    set best_setup $setup
+    set best_round $round
+    file delete -force $build_dir/eco_best
+    file mkdir $build_dir/eco_best
+    foreach file [eco_files] { file copy -force $file $build_dir/eco_best/ }
+    if {$setup >= 0 && $hold >= 0} break
 }
+set restored [expr {$best_round != $round && $round <= $eco_rounds}]
 
 # AREA RECOVERY
 # Where the level asks for it, cells off the critical paths are sized down in
@@ -147,7 +228,7 @@ proc capacitance_violations {} {
     with_output_to_variable text { report_check_types -max_capacitance -violators }
     regexp -all {VIOLATED} $text
 }
-if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+if {!$restored && [dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     write_db $build_dir/eco_repaired.odb
     file copy -force $build_dir/eco.def $build_dir/eco_repaired.def
     file copy -force $build_dir/eco.spef $build_dir/eco_repaired.spef
@@ -170,6 +251,12 @@ if {[dict get $eco_recover $level] > 0 && [worst_slack -max] >= 0 && [worst_slac
 }
 
 # RESULTS
-if {$level eq "trk_bank"} { report_clock_levels final }
-report_corners eco
-report_design_area
+# After a restored round the session still holds the later one, so its
+# figures are not printed; the final stage reports the database that stands.
+if {$restored} {
+    puts "eco: round $best_round's database stands, setup [format %.3f $best_setup] ns"
+} else {
+    if {$level eq "trk_bank"} { report_clock_levels final }
+    report_corners eco
+    report_design_area
+}
