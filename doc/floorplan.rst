@@ -311,8 +311,9 @@ Routing follows:
   launched paths keep twice 0.12 ns to spare and whose input keeps the hold
   margin and 0.12 ns, gets its clock delayed by one sg13g2_buf_1 before its
   clock pin, in place of a further repair_timing, whose trial moves ripped
-  the wires of about a thousand nets without a gain. In r18 this took the
-  S4 multiplier's low sum bits 28 and 29 from -0.029 ns to +0.065 ns.
+  the wires of about a thousand nets without a gain. Run again on r18's
+  routed top, the stage delayed the S4 multiplier's low sum bits 28 and 29
+  and ended at +0.065 ns, from -0.029 ns after its first round.
 * The final stage checks placement, antennas, the grid and that every net of
   two pins or more has a wire, writes the netlist,
   the DEF and the SPEF, and has KLayout merge the cells' and macros' GDS into
