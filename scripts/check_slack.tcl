@@ -20,7 +20,8 @@ set listed {}
 foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    dict set listed [lindex $line 0] [string trim [string range $line [string length [lindex $line 0]] end]]
+    set key [lindex [split $line] 0]
+    dict set listed $key [string trim [string range $line [string length $key] end]]
 }
 close $channel
 

@@ -48,7 +48,7 @@ set pending_file $::env(PARTITION_HANDOFF_PENDING)
 if {![file isfile $pending_file]} { refuse "no pending list at $pending_file" }
 set channel [open $pending_file]
 while {[gets $channel line] >= 0} {
-    if {[lindex $line 0] ne "partition_handoff_timing"} continue
+    if {[lindex [split [string trim $line]] 0] ne "partition_handoff_timing"} continue
     if {![regexp {setup (-?[0-9.]+) ns, hold (-?[0-9.]+) ns} $line -> listed_setup listed_hold]} {
         refuse "$pending_file: the row partition_handoff_timing gives no setup and hold figures"
     }
