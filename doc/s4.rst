@@ -499,7 +499,7 @@ mantissa, exponent and term (``make s4-normalize-proof``).
 The capture of the observer (Start and settling) adds four registers and
 shifts and adds on the residual in step 6, with its decisions taken in step 3
 from the registered fields. With the crossing repairs of the same commits the
-top's synthesis grew from 20,076 cells (run r17) to 20,931 (run r18).
+top's synthesis grew from 20,076 cells (run r17) to 20,915 (run r19).
 
 The macros of antennas 0 and 1 form one block of two facing rows and those of
 antennas 2 and 3 the other, with word r of one antenna straight across the pin
