@@ -295,6 +295,42 @@ routed.
      - 0
      - 0
      - 0.299
+   * - r18
+     - trk_ant
+     - repairs whole run, SIGNOFF PASS
+     - +0.07
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.359
+   * - r18
+     - trk_bank
+     - repairs whole run, SIGNOFF FAIL (slack, gatesim; open: mutants)
+     - -0.21
+     - -1.11
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 0.307
+   * - r19
+     - trk_ant
+     - repairs on r18's routes, SIGNOFF PASS
+     - +0.07
+     - 0.00
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 0.359
+   * - r19
+     - trk_bank
+     - repairs on r18's routes, SIGNOFF OPEN (mutants, gatesim)
+     - +0.06
+     - 0.00
+     - +0.107 (fast)
+     - 0
+     - 0
+     - 0.307
 
 Records:
 
@@ -341,10 +377,16 @@ Records:
   the command's RTL check reading every register, and
   :doc:`release_2_0` states release 2.0 at commit d002c5a: the partition
   signed off, the top open on one mutant that the locked bench cannot reach.
+- :doc:`r18_r19_repairs` lays out and signs off the repairs of the S4
+  capture, the stream under ``hold`` and the reset crossings: r18 misses the
+  top's setup after an ECO round that lost slack, and r19 keeps the best
+  round and mends the last misses by useful skew; the partition passes and
+  the top is open on two listed items.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
 ``trk_ant_eco_routed.png`` and ``trk_bank_eco_routed.png`` (r10),
 ``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
 ``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r17, commit
-aa0562c) in this folder, scaled down from the flow's pictures.
+aa0562c), and ``trk_ant_r19_routed.png`` and ``trk_bank_r19_routed.png``
+(r19, commit d6c61cb) in this folder, scaled down from the flow's pictures.

@@ -292,6 +292,7 @@ module trk_tb_gate_packer (
   input logic       packet_valid,
   input logic [2:0] count,
   input logic [1:0] write_pointer,
+  input logic       held,
   input logic       rec_valid,
   input logic       rec_ready,
   input logic       packet_clk,
@@ -320,14 +321,14 @@ module trk_tb_gate_packer (
     );
   end
 
-  // A new beat is loaded when the stream register is free or its beat leaves, outside hold, from a
-  // packet in the FIFO.
+  // A new beat is loaded when the stream register holds none or its offered beat leaves, outside hold,
+  // from a packet in the FIFO. A beat that hold withdraws stays held.
   trk_tb_gate_count #(.NAME("u_beat_gate")) u_beat (
     .clk(clk),
     .gclk(beat_clk),
     .scan_en(scan_en),
     .in_reset(~rst_n),
-    .enable((~rec_valid | rec_ready) & ~hold & (count != 3'd0))
+    .enable((~held | (rec_valid & rec_ready)) & ~hold & (count != 3'd0))
   );
 endmodule
 
