@@ -277,8 +277,8 @@ The held data paths of the handshakes need a maximum delay of one destination pe
 synchronizer inputs are asynchronous.
 
 An asynchronous clear changes its flops at slightly different times, so a valid formed from two of them can pulse
-when a reset is asserted, and logic of the other reset domain could take that pulse. We keep every signal that leaves
-one reset domain for the other free of such pulses:
+when a reset is asserted, and logic of the other reset domain could take that pulse. We keep such pulses from every
+point where the other domain samples:
 
 * The source side of ``u_config`` and ``u_write`` is cleared by ``hresetn`` through ``u_hrst``. A cleared request
   means no request, so the destination sees the reset only as a request withdrawn through its synchronizer, at a

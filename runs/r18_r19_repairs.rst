@@ -120,4 +120,74 @@ The partition's layout is r18's: its ECO stage ran again on the new script
 and wrote the same database, so its final stage was not redone. The general
 draw of the top still has the S4 normalization survivor, now in slot 21.
 
-OWN_CHECKS
+Own checks
+----------
+
+Every own step of ``make signoff`` ran in r19. Three ended in failure, each
+mended and run again on the same build at commit fa94265: the top's sign-off,
+stopped as above; the partition's hand-off timing check, which parsed the
+pending list's rows as Tcl lists and stopped on the new row's quoted excerpt
+(8198575 reads the first word only); and the clock gates' checker, whose
+condition for the packer's beat gate still read ``rec_valid`` where the
+stream register now keeps a withdrawn beat in ``held`` (one error in
+``test=rate``, fa94265).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - step
+     - result
+     - figures
+   * - flat timing
+     - pass
+     - setup +0.065 ns (func_hr slow), hold +0.107 ns (fast corner, every
+       mode)
+   * - clock trees and insertion report
+     - pass
+     - port registers' mean insertion 5.106 / 5.103 ns (func_hr / func_sv,
+       slow) over 880; every tree within 5.038 to 5.141 ns; skew 0.399 ns
+       across, 0.192 ns in each partition; largest mode-to-mode difference
+       0.018 ns (``runs/insertion_report.txt``)
+   * - clock hub with its delays
+     - pass
+     - shortest phase 3.226 ns (``u_mux_a3`` low, slow corner)
+   * - switching test, RTL and routed netlists
+     - pass
+     - 5 slips while the channels settle
+   * - gates' enables
+     - pass
+     - 103 enables, least setup +0.238 ns (slow), least hold +0.479 ns (fast)
+   * - gates' checker on the RTL
+     - pass (after fa94265)
+     - every one of the 103 gates checked and pulsed over the run list
+   * - port timing under the hand-off constraints
+     - pass
+     - every group met in every mode and corner; ``hresp`` hold 0.215 ns
+       (``runs/port_timing_r19.txt``)
+   * - partition alone under its hand-off constraints
+     - listed (after 8198575)
+     - setup -0.195 ns, hold -0.004 ns, within the pending row
+   * - models at both levels
+     - pass
+     - ``runs/model_check_r19.txt``; five listed reasons of release 2.0 are
+       no longer needed by this layout
+   * - service power, typical corner
+     - pass
+     - func_sv 7.722 mW (22.1% of release 1.2's 34.881 mW), func_hr
+       17.581 mW (20.6% of 85.502 mW) (``runs/service_power_r19.txt``)
+   * - unit benches, S4 survivor and normalization proof
+     - pass
+     -
+   * - IR split, four-state, scan shift, equivalence, pin order, C/N0
+       checks, bad cases
+     - pass
+     -
+
+The bench power table of r19 is ``runs/power_r19.txt`` (func_sv 16.65 mW
+and func_hr 77.97 mW at the typical corner on the bench's workload, against
+16.55 and 77.58 mW in r17). The service power is 0.106 mW (func_sv) and
+0.263 mW (func_hr) above release 2.0's; the table gives it by unit.
+
+The pictures ``trk_ant_r19_routed.png`` and ``trk_bank_r19_routed.png`` are
+r19's.
