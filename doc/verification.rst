@@ -683,8 +683,9 @@ could not try the survivors for equivalence, because its prover cannot model
 the kit's latch cells of the gates and muxes.
 
 Moving the S4 normalization a step later (:doc:`s4`, Synthesis and timing)
-moved the draw: its slot 19 now falls in the new normalization and holds bit
-3 of the held phase exponent at 0 where the exponent choices are formed. The
+moved the draw: one slot (19 then, 21 since the S4 capture of :doc:`s4`,
+Start and settling, changed the RTL) falls in the new normalization and holds
+bit 3 of the held phase exponent at 0 where the exponent choices are formed. The
 locked bench closes no S4 window, so no run sees it, and the general draw
 stands at 25 of 30 (26 needed), listed in ``signoff/pending``. The draw's last
 slot, ``epoch`` stuck at 1 at the top, which the bench caught, fell out of the
