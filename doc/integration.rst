@@ -762,8 +762,10 @@ a reset is asserted. The figures are those of :doc:`interface` (Resets):
        rises 260 cycles after the release and ``busy`` 259 (each one cycle
        later when a synchronizer resolves late)
    * - ``hresetn`` released
-     - an AHB access is accepted 2 HCLK cycles later, and the crossings work
-       2 ``TCLK_T`` cycles after that
+     - an AHB access is accepted 2 HCLK cycles later. A state write or a
+       ``S4_WINDOW`` or ``GAIN_INTERVAL`` write crosses once the tracking
+       side's acknowledge is seen low, 2 HCLK cycles later when it was low at
+       the assertion, and a rate request 2 ``TCLK_T`` cycles after the access
 
 Neither reset alone changes the rate. While ``rst_n`` is asserted and during
 the sweep after it, ``dump_ready``, ``nco_valid``, ``rec_valid`` and

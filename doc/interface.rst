@@ -858,8 +858,8 @@ period (:doc:`partition`). The survey period is the longer of the two.
        later when a synchronizer resolves late). A tick in the next cycle is
        taken.
    * - both released
-     - the tracking clock already runs on CLKH, so the ``rst_n`` figure
-       follows in CLKH cycles, 258 in all
+     - the tracking clock already runs on CLKH, so the ``rst_n`` figures
+       follow in CLKH cycles
    * - ``hresetn`` released
      - an AHB access is accepted 2 HCLK cycles later. A state write or a
        ``S4_WINDOW`` or ``GAIN_INTERVAL`` write crosses once the tracking
