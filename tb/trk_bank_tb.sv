@@ -348,9 +348,12 @@ module trk_bank_tb;
     req_before = rate_req;
   end
 
+  // Judged only while rst_n is high, like the rate_req rule above: from a random
+  // start the ports are free until the reset has reached their flops, and the
+  // reset checks cover them while rst_n is low.
   logic stream_valid_before;
   always @(negedge fmt_clk) begin
-    if (rate_req === 1'b1 && rec_valid === 1'b1 && stream_valid_before !== 1'b1)
+    if (rst_n === 1'b1 && rate_req === 1'b1 && rec_valid === 1'b1 && stream_valid_before !== 1'b1)
       fail("a stream beat was newly offered during a rate change");
     stream_valid_before = rec_valid;
   end
