@@ -815,9 +815,7 @@ Where requests meet
      - That one event may be miscounted in ``DROPS`` or ``SEQ_GAPS``.
    * - ``hresetn`` asserted in the cycle a state write is handed to the
        write bus
-     - That write may pass or be lost, and when the assertion meets the
-       ``HCLK`` edge that takes it, part of its address or data may keep the
-       previous write's bits.
+     - That write may pass or be lost.
    * - ``rst_n`` asserted in the cycle the write bus takes a state write
      - That write may be lost.
 

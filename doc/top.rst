@@ -239,9 +239,9 @@ Where requests meet:
 
 * A DROPS or SEQ_GAPS read returns the count held at that moment and clears it. A count that arrives from TCLK_T in the
   same cycle is kept for the next read, so nothing is lost or counted twice.
-* An S4_WINDOW or GAIN_INTERVAL write takes effect on TCLK_T within about 6 HCLK cycles. Writes that follow each other
-  faster than that are sent together, and the last value wins. The S4 unit applies a new window length at each
-  channel's next window start.
+* An S4_WINDOW or GAIN_INTERVAL write takes effect on TCLK_T within 6 HCLK cycles of its data phase when its crossing
+  is free. Writes made while it is busy are sent together when it frees, and the last value wins. The S4 unit applies
+  a new window length at each channel's next window start.
 * A RATE_CMD write never waits. One written while an earlier one is still crossing replaces its target.
 * A WR_DATA write is held in its data phase (``hreadyout`` low) until the previous write has been taken by the write
   bus and its acknowledge has fallen again. WR_STATUS bit 0 reads one until the take has crossed back, and the
@@ -285,6 +285,14 @@ point where the other domain samples:
   TCLK_T edge. The destination side is cleared by the clock-source clear through ``u_hub.u_clear_t``, only while both
   resets are asserted, and the acknowledge synchronizer of the source starts set, so that no new request is raised
   until the destination's acknowledge is seen low. The held data has no reset.
+* The source side raises its request one HCLK_T cycle after the held data has loaded, from a register that
+  ``hresetn`` clears (``loaded``), and takes new data only when a registered ready, also cleared by ``hresetn``, is
+  high. A reset whose clears reach the slave's registers (``address_reg``, ``window_reg``, ``interval_reg``, the
+  data-phase decode) or the host's ``hwdata`` near the edge that loads the data also clears ``loaded`` before the
+  next edge, so no request follows a word that the reset has changed in part. A reset near the edge that raises the
+  request finds the data loaded a cycle earlier and steady, and once the reset has withdrawn a request no data is
+  loaded until the destination is seen idle. This holds while the clears of ``hresetn`` reach the slave's flops and
+  the host's data register within one HCLK period of each other.
 * The tracking copies of S4_WINDOW and GAIN_INTERVAL return to their reset values through two more TCLK_T flops
   after ``u_hrst_t`` (``trst_q1_n``, ``trst_q2_n``), so they change only at TCLK_T edges, within four cycles of the
   assertion.
@@ -298,8 +306,7 @@ point where the other domain samples:
 
 Three reset-domain crossings remain by design. The tracking side of the slave counts events from units in the
 ``rst_n`` domain, so an ``rst_n`` assertion in the cycle of an event can miscount that one event. ``hresetn``
-asserted in the cycle a state write is handed to the write bus can pass or lose that write, and when the assertion
-meets the HCLK_T edge that takes the write, part of the held data can keep the previous write's bits. ``rst_n``
+asserted in the cycle a state write is handed to the write bus can pass or lose that write. ``rst_n``
 asserted in the cycle the write bus takes a state write can lose that write.
 
 Resets

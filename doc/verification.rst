@@ -732,8 +732,18 @@ has a bad copy of its unit that must fail it.
   GAIN_INTERVAL may change only at TCLK_T edges, and the copies must end at
   their reset values. A write pending at the assertion must pass with its
   own address and data or be lost, at 108 moments, and a write after the
-  release must pass. A copy whose state-write crossing has its destination
-  side on ``hresetn`` again fails it.
+  release must pass. Each S4_WINDOW or GAIN_INTERVAL write must reach its
+  copy within 6 HCLK cycles. Then one source register is cleared ahead of
+  the rest (the WR_ADDR register, the host's write data, or the GAIN_INTERVAL
+  register) at six moments from 0.25 ns before the edge that completes the
+  transfer into the crossing to just before the edge after it, with every
+  other flop cleared 0.1 to 0.4 ns later and a TCLK_T edge placed at seven
+  moments after the first clear, 126 cases each. The write (antenna 2,
+  address 0x112, data 0xCAFEF00D) must pass intact or be lost, and the
+  copies may hold only a pair that the host wrote or the reset pair. A copy
+  whose state-write crossing has its destination side on ``hresetn`` again,
+  and a copy whose crossings raise the request at the edge that loads the
+  data, each fail it.
 
 On the sources of b8adb08 the packer bench finds ``rec_valid`` high through
 every hold (7,479 cycles), the write bus bench finds ``wr_valid`` offered

@@ -15,6 +15,9 @@ module trk_level_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
+  logic             ready;
+  logic             take;
+  logic             loaded;
   logic             request;
   logic             request_seen;
   logic             acknowledge;
@@ -26,22 +29,34 @@ module trk_level_handshake #(
   // A cleared request means no request, so the source reset reaches the destination only as a withdrawn request
   // through its synchronizer. The acknowledge synchronizer starts set, so that after the reset no request is raised
   // until the destination is seen to have dropped its acknowledge.
-  assign src_ready = ~request & ~acknowledge_seen;
-  assign src_busy = request;
+  assign take = src_valid & ready;
+  assign src_ready = ready;
+  assign src_busy = loaded | request;
 
+  // The request rises a cycle after the data loads, from loaded, so that a source reset whose clears reach the
+  // registers behind src_data and this side at slightly different times cannot pass a word that it has cleared in
+  // part: a reset near the load clears loaded before the next edge, and a reset near the request finds the data
+  // loaded a cycle before. ready is a register for the same reason, so that a request withdrawn by the reset is
+  // never followed by a load while the destination can still take the data.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      ready <= 1'b0;
+      loaded <= 1'b0;
       request <= 1'b0;
-    end else if (src_valid & src_ready) begin
-      request <= 1'b1;
-    end else if (acknowledge_seen) begin
-      request <= 1'b0;
+    end else begin
+      ready <= ~take & ~loaded & ~(request & ~acknowledge_seen) & ~acknowledge_s1;
+      loaded <= take;
+      if (loaded) begin
+        request <= 1'b1;
+      end else if (acknowledge_seen) begin
+        request <= 1'b0;
+      end
     end
   end
 
   // The data has no reset, so that a request that passes in the cycle of a source reset carries its own data.
   always_ff @(posedge src_clk) begin
-    if (src_valid & src_ready) begin
+    if (take) begin
       data <= src_data;
     end
   end

@@ -56,7 +56,7 @@ reason = "the request and acknowledge flops of the handshakes between HCLK_T and
 scheme = "qualified"
 from = ["u_ahb.u_write.data"]
 to = ["u_wrbus.beat_antenna", "u_wrbus.host_gain_open", "u_wrbus.wr_addr", "u_wrbus.wr_data"]
-reason = "a host write is held, with no reset, in the AHB slave from its request until its acknowledge falls, and the write bus takes it only on the synchronized request; hresetn withdraws the request through the synchronizer and leaves the data as it is, so the data is steady whenever the write bus can take it"
+reason = "a host write is held, with no reset, in the AHB slave from its request until its acknowledge falls, and the write bus takes it only on the synchronized request; the request rises a cycle after the data loads, from a register that hresetn clears, and hresetn withdraws the request through the synchronizer and leaves the data as it is, so the data is whole and steady whenever the write bus can take it"
 
 [[crossing]]
 scheme = "qualified"
@@ -80,7 +80,7 @@ reason = "the clock-source clear, low only while both resets are, clears the mux
 scheme = "reset"
 from = ["hresetn", "rst_n"]
 modes = ["func_hr", "func_sv"]
-reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear; at the assertion, what one reset clears reaches logic of the other only through a synchronizer or as registers that change at clock edges: the crossings' destinations into TCLK_T are cleared only with both resets, hresetn returns the tracking copies through two more flops, and the takes towards the slave are ANDs of registers that rst_n clears to zero, so that its assertion can raise one only from a clock edge that falls between two of their clears until the later clear, inside the reset tree's skew and before the next edge, at which the slave samples it"
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in every domain that they clear; at the assertion, what one reset clears reaches logic of the other only through a synchronizer or as registers that change at clock edges: the crossings' destinations into TCLK_T are cleared only with both resets, their sources raise a request a cycle after the data loads, from a register that hresetn clears, so that a reset near the load clears it before the request and no word that the reset has cleared in part can cross, hresetn returns the tracking copies through two more flops, and the takes towards the slave are ANDs of registers that rst_n clears to zero, so that its assertion can raise one only from a clock edge that falls between two of their clears until the later clear, inside the reset tree's skew and before the next edge, at which the slave samples it"
 
 # STRUCTURE
 [[allow]]

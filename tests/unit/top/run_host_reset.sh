@@ -37,21 +37,26 @@ for period in 6.5167 16.2920; do
   done
 done
 
-# Self test: a write crossing whose destination hresetn clears must fail.
+# Self tests: a write crossing whose destination hresetn clears, and a crossing that raises its request at the edge
+# that loads its data, must fail.
 if [ "$2" != "bench-only" ]; then
-  bad=$root/build/top/host_reset/cases/write_crossing_on_hresetn
-  mkdir -p "$bad"
-  cp "$rtl"/*.sv "$bad/"
-  sed -f "$root/tests/cases/write_crossing_on_hresetn.sed" "$rtl/trk_ahb_slave.sv" > "$bad/trk_ahb_slave.sv"
-  if cmp -s "$rtl/trk_ahb_slave.sv" "$bad/trk_ahb_slave.sv"; then
-    echo "self test: tests/cases/write_crossing_on_hresetn.sed does not apply to this RTL"
-    status=1
-  elif "$0" "$bad" bench-only > "$build/self_test.log" 2>&1; then
-    echo "self test: a write crossing whose destination hresetn clears passed"
-    status=1
-  else
-    echo "self test: a write crossing whose destination hresetn clears fails as expected"
-  fi
+  for case in write_crossing_on_hresetn:trk_ahb_slave handshake_request_with_load:trk_level_handshake; do
+    name=${case%%:*}
+    file=${case#*:}.sv
+    bad=$root/build/top/host_reset/cases/$name
+    mkdir -p "$bad"
+    cp "$rtl"/*.sv "$bad/"
+    sed -f "$root/tests/cases/$name.sed" "$rtl/$file" > "$bad/$file"
+    if cmp -s "$rtl/$file" "$bad/$file"; then
+      echo "self test: tests/cases/$name.sed does not apply to this RTL"
+      status=1
+    elif "$0" "$bad" bench-only > "$build/self_test_$name.log" 2>&1; then
+      echo "self test: the bad copy $name passed"
+      status=1
+    else
+      echo "self test: the bad copy $name fails as expected"
+    fi
+  done
 fi
 if [ $status -eq 0 ]; then
   echo "PASS host_reset"

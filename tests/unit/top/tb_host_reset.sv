@@ -50,15 +50,22 @@ module tb_host_reset;
 
   always #10 hclk = ~hclk;
 
+  // tclk_pause stretches a low phase until it is cleared, and the next edge follows half a period later, so that a
+  // case can place a TCLK_T edge against an HCLK_T edge.
+  bit tclk_pause = 0;
+
   initial begin
     void'($value$plusargs("tclk_period=%f", tclk_period));
     #1.234;
     forever begin
       #(tclk_period / 2.0);
-      if (!tclk) begin
-        rise_time = $realtime;
+      tclk = 1'b1;
+      rise_time = $realtime;
+      #(tclk_period / 2.0);
+      tclk = 1'b0;
+      if (tclk_pause) begin
+        wait (!tclk_pause);
       end
-      tclk = ~tclk;
     end
   end
 
@@ -238,6 +245,18 @@ module tb_host_reset;
   always @(s4_window) at_edge("s4_window copy");
   always @(gain_interval) at_edge("gain_interval copy");
 
+  // CONFIGURATION PAIRS
+  // The tracking copies may hold only a pair that the host's writes have formed, or the reset pair.
+  bit          config_check = 0;
+  logic [31:0] config_pairs[$];
+
+  always @(posedge tclk) begin
+    if (config_check && !({s4_window, gain_interval} inside {config_pairs})) begin
+      fail("configuration that the host never wrote", $sformatf("S4_WINDOW %0d GAIN_INTERVAL %0d", s4_window,
+                                                                gain_interval));
+    end
+  end
+
   // WRITE BUS SCOREBOARD
   // Gain pairs are expected in the order the write bus took them. Host writes are expected in the order the host
   // made them, and a write pending at an hresetn assertion may be missing, but never altered.
@@ -372,14 +391,37 @@ module tb_host_reset;
     end
   endtask
 
+  // Each write must reach its tracking copy within CONFIG_CYCLES HCLK cycles of its data phase when the crossing is
+  // free, as the top-level specification gives.
+  localparam int CONFIG_CYCLES = 6;
+  int config_latency = 0;
+
+  task automatic config_write(input logic [11:0] address, input logic [15:0] value);
+    int cycles;
+    write_reg(address, {16'd0, value});
+    cycles = 0;
+    while ((address == REG_S4_WINDOW ? s4_window : gain_interval) != value && cycles <= CONFIG_CYCLES) begin
+      @(posedge hclk);
+      cycles++;
+    end
+    if (cycles > config_latency) begin
+      config_latency = cycles;
+    end
+    if (cycles > CONFIG_CYCLES) begin
+      fail("copy not written", $sformatf("0x%03h still %0d after %0d HCLK cycles, expected %0d", address,
+                                         address == REG_S4_WINDOW ? s4_window : gain_interval, CONFIG_CYCLES,
+                                         value));
+    end
+  endtask
+
   task automatic configure();
-    write_reg(REG_S4_WINDOW, 32'd1234);
-    write_reg(REG_GAIN_INTERVAL, 32'd55);
+    config_write(REG_S4_WINDOW, 16'd1234);
     repeat (12) begin
       @(posedge hclk);
     end
-    if (s4_window != 16'd1234 || gain_interval != 16'd55) begin
-      fail("copies not written", $sformatf("%0d and %0d, expected 1234 and 55", s4_window, gain_interval));
+    config_write(REG_GAIN_INTERVAL, 16'd55);
+    repeat (12) begin
+      @(posedge hclk);
     end
   endtask
 
@@ -390,6 +432,10 @@ module tb_host_reset;
     edge_check = 1;
     hresetn = 1'b0;
     #(low_time);
+    write_after_reset();
+  endtask
+
+  task automatic write_after_reset();
     hresetn = 1'b1;
     hold_request = 0;
     wait (hrst_n);
@@ -455,6 +501,97 @@ module tb_host_reset;
     end
   endtask
 
+  // One source register cleared ahead of the rest. Its clear falls early ns from the HCLK_T edge that completes a
+  // transfer into a crossing (the end of a WR_DATA data phase, or the load of S4_WINDOW one cycle after its data
+  // phase), every other flop's falls late ns from it, and a TCLK_T edge falls tclk_at ns from it.
+  typedef enum int {
+    ADDRESS_REGISTER,
+    HOST_DATA,
+    INTERVAL_REGISTER
+  } victim_t;
+
+  int partial_runs[victim_t];
+
+  task automatic partial_clear(input victim_t victim, input real early, input real late, input real tclk_at);
+    realtime start_edge;
+    realtime complete;
+    bit      config_case;
+    config_case = victim == INTERVAL_REGISTER;
+    case (victim)
+      ADDRESS_REGISTER: case_name = "WR_ADDR register cleared first";
+      HOST_DATA: case_name = "write data cleared first";
+      default: case_name = "GAIN_INTERVAL register cleared first";
+    endcase
+    both_resets();
+    gain_percent = 40;
+    configure();
+    state_write({2'd1, 10'h00B}, 32'h1234_5678, 0);
+    wait_written();
+    if (host_expected.size() != 0) begin
+      fail("first state write not delivered", "before hresetn");
+    end
+    write_reg(REG_WR_ADDR, {2'd2, 10'h112});
+    if (config_case) begin
+      config_pairs = '{{16'd1234, 16'd55}, {16'd777, 16'd55}, {S4_WINDOW_RESET, GAIN_INTERVAL_RESET}};
+      config_check = 1;
+    end else begin
+      host_expected.push_back({1'b1, 2'd2, 10'h112, 32'hCAFE_F00D});
+    end
+
+    @(posedge hclk);
+    start_edge = $realtime;
+    complete = start_edge + (config_case ? 60.0 : 40.0);
+    tclk_pause = 1;
+    fork
+      begin
+        #(complete + tclk_at - tclk_period / 2.0 - $realtime);
+        tclk_pause = 0;
+      end
+      begin
+        #(complete + early - $realtime);
+        case (victim)
+          ADDRESS_REGISTER: force u_ahb.address_reg = 12'd0;
+          HOST_DATA: hwdata = 32'd0;
+          default: force u_ahb.interval_reg = GAIN_INTERVAL_RESET;
+        endcase
+      end
+      begin
+        #(complete + late - $realtime);
+        edge_check = 1;
+        hresetn = 1'b0;
+      end
+      begin
+        #(complete - 1.0 - $realtime);
+        if (config_case ? !(u_ahb.config_dirty && u_ahb.config_ready) : !hreadyout) begin
+          fail("bench: the transfer does not complete at the planned edge", "");
+        end
+      end
+    join_none
+    #1;
+    hsel = 1'b1;
+    htrans_active = 1'b1;
+    hwrite = 1'b1;
+    haddr = config_case ? REG_S4_WINDOW : REG_WR_DATA;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans_active = 1'b0;
+    hwdata = config_case ? 32'd777 : 32'hCAFE_F00D;
+    wait (!hresetn);
+    #20;
+    release u_ahb.address_reg;
+    release u_ahb.interval_reg;
+    write_after_reset();
+    config_check = 0;
+    partial_runs[victim]++;
+  endtask
+
+  // The first clear against the completing edge (also near the edge after it), the rest's delay after the first,
+  // and the TCLK_T edge after the first
+  localparam real PARTIAL_EARLY[6] = '{-0.25, -0.15, -0.05, 0.05, 19.85, 19.95};
+  localparam real PARTIAL_GAP[3] = '{0.1, 0.2, 0.4};
+  localparam real PARTIAL_TCLK[7] = '{0.03, 0.08, 0.16, 0.25, 0.35, 0.5, 0.75};
+
   initial begin
     int seed;
     seed = 1;
@@ -471,8 +608,23 @@ module tb_host_reset;
       pending(3.1 * step, 1);
     end
 
+    for (int victim = ADDRESS_REGISTER; victim <= INTERVAL_REGISTER; victim++) begin
+      partial_runs[victim_t'(victim)] = 0;
+      foreach (PARTIAL_EARLY[e]) begin
+        foreach (PARTIAL_GAP[g]) begin
+          foreach (PARTIAL_TCLK[t]) begin
+            partial_clear(victim_t'(victim), PARTIAL_EARLY[e], PARTIAL_EARLY[e] + PARTIAL_GAP[g],
+                          PARTIAL_EARLY[e] + PARTIAL_TCLK[t]);
+          end
+        end
+      end
+    end
+
     $display("FIGURE TCLK_T %0.4f ns, HCLK_T clear %0.2f ns late: %0d resets with the crossing at rest, %0d with a write pending, %0d on hold",
              tclk_period, hclk_late, at_rest_runs, pending_runs, hold_runs);
+    $display("FIGURE one register cleared first: %0d with WR_ADDR, %0d with the write data, %0d with GAIN_INTERVAL",
+             partial_runs[ADDRESS_REGISTER], partial_runs[HOST_DATA], partial_runs[INTERVAL_REGISTER]);
+    $display("FIGURE configuration write to its copy: at most %0d HCLK cycles after the data phase", config_latency);
     $display("FIGURE host writes delivered %0d, pending writes lost %0d, gain writes %0d", host_beats, host_lost,
              gain_beats);
     foreach (kind_count[key]) begin
