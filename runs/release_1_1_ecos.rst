@@ -3,7 +3,8 @@ Release 1.1 ECOs
 
 These are the ECO notes as release 1.1's commit f9624f5 holds them. The ECO
 makefiles, patches, scripts and configurations that they name are in that
-commit, and ``make rebuild-release`` builds it again (see the README).
+commit and, at the same paths, under ``eco/release_1_1``. They run at that commit,
+and ``make rebuild-release`` builds it again (see the README).
 
 Release 1.1 is release 1.0 with two ECOs on its final databases: a
 functional ECO in the partition, which corrects the C/N0 estimate below

@@ -3,7 +3,8 @@ Release 1.2 ECOs
 
 These are the ECO notes as release 1.2's commit 2665da1 holds them. The ECO
 makefiles, patches, scripts and configurations that they name are in that
-commit, and ``make rebuild-release`` builds it again (see the README).
+commit and, at the same paths, under ``eco/release_1_2``. They run at that commit,
+and ``make rebuild-release`` builds it again (see the README).
 
 Release 1.2 is release 1.1 with a second ECO at each level, on release 1.1's
 final ECO databases. In the partition a functional ECO makes the C/N0
