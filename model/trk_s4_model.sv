@@ -118,6 +118,14 @@ package trk_s4_model;
     return -1;
   endfunction
 
+  // Share of beta4 in beta3 at a block end, truncated toward zero below two LSB of beta3
+  function automatic longint beta4_share(input longint beta4);
+    if ((beta4 >= -16) && (beta4 < 16)) begin
+      return (beta4 < 0) ? -((-beta4) >>> 3) : (beta4 >>> 3);
+    end
+    return round_shift(beta4, 3);
+  endfunction
+
   function automatic int leading_one(input longint value);
     int position;
     position = -1;
@@ -329,7 +337,7 @@ package trk_s4_model;
                  + round_shift(acc_new * longint'(GAIN_OMEGA), GAIN_SHIFT_LOW)) & 64'hFFFFF;
       alpha_n = saturate(alpha + beta3
                          + round_shift(acc_new * longint'(GAIN_ALPHA), GAIN_SHIFT_LOW), ALPHA_W);
-      beta3_n = saturate(beta3 + round_shift(beta4, 3)
+      beta3_n = saturate(beta3 + beta4_share(beta4)
                          + round_shift(acc_new * longint'(GAIN_BETA3), GAIN_SHIFT_HIGH), BETA_W);
       beta4_n = saturate(beta4 + round_shift(beta5, 5)
                          + round_shift(acc_new * longint'(GAIN_BETA4), GAIN_SHIFT_HIGH), BETA_W);

@@ -507,13 +507,22 @@ module trk_s4_unit
   logic [19:0] omega_advance;
   logic [30:0] alpha_advance;
   logic signed [14:0] beta3_sum;
+  logic        beta4_small;
+  logic [2:0]  beta4_round;
+  logic signed [13:0] beta4_share;
   logic signed [18:0] alpha_sum;
   logic signed [14:0] beta5_sum;
   logic signed [14:0] beta4_sum;
 
   assign omega_advance = 20'(omega_q * 20'd25);
   assign alpha_advance = 31'(signed'(alpha_q)) * 31'sd300;
-  assign beta3_sum = 15'(signed'(beta3_q)) + 15'(($signed(14'(signed'(beta4_q))) + 14'sd4) >>> 3)
+
+  // Beta4 enters beta3 truncated toward zero while it is below two LSB of beta3, and rounded above. Rounded near
+  // zero, half an LSB would count twice its weight and keep the loop ringing on a noiseless input.
+  assign beta4_small = (beta4_q[12:4] == 9'h000) | (beta4_q[12:4] == 9'h1FF);
+  assign beta4_round = beta4_small ? (beta4_q[12] ? 3'd7 : 3'd0) : 3'd4;
+  assign beta4_share = ($signed(14'(signed'(beta4_q))) + $signed({11'd0, beta4_round})) >>> 3;
+  assign beta3_sum = 15'(signed'(beta3_q)) + 15'(beta4_share)
                      + 15'(($signed(product2[36:0]) + 37'sd524288) >>> 20);
 
   always_ff @(posedge datapath_clk) begin
