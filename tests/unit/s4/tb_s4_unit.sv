@@ -9,6 +9,9 @@ module tb_s4_unit;
   localparam int QUIET_MAX = 18;
   localparam int QUIET_WINDOW = 6000;
   localparam real TOLERANCE = 0.1;        // sigma-phi against the record noise, relative
+  localparam int RAMPS = 4;
+  localparam real RAMP_SIGMA = 0.003;     // rad, sigma-phi of a noiseless ramp in its first packet
+  localparam int RAMP_SUM = 64;           // 2^-11 cycle, block sum of a noiseless ramp in its first packet window
 
   logic         clk;
   logic         rst_n;
@@ -67,6 +70,14 @@ module tb_s4_unit;
   int           quiet_packets [QUIET_MAX];
   real          quiet_worst;
   logic [63:0]  quiet_random;
+
+  // NOISELESS RAMPS
+  // The first two are the noiseless cases of the error script, with the same records.
+  real          ramp_rate [RAMPS] = '{1.0, -1.0, 0.5, -0.8};        // Hz/s
+  real          ramp_doppler [RAMPS] = '{2000.0, -4000.0, 1500.0, 2500.0}; // Hz
+  int           ramp_packets [RAMPS];
+  int           ramp_sum_worst;
+  real          ramp_sigma_worst;
 
   // MODEL
   logic [191:0] model_state [512];
@@ -283,6 +294,7 @@ module tb_s4_unit;
         void'(expected.pop_front());
       end
       check_quiet(result_data);
+      check_ramp(result_data);
     end
     result_ready <= #0.1 ($urandom_range(3, 0) != 0);
   end
@@ -309,6 +321,45 @@ module tb_s4_unit;
           errors++;
           $display("MISMATCH quiet channel %0d of antenna %0d reads sigma-phi %0.4f rad against %0.4f rad",
                    quiet_channel(q), q % 4, sigma, quiet_noise[q]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [6:0] ramp_channel(input int r);
+    return 7'(90 + r);
+  endfunction
+
+  // Record n of ramp r, rounded to 2^-16 cycle as the error script does
+  function automatic logic [127:0] next_ramp(input int r, input int n);
+    logic [127:0] record;
+    real          t;
+    real          cycles;
+    record = '0;
+    t = real'(n) / 100.0;
+    cycles = ramp_doppler[r] * t + 0.5 * ramp_rate[r] * t * t;
+    record[31:25] = ramp_channel(r);
+    record[7] = (n == 0);
+    record[5:0] = 6'((n * 10) % 64);
+    record[63:32] = 32'd1048576;
+    record[95:64] = 32'(longint'(cycles * 65536.0));
+    return record;
+  endfunction
+
+  // A noiseless ramp's first packet must read its residual near zero
+  function automatic void check_ramp(input logic [127:0] packet);
+    real sigma;
+    for (int r = 0; r < RAMPS; r++) begin
+      if ((packet[61:60] == 2'(r % 4)) && (packet[59:53] == ramp_channel(r))) begin
+        ramp_packets[r]++;
+        sigma = real'(packet[111:96]) / 4096.0;
+        if (sigma > ramp_sigma_worst) begin
+          ramp_sigma_worst = sigma;
+        end
+        $display("RAMP %0.1f Hz/s, %0.0f Hz: sigma-phi %0.4f rad", ramp_rate[r], ramp_doppler[r], sigma);
+        if (sigma > RAMP_SIGMA) begin
+          errors++;
+          $display("MISMATCH noiseless ramp of channel %0d reads sigma-phi %0.4f rad", ramp_channel(r), sigma);
         end
       end
     end
@@ -404,6 +455,46 @@ module tb_s4_unit;
       send_record(2'd3, record);
     end
     repeat (80) @(posedge clk);
+
+    // noiseless ramps over two windows
+    // The block sum before the last record of each block is read from the model's state, which the macros match
+    // after every record. In the second window, which the first packet covers, it must stay near zero.
+    s4_window = 16'(QUIET_WINDOW);
+    ramp_sum_worst = 0;
+    ramp_sigma_worst = 0.0;
+    for (int r = 0; r < RAMPS; r++) begin
+      ramp_packets[r] = 0;
+    end
+    for (int n = 0; n < 2 * QUIET_WINDOW; n++) begin
+      for (int r = 0; r < RAMPS; r++) begin
+        logic [191:0] state;
+        longint       sum;
+        send_record(2'(r % 4), next_ramp(r, n));
+        state = model_state[{2'(r % 4), ramp_channel(r)}];
+        sum = signed_field({state[191:160], state[127:96], state[63:32]}, ACC_LSB, ACC_W);
+        if ((n >= QUIET_WINDOW) && (state[J_LSB +: J_W] == 5'(BLOCK - 1))) begin
+          if (sum < 0) begin
+            sum = -sum;
+          end
+          if (sum > longint'(ramp_sum_worst)) begin
+            ramp_sum_worst = int'(sum);
+          end
+        end
+      end
+    end
+    repeat (80) @(posedge clk);
+    for (int r = 0; r < RAMPS; r++) begin
+      if (ramp_packets[r] != 1) begin
+        errors++;
+        $display("MISMATCH noiseless ramp of channel %0d sent %0d packets", ramp_channel(r), ramp_packets[r]);
+      end
+    end
+    if (ramp_sum_worst > RAMP_SUM) begin
+      errors++;
+      $display("MISMATCH noiseless ramps reach a block sum of %0d in their first packet", ramp_sum_worst);
+    end
+    $display("FIGURE s4_ramp_block_sum_worst %0d", ramp_sum_worst);
+    $display("FIGURE s4_ramp_sigma_phi_worst %0.4f", ramp_sigma_worst);
 
     // quiet channels, started together and sent in turn over two windows
     // The default runs one channel for each C/N0 with rates 0, +1 and -1 Hz/s in turn, +quiet_all every pair.
