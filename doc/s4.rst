@@ -304,6 +304,14 @@ The widths follow from the signals:
   noise the rounding errors are independent, and the measured error stays
   below 10^-3.
 
+Every term of the observer update is rounded half up into the unit of its
+state, with one exception. Beta4 enters beta3 truncated toward zero while it
+lies from -16 to 15, below two LSB of beta3, and rounded half up from there
+on. The closed loop becomes unstable once beta4 counts in beta3 at more than
+about 1.3 times its weight, and rounding near zero gives up to twice it. On a
+noiseless input, which has nothing to dither the rounding, the loop would then
+hold a limit cycle of about 10 s at up to 0.007 rad.
+
 Error against the exact result
 ------------------------------
 
@@ -315,8 +323,9 @@ each synthetic case, after the settling window. The specification bound is
 * sigma-phi: 0.006 rad or 2% of the exact value, whichever is larger.
 
 A case without scintillation must also read its record noise within 5% in
-every window. The table gives the script's default run (four windows) on the
-sources of commit e0bf51f.
+every window. The table gives the default run of
+``tests/unit/s4/error_bound.py`` (four windows) on the sources of commit
+49ada27.
 
 .. list-table:: Largest error of the model in the first four windows
    :header-rows: 1
@@ -326,32 +335,27 @@ sources of commit e0bf51f.
      - sigma-phi (rad)
    * - no noise, +1 Hz/s and -1 Hz/s Doppler rate
      - 0.0000
-     - 0.0061
+     - 0.0010
    * - quiet (0.03 rad thermal phase noise), 0 and +-1 Hz/s
      - 0.0002
-     - 0.0004
+     - 0.0002
    * - record noise of 30 to 55 dB-Hz (0.73 to 0.041 rad), 0 and +-1 Hz/s,
        Doppler up to 3 kHz
      - 0.0001
      - 0.0003
    * - weak power (about 2^11.5 before scaling)
      - 0.0001
-     - 0.0004
+     - 0.0002
    * - moderate scintillation (S4 0.3, sigma-phi 0.1 rad)
      - 0.0002
-     - 0.0008
+     - 0.0007
    * - strong and severe scintillation (S4 0.8 to 1, sigma-phi 0.3 to 0.8 rad)
      - 0.0003
-     - 0.0014
+     - 0.0008
 
-The largest error is in the noiseless case, where the quantized loop has no
-noise to dither its rounding and takes longer than the first window to settle.
-At -1 Hz/s the model reads 0.0063 rad in the first reported window against
-0.0002 rad from the exact structure, which misses the sigma-phi bound by
-0.0002 rad, and then 0.0024 rad and 0.0010 rad. The case stays in the script
-as a listed miss. With record noise at any of the levels above the model
-stays within 0.0004 rad of the exact structure, and a 1 Hz/s Doppler rate
-adds at most 0.0063 rad to a quiet channel's sigma-phi.
+With record noise at any of the levels above the model stays within
+0.0003 rad of the exact structure. Without noise a 1 Hz/s Doppler rate adds
+at most 0.0010 rad to a channel's sigma-phi.
 
 Pipeline
 --------
@@ -470,6 +474,12 @@ Verification
   3 kHz and Doppler rates of 0, +1 and -1 Hz/s in turn. Each packet must read
   the record noise within 10%. ``+quiet_all`` runs every rate at every level
   (18 channels), and ``+quiet_records=N`` sets the records per channel.
+* Before the quiet channels the bench runs four noiseless ramps over two
+  windows: the error script's two noiseless cases with the same records,
+  +0.5 Hz/s at 1,500 Hz and -0.8 Hz/s at 2,500 Hz. In the window of the first
+  packet each must read sigma-phi of at most 0.003 rad, and the block sum
+  before the last record of every block must stay within 64 LSB
+  (2^-5 cycle).
 * ``tests/unit/s4/run_gain.sh`` checks the gain solver's pairs against
   ``trk_s4_model::gain_pair`` and that every channel gets exactly one pair per
   pass while the write bus takes pairs at once.

@@ -763,6 +763,12 @@ within 10% after the first window. On the capture of b8adb08 the 30, 35 and
 40 dB-Hz channels read 7.17 to 7.27 rad; with the capture of :doc:`s4`
 (Start and settling) all six read within 1% of it.
 
+The same bench runs four noiseless ramps over two windows, with the limits
+of :doc:`s4` (Verification). On the rounding of beta4 into beta3 before
+49ada27 they read 0.0061 to 0.0063 rad in their first packet, with the block
+sum reaching 123 LSB. With the rounding of :doc:`s4` (State layout) they
+read 0.0010 rad and the block sum stays within 32 LSB.
+
 Known misses and weaknesses
 ---------------------------
 
@@ -825,9 +831,6 @@ Known misses and weaknesses
   a partition could take at an edge in that window. Every such register and
   the partitions are in the same reset, which sweeps the state store after
   it.
-- The noiseless -1 Hz/s case of the S4 error script misses the sigma-phi
-  bound in the first reported window by 0.0002 rad (:doc:`s4`, Error
-  against the exact result).
 - The new reset tests ran on RTL only, in the sign-off build and in
   ``tests/bench_run.sh``. The sign-off gate simulation on the netlists was
   not run with them.
