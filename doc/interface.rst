@@ -651,8 +651,7 @@ registers on ``HCLK_T``.
 
 A write to ``WR_DATA`` sends the state write through its own handshake to the
 write bus. ``WR_STATUS`` bit 0 is high until the write bus has taken it, and a
-further write to ``WR_DATA`` in that time, or in the few cycles after it in
-which the handshake's acknowledge falls, is held with ``hreadyout`` low.
+further write to ``WR_DATA`` in that time is held with ``hreadyout`` low.
 Because the partitions take start values only while ``busy`` is low, such a
 wait can last a whole epoch pass or a rate change, so software should poll
 ``WR_STATUS`` first.

@@ -244,9 +244,9 @@ Where requests meet:
   a new window length at each channel's next window start.
 * A RATE_CMD write never waits. One written while an earlier one is still crossing replaces its target.
 * A WR_DATA write is held in its data phase (``hreadyout`` low) until the previous write has been taken by the write
-  bus and its acknowledge has fallen again. WR_STATUS bit 0 reads one until the take has crossed back, and the
-  acknowledge falls within 3 TCLK_T and 3 HCLK cycles after that. A state write waits while the target partition is busy, sweeping, in reset or on
-  hold, which can be up to one epoch pass.
+  bus and the take has crossed back. Its request then waits until the previous acknowledge has fallen, within 3 TCLK_T
+  and 3 HCLK cycles. WR_STATUS bit 0 reads one until the take of the last write has crossed back. A state write waits
+  while the target partition is busy, sweeping, in reset or on hold, which can be up to one epoch pass.
 * From a RATE_CMD write until its change ends, bit 2 or bit 3 of RATE_STATUS reads one, so polling for both zero
   is safe. The tracking side clears its pending flag one TCLK_T cycle after the sequencer has shown the change, and
   the HCLK side counts a request as pending until the tracking side has reported it.
@@ -285,14 +285,16 @@ point where the other domain samples:
   TCLK_T edge. The destination side is cleared by the clock-source clear through ``u_hub.u_clear_t``, only while both
   resets are asserted, and the acknowledge synchronizer of the source starts set, so that no new request is raised
   until the destination's acknowledge is seen low. The held data has no reset.
-* The source side raises its request one HCLK_T cycle after the held data has loaded, from a register that
+* The source side raises its request at least one HCLK_T cycle after the held data has loaded, from a register that
   ``hresetn`` clears (``loaded``), and takes new data only when a registered ready, also cleared by ``hresetn``, is
-  high. A reset whose clears reach the slave's registers (``address_reg``, ``window_reg``, ``interval_reg``, the
-  data-phase decode) or the host's ``hwdata`` near the edge that loads the data also clears ``loaded`` before the
-  next edge, so no request follows a word that the reset has changed in part. A reset near the edge that raises the
-  request finds the data loaded a cycle earlier and steady, and once the reset has withdrawn a request no data is
-  loaded until the destination is seen idle. This holds while the clears of ``hresetn`` reach the slave's flops and
-  the host's data register within one HCLK period of each other.
+  high. The next word may load once the last request has been withdrawn on its acknowledge, since the destination no
+  longer reads the data then, and its request rises when the acknowledge has fallen. A reset whose clears reach the
+  slave's registers (``address_reg``, ``window_reg``, ``interval_reg``, the data-phase decode) or the host's
+  ``hwdata`` near the edge that loads the data also clears ``loaded`` before the next edge, so no request follows a
+  word that the reset has changed in part. A reset near the edge that raises the request finds the data loaded a cycle
+  earlier and steady, and once the reset has withdrawn a request no data is loaded until the destination is seen idle.
+  This holds while the clears of ``hresetn`` reach the slave's flops and the host's data register within one HCLK
+  period of each other.
 * The tracking copies of S4_WINDOW and GAIN_INTERVAL return to their reset values through two more TCLK_T flops
   after ``u_hrst_t`` (``trst_q1_n``, ``trst_q2_n``), so they change only at TCLK_T edges, within four cycles of the
   assertion.

@@ -740,10 +740,13 @@ has a bad copy of its unit that must fail it.
   other flop cleared 0.1 to 0.4 ns later and a TCLK_T edge placed at seven
   moments after the first clear, 126 cases each. The write (antenna 2,
   address 0x112, data 0xCAFEF00D) must pass intact or be lost, and the
-  copies may hold only a pair that the host wrote or the reset pair. A copy
-  whose state-write crossing has its destination side on ``hresetn`` again,
-  and a copy whose crossings raise the request at the edge that loads the
-  data, each fail it.
+  copies may hold only a pair that the host wrote or the reset pair. Before
+  that, 64 runs write both words of 12 macros back to back without polling
+  WR_STATUS, with 0 to 3 idle HCLK cycles between the pairs, and each word
+  must pass once, in order. A copy whose state-write crossing has its
+  destination side on ``hresetn`` again, a copy whose crossings raise the
+  request at the edge that loads the data, and a copy that lets the data load
+  again in the cycle after a request rises, each fail it.
 
 On the sources of b8adb08 the packer bench finds ``rec_valid`` high through
 every hold (7,479 cycles), the write bus bench finds ``wr_valid`` offered

@@ -5,8 +5,8 @@ module trk_level_handshake #(
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic             src_valid,
-  output logic             src_ready,   // the last transfer has completed both phases
-  output logic             src_busy,    // a request waits for its acknowledge
+  output logic             src_ready,   // the held data may load
+  output logic             src_busy,    // a word waits to be taken
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,   // cleared only with the source
@@ -18,7 +18,12 @@ module trk_level_handshake #(
   logic             ready;
   logic             take;
   logic             loaded;
+  logic             raise;
   logic             request;
+  logic             delivered;
+  logic             loaded_next;
+  logic             request_next;
+  logic             delivered_next;
   logic             request_seen;
   logic             acknowledge;
   logic             acknowledge_s1;
@@ -31,26 +36,31 @@ module trk_level_handshake #(
   // until the destination is seen to have dropped its acknowledge.
   assign take = src_valid & ready;
   assign src_ready = ready;
-  assign src_busy = loaded | request;
+  assign src_busy = loaded | (request & ~acknowledge_seen);
 
-  // The request rises a cycle after the data loads, from loaded, so that a source reset whose clears reach the
-  // registers behind src_data and this side at slightly different times cannot pass a word that it has cleared in
-  // part: a reset near the load clears loaded before the next edge, and a reset near the request finds the data
-  // loaded a cycle before. ready is a register for the same reason, so that a request withdrawn by the reset is
-  // never followed by a load while the destination can still take the data.
+  // The request rises at least a cycle after the data loads, from loaded, so that a source reset whose clears reach
+  // the registers behind src_data and this side at slightly different times cannot pass a word that it has cleared
+  // in part: a reset near the load clears loaded before the next edge, and a reset near the request finds the data
+  // loaded a cycle before. Once a request has been withdrawn on its acknowledge (delivered) the destination no longer
+  // reads the data, so the next word may load during the return to zero and its request follows when that ends.
+  // ready is a register, so that a request withdrawn by the reset is never followed by a load while the destination
+  // can still take the data.
+  assign raise = loaded & ~request & ~acknowledge_seen;
+  assign loaded_next = take | (loaded & ~raise);
+  assign request_next = raise | (request & ~acknowledge_seen);
+  assign delivered_next = acknowledge_seen & (request | delivered);
+
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       ready <= 1'b0;
       loaded <= 1'b0;
       request <= 1'b0;
+      delivered <= 1'b0;
     end else begin
-      ready <= ~take & ~loaded & ~(request & ~acknowledge_seen) & ~acknowledge_s1;
-      loaded <= take;
-      if (loaded) begin
-        request <= 1'b1;
-      end else if (acknowledge_seen) begin
-        request <= 1'b0;
-      end
+      ready <= ~loaded_next & ~request_next & (~acknowledge_seen | delivered);
+      loaded <= loaded_next;
+      request <= request_next;
+      delivered <= delivered_next;
     end
   end
 

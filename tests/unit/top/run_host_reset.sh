@@ -37,10 +37,11 @@ for period in 6.5167 16.2920; do
   done
 done
 
-# Self tests: a write crossing whose destination hresetn clears, and a crossing that raises its request at the edge
-# that loads its data, must fail.
+# Self tests: a write crossing whose destination hresetn clears, a crossing that raises its request at the edge
+# that loads its data, and one that loads again while a request waits, must fail.
 if [ "$2" != "bench-only" ]; then
-  for case in write_crossing_on_hresetn:trk_ahb_slave handshake_request_with_load:trk_level_handshake; do
+  for case in write_crossing_on_hresetn:trk_ahb_slave handshake_request_with_load:trk_level_handshake \
+      handshake_ready_at_request:trk_level_handshake; do
     name=${case%%:*}
     file=${case#*:}.sv
     bad=$root/build/top/host_reset/cases/$name

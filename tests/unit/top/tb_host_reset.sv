@@ -460,6 +460,37 @@ module tb_host_reset;
     iteration++;
   endtask
 
+  // Both words of a channel's macro after one WR_ADDR write, back to back without polling WR_STATUS, with 0 to 3 idle
+  // HCLK cycles between the pairs so that each meets the crossing at another step: each must pass once, in order,
+  // with its own data.
+  int burst_runs = 0;
+
+  task automatic burst();
+    case_name = "writes back to back";
+    both_resets();
+    gain_percent = 40;
+    configure();
+    for (int n = 0; n < 12; n++) begin
+      write_reg(REG_WR_ADDR, {2'(n), 2'(n % 3), 7'(n * 5), 1'b0});
+      for (int word = 0; word < 2; word++) begin
+        host_expected.push_back({1'b0, 2'(n), 2'(n % 3), 7'(n * 5), 1'(word), 32'h5A00_0000 + 32'(2 * n + word)});
+        write_reg(REG_WR_DATA, 32'h5A00_0000 + 32'(2 * n + word));
+      end
+      repeat ($urandom_range(3)) begin
+        @(posedge hclk);
+      end
+    end
+    wait_written();
+    repeat (16) begin
+      @(posedge tclk);
+    end
+    if (host_expected.size() != 0) begin
+      fail("state writes never delivered", $sformatf("%0d of 24 writes", host_expected.size()));
+      host_expected.delete();
+    end
+    burst_runs++;
+  endtask
+
   int at_rest_runs = 0;
   int pending_runs = 0;
   int hold_runs = 0;
@@ -608,6 +639,9 @@ module tb_host_reset;
       pending(3.1 * step, 1);
     end
 
+    for (int step = 0; step < 64; step++) begin
+      burst();
+    end
     for (int victim = ADDRESS_REGISTER; victim <= INTERVAL_REGISTER; victim++) begin
       partial_runs[victim_t'(victim)] = 0;
       foreach (PARTIAL_EARLY[e]) begin
@@ -622,6 +656,7 @@ module tb_host_reset;
 
     $display("FIGURE TCLK_T %0.4f ns, HCLK_T clear %0.2f ns late: %0d resets with the crossing at rest, %0d with a write pending, %0d on hold",
              tclk_period, hclk_late, at_rest_runs, pending_runs, hold_runs);
+    $display("FIGURE %0d runs of 24 state writes back to back", burst_runs);
     $display("FIGURE one register cleared first: %0d with WR_ADDR, %0d with the write data, %0d with GAIN_INTERVAL",
              partial_runs[ADDRESS_REGISTER], partial_runs[HOST_DATA], partial_runs[INTERVAL_REGISTER]);
     $display("FIGURE configuration write to its copy: at most %0d HCLK cycles after the data phase", config_latency);
