@@ -69,6 +69,29 @@ proc repair_clock_slew {limit} {
     return [dict size $drivers]
 }
 
+# HUB CELLS
+# The repairs resize cells and make room for them by moving their neighbours.
+# On the top's first round of run r20 that pushed the NOR of antenna 0's clock
+# mux (u_hub.u_mux_a0.u_or) 187 um from the rest of its mux, after the chains
+# had been levelled, and antenna 0's registers came out 0.36 ns later than the
+# other partitions'. The clock mux cells of the hub therefore keep their
+# masters and places through the repairs.
+proc hub_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_hub\.u_mux_[a-z0-9]+\.u_(gate_h|gate_s|or|func_nor|scan_mux|cell)$} $name]} { lappend cells $inst }
+    }
+    return $cells
+}
+
+proc hold_hub {hold} {
+    foreach inst [hub_cells] {
+        $inst setDoNotTouch $hold
+        $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+    }
+}
+
 # ROUNDS
 # Each round repairs on the parasitics extracted after the one before. Every
 # instance's master and place are taken before the repairs, so that the nets of
@@ -82,8 +105,10 @@ proc eco_round {name repairs} {
     }
     remove_fillers
     global_route -start_incremental
+    hold_hub 1
     uplevel #0 $repairs
     detailed_placement
+    hold_hub 0
     set touched {}
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
