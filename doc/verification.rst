@@ -859,6 +859,13 @@ Known misses and weaknesses
 - The ``cn0`` run takes four times as long as before, since it measures
   four seeds. Sign-off repeats it on the partition's netlists, where one
   seed took 35 s in release 1.1, so such a run now takes about 140 s.
+- The ``cn0`` run starts its 10,240 channels through WR_ADDR and WR_DATA
+  and ends at about 19.5 ms of simulated time against the locked bench's
+  20 ms watchdog, so one HCLK cycle more per state write times it out.
+- The hresetn bench clears one source register ahead of the rest, with the
+  crossing at rest. A reset that withdraws a pending request while the next
+  word waits in its data phase is not run; the registered ready keeps that
+  word from loading by design.
 
 Switching test
 --------------

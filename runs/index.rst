@@ -331,6 +331,24 @@ routed.
      - 0
      - 0
      - 0.307
+   * - r20
+     - trk_bank
+     - second repairs, stopped (crossings, partition bench, hub)
+     - +0.12
+     - 0.00
+     - +0.116 (fast)
+     - 0
+     - 0
+     - 0.307
+   * - r21
+     - trk_bank
+     - second repairs, SIGNOFF OPEN (mutants); partition of r19, SIGNOFF PASS
+     - +0.07
+     - 0.00
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 0.307
 
 Records:
 
@@ -382,6 +400,11 @@ Records:
   top's setup after an ECO round that lost slack, and r19 keeps the best
   round and mends the last misses by useful skew; the partition passes and
   the top is open on two listed items.
+- :doc:`r20_r21_repairs` lays out and signs off the second repairs, of the
+  write crossings at the edge of a reset and the S4 observer's rounding: r20
+  stops on the partition bench's watchdog, the crossing check and a hub cell
+  that an ECO round moved, and r21 passes at the partition and is open on the
+  listed mutant at the top.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
@@ -389,4 +412,6 @@ The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 ``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
 ``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r17, commit
 aa0562c), and ``trk_ant_r19_routed.png`` and ``trk_bank_r19_routed.png``
-(r19, commit d6c61cb) in this folder, scaled down from the flow's pictures.
+(r19, commit d6c61cb), and ``trk_bank_r21_routed.png`` (r21, commit 691f730;
+the partition's layout is r19's) in this folder, scaled down from the flow's
+pictures.
