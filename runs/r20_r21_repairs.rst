@@ -12,7 +12,7 @@ Two faults left after run r19 were mended together and laid out once:
   and a TCLK_T edge 0.11 ns after the edge, the write bus sent
   ``wr_valid 0001 wr_addr 0x000 wr_data 0xCAFEF00D``. ``u_config`` had the
   same form. The request now rises from ``loaded`` at least a cycle after the
-  load, and ready is a register (461cce2, a697225; Top level of the tracking
+  load, and ready is a register (461cce2, 4a6d74d; Top level of the tracking
   bank, Crossings).
 - The S4 observer rang in a limit cycle on a noiseless input, because beta4
   entered beta3 rounded to nearest and near zero counted up to twice its
@@ -66,7 +66,7 @@ Three causes:
   3.198 ns. The model check also failed on scan_in and stream_out
   differences of this layout.
 
-The fixes (a697225, 691f730): a word may load once the previous request has
+The fixes (4a6d74d, 691f730): a word may load once the previous request has
 been withdrawn on its acknowledge, its request rises when the acknowledge has
 fallen, ready uses only synchronized and registered state, and WR_STATUS
 clears when the take is seen. A channel start of the locked bench then takes
