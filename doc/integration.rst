@@ -176,9 +176,13 @@ Power
 -----
 
 The block's supply pins are its TopMetal2 straps. VDD and VSS have 24 each,
-horizontal at a 75.6 um pitch and alternating every 37.8 um, 6 um wide but
-for a 3 um one of each along the north edge, and each runs across the whole
-width of the block. TopMetal2 is the kit's top
+all horizontal and 6 um wide, and each runs across the whole width of the
+block. From y = 30.78 um they alternate every 37.8 um (a 75.6 um pitch), VSS
+first, up to the VSS strap at 1769.58 to 1775.58 um; the last VDD strap, at
+1755 to 1761 um, lies 8.58 um below it, in the strip north of the
+partitions. A chip strap or ring on TopMetal2 beside them keeps the kit's
+5 um from any strap that it runs along for more than 50 um (TM2.bR), since
+every strap is wider than 5 um. TopMetal2 is the kit's top
 metal, so no via can reach the straps from above. The chip's grid must join
 them on TopMetal2 itself, where every strap ends at the west and east edges,
 either with straps of its own at the same positions or with a ring. The LEF

@@ -28,6 +28,19 @@ if {$level eq "trk_bank"} {
     add_pdn_stripe -grid core -layer TopMetal1 -width [grid_value tm1_width] -pitch [grid_value tm1_pitch] \
         -offset $west_vdd_strap -number_of_straps 1 -nets VDD
     add_pdn_stripe -grid core -layer TopMetal2 -width [grid_value tm2_width] -pitch [grid_value tm2_pitch] -offset 30.0
+    # The rows in the strip north of the partitions reach TopMetal1 only on
+    # short straps that end at the partitions' edge, so each supply needs a
+    # TopMetal2 strap across that strip. The pattern above puts its last VSS
+    # strap there (1769.58 to 1775.58 um). One VDD strap of the same width
+    # joins it, centred 6 um above the partitions' edge (1755 to 1761 um):
+    # 8.58 um from that VSS strap and 17.22 um from the last VDD strap below,
+    # clear of the kit's 5 um space beside lines wider than 5 um over a run of
+    # more than 50 um (TM2.bR). Without a strap of each supply in the strip,
+    # the grid builder fits one of its own there at the layer's least space of
+    # 2 um.
+    set north_vdd_y [expr {[lindex $die_area 3] - $partition_gap_north + $north_vdd_strap}]
+    add_pdn_stripe -grid core -layer TopMetal2 -width [grid_value tm2_width] -pitch [grid_value tm2_pitch] \
+        -offset [expr {$north_vdd_y - [lindex $core_area 1]}] -number_of_straps 1 -nets VDD
     add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 

@@ -101,7 +101,7 @@ set top_settings {
     top_tracking_clock top_root_pin fabric_root_pin insertion_target clock_late_derate insertion_late_target
     root_delay_cell root_delay_cells partition_clock_delay_cell partition_clock_delay_cells
     partition_clock_tolerance chain_trim_cells macro_clock_delay_cells stream_ports west_ports west_vdd_strap
-    scan_clock_buffer macro_group_buffer
+    north_vdd_strap scan_clock_buffer macro_group_buffer
 }
 
 # Tracks: the kit's cells sit on a 0.48 um by 0.42 um grid on Metal1 to Metal5.
@@ -168,6 +168,9 @@ set grid {
 # Offset from the core's west edge of the top's extra VDD strap on TopMetal1 at the west edge, beside the
 # clock hub (flow/pdn.tcl).
 set west_vdd_strap 6.0
+# Height above the partitions' north edge of the centre of the top's extra VDD
+# strap on TopMetal2 in the strip north of the partitions (flow/pdn.tcl).
+set north_vdd_strap 6.0
 # The top's macros draw little current, so its macro grid leaves half of the
 # Metal5 tracks over them to the buses that cross the blocks.
 set sram_grid {
