@@ -182,7 +182,7 @@ SIGNOFF_JOBS ?= 10
 OWN_STEPS := flat-timing clock-tree ir-split switching switching-netlist hub-timing xprop scan-shift-final equiv bad-cases \
     pin-order insertion-report switching-report reports-bad-cases handoff model-check-levels model-check-levels-bad \
     port-timing partition-handoff-timing partition-handoff-timing-bad power-report cn0-load-check cn0-load-check-bad cn0-hold-check gating-check gating-check-bad gate-report s4-normalize-proof s4-normalize-proof-bad s4-survivor-check unit-benches \
-    service-activity service-power service-power-check service-power-check-bad
+    service-activity service-power service-power-check service-power-check-bad wide-space-bad
 .PHONY: signoff signoff-trk_ant signoff-trk_bank switching-netlist hub-timing scan-shift-final
 signoff: final views
 	status=0; \
@@ -296,6 +296,18 @@ cn0-hold-check: $(BUILD)/trk_ant/final.gds
 	status=$$?; grep -q '^FAIL u_eng0: with load at 1 the logarithms reach' $(BUILD)/cn0_hold/bad.log && [ $$status -eq 1 ] \
 	  || { echo "FAIL the check passed with load held at 1"; exit 1; }; \
 	echo "PASS the check failed with load held at 1"
+
+# SPACE BESIDE WIDE LINES
+# The kit's rules for the space beside wide metal lines (signoff/wide_space.drc,
+# which sign-off also runs as an own deck) on both levels' GDS, and on a small
+# layout with one break of TM2.bR and one of M2.e, where the deck must find
+# exactly those.
+.PHONY: wide-space wide-space-bad
+wide-space: $(BUILD)/trk_ant/final.gds $(BUILD)/trk_bank/final.gds
+	WIDE_SPACE_BUILD=$(BUILD) bash tests/own_checks/wide_space.sh
+
+wide-space-bad:
+	WIDE_SPACE_BUILD=$(BUILD) bash tests/own_checks/wide_space.sh --bad
 
 # RELEASE REBUILD
 # A release rebuilt from its own commit (scripts/releases.txt) in a clean

@@ -157,6 +157,22 @@ rails, so it carries straps only in the SRAM grids: 3 um straps every 12 um
 ``VSS!`` and join TopMetal1 above. The partition's supply pins are its
 TopMetal1 straps. The top adds TopMetal2 straps (6 um, 75.6 um apart), which
 join the partitions' TopMetal1 pins and carry the block's own supply pins.
+The rows in the 24 um strip north of the partitions reach TopMetal1 only on
+short straps that end at the partitions' edge, so each supply has a TopMetal2
+strap across that strip: the pattern's last VSS strap (1769.58 to 1775.58 um)
+and one more VDD strap (1755 to 1761 um), 8.58 um apart. Every other pair of
+neighbouring TopMetal2 straps is 31.8 um apart, so all keep the kit's 5 um
+beside a line wider than 5 um over a run of more than 50 um (TM2.bR).
+
+``signoff/wide_space.drc`` checks that rule and the kit's other rules of its
+kind (M1.e, M1.f, and M2.e to M5.f) on both levels' GDS: the sign-off
+command runs it as an own deck in its drc check, and ``make wide-space`` runs
+it alone. The kit's deck measures these rules as a separation in which a
+line shields its own wide part, and finds no TM2.bR marker at a 4.58 um
+space beside a 6 um strap. ``make wide-space-bad`` runs the deck on a small
+layout that ``tests/cases/wide_space_bad.rb`` writes, with one break of TM2.bR
+and one of M2.e beside pairs that come up to the rules, and requires it to
+find those two and nothing else.
 
 Signals route on Metal2 to Metal5 in a partition and up to TopMetal1 at the
 top, with global-route adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15

@@ -45,6 +45,9 @@ step flow make place picture timing
 step partition_layout make final-trk_ant report-trk_ant
 step top_layout make final-trk_bank report-trk_bank
 
+# SPACE BESIDE WIDE LINES ON BOTH LEVELS' GDS, AND ITS BAD CASE
+step wide_space make wide-space wide-space-bad
+
 # FLOORPLAN AND SCAN TARGETS
 step floorplan make check
 

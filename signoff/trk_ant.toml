@@ -9,6 +9,13 @@ synth = "build/trk_ant/synth.v"
 def = "build/trk_ant/final.def"
 gds = "build/trk_ant/final.gds"
 
+# DECKS
+# The kit's rules for the space beside wide metal lines. The kit's deck
+# measures them as a separation in which a line shields its own wide part,
+# and finds no TM2.bR marker at a 4.58 um space beside a 6 um strap.
+[decks]
+own = ["signoff/wide_space.drc"]
+
 # MODES
 [[mode]]
 name = "func_hr"
