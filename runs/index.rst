@@ -349,6 +349,15 @@ routed.
      - 0
      - 0
      - 0.307
+   * - r22
+     - trk_bank
+     - VDD strap north of the partitions, SIGNOFF OPEN (mutants); partition of r19, SIGNOFF PASS
+     - +0.10
+     - 0.00
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 0.307
 
 Records:
 
@@ -405,6 +414,11 @@ Records:
   stops on the partition bench's watchdog, the crossing check and a hub cell
   that an ECO round moved, and r21 passes at the partition and is open on the
   listed mutant at the top.
+- :doc:`r22_wide_space` gives the top's supply a TopMetal2 strap of its own
+  north of the partitions, clear of the kit's space beside wide lines
+  (TM2.bR), adds the project's deck for those rules to sign-off, and lays the
+  top out again: the partition passes and the top is open on the listed
+  mutant.
 
 The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 (r3), ``trk_ant_routed.png`` (r6), ``trk_bank_routed.png`` (r8),
@@ -412,6 +426,7 @@ The layout pictures are ``trk_ant_placed.png`` and ``trk_bank_placed.png``
 ``trk_ant_eco2_routed.png`` and ``trk_bank_eco2_routed.png`` (r11), and
 ``trk_ant_2_0_routed.png`` and ``trk_bank_2_0_routed.png`` (r17, commit
 aa0562c), and ``trk_ant_r19_routed.png`` and ``trk_bank_r19_routed.png``
-(r19, commit d6c61cb), and ``trk_bank_r21_routed.png`` (r21, commit 691f730;
-the partition's layout is r19's) in this folder, scaled down from the flow's
+(r19, commit d6c61cb), ``trk_bank_r21_routed.png`` (r21, commit 691f730;
+the partition's layout is r19's) and ``trk_bank_r22_routed.png`` (r22, commit
+d9f1c7e; the same partition) in this folder, scaled down from the flow's
 pictures.

@@ -60,19 +60,19 @@ trk_ant-eco2,timed_endpoints,35114
 trk_ant-eco2,wire_length_um,1.83969e+06
 trk_bank,bench_nco_latency_cycles,13
 trk_bank,bench_nco_return_cycles,523
-trk_bank,cell_area_um2,426351
+trk_bank,cell_area_um2,433495
 trk_bank,core_area_um2,6.96973e+06
 trk_bank,die_area_um2,6.99744e+06
 trk_bank,excepted_endpoints,2470
 trk_bank,exceptions,8
-trk_bank,hold_slack_ns,0.106541
+trk_bank,hold_slack_ns,0.100338
 trk_bank,max_delays_ns,79.1005
 trk_bank,period_ns,6.5167
-trk_bank,power_mw,41.4761
-trk_bank,setup_slack_ns,0.123608
+trk_bank,power_mw,41.6209
+trk_bank,setup_slack_ns,0.103243
 trk_bank,synth_cells,20975
 trk_bank,timed_endpoints,24112
-trk_bank,wire_length_um,2.50592e+06
+trk_bank,wire_length_um,2.53745e+06
 trk_bank-eco,bench_nco_latency_cycles,13
 trk_bank-eco,bench_nco_return_cycles,523
 trk_bank-eco,cell_area_um2,430053
