@@ -160,7 +160,8 @@ join the partitions' TopMetal1 pins and carry the block's own supply pins.
 The rows in the 24 um strip north of the partitions reach TopMetal1 only on
 short straps that end at the partitions' edge, so each supply has a TopMetal2
 strap across that strip: the pattern's last VSS strap (1769.58 to 1775.58 um)
-and one more VDD strap (1755 to 1761 um), 8.58 um apart. Every other pair of
+and one more VDD strap (1755 to 1761 um), 8.58 um apart. That VDD strap is
+17.22 um above the last VDD strap of the pattern, and every other pair of
 neighbouring TopMetal2 straps is 31.8 um apart, so all keep the kit's 5 um
 beside a line wider than 5 um over a run of more than 50 um (TM2.bR).
 
